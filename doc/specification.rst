@@ -1,0 +1,658 @@
+=================
+wsq specification
+=================
+
+wsq is one of four write-sequencer slices of the SSD controller. It serves four NAND channels with six
+dies on each, 24 dies in all, and programs TLC or QLC pages in three passes: coarse, middle and fine.
+The fabric bridge writes each page once into a 192 KiB page buffer. The block sends the page to its
+die once for every pass and keeps it until the die reports the fine pass done.
+
+The block is implemented flat, as one level named ``wsq``. Its estimated 85,000 instances fit one
+level, and the pass-select loop and the bank buses would cross any partition boundary within one core
+cycle.
+
+
+Normal operation
+================
+
+A page arrives at the fill port as 128 beats of 256 bits, word 0 first, with a tag that names its die
+and its place in that die's program order. ``wsq_fill_if`` registers each beat, encodes it into a
+312-bit word and passes it to ``wsq_fill_xfer``, which moves it into the core clock domain. At the
+first beat of a page ``wsq_slot_alloc`` takes a free slot, and every beat of the page is written into
+that slot in one of the three page banks.
+
+Each die engine follows the program order of its dies. A coarse pass starts when every page of its
+group is resident. For each word of a pass the engine loads a request into ``wsq_pass_select``, which
+grants one request per core cycle. The granted word is read from its bank, corrected in
+``wsq_reload`` and written into the FIFO of the die's channel. The FIFO sends it to the channel
+controller as four 64-bit beats, each with its tag.
+
+The controller answers every delivery of a pass with one status word. ``wsq_release`` matches the word
+to the pass that it answers. A good status lets the die go on to its next pass, and a good status of a
+fine pass also returns the group's slots to the free list. A failed status halts the die until
+software resumes or flushes it.
+
+
+Data organisation
+-----------------
+
+A page is 4 KiB, which is 128 words of 256 data bits. A group is the set of pages of one word line and
+string across the planes, so a group holds B x P pages (ppg), where B is the number of bits per cell
+(3 or 4) and P the number of planes (1 or 2).
+
+Every word is stored as 312 bits in eight lanes of a Hsiao (39,32) code. Lane m (m = 0 to 7) carries
+data bits [32m+31:32m] and occupies encoded bits [39m+38:39m]. Within a lane, bits [31:0] are the data
+and bits [38:32] are check bits 0 to 6. Check bit r is the even parity of the lane's data bits selected
+by its mask. Macro m of a bank stores lane m.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30
+
+   * - Check bit
+     - Data mask
+   * - 0
+     - 0x0000_3FFF
+   * - 1
+     - 0x00FF_C00F
+   * - 2
+     - 0x1F03_C0F1
+   * - 3
+     - 0xE31C_4712
+   * - 4
+     - 0x6D64_9924
+   * - 5
+     - 0xB6A9_2A40
+   * - 6
+     - 0xD8D2_3488
+
+Reload corrects one flipped bit in a lane and flags a lane with two flipped bits as uncorrectable. The
+stored word is never rewritten, so an error in a slot is corrected again at every read.
+
+The buffer has 48 slots of one page. Slot s (0 to 47) lies in bank s / 16 at the 11-bit word address
+{s mod 16, word[6:0]}.
+
+
+Pass order
+----------
+
+The order of the passes of one die is fixed. The testbench and the reference model rely on it.
+
+The geometry registers give B, P, the number of strings S and the number of word lines per block L.
+C(n,s), M(n,s) and F(n,s) denote the coarse, middle and fine pass of the group on word line n and
+string s. Within a block the passes run in this order:
+
+1. C(0,0) to C(0,S-1).
+2. For n = 1 to L-1, and within each n for s = 0 to S-1: C(n,s), M(n-1,s), F(n-1,s).
+3. For s = 0 to S-1: M(L-1,s), F(L-1,s).
+
+The next block repeats the pattern. The group sequence number g counts the groups of a die from 0. If
+the current block starts at group base, group g lies on word line n = (g - base) / S and string
+s = (g - base) mod S, and base advances by L x S at each block. For example, with S = 2 and L = 3 the
+order of one block, by group number, is C0 C1 C2 M0 F0 C3 M1 F1 C4 M2 F2 C5 M3 F3 M4 F4 M5 F5.
+
+A coarse pass waits until its group is fully resident. Middle and fine passes find their group
+resident, because a group is freed only after its fine status. A pass sends all ppg pages of its group,
+page 0 first, and each page as 128 words, word 0 first.
+
+A die has at most one pass outstanding, that is issued and without its status. The next pass starts
+only after the status of the previous one. A group is freed on the good status of its fine pass. At
+most S + 1 groups of a die must be resident at once, so a die needs R = (S + 1) x ppg slots to make
+progress.
+
+
+Admission
+---------
+
+A die holds slots from its first allocated page until it holds none. At most eight dies hold slots at
+once. A die that holds slots keeps R of them reserved, so its held count up to R is guaranteed.
+
+The number of unreserved free slots is the number of free slots less, for every die that holds slots,
+R minus its held count where that is positive. A page of die d presented now is accepted whole if
+either of these holds:
+
+* d holds slots, d is not halted, its complete groups and its open group stay within W groups with this
+  page, and either d holds fewer than R slots or an unreserved free slot exists.
+* d holds no slot, fewer than eight dies hold slots, and the unreserved free slots number at least R.
+
+``wsq_slot_alloc`` computes this for every die in the core domain, and the result is registered at the
+fill port as fill_admit_o.
+
+At the first beat of a page a slot is taken in a bank that no engine is reading at the time, if one has
+a free slot, or else in any bank. Within the chosen bank the free slot with the lowest index is taken.
+
+
+Pass select
+-----------
+
+``wsq_pass_select`` keeps one request register per engine. A request names the next word of the
+engine's current pass, with its bank as a one-hot vector and its channel. A request is legal in a cycle
+when all of these hold:
+
+* it is valid,
+* its bank is not claimed by a fill write in this cycle,
+* its channel has a credit and is not in reset,
+* its engine was not granted in the previous cycle.
+
+The oldest legal request is granted, and the grant is registered. Age is the order in which the
+engines' current passes became ready. The implementation may take instead the order in which each
+request register was loaded for a new pass. A younger pass goes first only when the older ones are
+blocked.
+
+Engines see only the registered grant. An engine is masked in the cycle after its grant and loads its
+next request during that cycle from registers of its own, so its pointer and page logic stay off the
+loop.
+
+A fill beat occupies its bank for exactly the core cycle in which it is written. Fill beats come at most
+every second core cycle. The fill write stage presents a registered claim of its bank for that cycle, and
+pass select grants no read of that bank in it. Reads use all other cycles.
+
+The descriptor table holds two 64 x 28 SRAMs that are written together, one read by issue and one by
+release. A descriptor write has priority over both reads in its cycle. A read that loses holds its
+request and repeats it in the next cycle. Release must read a slot's descriptor before it returns the
+slot, because a freed slot can be allocated and its descriptor written in the next cycle.
+
+
+Release and failure
+-------------------
+
+``wsq_release`` matches every status word to the outstanding pass of the die that it names. The die,
+pass, low four bits of the group sequence number and the delivery number must all agree. A status word
+that matches no outstanding pass is dropped and counted.
+
+A good status ends the pass, and the die's next pass may start. On a good fine status the group's slots
+are returned by a walk along its links in the descriptor table.
+
+A failed status halts the die. The die issues no further pass, its pages stay resident, its halted
+flag is set and the failed pass and group are recorded. While the die is halted its admission bit is
+low. Software then either resumes the die, which issues the failed pass again, or flushes it. A flush
+frees every slot of the die in complete and open groups, drops its reservation, clears its halted flag
+and restarts its program order at the start of a block with group 0.
+
+The delivery number is one bit per die. It is 0 after rst_core_n and after a flush, and toggles each
+time a pass is issued again after a channel reset or a resume.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 60
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``wsq_fill_if``
+     - fab_clk
+     - port registers, two-entry skid buffer, encoder register, admission register
+   * - ``wsq_fill_xfer``
+     - fab_clk, core_clk
+     - synchronous 1:2 transfer of encoded beats, and of the admission vector the other way
+   * - ``wsq_slot_alloc``
+     - core_clk
+     - free list of 48 slots, reservations and admission, fill write stage with error injection and
+       bank claim
+   * - ``wsq_page_bank`` (3)
+     - core_clk
+     - eight 2048 x 39 SRAMs each, bank address, write and read registers placed under the bank
+   * - ``wsq_desc_table``
+     - core_clk
+     - two 64 x 28 SRAMs written together, one read by issue and one by release
+   * - ``wsq_die_engine`` (N_ENGINES)
+     - core_clk
+     - program order of its dies, slot links of each resident group, current page and word pointer
+   * - ``wsq_pass_select``
+     - core_clk
+     - request, age, credit and claim registers, age-matrix arbiter, registered grant
+   * - ``wsq_reload``
+     - core_clk
+     - bank read mux, SEC-DED correction, routing of each word to its channel FIFO
+   * - ``wsq_chan_fifo`` (4)
+     - core_clk, chan_clk
+     - four 256-bit words with tags, Gray pointers, 64-bit read side
+   * - ``wsq_stat_fifo`` (4)
+     - chan_clk, core_clk
+     - four status words, Gray pointers
+   * - ``wsq_release``
+     - core_clk
+     - status decode and matching, pass done, failure handling, slot release by link walk
+   * - ``wsq_reg_if``
+     - reg_clk, core_clk
+     - four-phase request crossing, configuration, status and counter registers
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers ``wsq_sram_2048x39``,
+``wsq_sram_64x28``, ``wsq_clk_gate``, ``wsq_clk_mux``, ``wsq_rst_sync`` and ``wsq_sync_bit``. All
+standard cells that the wrappers name are LVT cells of the kit (suffix ``_ASAP7_75t_L``).
+
+The module parameter N_ENGINES sets the number of die engines, from 12 to 24 with a default of 24.
+Die d (0 to 23) is on channel d / 6, as die d mod 6 of that channel. With 24 engines engine e serves
+die e. Below 24 engines, engines 0 to 23 - N_ENGINES each serve two dies of one channel. The value is
+chosen after the first synthesis to come nearest 85,000 placed instances, and every unit exists at full
+size at every value.
+
+The fill path takes one beat per fab_clk cycle at most. ``wsq_fill_xfer`` flips a toggle bit with every
+new beat on the fab side, and the core side takes a beat when the toggle differs from the last one it
+took. The fab register holds for two core cycles, so no phase detection is needed, and each beat
+reaches the core side as a one-cycle pulse.
+
+The reload path takes six core cycles from the grant to the channel FIFO. The stages are derived under
+`Reload latency`_.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 28 38
+
+   * - Clock
+     - Period
+     - Source
+     - Clocks
+   * - core_clk
+     - 0.9009 ns (1.11 GHz)
+     - controller PLL
+     - all core logic, 24 bank SRAMs, 2 descriptor SRAMs
+   * - fab_clk
+     - 1.8018 ns (555 MHz)
+     - same PLL, 1:2, rising edges aligned at the pins
+     - fill interface, south-west
+   * - chan_clk
+     - 2.5 ns (400 MHz)
+     - channel-controller PLL, asynchronous
+     - channel and status interfaces, south-east
+   * - reg_clk
+     - 10 ns (100 MHz)
+     - asynchronous
+     - register interface, west
+   * - scan_clk
+     - 10 ns (100 MHz)
+     - tester, shift only
+     - every flop and SRAM in shift mode
+
+The block has two timing modes. In ``func`` scan_mode_i and scan_en_i are 0. In ``shift`` both are 1.
+A clock mux at the root of each functional tree selects scan_clk while scan_mode_i is high, so every
+flop and both SRAM kinds run on scan_clk in shift. Scan mode also forces the SRAM chip enables low,
+so shifting never writes or reads the page buffer.
+
+
+Resets
+======
+
+Each domain has its own active-low reset port: rst_core_n, rst_fab_n, rst_chan_n and rst_reg_n.
+Assertion is asynchronous at the port. A ``wsq_rst_sync`` instance of two DFFASRHQNx1 stages releases
+the reset synchronously in each domain that uses it. The logic is reset synchronously from that
+output, because the kit's scan flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 50
+
+   * - Domain
+     - Own reset
+     - Synchronized views of other resets
+   * - core
+     - rst_core_n
+     - rst_fab_n, rst_chan_n, rst_reg_n
+   * - fab
+     - rst_fab_n
+     - rst_core_n
+   * - chan
+     - rst_chan_n
+     - rst_core_n
+   * - reg
+     - rst_reg_n
+     - rst_core_n
+
+Each side of a FIFO is cleared by its own reset and by its view of the reset of the far side. After its
+own clear ends, each side waits until it sees, through a synchronized flag, that the other side is out
+of clear. Only then does it write, grant credits or accept. The far-side valid of every FIFO stays low
+from the synchronized reset until both pointers are cleared, so a cleared pointer never shows as data.
+
+What each reset alone does at the ports, and its minimum length, are given in the interface document.
+
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Crossing
+     - Scheme
+   * - fab_clk and core_clk, both ways
+     - synchronous 1:2 from one PLL, registered on both sides, timed by STA with the trees matched
+   * - core_clk to chan_clk
+     - four FIFOs with Gray pointers, data qualified by the synchronized write pointer
+   * - chan_clk to core_clk
+     - four status FIFOs with Gray pointers
+   * - reg_clk and core_clk, both ways
+     - request and acknowledge synchronizers, address and data held stable by the handshake
+   * - reset ports to every domain
+     - reset synchronizers
+
+Every data synchronizer is a ``wsq_sync_bit`` of two DFFHQNx1 stages. Each asynchronous path is
+constrained by ``set_max_delay -ignore_clock_latency`` at the smaller period of its two clocks, with
+``set_false_path -hold``. No clock group and no blanket false path is used.
+
+
+Floorplan
+=========
+
+The outline is a rectangle of about 2.2:1 with the long edge to the south. Its size is derived under
+`Outline`_.
+
+The 24 bank SRAMs stand upright in one row along the north edge, banks 0, 1 and 2 from west to east and
+lanes 0 to 7 within each bank. They are placed in mirrored pairs, R180 on the west and MX on the east,
+so that the pin edges of a pair face a 6 um routing channel between them. The backs of neighbouring pairs
+are 1 um apart. No SRAM is rotated by 90 degrees. The SRAM pins are on M4 along one edge with the clock
+at the top of the LEF, so the flipped orientations bring the clock, enables and address within 26 um of
+the strip. The read data, whose delay is fixed up to 0.5 pF, comes out at the far end. The channels and
+gaps carry placement blockages, because rows narrower than 14 um get no taps.
+
+The strip south of the row holds the logic, from west to east:
+
+1. ``wsq_reg_if``, reset and test control,
+2. ``wsq_fill_if``, ``wsq_fill_xfer`` and ``wsq_slot_alloc``,
+3. the die engines around ``wsq_pass_select`` in the middle of the strip, with the two descriptor SRAMs,
+4. ``wsq_reload``,
+5. the four channel FIFOs, with the status FIFOs and ``wsq_release`` beside their pins.
+
+The address and write registers of each bank are placed directly under that bank. All loop registers of
+pass select sit in one compact region, so the loop carries no wire across the engine array.
+
+
+Power grid
+==========
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2 rails, sparse M5 and M6
+straps, and M5 straps over the SRAMs that reach their M4 supply pins. A dense M8 and M9 mesh is sized
+for the static IR-drop target at the power of the sustained workload plus 3.5 mW for each 2048 x 39 SRAM
+and 0.5 mW for each 64 x 28 SRAM. The drop is computed from feed points that stand for the chip's bumps,
+not from every strap end.
+
+
+Clock structure
+===============
+
+The core tree is built with a trunk along the strip. The SRAM clock pins hang on the register tree, on
+leaves in the strip just below each pin channel. The leaves are chosen so that the SRAM clocks arrive
+20 to 40 ps before the bank registers that launch the SRAM inputs, at SS, TT and FF alike. The SRAMs'
+50 ps hold time, derated by 10%, is then met mostly by clock-to-output delay instead of delay cells,
+and the read data gains the same time for setup. The skew target applies over all core sinks, SRAMs
+included.
+
+The fab tree is small and sits at the fill interface. It is built to the core tree's latency at the
+``wsq_fill_xfer`` registers within 20 ps, because paths run both ways there and an unmatched pair
+would cost hundreds of hold buffers. The core and fab root muxes stand side by side and take scan_clk
+from one buffer, so the match also holds in shift mode, where the ``wsq_fill_xfer`` hold checks remain.
+
+Clock gates (ICGx1, test enable on scan_en_i) sit behind ``wsq_clk_gate`` on every engine, every FIFO
+word, the fill pipeline and the register file.
+
+
+Scan
+====
+
+Every flop is a scan flop except the stages of ``wsq_rst_sync`` and ``wsq_sync_bit``. Twelve chains are
+stitched by location after the first global placement, in the order of the clock tree's leaf clusters,
+and their lengths stay within 5% of each other. A DLLx1 lockup latch is placed wherever a chain passes
+from one tree to another, because the insertion delays of the trees differ by up to a few hundred
+picoseconds under scan_clk. Chains start and end at the west edge. scan_out_o is tied low in the RTL
+and connected when the chains are stitched.
+
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The core area is
+
+   A = (standard cells + taps + 24 x 3387 um2 + 2 x 87.8 um2) / 0.62
+
+with the standard-cell area taken at RTL freeze. A 2048 x 39 SRAM is 20.33 x 166.6 um (3387 um2) and a
+64 x 28 SRAM is 14.63 x 6.0 um (87.8 um2). The SRAMs alone take 81,464 um2. The plan's estimate of
+16,000 um2 for cells and taps gives A = 157,200 um2. At 2.2:1 that is a core of about 588 x 267 um,
+which leaves about 100 um under the 166.6 um SRAM row for the logic strip. These figures are estimates.
+The first synthesis replaces the cell area, and the outline is fixed from the formula at RTL freeze. The
+core is never narrower than the SRAM row.
+
+SRAM row
+--------
+
+The row is 24 x 20.33 + 12 x 6 + 11 x 1 = 571 um wide: 24 SRAMs, 12 pin channels and 11 gaps between
+the backs of pairs.
+
+Reload latency
+--------------
+
+The grant is decided in cycle 0, which counts as the first of the seven cycles that the target allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Cycle
+     - Work
+     - Distance
+   * - 0
+     - arbitration, grant and word address registered in pass select
+     - local
+   * - 1
+     - transport to the bank address register under the bank
+     - up to 220 um
+   * - 2
+     - address to the eight SRAMs, captured at the clock edge
+     - up to 100 um
+   * - 3
+     - SRAM read (218 ps, 240 ps derated), read data to the reload register
+     - up to 170 um up the SRAM and 250 um along the strip
+   * - 4
+     - SEC-DED correction, registered
+     - local
+   * - 5
+     - routing to the channel FIFO, word written
+     - up to 200 um
+
+The word is written into the FIFO at the end of cycle 5, six cycles against seven. The spare cycle is
+kept for a register at the bank's read data, if placed timing needs one. A double error is flagged on
+the channel tag and counted, and the word is still sent.
+
+Channel FIFO depth
+------------------
+
+A FIFO entry that the channel side frees must be refilled before the three words still buffered are
+sent. Each word takes four chan_clk cycles at the port, so three words cover 30 ns. The refill takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Time
+   * - read pointer synchronized into core_clk (2 to 3 cycles)
+     - 1.8 to 2.7 ns
+   * - grant to FIFO write (6 cycles)
+     - 5.4 ns
+   * - write pointer synchronized into chan_clk (2 to 3 cycles)
+     - 5.0 to 7.5 ns
+   * - channel output register (1 cycle)
+     - 2.5 ns
+   * - total
+     - 14.7 to 18.1 ns
+
+The longest refill leaves 11.9 ns of the 30 ns cover, so four words per FIFO suffice.
+
+Throughput
+----------
+
+The four channel ports move 4 x 64 bits at 400 MHz, 102.4 Gb/s. One 256-bit word every three core
+cycles is 94.7 Gb/s, so each channel must be busy 92.5% of the time. For that reason the channel tag is
+carried on its own wires instead of in header beats. Each channel takes one word per 10 ns, which is
+11.1 core cycles, and all four together one word per 2.78 core cycles.
+
+Pass select can grant one word every cycle, three times the need. A fill write takes one bank for one
+core cycle in two at most, so reads keep every other cycle of that bank and every cycle of the others.
+Every page is read three times, so the sustained fill rate needed is one word per
+nine core cycles, well within the fill port's one word per two core cycles.
+
+Pass-select loop
+----------------
+
+The loop runs from the claim, credit, request and age registers through the legality terms, the 24-way
+age-matrix arbiter and the claim, credit and age updates back into those registers, in one core cycle.
+After the 3% setup uncertainty and the register overhead, about 824 ps of the 900.9 ps period remain.
+An engine that advanced on the combinational grant would add the fan-out to 24 engines and their next
+page select, which across an engine array of about 186 x 94 um gave 785 to 915 ps. The loop registers
+are therefore kept inside pass select in one compact region, which may use SLVT cells within the
+share that the targets allow.
+
+Admission arithmetic
+--------------------
+
+The middle pass of word line n follows the coarse pass of word line n + 1 on the same string, so a die
+needs S + 1 resident groups, R = (S + 1) x B x P slots, before its oldest middle pass can run. A die
+that holds R slots can always reach its next fine status and free a group. Admission reserves only R
+and caps a die at W groups, so a die beyond its reservation uses only unreserved slots.
+
+At TLC, one plane and one string, R is 6. With the reset window of two groups a die holds at most its
+reservation, and eight dies fill the 48 slots exactly. At TLC, one plane and four strings, R is 15 and
+three dies reserve 45 slots. A fourth die cannot be admitted, because three unreserved slots do not
+cover R.
+
+Because the fill port shows admission for each die, a page of a die that cannot be admitted never
+blocks the pages that admitted dies need.
+
+Limits of the 48-slot buffer
+----------------------------
+
+At most min(8, 48 / R) dies hold slots, rounded down, and four channels can be busy only if four dies
+on four channels are admitted. The throughput target can therefore hold only where 4R is at most 48,
+that is (S + 1) x B x P at most 12. That admits TLC on one plane with up to three strings, QLC on one
+plane with up to two strings, and TLC on two planes with one string. Other legal geometries run
+correctly at a lower rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 10 18 18
+
+   * - B
+     - P
+     - S
+     - R
+     - Dies
+     - Busy channels
+     - Core cycles per word, best
+   * - 3
+     - 1
+     - 1
+     - 6
+     - 8
+     - 4
+     - 2.78
+   * - 3
+     - 1
+     - 3
+     - 12
+     - 4
+     - 4
+     - 2.78
+   * - 4
+     - 1
+     - 2
+     - 12
+     - 4
+     - 4
+     - 2.78
+   * - 3
+     - 2
+     - 1
+     - 12
+     - 4
+     - 4
+     - 2.78
+   * - 3
+     - 1
+     - 4
+     - 15
+     - 3
+     - 3
+     - 3.70
+   * - 4
+     - 2
+     - 1
+     - 16
+     - 3
+     - 3
+     - 3.70
+   * - 3
+     - 2
+     - 2
+     - 18
+     - 2
+     - 2
+     - 5.55
+   * - 4
+     - 2
+     - 5
+     - 48
+     - 1
+     - 1
+     - 11.1
+
+The best rate assumes that the admitted dies are spread over the channels and that every busy channel
+always has a pass ready.
+
+
+Limits
+======
+
+The delivery number is one bit, so it tells apart only consecutive deliveries of a pass. A status word
+of delivery k that the controller still holds after two channel resets matches delivery k + 2. It is
+taken as the status of that delivery, and the controller's answer to delivery k + 2 is then dropped
+and counted as unmatched. A status word held across rst_core_n can likewise match the first delivery
+of the same die, pass and group after the reset, because the group count and the delivery number
+restart at 0.
+
+The group sequence number in the channel tag and the status word has four bits. Matching stays
+unambiguous because a die holds at most 16 groups.
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Limit
+   * - setup
+     - met at SS, 0.63 V, 100 C with 5% OCV
+   * - hold
+     - met at SS, TT and FF, in both modes
+   * - clock uncertainty
+     - 3% of each period for setup, 8 ps for hold
+   * - derate of the typical-only SRAM views
+     - 10%
+   * - hold buffers
+     - at most 5% of standard-cell area, on the routed design
+   * - skew per functional domain
+     - at most 60 ps
+   * - insertion delay per functional domain
+     - at most 380 ps
+   * - SLVT cells
+     - at most 35% of cells, LVT unrestricted
+   * - static IR drop
+     - at most 3% per rail
+   * - scan chains
+     - 12, lengths within 5% of each other
+   * - grant to corrected word in a channel FIFO
+     - at most 7 core cycles without contention
+   * - sustained reload rate
+     - at most 3.0 core cycles per 256-bit word at the channel ports
