@@ -1,0 +1,716 @@
+=============
+wsq interface
+=============
+
+wsq has five clock inputs, four asynchronous resets, and five port groups: the fill port from the
+fabric bridge, four channel ports and four status ports to the channel controller, the register port
+and the scan port. Every output of the fill, channel, status and register ports is driven by a
+register.
+
+
+Ports
+=====
+
+The budget is the delay outside the block on the port's clock, for an input or an output, counted from
+the mean clock arrival at the block's port registers. Hold is checked with no outside delay. In the
+shift mode every port is timed against scan_clk with a budget of 5.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 11 9 7 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Edge
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     -
+     - south
+     - core clock
+   * - fab_clk
+     - in
+     - 1
+     -
+     -
+     - south
+     - fill port clock, from the core_clk PLL
+   * - chan_clk
+     - in
+     - 1
+     -
+     -
+     - south
+     - channel and status port clock
+   * - reg_clk
+     - in
+     - 1
+     -
+     -
+     - west
+     - register port clock
+   * - scan_clk
+     - in
+     - 1
+     -
+     -
+     - west
+     - shift clock of every flop and SRAM
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     -
+     - west
+     - core reset, active low
+   * - rst_fab_n
+     - in
+     - 1
+     - async
+     -
+     - west
+     - fill domain reset, active low
+   * - rst_chan_n
+     - in
+     - 1
+     - async
+     -
+     - west
+     - channel domain reset, active low
+   * - rst_reg_n
+     - in
+     - 1
+     - async
+     -
+     - west
+     - register domain reset, active low
+   * - scan_mode_i
+     - in
+     - 1
+     -
+     -
+     - west
+     - selects scan_clk on every tree and disables the SRAMs
+   * - scan_en_i
+     - in
+     - 1
+     - scan_clk
+     -
+     - west
+     - shift enable, also the test enable of every clock gate
+   * - scan_in_i
+     - in
+     - 12
+     - scan_clk
+     -
+     - west
+     - chain inputs
+   * - scan_out_o
+     - out
+     - 12
+     - scan_clk
+     -
+     - west
+     - chain outputs
+   * - fill_valid_i
+     - in
+     - 1
+     - fab_clk
+     - 0.81 ns
+     - south
+     - beat valid
+   * - fill_ready_o
+     - out
+     - 1
+     - fab_clk
+     - 0.81 ns
+     - south
+     - beat accepted
+   * - fill_data_i
+     - in
+     - 256
+     - fab_clk
+     - 0.81 ns
+     - south
+     - one word of a page
+   * - fill_tag_i
+     - in
+     - 16
+     - fab_clk
+     - 0.81 ns
+     - south
+     - die and place in its program order
+   * - fill_first_i
+     - in
+     - 1
+     - fab_clk
+     - 0.81 ns
+     - south
+     - first beat of a page
+   * - fill_last_i
+     - in
+     - 1
+     - fab_clk
+     - 0.81 ns
+     - south
+     - last beat of a page
+   * - fill_admit_o
+     - out
+     - 24
+     - fab_clk
+     - 0.81 ns
+     - south
+     - one admission bit per die
+   * - chan_valid_o
+     - out
+     - 4
+     - chan_clk
+     - 1.0 ns
+     - south
+     - beat valid, one bit per channel
+   * - chan_ready_i
+     - in
+     - 4
+     - chan_clk
+     - 1.0 ns
+     - south
+     - beat accepted, one bit per channel
+   * - chan_data_o
+     - out
+     - 256
+     - chan_clk
+     - 1.0 ns
+     - south
+     - channel c on [64c+63:64c]
+   * - chan_tag_o
+     - out
+     - 64
+     - chan_clk
+     - 1.0 ns
+     - south
+     - channel c on [16c+15:16c]
+   * - stat_valid_i
+     - in
+     - 4
+     - chan_clk
+     - 1.0 ns
+     - south
+     - status valid, one bit per channel
+   * - stat_ready_o
+     - out
+     - 4
+     - chan_clk
+     - 1.0 ns
+     - south
+     - status accepted, one bit per channel
+   * - stat_data_i
+     - in
+     - 64
+     - chan_clk
+     - 1.0 ns
+     - south
+     - channel c on [16c+15:16c]
+   * - reg_req_i
+     - in
+     - 1
+     - reg_clk
+     - 5.0 ns
+     - west
+     - request
+   * - reg_ack_o
+     - out
+     - 1
+     - reg_clk
+     - 5.0 ns
+     - west
+     - acknowledge
+   * - reg_write_i
+     - in
+     - 1
+     - reg_clk
+     - 5.0 ns
+     - west
+     - 1 for a write, 0 for a read
+   * - reg_addr_i
+     - in
+     - 16
+     - reg_clk
+     - 5.0 ns
+     - west
+     - byte address, 32-bit aligned
+   * - reg_wdata_i
+     - in
+     - 32
+     - reg_clk
+     - 5.0 ns
+     - west
+     - write data
+   * - reg_rdata_o
+     - out
+     - 32
+     - reg_clk
+     - 5.0 ns
+     - west
+     - read data
+
+The module parameter is N_ENGINES, the number of die engines, from 12 to 24 with a default of 24.
+
+The resets are asynchronous and are bounded only by a maximum delay to their synchronizers. In the
+func mode scan_mode_i and scan_en_i are held at 0, so scan_in_i reaches no register. scan_out_o is
+sampled by nothing in func, and the func constraints exclude only the paths to its twelve bits with a
+false path for that reason.
+
+
+Pin order
+=========
+
+Buses are placed from bit 0 at the west end of the south edge. From west to east the south edge carries
+the fill port, then fab_clk and core_clk side by side, then channel 0 with status 0, channel 1 with
+status 1, channel 2 with status 2 and channel 3 with status 3, with chan_clk among the channel groups.
+The west edge carries the register port, the scan port, the resets, reg_clk and scan_clk. The
+pin-order file that the layout scripts read is the exact sequence and is delivered with the block.
+
+
+Fill port
+=========
+
+A beat is transferred at a rising edge of fab_clk at which fill_valid_i and fill_ready_o are both high.
+A page is 128 beats in word order 0 to 127. fill_first_i is high on beat 0 and fill_last_i on beat 127.
+The tag is valid with every beat and constant within a page.
+
+.. list-table:: Fill tag, fill_tag_i
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [4:0]
+     - die, 0 to 23
+   * - [7:5]
+     - page within its group, 0 to ppg - 1
+   * - [15:8]
+     - group sequence number of the die, 8 bits, wrapping
+
+The bridge must present the pages of one die in program order, by ascending group sequence number and
+ascending page within a group. The group sequence number of a die starts at 0 after rst_core_n and after
+a flush of that die, and counts up by one per group.
+
+The block keeps its own expected group and page for each die and files every page under that
+position. A page whose tag differs in group or page is still accepted and filed, and is counted in
+TAG_ERRORS and sets STATUS[2]. A page whose die field is 24 to 31 is accepted and dropped, and is
+counted the same way.
+
+fill_admit_o[d] is high when a page of die d presented now will be accepted whole, under the admission
+rule of the specification. The bridge presents a page only for a die whose bit is high. If a first beat
+arrives for a die whose bit is low, it waits in the skid buffer with fill_ready_o low until the bit
+rises. Nothing is lost. Once its first beat is taken, a page is accepted whole.
+
+
+Channel ports
+=============
+
+Channel c uses chan_valid_o[c], chan_ready_i[c], chan_data_o[64c+63:64c] and chan_tag_o[16c+15:16c].
+A beat is transferred at a rising edge of chan_clk at which valid and ready are both high. A 256-bit
+word leaves as four consecutive beats, bits [63:0] first. The die with index d within channel c is die
+6c + d.
+
+.. list-table:: Channel tag, chan_tag_o[16c+15:16c], with every beat
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [2:0]
+     - die within the channel, 0 to 5
+   * - [4:3]
+     - pass: 0 coarse, 1 middle, 2 fine
+   * - [7:5]
+     - page within the group
+   * - [11:8]
+     - group sequence number, low four bits
+   * - [12]
+     - delivery number
+   * - [13]
+     - first beat of a page, beat 0 of word 0
+   * - [14]
+     - last beat of a page, beat 3 of word 127
+   * - [15]
+     - uncorrectable, set on all four beats of a word in which a lane had a double error
+
+The passes of one die follow the pass order of the specification, and each pass sends its pages and
+words in order. Words of different dies on one channel may
+interleave word by word, and their order is free. A word's four beats are never split.
+
+The controller must answer every delivery with one status word, after its last beat. For a repeat of a
+pass that it has already received whole, it answers again without programming again.
+
+
+Status ports
+============
+
+Channel c uses stat_valid_i[c], stat_ready_o[c] and stat_data_i[16c+15:16c]. A status word is
+transferred at a rising edge of chan_clk at which valid and ready are both high.
+
+.. list-table:: Status word, stat_data_i[16c+15:16c]
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [2:0]
+     - die within the channel
+   * - [4:3]
+     - pass
+   * - [7:5]
+     - not used
+   * - [11:8]
+     - group sequence number, low four bits
+   * - [12]
+     - delivery number, echoed from the channel tag
+   * - [13]
+     - 1 if the program failed
+   * - [15:14]
+     - reserved, ignored
+
+A status word matches the outstanding pass of its die when pass, group bits and delivery number all
+agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Status word
+     - Outcome
+   * - matches, bit 13 low
+     - the pass is done and the die's next pass may start, and after a fine pass the group's slots are
+       freed
+   * - matches, bit 13 high
+     - the die is halted, as described under `Die failure commands`_
+   * - matches no outstanding pass
+     - dropped, counted in UNMATCHED_STATUS and flagged in STATUS[4]
+
+
+Register port
+=============
+
+The register port uses a four-phase handshake:
+
+1. The host drives reg_write_i, reg_addr_i and reg_wdata_i and raises reg_req_i. It holds them stable
+   until reg_ack_o is high.
+2. The block performs the access in the core clock domain and raises reg_ack_o. After a read,
+   reg_rdata_o is valid while reg_ack_o is high.
+3. The host drops reg_req_i.
+4. The block drops reg_ack_o.
+
+The next request may start once reg_ack_o is low. Unmapped addresses read as 0 and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 13 20 10 15 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x5753_0100
+     - block identifier
+   * - 0x0004
+     - GEOMETRY
+     - RW
+     - 0x0001_002B
+     - bits per cell, planes, strings, word lines per block
+   * - 0x0008
+     - WINDOW
+     - RW
+     - 0x0000_0002
+     - [4:0] W, groups that a die may hold
+   * - 0x000C
+     - STATUS
+     - RO, W1C
+     - 0
+     - event flags
+   * - 0x0010
+     - LOST_PAGES
+     - RO
+     - 0
+     - pages abandoned by a reset
+   * - 0x0014
+     - CORRECTED
+     - RO
+     - 0
+     - words read with at least one corrected lane
+   * - 0x0018
+     - UNCORRECTABLE
+     - RO
+     - 0
+     - words read with a double error
+   * - 0x001C
+     - UNMATCHED_STATUS
+     - RO
+     - 0
+     - status words dropped
+   * - 0x0020
+     - TAG_ERRORS
+     - RO
+     - 0
+     - fill tags that differ from the expected position
+   * - 0x0024
+     - ERR_INJECT
+     - RW
+     - 0
+     - error injection control
+   * - 0x0028
+     - HALTED
+     - RO
+     - 0
+     - [23:0] one bit per die halted by a failed pass
+   * - 0x002C
+     - DIE_CMD
+     - WO
+     -
+     - die failure commands
+   * - 0x0030
+     - OCCUPANCY
+     - RO
+     - 0x0000_0030
+     - [5:0] free slots, [11:8] dies that hold slots
+   * - 0x0100 + 4d
+     - DIE_STATE(d), d = 0 to 23
+     - RO
+     - 0
+     - [5:0] slots held, [6] halted, [8:7] failed pass, [16:9] failed group sequence number
+
+The five counters are 16 bits wide in bits [15:0] and saturate at 0xFFFF. Configuration and counters
+live in the core clock domain and are reset only by rst_core_n.
+
+.. list-table:: GEOMETRY
+   :header-rows: 1
+   :widths: 15 35 25 25
+
+   * - Bits
+     - Field
+     - Legal values
+     - Reset
+   * - [2:0]
+     - B, bits per cell
+     - 3, 4
+     - 3
+   * - [4:3]
+     - P, planes
+     - 1, 2
+     - 1
+   * - [8:5]
+     - S, strings
+     - 1 to 8
+     - 1
+   * - [20:10]
+     - L, word lines per block
+     - 1 to 2047
+     - 64
+
+A write to GEOMETRY is checked together with the current WINDOW, and a write to WINDOW with the current
+GEOMETRY. The write is legal when all of these hold, with R = (S + 1) x B x P:
+
+* B, P, S and L are within their legal values,
+* S + 1 <= W <= 16,
+* R <= 48 and W x B x P <= 48,
+* no die holds a slot.
+
+An illegal or refused write changes nothing and sets STATUS[0]. The reset values are legal.
+
+.. list-table:: STATUS, write 1 to clear
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bit
+     - Set by
+   * - [0]
+     - a GEOMETRY or WINDOW write refused
+   * - [1]
+     - a page lost to a reset
+   * - [2]
+     - a fill tag error
+   * - [3]
+     - a die command refused
+   * - [4]
+     - a status word dropped as unmatched
+   * - [5]
+     - an uncorrectable word read
+
+If a write clears a STATUS bit in the same cycle as an event sets it, the event wins and the bit stays
+set.
+
+
+Error injection
+===============
+
+.. list-table:: ERR_INJECT
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [8:0]
+     - bit A, an encoded bit index 0 to 311
+   * - [17:9]
+     - bit B, an encoded bit index 0 to 311
+   * - [18]
+     - flip bit A
+   * - [19]
+     - flip bit B
+   * - [20]
+     - armed
+
+While armed, the next beat written to a bank has the enabled bits inverted in its encoded word, and
+bit 20 then clears. A beat that is dropped is not written and takes no flip. Encoded bit 39m + k is bit
+k of lane m, a data bit for k below 32 and a check bit otherwise.
+
+One flipped bit in a lane is corrected on every read of the word, and the word counts in CORRECTED. Two
+flipped bits in one lane make the lane uncorrectable. The word is still sent with bit 15 of its channel
+tag set on all four beats, counts in UNCORRECTABLE and sets STATUS[5]. A word is counted once per read
+in each counter that applies.
+
+
+Die failure commands
+====================
+
+A matching status word with bit 13 set halts its die. The die issues no further pass and keeps its
+pages, fill_admit_o for the die is low, HALTED[d] and DIE_STATE(d)[6] are set, and DIE_STATE(d)
+records the failed pass and group sequence number. A page of the die that was being filled when it
+halted is completed and kept.
+
+.. list-table:: DIE_CMD
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [4:0]
+     - die
+   * - [9:8]
+     - command: 1 resume, 2 flush
+
+Resume issues the failed pass again with the delivery number toggled. Flush frees every slot of the die
+in complete and open groups, drops its reservation, clears its halted flag, and restarts its program
+order at a block start with group 0. A command for a die that is not halted is refused, and so is a
+flush while a page of that die is being filled. A refused command changes nothing and sets STATUS[3].
+
+
+Resets
+======
+
+Every reset must be held low for at least 40 ns, four reg_clk periods, with the clocks running. The
+resets may be released in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset alone
+     - Outcome
+   * - rst_fab_n
+     - The fill pipeline on the fab side is cleared and fill_ready_o is low. The core side abandons the
+       page in progress, frees its slot, adds one to LOST_PAGES and sets STATUS[1]. Resident pages are
+       kept. After the release, beats are accepted and dropped until a beat with fill_first_i.
+   * - rst_core_n
+     - All core state is cleared, the configuration included, and every slot is freed, so resident
+       pages are lost. Both sides of every channel and status FIFO are cleared, and the core side of the
+       register handshake. The fab side drops the page in progress and then accepts and drops beats
+       until a beat with fill_first_i. Status words that arrive afterwards for passes issued before the
+       reset match no pass and are dropped and counted.
+   * - rst_chan_n
+     - Both sides of every channel and status FIFO are cleared. In the core, the credits of every
+       channel go to 0, reload drops the words in flight for the channels, and the outstanding pass of
+       every die, whether being sent or awaiting its status, is issued again from its first word with
+       the delivery number toggled. The credits of a channel return, four per channel, once the channel
+       side is seen out of reset and the reload pipeline holds no word of that channel. A halted die
+       has no outstanding pass and stays halted.
+   * - rst_reg_n
+     - Only the register handshake is cleared and reg_ack_o is low. The configuration is kept.
+
+No port accepts a transfer while the logic behind it, on either side of a crossing, is in reset. After
+a release, a port stays closed until both sides are out of reset and have seen each other so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Output
+     - Held low while
+   * - fill_ready_o
+     - fab or core domain in reset
+   * - chan_valid_o
+     - channel or core domain in reset
+   * - stat_ready_o
+     - channel or core domain in reset
+   * - reg_ack_o
+     - register or core domain in reset, and never rises there
+
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - fill write and a read grant on one bank
+     - The fill wins. Pass select grants no read of the claimed bank in that cycle, and the request
+       stays for a later cycle.
+   * - two engines on one bank or one channel
+     - One grant per cycle, to the oldest legal request. The order of words of different dies is free.
+   * - issue and release reads of one descriptor
+     - Each reads its own copy, and both are served in the same cycle.
+   * - issue and release on one slot
+     - Cannot occur. A slot is released only after the fine status of its group, and no later pass of
+       the die reads that group.
+   * - descriptor write and an issue or release read
+     - The write wins. The losing read repeats in the next cycle.
+   * - status word for a pass still being sent
+     - Dropped, counted in UNMATCHED_STATUS and flagged in STATUS[4].
+   * - GEOMETRY or WINDOW write while a die holds a slot
+     - Refused, STATUS[0] set.
+   * - counter read and an event that counts
+     - The order is free. The read returns the count before or after the event.
+   * - STATUS clear and an event that sets the same bit
+     - The event wins.
+   * - die command and a status word for that die
+     - A halted die has no outstanding pass, so the status word is dropped and counted in either
+       order. After a resume, a status word of the failed delivery does not match the new delivery
+       number.
+   * - flush and a fill of that die
+     - The flush is refused while a page of the die is being filled.
+
+
+Outcomes not specified
+======================
+
+The testbench must not judge these outcomes:
+
+* the expected group and page of a die after a page of that die was abandoned by a reset, and so
+  whether the bridge must present that page again under the same tag,
+* a page whose fill_first_i or fill_last_i is out of place, so that it is shorter or longer than 128
+  beats,
+* whether a page with a tag error is counted once or once per beat in TAG_ERRORS,
+* fill_admit_o while the fab or core domain is in reset,
+* the data of an uncorrectable lane,
+* a GEOMETRY or WINDOW write in the same core cycle as the first slot of a die is allocated,
+* a write to ERR_INJECT in the same cycle as an armed injection is applied,
+* a register request that is pending when rst_reg_n or rst_core_n is asserted,
+* reg_addr_i with bits [1:0] not zero, and the value read from DIE_CMD or from bits outside the listed
+  fields,
+* DIE_CMD command values 0 and 3, and the failed pass and group in DIE_STATE after a resume or flush,
+* the point at which a pass stops counting as being sent, between its last word written into the
+  channel FIFO and its last beat at the port,
+* which two dies of a channel share an engine when N_ENGINES is below 24.
