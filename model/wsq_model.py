@@ -1,0 +1,294 @@
+from dataclasses import dataclass, replace
+
+DIES = 24
+CHANNELS = 4
+DIES_PER_CHANNEL = 6
+SLOTS = 48
+MAX_HOLDING = 8
+WORDS_PER_PAGE = 128
+LANES = 8
+LANE_BITS = 39
+WORD_BITS = LANES * LANE_BITS
+
+COARSE, MIDDLE, FINE = 0, 1, 2
+PASS_NAMES = "CMF"
+
+ADDR_ID = 0x0000
+ADDR_GEOMETRY = 0x0004
+ADDR_WINDOW = 0x0008
+ADDR_STATUS = 0x000C
+ADDR_LOST_PAGES = 0x0010
+ADDR_CORRECTED = 0x0014
+ADDR_UNCORRECTABLE = 0x0018
+ADDR_UNMATCHED_STATUS = 0x001C
+ADDR_TAG_ERRORS = 0x0020
+ADDR_ERR_INJECT = 0x0024
+ADDR_HALTED = 0x0028
+ADDR_DIE_CMD = 0x002C
+ADDR_OCCUPANCY = 0x0030
+ADDR_DIE_STATE = 0x0100
+
+ID_VALUE = 0x5753_0100
+GEOMETRY_MASK = 0x001F_FDFF
+WINDOW_MASK = 0x0000_001F
+
+STATUS_CONFIG_REFUSED = 1 << 0
+STATUS_PAGE_LOST = 1 << 1
+STATUS_TAG_ERROR = 1 << 2
+STATUS_COMMAND_REFUSED = 1 << 3
+STATUS_UNMATCHED = 1 << 4
+STATUS_UNCORRECTABLE = 1 << 5
+
+CMD_RESUME = 1
+CMD_FLUSH = 2
+
+CHECK_MASKS = (
+    0x0000_3FFF,
+    0x00FF_C00F,
+    0x1F03_C0F1,
+    0xE31C_4712,
+    0x6D64_9924,
+    0xB6A9_2A40,
+    0xD8D2_3488,
+)
+
+M32 = 0xFFFF_FFFF
+
+
+@dataclass(frozen=True)
+class Geometry:
+    bits: int = 3
+    planes: int = 1
+    strings: int = 1
+    wordlines: int = 64
+    window: int = 2
+
+    @property
+    def pages_per_group(self):
+        return self.bits * self.planes
+
+    @property
+    def reserve(self):
+        return (self.strings + 1) * self.pages_per_group
+
+    def legal(self):
+        return (self.bits in (3, 4)
+                and self.planes in (1, 2)
+                and 1 <= self.strings <= 8
+                and 1 <= self.wordlines <= 2047
+                and self.strings + 1 <= self.window <= 16
+                and self.reserve <= SLOTS
+                and self.window * self.pages_per_group <= SLOTS)
+
+    def geometry_word(self):
+        return (self.bits | self.planes << 3 | self.strings << 5 | self.wordlines << 10)
+
+    def window_word(self):
+        return self.window
+
+    def with_geometry_word(self, word):
+        return replace(self,
+                       bits=word & 0x7,
+                       planes=(word >> 3) & 0x3,
+                       strings=(word >> 5) & 0xF,
+                       wordlines=(word >> 10) & 0x7FF)
+
+    def with_window_word(self, word):
+        return replace(self, window=word & 0x1F)
+
+
+RESET_GEOMETRY = Geometry()
+
+
+def config_write(current, addr, data, dies_holding):
+    """Return (configuration after the write, refused)."""
+    if addr == ADDR_GEOMETRY:
+        proposed = current.with_geometry_word(data)
+    elif addr == ADDR_WINDOW:
+        proposed = current.with_window_word(data)
+    else:
+        raise ValueError(f"not a configuration register: {addr:#06x}")
+    if dies_holding or not proposed.legal():
+        return current, True
+    return proposed, False
+
+
+def block_order(strings, wordlines, base=0):
+    order = [(COARSE, base + s) for s in range(strings)]
+    for n in range(1, wordlines):
+        for s in range(strings):
+            group = base + n * strings + s
+            order += [(COARSE, group), (MIDDLE, group - strings), (FINE, group - strings)]
+    last = base + (wordlines - 1) * strings
+    for s in range(strings):
+        order += [(MIDDLE, last + s), (FINE, last + s)]
+    return order
+
+
+def pass_order(strings, wordlines, groups):
+    """Passes of one die from group 0, in whole blocks covering at least `groups` groups."""
+    per_block = strings * wordlines
+    order = []
+    base = 0
+    while base < groups:
+        order += block_order(strings, wordlines, base)
+        base += per_block
+    return order
+
+
+def passes_possible(order, resident_groups):
+    """Passes that can run when only groups below `resident_groups` ever become resident."""
+    for index, (_, group) in enumerate(order):
+        if group >= resident_groups:
+            return index
+    return len(order)
+
+
+def unreserved_free(held, reserve):
+    free = SLOTS - sum(held)
+    return free - sum(max(0, reserve - h) for h in held if h > 0)
+
+
+def admission(held, halted, geometry):
+    """fill_admit_o for a quiet state: held pages and halted flags of the 24 dies."""
+    reserve = geometry.reserve
+    ppg = geometry.pages_per_group
+    holding = sum(1 for h in held if h > 0)
+    spare = unreserved_free(held, reserve)
+    admit = []
+    for h, stopped in zip(held, halted):
+        if h > 0:
+            within_window = h // ppg + 1 <= geometry.window
+            ok = not stopped and within_window and (h < reserve or spare > 0)
+        else:
+            ok = holding < MAX_HOLDING and spare >= reserve
+        admit.append(ok)
+    return admit
+
+
+def fill_tag(die, page, group):
+    return (die & 0x1F) | (page & 0x7) << 5 | (group & 0xFF) << 8
+
+
+def chan_tag(die_local, pass_kind, page, group, delivery, first=False, last=False,
+             uncorrectable=False):
+    return ((die_local & 0x7) | (pass_kind & 0x3) << 3 | (page & 0x7) << 5
+            | (group & 0xF) << 8 | (delivery & 1) << 12 | int(first) << 13
+            | int(last) << 14 | int(uncorrectable) << 15)
+
+
+def decode_chan_tag(tag):
+    return dict(die_local=tag & 0x7, pass_kind=(tag >> 3) & 0x3, page=(tag >> 5) & 0x7,
+                group=(tag >> 8) & 0xF, delivery=(tag >> 12) & 1, first=(tag >> 13) & 1,
+                last=(tag >> 14) & 1, uncorrectable=(tag >> 15) & 1)
+
+
+def status_word(die_local, pass_kind, group, delivery, failed=False):
+    return ((die_local & 0x7) | (pass_kind & 0x3) << 3 | (group & 0xF) << 8
+            | (delivery & 1) << 12 | int(failed) << 13)
+
+
+def status_matches(word, die_local, pass_kind, group, delivery):
+    """Reserved bits [15:14] and unused bits [7:5] take no part in the match."""
+    return (word & 0x7 == die_local and (word >> 3) & 0x3 == pass_kind
+            and (word >> 8) & 0xF == group & 0xF and (word >> 12) & 1 == delivery)
+
+
+def channel_of(die):
+    return die // DIES_PER_CHANNEL
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def encode_lane(data):
+    check = 0
+    for r, mask in enumerate(CHECK_MASKS):
+        check |= parity(data & mask) << r
+    return data | check << 32
+
+
+def lane_columns():
+    columns = []
+    for bit in range(32):
+        columns.append(sum(((mask >> bit) & 1) << r for r, mask in enumerate(CHECK_MASKS)))
+    for r in range(7):
+        columns.append(1 << r)
+    return columns
+
+
+def decode_lane(code):
+    """Return (data, corrected, uncorrectable) for one 39-bit lane."""
+    data = code & M32
+    syndrome = ((code >> 32) & 0x7F) ^ (encode_lane(data) >> 32)
+    if syndrome == 0:
+        return data, False, False
+    columns = lane_columns()
+    if parity(syndrome) and syndrome in columns:
+        bit = columns.index(syndrome)
+        if bit < 32:
+            data ^= 1 << bit
+        return data, True, False
+    return data, False, True
+
+
+def encode_word(data):
+    code = 0
+    for m in range(LANES):
+        code |= encode_lane((data >> (32 * m)) & M32) << (LANE_BITS * m)
+    return code
+
+
+def decode_word(code):
+    """Return (data, corrected lane mask, uncorrectable lane mask)."""
+    data = corrected = uncorrectable = 0
+    for m in range(LANES):
+        lane, fixed, bad = decode_lane((code >> (LANE_BITS * m)) & ((1 << LANE_BITS) - 1))
+        data |= lane << (32 * m)
+        corrected |= int(fixed) << m
+        uncorrectable |= int(bad) << m
+    return data, corrected, uncorrectable
+
+
+def err_inject_word(bit_a, bit_b, flip_a, flip_b, armed=True):
+    return (bit_a & 0x1FF) | (bit_b & 0x1FF) << 9 | int(flip_a) << 18 | int(flip_b) << 19 \
+        | int(armed) << 20
+
+
+def injection_outcome(bit_a, bit_b, flip_a, flip_b):
+    """Lanes corrected and lanes uncorrectable at every read of the word that took the flips."""
+    flips = 0
+    if flip_a:
+        flips ^= 1 << bit_a
+    if flip_b:
+        flips ^= 1 << bit_b
+    corrected = uncorrectable = 0
+    for m in range(LANES):
+        count = bin((flips >> (LANE_BITS * m)) & ((1 << LANE_BITS) - 1)).count("1")
+        if count == 1:
+            corrected |= 1 << m
+        elif count == 2:
+            uncorrectable |= 1 << m
+    return corrected, uncorrectable
+
+
+def mix32(value):
+    x = value & M32
+    x ^= x >> 16
+    x = (x * 0x7FEB352D) & M32
+    x ^= x >> 15
+    x = (x * 0x846CA68B) & M32
+    x ^= x >> 16
+    return x
+
+
+def page_lane(die, epoch, group, page, word, lane):
+    seed = (die * 0x0100_0193 + epoch * 0x85EB_CA6B + group * 0xC2B2_AE35
+            + page * 0x27D4_EB2F + word * 0x1656_67B1 + lane * 0x9E37_79B9)
+    return mix32(seed)
+
+
+def page_word(die, epoch, group, page, word):
+    """Data of one word of a page, as the testbench's bridge writes it and its channels expect it."""
+    return sum(page_lane(die, epoch, group, page, word, m) << (32 * m) for m in range(LANES))
