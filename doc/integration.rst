@@ -30,9 +30,9 @@ Deliverables
    * - pin order
      - the sequence of pins on the south and west edges, which the layout scripts read
 
-Each view is built by the project's Makefile from a clean checkout and the installed tools. The kit provides the SRAMs as
-abstract views with typical timing only, so every timing and power figure that rests on them is an
-estimate.
+Each view is built by the project's Makefile from a clean checkout and the installed tools. The kit
+provides the SRAMs as abstract views with typical timing only, so every timing and power figure that
+rests on them is an estimate.
 
 
 Clocks
@@ -64,9 +64,9 @@ alone keep resident pages.
 Scan
 ====
 
-The block has twelve chains, from scan_in_i[11:0] to scan_out_o[11:0], whose lengths are within 5% of
-each other. All chain ports are on the west edge. Shift runs on scan_clk with scan_mode_i and scan_en_i
-both high. In func the chip must hold both at 0.
+The block has twelve chains, from scan_in_i[11:0] to scan_out_o[11:0]. All chain ports are on the west
+edge. Shift runs on scan_clk with scan_mode_i and scan_en_i both high. In func the chip must hold both
+at 0.
 
 The chains cross between clock trees through lockup latches, so one scan_clk serves every chain. The
 synchronizer stages are not on a chain. The SRAM chip enables are forced low while scan_mode_i is high,
@@ -77,13 +77,14 @@ a timing mode of the block.
 Power
 =====
 
-The block has one supply, VDD, and ground, VSS. Its power pins are on M9, the top layer of its power mesh.
-Signals use M1 to M7 and the mesh takes M8 and M9, so the chip cannot route signals across the block.
+The block has one supply, VDD, and ground, VSS. Its power pins are on M9, the top layer of its power
+mesh. Signals use M1 to M7 and the mesh takes M8 and M9, so the chip cannot route signals across the
+block.
 
-The static IR-drop target of the block is met from feed points on the mesh that stand for the chip's
+The static IR drop of the block is measured from feed points on the mesh that stand for the chip's
 bumps. The drop in the chip's own grid up to those points adds to the block's, so the chip must keep
-its share outside the block's target. The analysis takes 3.5 mW for each 2048 x 39 SRAM and 0.5 mW for
-each 64 x 28 SRAM, on top of the standard-cell power of the sustained workload.
+its share outside the block's target. The SRAM power taken for the analysis is given in the
+specification.
 
 
 Port environment

@@ -12,8 +12,8 @@ level, and the pass-select loop and the bank buses would cross any partition bou
 cycle.
 
 
-Normal operation
-================
+Operation
+=========
 
 A page arrives at the fill port as 128 beats of 256 bits, word 0 first, with a tag that names its die
 and its place in that die's program order. ``wsq_fill_if`` registers each beat, encodes it into a
@@ -156,18 +156,14 @@ slot, because a freed slot can be allocated and its descriptor written in the ne
 Release and failure
 -------------------
 
-``wsq_release`` matches every status word to the outstanding pass of the die that it names. The die,
-pass, low four bits of the group sequence number and the delivery number must all agree. A status word
-that matches no outstanding pass is dropped and counted.
+``wsq_release`` matches every status word to the outstanding pass of the die that it names, by the
+fields and outcomes given in the interface document. A good status ends the pass, and the die's next
+pass may start. On a good fine status the group's slots are returned by a walk along its links in the
+descriptor table.
 
-A good status ends the pass, and the die's next pass may start. On a good fine status the group's slots
-are returned by a walk along its links in the descriptor table.
-
-A failed status halts the die. The die issues no further pass, its pages stay resident, its halted
-flag is set and the failed pass and group are recorded. While the die is halted its admission bit is
-low. Software then either resumes the die, which issues the failed pass again, or flushes it. A flush
-frees every slot of the die in complete and open groups, drops its reservation, clears its halted flag
-and restarts its program order at the start of a block with group 0.
+A failed status halts the die with its pages kept. Software then either resumes the die, which issues
+the failed pass again, or flushes it, which frees the die's slots and restarts its program order at the
+start of a block with group 0.
 
 The delivery number is one bit per die. It is 0 after rst_core_n and after a flush, and toggles each
 time a pass is issued again after a channel reset or a resume.
@@ -342,7 +338,7 @@ constrained by ``set_max_delay -ignore_clock_latency`` at the smaller period of 
 Floorplan
 =========
 
-The outline is a rectangle of about 2.2:1 with the long edge to the south. Its size is derived under
+The outline is a rectangle with its long edge to the south. Its size and aspect ratio are derived under
 `Outline`_.
 
 The 24 bank SRAMs stand upright in one row along the north edge, banks 0, 1 and 2 from west to east and
@@ -397,9 +393,9 @@ word, the fill pipeline and the register file.
 Scan
 ====
 
-Every flop is a scan flop except the stages of ``wsq_rst_sync`` and ``wsq_sync_bit``. Twelve chains are
-stitched by location after the first global placement, in the order of the clock tree's leaf clusters,
-and their lengths stay within 5% of each other. A DLLx1 lockup latch is placed wherever a chain passes
+Every flop is a scan flop except the stages of ``wsq_rst_sync`` and ``wsq_sync_bit``. The twelve
+chains are stitched by location after the first global placement, in the order of the clock tree's leaf
+clusters. A DLLx1 lockup latch is placed wherever a chain passes
 from one tree to another, because the insertion delays of the trees differ by up to a few hundred
 picoseconds under scan_clk. Chains start and end at the west edge. scan_out_o is tied low in the RTL
 and connected when the chains are stitched.
@@ -416,11 +412,11 @@ The core area is
    A = (standard cells + taps + 24 x 3387 um2 + 2 x 87.8 um2) / 0.62
 
 with the standard-cell area taken at RTL freeze. A 2048 x 39 SRAM is 20.33 x 166.6 um (3387 um2) and a
-64 x 28 SRAM is 14.63 x 6.0 um (87.8 um2). The SRAMs alone take 81,464 um2. The plan's estimate of
-16,000 um2 for cells and taps gives A = 157,200 um2. At 2.2:1 that is a core of about 588 x 267 um,
-which leaves about 100 um under the 166.6 um SRAM row for the logic strip. These figures are estimates.
-The first synthesis replaces the cell area, and the outline is fixed from the formula at RTL freeze. The
-core is never narrower than the SRAM row.
+64 x 28 SRAM is 14.63 x 6.0 um (87.8 um2), so the SRAMs alone take 81,464 um2. The estimate of 16,000
+um2 for cells and taps gives A = 157,200 um2. At an aspect ratio of 2.2:1 that is a core of about
+588 x 267 um, which leaves about 100 um under the 166.6 um SRAM row for the logic strip. These figures
+are estimates. The first synthesis replaces the cell area, and the outline is fixed from the formula at
+RTL freeze. The core is never narrower than the SRAM row.
 
 SRAM row
 --------
@@ -498,8 +494,8 @@ carried on its own wires instead of in header beats. Each channel takes one word
 
 Pass select can grant one word every cycle, three times the need. A fill write takes one bank for one
 core cycle in two at most, so reads keep every other cycle of that bank and every cycle of the others.
-Every page is read three times, so the sustained fill rate needed is one word per
-nine core cycles, well within the fill port's one word per two core cycles.
+Every page is read three times, so the sustained fill rate needed is one word per nine core cycles,
+well within the fill port's one word per two core cycles.
 
 Pass-select loop
 ----------------

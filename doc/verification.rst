@@ -180,10 +180,10 @@ Sign-off checks
 
 The sign-off command is configured in signoff/. It runs the testbench on the RTL and the netlists,
 coverage and mutants, equivalence, clock-domain crossings, setup and hold in every mode at the slow and
-fast corners with extracted parasitics and the derates, port budgets and skew at the port registers, slew,
-capacitance and fanout, placement, routing, antennas, the power grid and static IR drop, and DRC and
-LVS. The project writes no copy, wrapper or test of these checks. Every miss stands in signoff/pending
-with its figure until it is closed.
+fast corners with extracted parasitics and the derates, port budgets and skew at the port registers,
+slew, capacitance and fanout, placement, routing, antennas, the power grid and static IR drop, and DRC
+and LVS. The project writes no copy, wrapper or test of these checks. Every miss stands in
+signoff/pending with its figure until it is closed.
 
 CI runs the lock, design and testbench checks with mutants, the flow at full size through detailed
 routing, the early check on the placed design, the floorplan check script, and the equivalence proof of
