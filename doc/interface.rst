@@ -343,8 +343,9 @@ word leaves as four consecutive beats, bits [63:0] first. The die with index d w
      - uncorrectable, set on all four beats of a word in which a lane had a double error
 
 The passes of one die follow the pass order of the specification, and each pass sends its pages and
-words in order. Words of different dies on one channel may
-interleave word by word, and their order is free. A word's four beats are never split.
+words in order. The delivery number is defined with the release rules of the specification. Words of
+different dies on one channel may interleave word by word, and their order is free. A word's four beats
+are never split.
 
 The controller must answer every delivery with one status word, after its last beat. For a repeat of a
 pass that it has already received whole, it answers again without programming again.
@@ -442,7 +443,7 @@ The next request may start once reg_ack_o is low. Unmapped addresses read as 0 a
      - LOST_PAGES
      - RO
      - 0
-     - pages abandoned by a reset
+     - pages abandoned by rst_fab_n
    * - 0x0014
      - CORRECTED
      - RO
@@ -536,7 +537,7 @@ An illegal or refused write changes nothing and sets STATUS[0]. The reset values
    * - [0]
      - a GEOMETRY or WINDOW write refused
    * - [1]
-     - a page lost to a reset
+     - a page abandoned by rst_fab_n
    * - [2]
      - a fill tag error
    * - [3]
@@ -625,8 +626,8 @@ resets may be released in any order.
      - All core state is cleared, the configuration included, and every slot is freed, so resident
        pages are lost. Both sides of every channel and status FIFO are cleared, and the core side of the
        register handshake. The fab side drops the page in progress and then accepts and drops beats
-       until a beat with fill_first_i. Status words that arrive afterwards for passes issued before the
-       reset match no pass and are dropped and counted.
+       until a beat with fill_first_i. Status words for passes issued before the reset are dropped and
+       counted while they match no pass in flight.
    * - rst_chan_n
      - Both sides of every channel and status FIFO are cleared. In the core, the credits of every
        channel go to 0, reload drops the words in flight for the channels, and the outstanding pass of
@@ -653,7 +654,7 @@ a release, a port stays closed until both sides are out of reset and have seen e
    * - stat_ready_o
      - channel or core domain in reset
    * - reg_ack_o
-     - register or core domain in reset, and never rises there
+     - register or core domain in reset
 
 
 Concurrent requests
@@ -690,7 +691,7 @@ Concurrent requests
        order. After a resume, a status word of the failed delivery does not match the new delivery
        number.
    * - flush and a fill of that die
-     - The flush is refused while a page of the die is being filled.
+     - Refused while a page of the die is being filled, STATUS[3] set.
 
 
 Outcomes not specified
