@@ -116,8 +116,8 @@ module wsq_chan_fifo (
     end
   end
 
-  assign active_o = active_q;
-  assign credit_o = credit_q;
+  assign active_o = active_q & ~core_clear;
+  assign credit_o = credit_q & ~core_clear;
 
   // chan side: clear handshake
   always_ff @(posedge chan_clk) begin

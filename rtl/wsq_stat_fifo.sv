@@ -126,7 +126,7 @@ module wsq_stat_fifo (
     );
   end
 
-  assign rd_valid_o = active_q & (rd_gray_q != wr_gray_core);
+  assign rd_valid_o = active_q & ~core_clear & (rd_gray_q != wr_gray_core);
   assign rd_data_o = word[rd_bin_q[1:0]];
   assign pop = rd_pop_i & rd_valid_o;
   assign rd_bin_next = rd_bin_q + 3'd1;
