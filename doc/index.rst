@@ -6,8 +6,11 @@ wsq is a write-sequencer slice of the SSD controller in ASAP7. It buffers TLC an
 dies on four channels in 192 KiB and sends each page to its die for the coarse, middle and fine program
 passes, with a 1.11 GHz core clock.
 
-* `Specification <specification.rst>`_: operation, units, clocks, floorplan and derived sizes
-* `Interface <interface.rst>`_: ports, protocols, registers, resets and concurrent requests
-* `Integration notes <integration.rst>`_: views, clocks, resets, scan and power for the chip
-* `Verification plan <verification.rst>`_: reference model, testbench, models and checks
-* `Design review <design_review.rst>`_: findings on the plan, their fixes and coverage
+* The `specification <specification.rst>`_ gives the operation, units, clocks, floorplan and derived
+  sizes.
+* The `interface <interface.rst>`_ gives the ports, protocols, registers, resets and the outcome of
+  concurrent requests.
+* The `integration notes <integration.rst>`_ give the views, clocks, resets, scan and power for the chip.
+* The `verification plan <verification.rst>`_ lists the reference model, testbench runs, models and
+  checks.
+* The `design review <design_review.rst>`_ lists the findings on the plan, their fixes and coverage.

@@ -408,7 +408,8 @@ The register port uses a four-phase handshake:
 3. The host drops reg_req_i.
 4. The block drops reg_ack_o.
 
-The next request may start once reg_ack_o is low. Unmapped addresses read as 0 and ignore writes.
+The next request may start once reg_ack_o is low. Writes to RO registers have no effect. Unmapped
+addresses read as 0 and ignore writes.
 
 .. list-table:: Register map
    :header-rows: 1
