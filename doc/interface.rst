@@ -270,10 +270,11 @@ Pin order
 =========
 
 Buses are placed from bit 0 at the west end of the south edge. From west to east the south edge carries
-the fill port, then fab_clk and core_clk side by side, then channel 0 with status 0, channel 1 with
-status 1, channel 2 with status 2 and channel 3 with status 3, with chan_clk among the channel groups.
-The west edge carries the register port, the scan port, the resets, reg_clk and scan_clk. The
-pin-order file that the layout scripts read is the exact sequence and is delivered with the block.
+the fill port, then fab_clk and core_clk side by side, then channel 0 with status 0 and channel 1 with
+status 1, then chan_clk, then channel 2 with status 2 and channel 3 with status 3. The west edge
+carries, from north to south, the register port, the scan port, the resets, reg_clk and scan_clk, all
+below the SRAM row. The pin-order file that the layout scripts read gives the exact sequence and is
+delivered with the block.
 
 
 Fill port
