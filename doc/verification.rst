@@ -18,7 +18,7 @@ arithmetic, the legality rules of GEOMETRY and WINDOW, the encoding of tags and 
 SEC-DED behaviour seen at the ports. Its own tests run under pytest. It writes the expectation files in
 tests/cases/ that the testbench reads, and each generated file names its generator.
 
-Status: planned.
+Status: in the repository.
 
 
 Testbench
@@ -114,14 +114,14 @@ Unit tests
      - in the repository
    * - SEC-DED encoder and decoder
      - every single-bit error and sampled double-bit errors in every lane
-     - planned
+     - in the repository
    * - channel and status FIFOs
      - order and throughput at random clock ratios, with resets on either side at random times, and no
        word duplicated, reordered or invented after a clear
-     - planned
+     - in the repository
    * - fill interface and transfer
      - beat order, the hold of a first beat whose die is not admitted, and dropping until a first beat
-     - planned
+     - in the repository
    * - reload latency
      - grant to FIFO write for an uncontended grant, failing above seven core cycles
      - planned
