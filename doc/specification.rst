@@ -42,7 +42,7 @@ string across the planes, so a group holds B x P pages (ppg), where B is the num
 
 Every word is stored as 312 bits in eight lanes of a Hsiao (39,32) code. Lane m (m = 0 to 7) carries
 data bits [32m+31:32m] and occupies encoded bits [39m+38:39m]. Within a lane, bits [31:0] are the data
-and bits [38:32] are check bits 0 to 6. Check bit r is the even parity of the lane's data bits selected
+and bits [38:32] are check bits 0 to 6. Check bit r is the exclusive OR of the lane's data bits selected
 by its mask. Macro m of a bank stores lane m.
 
 .. list-table::
