@@ -611,9 +611,9 @@ Limits
 The delivery number is one bit, so it tells apart only consecutive deliveries of a pass. A status word
 of delivery k that the controller still holds after two channel resets matches delivery k + 2. If it
 arrives after delivery k + 2 has been sent, it is taken as the status of that delivery, and the
-controller's own answer to delivery k + 2 is then dropped and counted as unmatched. A status word held across rst_core_n can likewise match the first delivery
-of the same die, pass and group after the reset, because the group count and the delivery number
-restart at 0.
+controller's own answer to delivery k + 2 is then dropped and counted as unmatched. A status word held
+across rst_core_n can likewise match the first delivery of the same die, pass and group after the reset,
+because the group count and the delivery number restart at 0.
 
 The group sequence number in the channel tag and the status word has four bits. Matching stays
 unambiguous because a die holds at most 16 groups.
