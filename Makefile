@@ -1,0 +1,113 @@
+DESIGN_NAME := wsq
+NUM_THREADS ?= 8
+BUILD ?= build/flow/$(DESIGN_NAME)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# sources
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+endif
+SDC_FILE ?= constraints/wsq_func.sdc
+
+# kit views
+# SS only: placement is judged at the slow corner. The fakeram views are typical-only.
+VT_FLAVOURS := LVT SLVT
+LIB_FILES := $(foreach vt,$(VT_FLAVOURS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(LIB_DIR)/fakeram7_2048x39.lib $(LIB_DIR)/fakeram7_64x28.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+# DFFHQx4 has no scan twin. Scan flops and clock gates come only from the scan swap and the RTL.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF* ICG* DFFASRHQN*
+
+export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES DONT_USE_CELLS SYNTH_DONT_USE_CELLS
+export DESIGN_NAME NUM_THREADS SDC_FILE
+export DESIGN_TOP := $(DESIGN_NAME)
+export SYNTH_LIB_FILES := $(LIB_FILES)
+export RESULTS_DIR := $(BUILD)
+export NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
+export SYNC_WRAPPERS := $(BUILD)/synth/sync_wrappers.txt
+
+include tools/tools.mk
+-include formal/model.mk
+
+STAMP := python3 scripts/stamp.py
+LOG = $(BUILD)/logs
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+
+.PHONY: all synth floorplan pdn scan place report picture check-floorplan test ci model clean versions FORCE
+all: place
+
+# synthesis
+synth: $(NETLIST)
+$(BUILD)/synth.sum: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) tools/synth.tcl -- $(LIB_FILES) $(SYNTH_DONT_USE_CELLS)
+$(NETLIST): $(BUILD)/synth.sum
+	@mkdir -p $(LOG)
+	$(SYNTH_CMD) $(BUILD)/synth $(SDC_FILE) $(RTL_FILES) > $(LOG)/1_synth.log 2>&1 || (tail -20 $(LOG)/1_synth.log; exit 1)
+	@grep -h "FLOW-040" $(LOG)/1_synth.log
+
+# layout stages
+floorplan: $(BUILD)/2_1_floorplan.odb
+$(BUILD)/floorplan.sum: $(NETLIST) FORCE
+	@$(STAMP) $@ $(NETLIST) $(SDC_FILE) $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt -- $(LIB_FILES) $(DONT_USE_CELLS)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.sum
+	$(LAYOUT_CMD) -log $(LOG)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
+
+pdn: $(BUILD)/2_2_pdn.odb
+$(BUILD)/pdn.sum: $(BUILD)/2_1_floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/2_1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl
+$(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.sum
+	$(LAYOUT_CMD) -log $(LOG)/2_2_pdn.log flow/pdn.tcl > /dev/null
+
+scan: $(BUILD)/2_3_scan.odb
+$(BUILD)/scan.sum: $(BUILD)/2_2_pdn.odb FORCE
+	@$(STAMP) $@ $(BUILD)/2_2_pdn.odb $(SYNC_WRAPPERS) $(FLOW_COMMON) flow/scan_swap.tcl
+$(BUILD)/2_3_scan.odb: $(BUILD)/scan.sum
+	$(LAYOUT_CMD) -log $(LOG)/2_3_scan.log flow/scan_swap.tcl > /dev/null
+
+place: $(BUILD)/3_place.odb
+$(BUILD)/place.sum: $(BUILD)/2_3_scan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/2_3_scan.odb $(SDC_FILE) $(FLOW_COMMON) flow/place.tcl
+$(BUILD)/3_place.odb: $(BUILD)/place.sum
+	$(LAYOUT_CMD) -log $(LOG)/3_place.log flow/place.tcl > /dev/null
+
+report: $(BUILD)/reports/place.txt
+$(BUILD)/report.sum: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_place.odb $(SDC_FILE) $(FLOW_COMMON) flow/report.tcl
+$(BUILD)/reports/place.txt: $(BUILD)/report.sum
+	$(LAYOUT_CMD) -log $(LOG)/3_report.log flow/report.tcl > /dev/null
+
+# picture of the placed design
+picture: runs/wsq_placed.png
+runs/wsq_placed.png: $(BUILD)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ DEF_FILE=$< openroad -exit -no_splash flow/picture.tcl > $(LOG)/picture.log 2>&1
+
+check-floorplan: $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --pins flow/pin_order.txt --lef $(ADDITIONAL_LEFS)
+
+test: ci
+ci:
+	signoff run signoff/wsq.toml --only lock,design,bench
+	$(MAKE) place report
+	signoff run signoff/wsq.toml --early $(BUILD)/3_place.def --out build/signoff/early
+	$(MAKE) check-floorplan
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,182 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+rc_setup
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+set banks {}
+set descriptors {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  switch -- [$master getName] \
+    $::bank_master {lappend banks [$inst getName]} \
+    $::desc_master {lappend descriptors [$inst getName]}
+}
+if {[llength $banks] != 24 || [llength $descriptors] != 2} {
+  error "expected 24 $::bank_master and 2 $::desc_master, found [llength $banks] and [llength $descriptors]"
+}
+
+set bank_cell [[ord::get_db] findMaster $::bank_master]
+set macro_width [expr {double([$bank_cell getWidth]) / $dbu}]
+set macro_height [expr {double([$bank_cell getHeight]) / $dbu}]
+set row_width [expr {24 * $macro_width + 12 * $::bank_channel + 11 * $::bank_gap}]
+
+# outline
+# Taps are estimated for the rows of the logic strip at one per tap distance in each row, then the
+# outline is worked out again with them.
+set tap_cell [[ord::get_db] findMaster $::tap_master]
+set tap_area [expr {double([$tap_cell getWidth]) * [$tap_cell getHeight] / ($dbu * $dbu)}]
+set taps_area 0.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set core_area [expr {($cell_area + $taps_area + $macro_area) / $::core_utilization}]
+  set core_width [expr {max(sqrt($::core_aspect * $core_area), $row_width)}]
+  set core_height [expr {$core_area / $core_width}]
+  set strip_rows [expr {int(($core_height - $macro_height) / $::row_height)}]
+  set taps_area [expr {$strip_rows * (ceil($core_width / $::tap_distance) + 2) * $tap_area}]
+}
+set core_width [expr {ceil($core_width / $::site_width) * $::site_width}]
+set core_height [expr {ceil($core_height / $::row_height) * $::row_height}]
+puts [format "outline: cells %.1f um2, taps %.1f um2 (estimate), macros %.1f um2" $cell_area $taps_area $macro_area]
+puts [format "outline: core %.3f x %.3f um, macro row %.2f um" $core_width $core_height $row_width]
+
+set core_lx $::core_margin
+set core_ly $::core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $::core_margin}]
+set die_uy [expr {$core_uy + $::core_margin}]
+initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy] -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# bank macros by hierarchy
+# Each name is cut at the shallowest level that splits the 24 macros into three groups of eight.
+# Groups in natural order are banks 0 to 2, and the lanes within a bank follow the same order.
+proc natural_key {name} {
+  set key ""
+  foreach token [regexp -all -inline {\d+|\D+} $name] {
+    if {[string is digit $token]} {
+      set token [string repeat 0 [expr {8 - [string length $token]}]]$token
+    }
+    append key $token
+  }
+  return $key
+}
+proc natural_sort {names} {
+  set keyed {}
+  foreach name $names {
+    lappend keyed [list [natural_key $name] $name]
+  }
+  return [lmap pair [lsort -index 0 $keyed] {lindex $pair 1}]
+}
+set bank_groups {}
+for {set depth 1} {$depth < 8} {incr depth} {
+  set groups [dict create]
+  foreach name $banks {
+    dict lappend groups [join [lrange [split $name .] 0 [expr {$depth - 1}]] .] $name
+  }
+  if {[dict size $groups] == 3 && [lsort -unique [lmap {key members} $groups {llength $members}]] == 8} {
+    set bank_groups [lmap key [natural_sort [dict keys $groups]] {natural_sort [dict get $groups $key]}]
+    break
+  }
+}
+if {$bank_groups eq {}} {
+  error "bank macros do not split by hierarchy into three banks of eight"
+}
+
+# macro row along the north edge
+# The flipped orientations put the clock pin near the strip. The row is kept flush with the west
+# core edge unless both leftover strips can take rows of the least tapped width.
+set spare [expr {$core_width - $row_width}]
+if {$spare / 2 >= $::min_row_width} {
+  set row_lx [expr {$core_lx + $spare / 2}]
+} else {
+  set row_lx $core_lx
+}
+# The pins sit 0.060 um from the LEF origin edge, so after the flip the macro bottom is set so
+# that every pin lies on an M4 track (offset 0.012, pitch 0.048).
+set pin_offset 0.060
+set track_offset 0.012
+set track_pitch 0.048
+set pin_y [expr {$core_uy - $pin_offset}]
+set pin_y [expr {$track_offset + floor(($pin_y - $track_offset) / $track_pitch + 1e-9) * $track_pitch}]
+set row_ly [expr {$pin_y + $pin_offset - $macro_height}]
+
+set pair_pitch [expr {2 * $macro_width + $::bank_channel + $::bank_gap}]
+set pair 0
+set bank_index 0
+foreach group $bank_groups {
+  set lane 0
+  foreach name $group {
+    set pair_x [expr {$row_lx + $pair * $pair_pitch}]
+    if {$lane % 2 == 0} {
+      place_macro -macro_name $name -location [list $pair_x $row_ly] -orientation R180 -exact
+    } else {
+      set x [expr {$pair_x + $macro_width + $::bank_channel}]
+      place_macro -macro_name $name -location [list $x $row_ly] -orientation MX -exact
+      incr pair
+    }
+    puts "bank $bank_index lane $lane: $name"
+    incr lane
+  }
+  incr bank_index
+}
+set row_ux [expr {$row_lx + $row_width}]
+
+# keep-outs in the pin channels, the gaps and narrow side strips
+set halo $::macro_halo
+for {set pair 0} {$pair < 12} {incr pair} {
+  set west [expr {$row_lx + $pair * $pair_pitch + $macro_width}]
+  create_blockage -region [list $west [expr {$row_ly - $halo}] [expr {$west + $::bank_channel}] $core_uy]
+  if {$pair < 11} {
+    set back [expr {$west + $::bank_channel + $macro_width}]
+    create_blockage -region [list $back [expr {$row_ly - $halo}] [expr {$back + $::bank_gap}] $core_uy]
+  }
+}
+if {$row_lx > $core_lx && $row_lx - $core_lx < $::min_row_width} {
+  create_blockage -region [list $core_lx $row_ly $row_lx $core_uy]
+}
+if {$core_ux > $row_ux && $core_ux - $row_ux < $::min_row_width} {
+  create_blockage -region [list $row_ux $row_ly $core_ux $core_uy]
+}
+
+# descriptor macros in the middle of the strip
+# Pins face each other across the space between them, where pass select is placed.
+set desc_cell [[ord::get_db] findMaster $::desc_master]
+set desc_width [expr {double([$desc_cell getWidth]) / $dbu}]
+set desc_height [expr {double([$desc_cell getHeight]) / $dbu}]
+set centre_x [expr {($core_lx + $core_ux) / 2}]
+set desc_y [expr {($core_ly + $row_ly - $desc_height) / 2}]
+set desc_y [expr {floor($desc_y / $track_pitch) * $track_pitch}]
+lassign [natural_sort $descriptors] desc_west desc_east
+place_macro -macro_name $desc_west -exact -orientation MY \
+  -location [list [expr {$centre_x - $::desc_spacing / 2 - $desc_width}] $desc_y]
+place_macro -macro_name $desc_east -exact -orientation R0 \
+  -location [list [expr {$centre_x + $::desc_spacing / 2}] $desc_y]
+
+# rows and taps
+tapcell -distance $::tap_distance -tapcell_master $::tap_master -endcap_master $::tap_master \
+  -halo_width_x $halo -halo_width_y $halo -row_min_width $::min_row_width
+
+source [file join [file dirname [info script]] pins.tcl]
+
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+save_stage 2_1_floorplan

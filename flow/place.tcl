@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 2_3_scan
+
+global_placement -timing_driven -density $::place_density
+save_stage 3_1_global
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+# buffer_ports leaves out inputs under case analysis, and both scan controls switch in use.
+foreach port {scan_en_i scan_mode_i} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+repair_design -case_ports
+repair_tie_fanout -separation 1
+
+# legal placement
+detailed_placement -max_displacement $::max_displacement
+improve_placement
+check_placement -verbose
+
+save_stage 3_place

@@ -1,0 +1,42 @@
+# floorplan
+set ::core_utilization 0.62
+set ::core_aspect 2.2
+set ::core_margin 2.16
+set ::row_height 0.27
+set ::site_width 0.054
+
+# bank macro row
+set ::bank_master fakeram7_2048x39
+set ::bank_channel 6.0
+set ::bank_gap 1.0
+set ::macro_halo 1.08
+set ::min_row_width 14.0
+
+# descriptor macros
+set ::desc_master fakeram7_64x28
+set ::desc_spacing 10.0
+
+# taps
+set ::tap_master TAPCELL_ASAP7_75t_L
+set ::tap_distance 25
+
+# pins
+set ::pin_layer(south) M5
+set ::pin_layer(west) M4
+
+# routing
+set ::signal_layers M2-M7
+set ::clock_layers M4-M7
+
+# power grid
+set ::rail_width 0.018
+set ::strap(M5) {width 0.12 pitch 10.8 offset 2.7}
+set ::strap(M6) {width 0.288 pitch 10.8 offset 2.7}
+set ::strap(M7) {width 0.544 pitch 21.6 offset 5.4}
+set ::strap(M8) {width 1.6 pitch 10.8 offset 2.7}
+set ::strap(M9) {width 1.6 pitch 10.8 offset 2.7}
+set ::macro_strap(M5) {width 0.12 pitch 2.7 offset 0.675}
+
+# placement
+set ::place_density 0.70
+set ::max_displacement 20
