@@ -4,9 +4,6 @@
 Data columns are 32 of the 35 weight-3 columns of seven check bits, taken in
 lexicographic order, less three columns chosen so that every row carries 13 or
 14 ones. Check bit r is the unit column r.
-
-    hsiao_matrix.py table    write the matrix table (hsiao_matrix.txt)
-    hsiao_matrix.py check F  compare the masks in an RTL file with the matrix
 """
 
 import itertools
@@ -73,4 +70,4 @@ if __name__ == "__main__":
     elif len(sys.argv) == 3 and sys.argv[1] == "check":
         sys.exit(check(sys.argv[2]))
     else:
-        sys.exit(__doc__)
+        sys.exit("usage: hsiao_matrix.py table | check FILE")
