@@ -183,7 +183,7 @@ module wsq_die_engine
   assign load_o = load | (state_q == RESTART) | restart;
   assign load_new_o = first_load_q;
   assign load_valid_o = advance;
-  assign load_bank_o = bank_onehot(ptr_slot_q);
+  assign load_bank_o = bank_onehot(ptr_slot_q[5:4]);
   assign load_addr_o = {ptr_slot_q[3:0], ptr_word_q};
   assign load_meta_o = {last_word, ptr_word_q == 7'd0, delivery_q, group_q[3:0], ptr_page_q, pass_q, DIE_IN_CHANNEL};
 
@@ -397,6 +397,6 @@ module wsq_die_engine
   assign delivery_o = delivery_q;
   assign head_slot_o = ring_q[group_q[3:0]];
   assign halted_o = state_q == HALT;
-  assign reading_bank_o = (state_q == SEND) ? bank_onehot(ptr_slot_q) : 3'b000;
+  assign reading_bank_o = (state_q == SEND) ? bank_onehot(ptr_slot_q[5:4]) : 3'b000;
 
 endmodule

@@ -94,6 +94,11 @@ module wsq_pass_select
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       chan_ok[c] = ~credit_init_q[c] & chan_active_i[c] & (credit_q[c] != 3'd0);
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
       chan_granted[c] = 1'b0;
       for (int e = 0; e < N_ENGINES; e++) begin
         if (engine_channel(e, N_ENGINES) == 2'(c)) begin

@@ -67,8 +67,8 @@ package wsq_pkg;
   localparam logic [3:0] RESET_PAGES_PER_GROUP = 4'd3;
   localparam logic [5:0] RESET_RESERVE = 6'd6;
 
-  function automatic logic [2:0] bank_onehot(input logic [SLOT_WIDTH-1:0] slot);
-    return 3'b001 << slot[5:4];
+  function automatic logic [2:0] bank_onehot(input logic [1:0] bank);
+    return 3'b001 << bank;
   endfunction
 
   // engines below 24 - n_engines serve the die pair (2e, 2e+1), the rest one die each

@@ -109,6 +109,7 @@ module wsq_reg_if
   logic                  command;
   logic [4:0]            command_die;
   logic [1:0]            command_op;
+  logic                  command_halted;
   logic                  command_ok;
 
   logic [4:0]            state_die;
@@ -219,12 +220,16 @@ module wsq_reg_if
       REG_HALTED: read_value = {8'd0, halted_i};
       REG_OCCUPANCY: read_value = {20'd0, holding_count_i, 2'd0, free_count_i};
       default: begin
-        if ((addr_q[15:7] == REG_DIE_STATE[15:7]) & (addr_q[1:0] == 2'd0) & (state_die < 5'(NUM_DIES))) begin
-          read_value = {15'd0,
-                        halted_i[state_die] ? group_i[8*state_die +: 8] : 8'd0,
-                        halted_i[state_die] ? pass_i[2*state_die +: 2] : 2'd0,
-                        halted_i[state_die],
-                        held_i[6*state_die +: 6]};
+        if ((addr_q[15:7] == REG_DIE_STATE[15:7]) & (addr_q[1:0] == 2'd0)) begin
+          for (int d = 0; d < NUM_DIES; d++) begin
+            if (state_die == 5'(d)) begin
+              read_value = {15'd0,
+                            halted_i[d] ? group_i[8*d +: 8] : 8'd0,
+                            halted_i[d] ? pass_i[2*d +: 2] : 2'd0,
+                            halted_i[d],
+                            held_i[6*d +: 6]};
+            end
+          end
         end
       end
     endcase
@@ -330,8 +335,16 @@ module wsq_reg_if
   assign command = (state_q == ACCESS) & write_q & (addr_q == REG_DIE_CMD);
   assign command_die = wdata_q[4:0];
   assign command_op = wdata_q[9:8];
-  assign command_ok = (command_die < 5'(NUM_DIES))
-                    & halted_i[command_die]
+  always_comb begin
+    command_halted = 1'b0;
+    for (int d = 0; d < NUM_DIES; d++) begin
+      if (command_die == 5'(d)) begin
+        command_halted = halted_i[d];
+      end
+    end
+  end
+
+  assign command_ok = command_halted
                     & ((command_op == CMD_RESUME)
                       | ((command_op == CMD_FLUSH) & ~(fill_busy_i & (fill_die_i == command_die))));
   assign command_refused = command & ~command_ok;

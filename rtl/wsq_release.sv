@@ -50,6 +50,11 @@ module wsq_release
   logic [1:0]            pick;
   logic                  pick_ok;
   logic [4:0]            die;
+  logic [1:0]            die_pass;
+  logic [3:0]            die_group;
+  logic                  die_delivery;
+  logic [SLOT_WIDTH-1:0] die_head;
+  logic                  die_await;
   logic                  match;
 
   // next channel with a status word, round robin from turn_q
@@ -66,8 +71,28 @@ module wsq_release
 
   assign die = 5'(chan_q * DIES_PER_CHANNEL) + {2'b00, status_q[2:0]};
 
+  // outstanding pass of the named die
+  always_comb begin
+    die_pass = '0;
+    die_group = '0;
+    die_delivery = 1'b0;
+    die_head = '0;
+    die_await = 1'b0;
+    for (int d = 0; d < NUM_DIES; d++) begin
+      if (die == 5'(d)) begin
+        die_pass = pass_i[2*d +: 2];
+        die_group = group_i[8*d +: 4];
+        die_delivery = delivery_i[d];
+        die_head = head_slot_i[SLOT_WIDTH*d +: SLOT_WIDTH];
+      end
+      if (die_q == 5'(d)) begin
+        die_await = await_i[d];
+      end
+    end
+  end
+
   assign match = die_ok_q
-               & await_i[die_q]
+               & die_await
                & (sig_pass_q == status_q[4:3])
                & (sig_group_q == status_q[11:8])
                & (sig_delivery_q == status_q[12]);
@@ -99,10 +124,10 @@ module wsq_release
         FETCH: begin
           die_q <= die;
           die_ok_q <= status_q[2:0] < 3'(DIES_PER_CHANNEL);
-          sig_pass_q <= pass_i[2*die +: 2];
-          sig_group_q <= group_i[8*die +: 4];
-          sig_delivery_q <= delivery_i[die];
-          sig_head_q <= head_slot_i[SLOT_WIDTH*die +: SLOT_WIDTH];
+          sig_pass_q <= die_pass;
+          sig_group_q <= die_group;
+          sig_delivery_q <= die_delivery;
+          sig_head_q <= die_head;
           state_q <= CHECK;
         end
         CHECK: begin
@@ -140,9 +165,9 @@ module wsq_release
   always_comb begin
     done_o = '0;
     fail_o = '0;
-    if (state_q == CHECK) begin
-      done_o[die_q] = match & ~status_q[13];
-      fail_o[die_q] = match & status_q[13];
+    for (int d = 0; d < NUM_DIES; d++) begin
+      done_o[d] = (state_q == CHECK) & (die_q == 5'(d)) & match & ~status_q[13];
+      fail_o[d] = (state_q == CHECK) & (die_q == 5'(d)) & match & status_q[13];
     end
   end
 

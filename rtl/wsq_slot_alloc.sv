@@ -102,6 +102,10 @@ module wsq_slot_alloc
   logic [4:0]            tag_die;
   logic                  die_ok;
   logic [4:0]            tag_index;
+  logic [2:0]            tag_page;
+  logic [7:0]            tag_group;
+  logic [SLOT_WIDTH-1:0] tag_tail;
+  logic [4:0]            free_owner;
   logic                  open_page;
   logic                  write_beat;
   logic                  complete;
@@ -120,11 +124,34 @@ module wsq_slot_alloc
   assign tag_die = beat_tag_i[4:0];
   assign die_ok = tag_die < 5'(NUM_DIES);
   assign tag_index = die_ok ? tag_die : 5'd0;
+
+  // expected place and last slot of the tagged die
+  always_comb begin
+    tag_page = '0;
+    tag_group = '0;
+    tag_tail = '0;
+    for (int d = 0; d < NUM_DIES; d++) begin
+      if (tag_index == 5'(d)) begin
+        tag_page = expect_page_q[d];
+        tag_group = expect_group_q[d];
+        tag_tail = tail_q[d];
+      end
+    end
+  end
+
+  always_comb begin
+    free_owner = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (free_slot_i == 6'(s)) begin
+        free_owner = owner_q[s];
+      end
+    end
+  end
   assign open_page = first & die_ok & choice_ok_q;
 
   assign die = first ? tag_die : page_die_q;
   assign slot = first ? choice_q : page_slot_q;
-  assign page = first ? expect_page_q[tag_index] : page_num_q;
+  assign page = first ? tag_page : page_num_q;
   assign word = first ? 7'd0 : word_q;
   assign write_beat = open_page | (beat & ~beat_first_i & page_active_q);
   assign complete = write_beat & beat_last_i;
@@ -194,7 +221,7 @@ module wsq_slot_alloc
       page_active_q <= open_page & ~beat_last_i;
       page_die_q <= tag_die;
       page_slot_q <= choice_q;
-      page_num_q <= expect_page_q[tag_index];
+      page_num_q <= tag_page;
       word_q <= 7'd1;
     end else if (beat) begin
       if (beat_last_i) begin
@@ -247,7 +274,7 @@ module wsq_slot_alloc
       end else begin
         held_q[d] <= held_q[d]
                    + {5'd0, open_page & (tag_die == 5'(d))}
-                   - {5'd0, free_i & (owner_q[free_slot_i] == 5'(d))}
+                   - {5'd0, free_i & (free_owner == 5'(d))}
                    - {5'd0, abandon & (page_die_q == 5'(d))};
         if (complete & (die == 5'(d))) begin
           tail_q[d] <= slot;
@@ -293,7 +320,7 @@ module wsq_slot_alloc
       write_bank_q <= '0;
     end else begin
       claim_valid_q <= write_beat;
-      claim_q <= write_beat ? bank_onehot(slot) : 3'b000;
+      claim_q <= write_beat ? bank_onehot(slot[5:4]) : 3'b000;
       write_bank_q <= claim_q;
     end
   end
@@ -325,19 +352,19 @@ module wsq_slot_alloc
       tag_error_o <= 1'b0;
       inject_done_o <= 1'b0;
     end else begin
-      desc_write_o <= open_page & (expect_page_q[tag_index] != 3'd0);
+      desc_write_o <= open_page & (tag_page != 3'd0);
       filled_o <= complete;
       lost_o <= abandon | (first & die_ok & ~choice_ok_q);
       tag_error_o <= first & (~die_ok
-                            | (beat_tag_i[7:5] != expect_page_q[tag_index])
-                            | (beat_tag_i[15:8] != expect_group_q[tag_index]));
+                            | (beat_tag_i[7:5] != tag_page)
+                            | (beat_tag_i[15:8] != tag_group));
       inject_done_o <= write_beat & inject_arm_i;
     end
   end
 
   always_ff @(posedge clk) begin
-    desc_addr_o <= tail_q[tag_index];
-    desc_data_o <= {6'd0, page, expect_group_q[tag_index], tag_index, choice_q};
+    desc_addr_o <= tag_tail;
+    desc_data_o <= {22'd0, choice_q};
     filled_die_o <= die;
     filled_first_o <= page == 3'd0;
     filled_last_o <= group_done;
