@@ -1,0 +1,100 @@
+include = "signoff/wsq.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "fab_clk"]]
+patience = 2
+
+[vars]
+flow = "build/flow/wsq"
+
+[files]
+synth = "$flow/synth/wsq.v"
+def = "$flow/final/wsq.def"
+gds = "$flow/final/wsq.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wsq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wsq_shift.sdc"]
+
+# the scan port keeps its shift budget against scan_clk in func, where its paths are cut
+[[timing.port]]
+name = ["scan_in_i*", "scan_out_o*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en_i = 0, scan_mode_i = 0 }
+ports = ["scan_in_i*", "scan_out_o*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "a DLLx1 lockup latch stands wherever a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["stat_data_i[5]", "stat_data_i[6]", "stat_data_i[7]", "stat_data_i[14]", "stat_data_i[15]", "stat_data_i[21]", "stat_data_i[22]", "stat_data_i[23]", "stat_data_i[30]", "stat_data_i[31]", "stat_data_i[37]", "stat_data_i[38]", "stat_data_i[39]", "stat_data_i[46]", "stat_data_i[47]", "stat_data_i[53]", "stat_data_i[54]", "stat_data_i[55]", "stat_data_i[62]", "stat_data_i[63]"]
+reason = "status bits 7 to 5 and 15 to 14 of each channel carry nothing that the block reads"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata_i[21]", "reg_wdata_i[22]", "reg_wdata_i[23]", "reg_wdata_i[24]", "reg_wdata_i[25]", "reg_wdata_i[26]", "reg_wdata_i[27]", "reg_wdata_i[28]", "reg_wdata_i[29]", "reg_wdata_i[30]", "reg_wdata_i[31]"]
+reason = "no register has a writable field above bit 20"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_chan*.u_chan_fifo.wr_gray_q*", "g_chan*.u_chan_fifo.rd_gray_q*", "g_chan*.u_stat_fifo.wr_gray_q*", "g_chan*.u_stat_fifo.rd_gray_q*"]
+reason = "Gray-coded write and read pointers of the channel and status FIFOs, one wsq_sync_bit a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_chan*_live_q"]
+reason = "each FIFO side tells the other that it is out of clear through one wsq_sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req_i", "u_reg_if.ack_q"]
+reason = "four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_chan*.u_chan_fifo.g_word*", "g_chan*.u_stat_fifo.g_word*"]
+reason = "FIFO words are read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write_i", "reg_addr_i", "reg_wdata_i", "u_reg_if.rdata_q"]
+reason = "the host holds write, address and data while the request is high, and the core holds the read data until the request drops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "rst_chan_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous assertion at the port, released through a wsq_rst_sync in each domain that uses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "rst_chan_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift the tester drives the resets against scan_clk, and each still reaches only its wsq_rst_sync stages"
+
+[[crossing]]
+scheme = "other"
+from = ["*.*"]
+to = ["scan_out_o*"]
+modes = ["func"]
+reason = "scan_out_o is sampled by nothing in func, and the last flop of each chain is chosen when the chains are stitched"
