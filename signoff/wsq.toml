@@ -26,6 +26,52 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+[power]
+sources.VDD = [
+  ["M9", 10.26, 23.76], ["M9", 53.46, 23.76], ["M9", 96.66, 23.76], ["M9", 139.86, 23.76],
+  ["M9", 183.06, 23.76], ["M9", 226.26, 23.76], ["M9", 269.46, 23.76], ["M9", 312.66, 23.76],
+  ["M9", 355.86, 23.76], ["M9", 399.06, 23.76], ["M9", 442.26, 23.76], ["M9", 485.46, 23.76],
+  ["M9", 528.66, 23.76], ["M9", 31.86, 66.96], ["M9", 75.06, 66.96], ["M9", 118.26, 66.96],
+  ["M9", 161.46, 66.96], ["M9", 204.66, 66.96], ["M9", 247.86, 66.96], ["M9", 291.06, 66.96],
+  ["M9", 334.26, 66.96], ["M9", 377.46, 66.96], ["M9", 420.66, 66.96], ["M9", 463.86, 66.96],
+  ["M9", 507.06, 66.96], ["M9", 550.26, 66.96], ["M9", 10.26, 110.16], ["M9", 53.46, 110.16],
+  ["M9", 96.66, 110.16], ["M9", 139.86, 110.16], ["M9", 183.06, 110.16], ["M9", 226.26, 110.16],
+  ["M9", 269.46, 110.16], ["M9", 312.66, 110.16], ["M9", 355.86, 110.16], ["M9", 399.06, 110.16],
+  ["M9", 442.26, 110.16], ["M9", 485.46, 110.16], ["M9", 528.66, 110.16], ["M9", 31.86, 153.36],
+  ["M9", 75.06, 153.36], ["M9", 118.26, 153.36], ["M9", 161.46, 153.36], ["M9", 204.66, 153.36],
+  ["M9", 247.86, 153.36], ["M9", 291.06, 153.36], ["M9", 334.26, 153.36], ["M9", 377.46, 153.36],
+  ["M9", 420.66, 153.36], ["M9", 463.86, 153.36], ["M9", 507.06, 153.36], ["M9", 550.26, 153.36],
+  ["M9", 10.26, 196.56], ["M9", 53.46, 196.56], ["M9", 96.66, 196.56], ["M9", 139.86, 196.56],
+  ["M9", 183.06, 196.56], ["M9", 226.26, 196.56], ["M9", 269.46, 196.56], ["M9", 312.66, 196.56],
+  ["M9", 355.86, 196.56], ["M9", 399.06, 196.56], ["M9", 442.26, 196.56], ["M9", 485.46, 196.56],
+  ["M9", 528.66, 196.56], ["M9", 31.86, 239.76], ["M9", 75.06, 239.76], ["M9", 118.26, 239.76],
+  ["M9", 161.46, 239.76], ["M9", 204.66, 239.76], ["M9", 247.86, 239.76], ["M9", 291.06, 239.76],
+  ["M9", 334.26, 239.76], ["M9", 377.46, 239.76], ["M9", 420.66, 239.76], ["M9", 463.86, 239.76],
+  ["M9", 507.06, 239.76], ["M9", 550.26, 239.76],
+]
+sources.VSS = [
+  ["M9", 37.26, 23.76], ["M9", 80.46, 23.76], ["M9", 123.66, 23.76], ["M9", 166.86, 23.76],
+  ["M9", 210.06, 23.76], ["M9", 253.26, 23.76], ["M9", 296.46, 23.76], ["M9", 339.66, 23.76],
+  ["M9", 382.86, 23.76], ["M9", 426.06, 23.76], ["M9", 469.26, 23.76], ["M9", 512.46, 23.76],
+  ["M9", 555.66, 23.76], ["M9", 15.66, 66.96], ["M9", 58.86, 66.96], ["M9", 102.06, 66.96],
+  ["M9", 145.26, 66.96], ["M9", 188.46, 66.96], ["M9", 231.66, 66.96], ["M9", 274.86, 66.96],
+  ["M9", 318.06, 66.96], ["M9", 361.26, 66.96], ["M9", 404.46, 66.96], ["M9", 447.66, 66.96],
+  ["M9", 490.86, 66.96], ["M9", 534.06, 66.96], ["M9", 37.26, 110.16], ["M9", 80.46, 110.16],
+  ["M9", 123.66, 110.16], ["M9", 166.86, 110.16], ["M9", 210.06, 110.16], ["M9", 253.26, 110.16],
+  ["M9", 296.46, 110.16], ["M9", 339.66, 110.16], ["M9", 382.86, 110.16], ["M9", 426.06, 110.16],
+  ["M9", 469.26, 110.16], ["M9", 512.46, 110.16], ["M9", 555.66, 110.16], ["M9", 15.66, 153.36],
+  ["M9", 58.86, 153.36], ["M9", 102.06, 153.36], ["M9", 145.26, 153.36], ["M9", 188.46, 153.36],
+  ["M9", 231.66, 153.36], ["M9", 274.86, 153.36], ["M9", 318.06, 153.36], ["M9", 361.26, 153.36],
+  ["M9", 404.46, 153.36], ["M9", 447.66, 153.36], ["M9", 490.86, 153.36], ["M9", 534.06, 153.36],
+  ["M9", 37.26, 196.56], ["M9", 80.46, 196.56], ["M9", 123.66, 196.56], ["M9", 166.86, 196.56],
+  ["M9", 210.06, 196.56], ["M9", 253.26, 196.56], ["M9", 296.46, 196.56], ["M9", 339.66, 196.56],
+  ["M9", 382.86, 196.56], ["M9", 426.06, 196.56], ["M9", 469.26, 196.56], ["M9", 512.46, 196.56],
+  ["M9", 555.66, 196.56], ["M9", 15.66, 239.76], ["M9", 58.86, 239.76], ["M9", 102.06, 239.76],
+  ["M9", 145.26, 239.76], ["M9", 188.46, 239.76], ["M9", 231.66, 239.76], ["M9", 274.86, 239.76],
+  ["M9", 318.06, 239.76], ["M9", 361.26, 239.76], ["M9", 404.46, 239.76], ["M9", 447.66, 239.76],
+  ["M9", 490.86, 239.76], ["M9", 534.06, 239.76],
+]
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/macros/fakeram7_2048x39.v"]
