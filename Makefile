@@ -46,7 +46,7 @@ STAMP := python3 scripts/stamp.py
 LOG = $(BUILD)/logs
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan place report picture check-floorplan test ci model clean versions FORCE
+.PHONY: all synth floorplan pdn scan place report picture congestion check-floorplan test-scripts test ci model clean versions FORCE
 all: place
 
 # synthesis
@@ -94,15 +94,23 @@ picture: runs/wsq_placed.png
 runs/wsq_placed.png: $(BUILD)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ DEF_FILE=$< openroad -exit -no_splash flow/picture.tcl > $(LOG)/picture.log 2>&1
 
+congestion: $(BUILD)/reports/congestion.png
+$(BUILD)/reports/congestion.png: $(BUILD)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen CONGESTION=1 PICTURE=$@ DEF_FILE=$< openroad -exit -no_splash -threads $(NUM_THREADS) flow/picture.tcl > $(LOG)/congestion.log 2>&1
+
 check-floorplan: $(BUILD)/3_place.def
-	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --pins flow/pin_order.txt --lef $(ADDITIONAL_LEFS)
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --pins flow/pin_order.txt \
+		--lef $(SC_LEF) $(ADDITIONAL_LEFS) --sync-wrappers $(SYNC_WRAPPERS)
+
+test-scripts:
+	python3 -m pytest -q tests/test_check_floorplan.py
 
 test: ci
 ci:
 	signoff run signoff/wsq.toml --only lock,design,bench
-	$(MAKE) place report
+	$(MAKE) report
 	signoff run signoff/wsq.toml --early $(BUILD)/3_place.def --out build/signoff/early
-	$(MAKE) check-floorplan
+	$(MAKE) test-scripts check-floorplan
 
 versions:
 	@$(TOOL_VERSIONS)

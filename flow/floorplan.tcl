@@ -39,8 +39,8 @@ set macro_height [expr {double([$bank_cell getHeight]) / $dbu}]
 set row_width [expr {24 * $macro_width + 12 * $::bank_channel + 11 * $::bank_gap}]
 
 # outline
-# Taps are estimated for the rows of the logic strip at one per tap distance in each row, then the
-# outline is worked out again with them.
+# Taps are estimated for the rows of the logic strip, one every two tap distances in a row as the
+# checkerboard places them, and the outline is worked out again with them.
 set tap_cell [[ord::get_db] findMaster $::tap_master]
 set tap_area [expr {double([$tap_cell getWidth]) * [$tap_cell getHeight] / ($dbu * $dbu)}]
 set taps_area 0.0
@@ -49,7 +49,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_width [expr {max(sqrt($::core_aspect * $core_area), $row_width)}]
   set core_height [expr {$core_area / $core_width}]
   set strip_rows [expr {int(($core_height - $macro_height) / $::row_height)}]
-  set taps_area [expr {$strip_rows * (ceil($core_width / $::tap_distance) + 2) * $tap_area}]
+  set taps_area [expr {$strip_rows * (ceil($core_width / (2 * $::tap_distance)) + 2) * $tap_area}]
 }
 set core_width [expr {ceil($core_width / $::site_width) * $::site_width}]
 set core_height [expr {ceil($core_height / $::row_height) * $::row_height}]

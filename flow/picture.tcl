@@ -4,13 +4,23 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
-# The supply grid is hidden, so that cells, macros and keep-outs show.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
+# Cells are too small to draw at this scale, so their density is shown as a heat map, and the
+# supply grid is hidden.
+set options {}
+lappend options -display_option {{Nets/Power} false}
+lappend options -display_option {{Nets/Ground} false}
+lappend options -display_option {{Misc/Instances/Names} false}
+
+if {[info exists ::env(CONGESTION)]} {
+  set_routing_layers -signal M2-M7
+  global_route -allow_congestion -verbose
+  catch {gui::set_heatmap Routing rebuild} msg
+  puts "heatmap: $msg"
+  lappend options -display_option {{Heat Maps/Routing Congestion} true}
+} else {
+  lappend options -display_option {{Heat Maps/Placement density} true}
+}
 
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / 1200.0}] $::env(PICTURE)
+save_image -resolution [expr {$width / 1000.0}] {*}$options $::env(PICTURE)

@@ -40,3 +40,14 @@ set ::macro_strap(M5) {width 0.12 pitch 2.7 offset 0.675}
 # placement
 set ::place_density 0.70
 set ::max_displacement 20
+
+# named paths in the placement report: name, start and end patterns
+set ::path_checks {
+  pass_select_loop {u_pass_select.* u_slot_alloc.*} {u_pass_select.*}
+  pass_select_grant {u_pass_select.* u_slot_alloc.*} {u_pass_select.grant_q*}
+  reload_1_bank_address {u_pass_select.grant_*} {g_bank*.u_bank.addr_q* g_bank*.u_bank.enable_q* g_bank*.u_bank.write_q*}
+  reload_2_sram_address {g_bank*.u_bank.*} {g_bank*.u_bank.g_lane*.u_sram.u_macro}
+  reload_3_sram_read {g_bank*.u_bank.g_lane*.u_sram.u_macro} {u_reload.read_q*}
+  reload_4_correction {u_reload.read_q* u_reload.*_q*} {u_reload.data_q* u_reload.uncorrectable_q*}
+  reload_5_channel_fifo {u_reload.*} {g_chan*.u_chan_fifo.*}
+}
