@@ -66,40 +66,7 @@ initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# bank macros by hierarchy
-# Each name is cut at the shallowest level that splits the 24 macros into three groups of eight.
-# Groups in natural order are banks 0 to 2, and the lanes within a bank follow the same order.
-proc natural_key {name} {
-  set key ""
-  foreach token [regexp -all -inline {\d+|\D+} $name] {
-    if {[string is digit $token]} {
-      set token [string repeat 0 [expr {8 - [string length $token]}]]$token
-    }
-    append key $token
-  }
-  return $key
-}
-proc natural_sort {names} {
-  set keyed {}
-  foreach name $names {
-    lappend keyed [list [natural_key $name] $name]
-  }
-  return [lmap pair [lsort -index 0 $keyed] {lindex $pair 1}]
-}
-set bank_groups {}
-for {set depth 1} {$depth < 8} {incr depth} {
-  set groups [dict create]
-  foreach name $banks {
-    dict lappend groups [join [lrange [split $name .] 0 [expr {$depth - 1}]] .] $name
-  }
-  if {[dict size $groups] == 3 && [lsort -unique [lmap {key members} $groups {llength $members}]] == 8} {
-    set bank_groups [lmap key [natural_sort [dict keys $groups]] {natural_sort [dict get $groups $key]}]
-    break
-  }
-}
-if {$bank_groups eq {}} {
-  error "bank macros do not split by hierarchy into three banks of eight"
-}
+set bank_groups [bank_groups $banks]
 
 # macro row along the north edge
 # The flipped orientations put the clock pin near the strip. The row is kept flush with the west

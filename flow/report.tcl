@@ -33,7 +33,6 @@ set hot_spots [llength [regexp -all -inline -line {^violation type} [read [set f
 puts $summary [format "route %s, %d congested places" [expr {$routable ? "clean" : "overflow"}] $hot_spots]
 
 # named paths
-set paths [open $reports/named_paths.txt w]
 foreach {name from to} $::path_checks {
   set starts [get_cells -quiet $from]
   set ends [get_cells -quiet $to]
@@ -48,10 +47,8 @@ foreach {name from to} $::path_checks {
   }
   puts $summary [format "path  %-24s slack %8.1f ps  %s -> %s" $name [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  puts $paths "== $name"
-  report_checks -path_delay max -from $starts -to $ends -fields {slew cap fanout} -digits 1 >> $reports/named_paths.txt
+  report_checks -path_delay max -from $starts -to $ends -fields {slew cap fanout} -digits 1 > $reports/path_$name.txt
 }
-close $paths
 
 # size and utilization
 set block [ord::get_db_block]

@@ -39,7 +39,9 @@ set ::macro_strap(M5) {width 0.12 pitch 2.7 offset 0.675}
 
 # placement
 set ::place_density 0.70
+set ::bank_register_depth 20.0
 set ::max_displacement 20
+set ::max_wire_length 150
 
 # named paths in the placement report: name, start and end patterns
 set ::path_checks {

@@ -27,3 +27,50 @@ proc rc_setup {} {
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# bank macros by hierarchy
+# Each name is cut at the shallowest level that splits the 24 macros into three groups of eight.
+# Groups in natural order are banks 0 to 2, and the lanes within a bank follow the same order.
+proc natural_key {name} {
+  set key ""
+  foreach token [regexp -all -inline {\d+|\D+} [string map {\\ {}} $name]] {
+    if {[string is digit $token]} {
+      set token [string repeat 0 [expr {8 - [string length $token]}]]$token
+    }
+    append key $token
+  }
+  return $key
+}
+
+proc natural_sort {names} {
+  set keyed [lmap name $names {list [natural_key $name] $name}]
+  return [lmap pair [lsort -index 0 $keyed] {lindex $pair 1}]
+}
+
+proc bank_groups {names} {
+  for {set depth 1} {$depth < 8} {incr depth} {
+    set groups [dict create]
+    foreach name $names {
+      set path [split [string map {\\ {}} $name] .]
+      dict lappend groups [join [lrange $path 0 [expr {$depth - 1}]] .] $name
+    }
+    set sizes [lsort -unique [lmap {key members} $groups {llength $members}]]
+    if {[dict size $groups] == 3 && $sizes == 8} {
+      return [lmap key [natural_sort [dict keys $groups]] {natural_sort [dict get $groups $key]}]
+    }
+  }
+  error "bank macros do not split by hierarchy into three banks of eight"
+}
+
+proc bank_prefix {group} {
+  set paths [lmap name $group {split [string map {\\ {}} $name] .}]
+  set prefix {}
+  foreach level [lindex $paths 0] {
+    set depth [llength $prefix]
+    if {[llength [lsort -unique [lmap path $paths {lindex $path $depth}]]] != 1} {
+      break
+    }
+    lappend prefix $level
+  }
+  return [join $prefix .]
+}
