@@ -82,18 +82,18 @@ set resets [get_ports {rst_core_n rst_fab_n rst_chan_n rst_reg_n}]
 set_max_delay 900.9 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# synchroniser first stages
+# synchronizer first stages
 set sync_first [get_cells -hierarchical -filter "ref_name =~ DFFHQN*" *u_meta]
 
-# Gray pointers, fifo clear flags and the register acknowledge cross into a wsq_sync_bit. Each of
+# Gray pointers, FIFO clear flags and the register acknowledge cross into a wsq_sync_bit. Each of
 # these crossings has core_clk on one side, so the core period bounds them.
 set_max_delay 900.9 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first
 set_max_delay 900.9 -ignore_clock_latency -from [get_clocks chan_clk] -to $sync_first
 set_false_path -hold -from [get_clocks chan_clk] -to $sync_first
 
-# fifo words
-# A word is read only after the synchronised write pointer has passed it, two or more cycles of
+# FIFO words
+# A word is read only after the synchronized write pointer has passed it, two or more cycles of
 # the reading clock after it was written.
 set chan_words [get_cells -hierarchical {*u_chan_fifo.g_word*data_q* *u_chan_fifo.g_word*meta_q*}]
 set_max_delay 900.9 -ignore_clock_latency -from $chan_words -to [get_clocks chan_clk]
@@ -104,7 +104,7 @@ set_false_path -hold -from $stat_words -to [get_clocks core_clk]
 
 # register read data
 # The core side sets the read data before it raises the acknowledge and holds it until the
-# request drops. The reg_clk flops stop taking it once they see the synchronised acknowledge.
+# request drops. The reg_clk flops stop taking it once they see the synchronized acknowledge.
 set read_data [get_cells -hierarchical *u_reg_if.rdata_q*]
 set_max_delay 900.9 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 set_false_path -hold -from $read_data -to [get_clocks reg_clk]

@@ -119,7 +119,7 @@ reason = "four-phase request and acknowledge of the register port"
 [[crossing]]
 scheme = "qualified"
 from = ["g_chan*.u_chan_fifo.g_word*", "g_chan*.u_stat_fifo.g_word*"]
-reason = "FIFO words are read only behind the synchronised write pointer"
+reason = "FIFO words are read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
