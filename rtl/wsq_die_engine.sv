@@ -187,7 +187,7 @@ module wsq_die_engine
   assign load_addr_o = {ptr_slot_q[3:0], ptr_word_q};
   assign load_meta_o = {last_word, ptr_word_q == 7'd0, delivery_q, group_q[3:0], ptr_page_q, pass_q, DIE_IN_CHANNEL};
 
-  assign link_req_o = link_want_q & (state_q == SEND) & ~restart;
+  assign link_req_o = link_want_q & (state_q == SEND);
   assign link_slot_o = ptr_slot_q;
 
   // clock gate: every register below changes only in a cycle that raises enable

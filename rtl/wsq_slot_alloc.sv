@@ -110,9 +110,7 @@ module wsq_slot_alloc
   logic                  write_beat;
   logic                  complete;
   logic                  abandon;
-  logic [4:0]            die;
   logic [SLOT_WIDTH-1:0] slot;
-  logic [2:0]            page;
   logic [WORD_WIDTH-1:0] word;
   logic                  group_done;
   logic [CODE_WIDTH-1:0] flip_mask;
@@ -147,15 +145,17 @@ module wsq_slot_alloc
       end
     end
   end
-  assign open_page = first & die_ok & choice_ok_q;
 
-  assign die = first ? tag_die : page_die_q;
+  // a page of one beat is not a page; it is dropped and counted as lost
+  assign open_page = first & die_ok & choice_ok_q & ~beat_last_i;
+
   assign slot = first ? choice_q : page_slot_q;
-  assign page = first ? tag_page : page_num_q;
   assign word = first ? 7'd0 : word_q;
   assign write_beat = open_page | (beat & ~beat_first_i & page_active_q);
-  assign complete = write_beat & beat_last_i;
-  assign group_done = page == 3'(pages_per_group_i - 4'd1);
+
+  // the last beat is never the first, so completion works from the registered page
+  assign complete = beat & ~beat_first_i & beat_last_i & page_active_q;
+  assign group_done = page_num_q == 3'(pages_per_group_i - 4'd1);
 
   // a fill or core-side view of a fab reset abandons the page; so does a first beat that
   // arrives before the last beat of the page in progress
@@ -218,7 +218,7 @@ module wsq_slot_alloc
     end else if (fab_rst) begin
       page_active_q <= 1'b0;
     end else if (first) begin
-      page_active_q <= open_page & ~beat_last_i;
+      page_active_q <= open_page;
       page_die_q <= tag_die;
       page_slot_q <= choice_q;
       page_num_q <= tag_page;
@@ -276,8 +276,8 @@ module wsq_slot_alloc
                    + {5'd0, open_page & (tag_die == 5'(d))}
                    - {5'd0, free_i & (free_owner == 5'(d))}
                    - {5'd0, abandon & (page_die_q == 5'(d))};
-        if (complete & (die == 5'(d))) begin
-          tail_q[d] <= slot;
+        if (complete & (page_die_q == 5'(d))) begin
+          tail_q[d] <= page_slot_q;
           if (group_done) begin
             expect_page_q[d] <= '0;
             expect_group_q[d] <= expect_group_q[d] + 8'd1;
@@ -286,7 +286,7 @@ module wsq_slot_alloc
           end
         end
         complete_q[d] <= complete_q[d]
-                       + {4'd0, complete & group_done & (die == 5'(d))}
+                       + {4'd0, complete & group_done & (page_die_q == 5'(d))}
                        - {4'd0, group_free_i & (group_free_die_i == 5'(d))};
       end
     end
@@ -354,7 +354,7 @@ module wsq_slot_alloc
     end else begin
       desc_write_o <= open_page & (tag_page != 3'd0);
       filled_o <= complete;
-      lost_o <= abandon | (first & die_ok & ~choice_ok_q);
+      lost_o <= abandon | (first & die_ok & ~open_page);
       tag_error_o <= first & (~die_ok
                             | (beat_tag_i[7:5] != tag_page)
                             | (beat_tag_i[15:8] != tag_group));
@@ -365,10 +365,10 @@ module wsq_slot_alloc
   always_ff @(posedge clk) begin
     desc_addr_o <= tag_tail;
     desc_data_o <= {22'd0, choice_q};
-    filled_die_o <= die;
-    filled_first_o <= page == 3'd0;
+    filled_die_o <= page_die_q;
+    filled_first_o <= page_num_q == 3'd0;
     filled_last_o <= group_done;
-    filled_slot_o <= slot;
+    filled_slot_o <= page_slot_q;
   end
 
   // admission
