@@ -4,10 +4,25 @@ SYNTH_CMD = gatesyn tools/synth.tcl
 # place and route
 LAYOUT_CMD = laypnr -exit -no_splash -threads $(NUM_THREADS)
 
-# simulation, four-state, compiled and run at once
-SIM_CMD = poppy sim
-
-# equivalence
-EQUIV_CMD = eqcheck --config
-
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# equivalence of the synthesized netlist with the RTL
+# eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
+# build folder with its inputs one level below. The reference holds x where the RTL leaves a value
+# open (a constant x, an index past the end of an array), hence golden_x: dont_care.
+EQUIV_CLOCKS := core_clk, fab_clk, chan_clk, reg_clk, scan_clk
+equiv: $(NETLIST)
+	@mkdir -p $(LOG)
+	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
+	cp $(NETLIST) $(BUILD)/equiv/in/net.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --threads $(NUM_THREADS) \
+		--findings $(BUILD)/equiv/in/findings.txt -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(LOG)/equiv_ref.log 2>&1
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(DESIGN_NAME)" "verilog_design2_top: $(DESIGN_NAME)" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(LIB_FILES)))]" \
+		"mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: [$(EQUIV_CLOCKS)]" \
+		"control_rule: off" "hints: ['in/stages']" "budget_wall_s: 900" "report_json: report.json" \
+		> $(BUILD)/equiv/job.yaml
+	cd $$(readlink -f $(BUILD))/equiv && eqcheck --config job.yaml > $(CURDIR)/$(LOG)/equiv.log 2>&1 || (tail -3 $(CURDIR)/$(LOG)/equiv.log; exit 1)
+	@grep -h "Verdict" $(LOG)/equiv.log
