@@ -39,6 +39,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 export SYNC_WRAPPERS := $(BUILD)/synth/sync_wrappers.txt
 
+comma := ,
 include tools/tools.mk
 -include formal/model.mk
 
@@ -46,7 +47,7 @@ STAMP := python3 scripts/stamp.py
 LOG = $(BUILD)/logs
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan place report picture congestion check-floorplan test-scripts test ci model clean versions FORCE
+.PHONY: all synth floorplan pdn scan place report picture congestion check-floorplan test-scripts test ci equiv model clean versions FORCE
 all: place
 
 # synthesis
@@ -108,7 +109,7 @@ test-scripts:
 test: ci
 ci:
 	signoff run signoff/wsq.toml --only lock,design,bench
-	$(MAKE) report
+	$(MAKE) report equiv
 	signoff run signoff/wsq.toml --early $(BUILD)/3_place.def --out build/signoff/early
 	$(MAKE) test-scripts check-floorplan
 
