@@ -179,7 +179,7 @@ module wsq
   logic                  inject_flip_a;
   logic                  inject_flip_b;
   logic                  inject_done;
-  logic [NUM_BANKS-1:0]  claim;
+  logic [NUM_BANKS-1:0]  claim_next;
   logic [NUM_BANKS-1:0]  write_bank;
   logic [ADDR_WIDTH-1:0] write_addr;
   logic [CODE_WIDTH-1:0] write_code;
@@ -325,7 +325,7 @@ module wsq
     .inject_flip_a_i   (inject_flip_a),
     .inject_flip_b_i   (inject_flip_b),
     .inject_done_o     (inject_done),
-    .claim_o           (claim),
+    .claim_next_o      (claim_next),
     .write_bank_o      (write_bank),
     .write_addr_o      (write_addr),
     .write_code_o      (write_code),
@@ -434,7 +434,7 @@ module wsq
     .load_bank_i     (load_bank),
     .load_addr_i     (load_addr),
     .load_meta_i     (load_meta),
-    .claim_i         (claim),
+    .claim_next_i    (claim_next),
     .credit_return_i (credit_return),
     .chan_active_i   (chan_active),
     .reload_busy_i   (reload_busy),

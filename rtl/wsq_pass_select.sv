@@ -13,7 +13,7 @@ module wsq_pass_select
   input  logic [N_ENGINES*3-1:0]          load_bank_i,
   input  logic [N_ENGINES*ADDR_WIDTH-1:0] load_addr_i,
   input  logic [N_ENGINES*META_WIDTH-1:0] load_meta_i,
-  input  logic [NUM_BANKS-1:0]            claim_i,
+  input  logic [NUM_BANKS-1:0]            claim_next_i,
   input  logic [NUM_CHANNELS-1:0]         credit_return_i,
   input  logic [NUM_CHANNELS-1:0]         chan_active_i,
   input  logic [NUM_CHANNELS-1:0]         reload_busy_i,
@@ -39,6 +39,7 @@ module wsq_pass_select
   logic [NUM_CHANNELS-1:0] chan_ok;
   logic [NUM_CHANNELS-1:0] chan_granted;
 
+  logic [NUM_BANKS-1:0]  claim_q;
   logic [N_ENGINES-1:0]  legal;
   logic [N_ENGINES-1:0]  grant;
   logic [N_ENGINES-1:0]  grant_q;
@@ -126,10 +127,19 @@ module wsq_pass_select
     end
   end
 
+  // the fill write stage claims its bank for the cycle after claim_next_i
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_q <= '0;
+    end else begin
+      claim_q <= claim_next_i;
+    end
+  end
+
   // legality
   always_comb begin
     for (int e = 0; e < N_ENGINES; e++) begin
-      legal[e] = req_valid_q[e] & ~|(req_bank_q[e] & claim_i) & chan_ok[engine_channel(e, N_ENGINES)] & ~grant_q[e];
+      legal[e] = req_valid_q[e] & ~|(req_bank_q[e] & claim_q) & chan_ok[engine_channel(e, N_ENGINES)] & ~grant_q[e];
     end
   end
 

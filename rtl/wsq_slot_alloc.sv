@@ -19,7 +19,7 @@ module wsq_slot_alloc
   input  logic                       inject_flip_a_i,
   input  logic                       inject_flip_b_i,
   output logic                       inject_done_o,
-  output logic [NUM_BANKS-1:0]       claim_o,
+  output logic [NUM_BANKS-1:0]       claim_next_o,
   output logic [NUM_BANKS-1:0]       write_bank_o,
   output logic [ADDR_WIDTH-1:0]      write_addr_o,
   output logic [CODE_WIDTH-1:0]      write_code_o,
@@ -75,6 +75,7 @@ module wsq_slot_alloc
 
   // write stages
   logic                  claim_valid_q;
+  logic [NUM_BANKS-1:0]  claim_next;
   logic [NUM_BANKS-1:0]  claim_q;
   logic [ADDR_WIDTH-1:0] stage_addr_q;
   logic [CODE_WIDTH-1:0] stage_code_q;
@@ -300,7 +301,9 @@ module wsq_slot_alloc
     end
   end
 
-  // write stage: the registered claim is seen by pass select in the cycle that follows
+  // write stage: pass select registers the same claim, so both hold it in the same cycle
+  assign claim_next = write_beat ? bank_onehot(slot[5:4]) : 3'b000;
+
   wsq_clk_gate u_gate_stage (
     .clk_i     (clk),
     .en_i      (write_beat),
@@ -320,7 +323,7 @@ module wsq_slot_alloc
       write_bank_q <= '0;
     end else begin
       claim_valid_q <= write_beat;
-      claim_q <= write_beat ? bank_onehot(slot[5:4]) : 3'b000;
+      claim_q <= claim_next;
       write_bank_q <= claim_q;
     end
   end
@@ -338,7 +341,7 @@ module wsq_slot_alloc
     write_code_q <= stage_code_q;
   end
 
-  assign claim_o = claim_q;
+  assign claim_next_o = claim_next;
   assign write_bank_o = write_bank_q;
   assign write_addr_o = write_addr_q;
   assign write_code_o = write_code_q;

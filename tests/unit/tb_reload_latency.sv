@@ -23,6 +23,7 @@ module tb_reload_latency;
   logic [N_ENGINES*ADDR_WIDTH-1:0] load_addr = '0;
   logic [N_ENGINES*META_WIDTH-1:0] load_meta = '0;
   logic [NUM_BANKS-1:0]            claim = '0;
+  int   claimed_cycles = 0;
 
   // pass select outputs
   logic [N_ENGINES-1:0]            grant;
@@ -68,7 +69,7 @@ module tb_reload_latency;
     .load_bank_i     (load_bank),
     .load_addr_i     (load_addr),
     .load_meta_i     (load_meta),
-    .claim_i         (claim),
+    .claim_next_i    (claim),
     .credit_return_i (4'd0),
     .chan_active_i   (4'hF),
     .reload_busy_i   (reload_busy),
@@ -133,8 +134,11 @@ module tb_reload_latency;
         errors++;
       end
     end
-    if (!rst && (u_pass_select.grant != '0) && (claim & BANK) != '0) begin
+    if (!rst && (u_pass_select.grant != '0) && (u_pass_select.claim_q & BANK) != '0) begin
       claimed_grants++;
+    end
+    if (!rst && (u_pass_select.claim_q & BANK) != '0) begin
+      claimed_cycles++;
     end
     if (!rst && corrected) begin
       corrected_seen = 1'b1;
@@ -191,6 +195,10 @@ module tb_reload_latency;
         $display("ERROR latency over %0d cycles", limit);
         errors++;
       end
+    end
+    if (claimed_cycles == 0) begin
+      $display("ERROR the claim never reached pass select");
+      errors++;
     end
     if (claimed_grants != 0) begin
       $display("ERROR %0d grants of a claimed bank", claimed_grants);
