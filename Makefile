@@ -42,6 +42,10 @@ export SYNC_WRAPPERS := $(BUILD)/synth/sync_wrappers.txt
 comma := ,
 include tools/tools.mk
 -include formal/model.mk
+ifeq ($(wildcard formal/model.mk),)
+model:
+	@echo "make model: formal/model.mk is missing"; exit 1
+endif
 
 STAMP := python3 scripts/stamp.py
 LOG = $(BUILD)/logs
@@ -108,9 +112,9 @@ test-scripts:
 
 test: ci
 ci:
-	signoff run signoff/wsq.toml --only lock,design,bench
+	signoff run signoff/wsq.toml -j $(NUM_THREADS) --only lock,design,bench
 	$(MAKE) report equiv
-	signoff run signoff/wsq.toml --early $(BUILD)/3_place.def --out build/signoff/early
+	signoff run signoff/wsq.toml -j $(NUM_THREADS) --early $(BUILD)/3_place.def --out build/signoff/early
 	$(MAKE) test-scripts check-floorplan
 
 versions:

@@ -7,7 +7,6 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
-rc_setup
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -65,6 +64,7 @@ set die_uy [expr {$core_uy + $::core_margin}]
 initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+rc_setup
 
 set bank_groups [bank_groups $banks]
 
@@ -143,7 +143,5 @@ tapcell -distance $::tap_distance -tapcell_master $::tap_master -endcap_master $
   -halo_width_x $halo -halo_width_y $halo -row_min_width $::min_row_width
 
 source [file join [file dirname [info script]] pins.tcl]
-
-set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
 save_stage 2_1_floorplan

@@ -26,6 +26,7 @@ proc rc_setup {} {
   # Clock nets are routed on M5 and above, so they are estimated with its values.
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 # bank macros by hierarchy
