@@ -18,11 +18,13 @@ place_01  placement  +64.1 ps        0           +21.8 ps    0         not run  
 place_02  placement  -69.8 ps        -429.2 ps   +12.6 ps    0         not run  9,792.0 um2      63.1%
 place_03  placement  +76.3 ps        0           +12.5 ps    0         not run  9,897.0 um2      63.2%
 place_04  placement  +59.5 ps        0           +10.8 ps    0         not run  9,896.1 um2      63.2%
+place_05  placement  +55.2 ps        0           +15.2 ps    0         not run  9,903.5 um2      63.2%
 ========  =========  ==============  ==========  ==========  ========  =======  ===============  ===========
 
 The other clocks met setup in every run: fab_clk by 641 ps or more, chan_clk by 840 ps or more and
 reg_clk by over 4 ns. Cell area counts standard cells without taps. Utilization counts cells, taps
-and the 26 macros over the core. place_04 is the flow of place_03 on a later RTL.
+and the 26 macros over the core. place_04 is the flow of place_03 on a later RTL, and place_05 sets the routing layers in
+every stage, so that global placement and the trial route also keep signals off M8 and M9.
 
 Synthesis
 ---------
