@@ -2,6 +2,7 @@ DESIGN_NAME := wsq
 NUM_THREADS ?= 8
 BUILD ?= build/flow/$(DESIGN_NAME)
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
