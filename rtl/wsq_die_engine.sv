@@ -173,7 +173,7 @@ module wsq_die_engine
     end
   end
 
-  // request loads: in the masked cycle after a grant, or whenever the request register is empty
+  // request loads, in the masked cycle after a grant or into an empty request register
   assign load = (state_q == SEND) & ~restart & (grant_i | (~pending_q & ptr_ok_q & ptr_more_q));
   assign advance = load & ptr_ok_q & ptr_more_q;
   assign last_word = ptr_word_q == 7'd127;
@@ -190,7 +190,7 @@ module wsq_die_engine
   assign link_req_o = link_want_q & (state_q == SEND);
   assign link_slot_o = ptr_slot_q;
 
-  // clock gate: every register below changes only in a cycle that raises enable
+  // every register below changes only in a cycle that raises enable
   assign enable = rst
                 | (state_q == ARM)
                 | (state_q == SEND)
@@ -218,7 +218,7 @@ module wsq_die_engine
     end
   end
 
-  // program order: advance on a good status, restart at a block start on a flush
+  // program order
   always_ff @(posedge engine_clk) begin
     if (rst | ((state_q == HALT) & flush_i)) begin
       wordline_q <= '0;
@@ -240,7 +240,7 @@ module wsq_die_engine
       end
       if (done) begin
         if (~tail_q & (wordline_q == 11'd0)) begin
-          if (string_q == string_last) begin
+          if (string_q >= string_last) begin
             string_q <= '0;
             if (wordline_last == 11'd0) begin
               tail_q <= 1'b1;
@@ -258,9 +258,9 @@ module wsq_die_engine
             step_q <= PASS_FINE;
           end else begin
             step_q <= PASS_COARSE;
-            if (string_q == string_last) begin
+            if (string_q >= string_last) begin
               string_q <= '0;
-              if (wordline_q == wordline_last) begin
+              if (wordline_q >= wordline_last) begin
                 tail_q <= 1'b1;
                 step_q <= PASS_MIDDLE;
               end else begin
@@ -275,7 +275,7 @@ module wsq_die_engine
             step_q <= PASS_FINE;
           end else begin
             step_q <= PASS_MIDDLE;
-            if (string_q == string_last) begin
+            if (string_q >= string_last) begin
               string_q <= '0;
               tail_q <= 1'b0;
               wordline_q <= '0;

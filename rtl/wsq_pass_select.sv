@@ -170,7 +170,8 @@ module wsq_pass_select
     end
   end
 
-  // a pass loaded in this cycle becomes the youngest; among several, the lower engine is older
+  // a pass loaded in this cycle becomes the youngest, and of several such passes the one of
+  // the lower engine counts as older
   assign new_pass = load_i & load_new_i & load_valid_i;
 
   always_ff @(posedge clk) begin

@@ -72,10 +72,6 @@ package wsq_pkg;
   endfunction
 
   // engines below 24 - n_engines serve the die pair (2e, 2e+1), the rest one die each
-  function automatic int engine_dies(input int engine, input int n_engines);
-    return (engine < NUM_DIES - n_engines) ? 2 : 1;
-  endfunction
-
   function automatic int engine_first_die(input int engine, input int n_engines);
     return (engine < NUM_DIES - n_engines) ? 2 * engine : engine + NUM_DIES - n_engines;
   endfunction

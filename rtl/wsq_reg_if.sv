@@ -129,8 +129,8 @@ module wsq_reg_if
     end
   end
 
-  // read data follows the core side until the acknowledge rises, then holds; the core side
-  // keeps it stable from before ack_q rises until the request drops
+  // read data follows the core side until the acknowledge rises and then holds. The core
+  // side keeps it stable from before ack_q rises until the request drops.
   wsq_clk_gate u_gate_rdata (
     .clk_i     (reg_clk),
     .en_i      (reg_rst | ~reg_ack_q),

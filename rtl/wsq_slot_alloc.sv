@@ -158,8 +158,8 @@ module wsq_slot_alloc
   assign complete = beat & ~beat_first_i & beat_last_i & page_active_q;
   assign group_done = page_num_q == 3'(pages_per_group_i - 4'd1);
 
-  // a fill or core-side view of a fab reset abandons the page; so does a first beat that
-  // arrives before the last beat of the page in progress
+  // a fab reset abandons the page in progress, and so does a first beat that arrives
+  // before its last beat
   assign abandon = page_active_q & (fab_rst | first);
 
   // free slot for the next page, in a bank that no engine is reading where possible
