@@ -112,11 +112,14 @@ test-scripts:
 	python3 -m pytest -q tests/test_check_floorplan.py
 
 test: ci
+# Every step runs even after one has failed, so that a failing bench still shows the flow's state.
 ci:
-	signoff run signoff/wsq.toml -j $(NUM_THREADS) --only lock,design,bench
-	$(MAKE) report equiv
-	signoff run signoff/wsq.toml -j $(NUM_THREADS) --early $(BUILD)/3_place.def --out build/signoff/early
-	$(MAKE) test-scripts check-floorplan
+	@status=0; \
+	signoff run signoff/wsq.toml -j $(NUM_THREADS) --only lock,design,bench || status=1; \
+	$(MAKE) report equiv || status=1; \
+	signoff run signoff/wsq.toml -j $(NUM_THREADS) --early $(BUILD)/3_place.def --out build/signoff/early || status=1; \
+	$(MAKE) test-scripts check-floorplan || status=1; \
+	exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)
