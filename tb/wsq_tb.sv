@@ -1,0 +1,1175 @@
+`timescale 1ns/1ps
+
+`define UNTIL(condition) while (!(condition)) #5.0;
+`define UNTIL_EDGE(clock, condition) while (!(condition)) @(posedge clock);
+
+module wsq_tb;
+  import wsq_tb_pkg::*;
+
+  // Status handover to the first beat of the next pass, in core cycles: port register and write
+  // pointer on the chan side (2 chan = 5.6), pointer synchronizer into core (3), release and the
+  // engine's request (4), grant to FIFO write at the specification's limit (7), write pointer into
+  // chan (1 core + 3 chan = 9.3) and the output register (1 chan = 2.8).
+  localparam int LATENCY_BOUND = 32;
+  localparam int WORKLOAD_WINDOW = 22000;
+
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic chan_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_fab_n = 1'b0;
+  logic rst_chan_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  logic fill_valid;
+  logic fill_ready;
+  logic [255:0] fill_data;
+  logic [15:0] fill_tag;
+  logic fill_first;
+  logic fill_last;
+  logic [DIES-1:0] fill_admit;
+  logic [3:0] chan_valid;
+  logic [3:0] chan_ready;
+  logic [255:0] chan_data;
+  logic [63:0] chan_tag;
+  logic [3:0] stat_valid;
+  logic [3:0] stat_ready;
+  logic [63:0] stat_data;
+  logic reg_req;
+  logic reg_ack;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  int groups_filled [DIES];
+
+  wsq dut (
+    .core_clk     (core_clk),
+    .fab_clk      (fab_clk),
+    .chan_clk     (chan_clk),
+    .reg_clk      (reg_clk),
+    .scan_clk     (scan_clk),
+    .rst_core_n   (rst_core_n),
+    .rst_fab_n    (rst_fab_n),
+    .rst_chan_n   (rst_chan_n),
+    .rst_reg_n    (rst_reg_n),
+    .scan_mode_i  (scan_mode),
+    .scan_en_i    (scan_en),
+    .scan_in_i    (scan_in),
+    .scan_out_o   (scan_out),
+    .fill_valid_i (fill_valid),
+    .fill_ready_o (fill_ready),
+    .fill_data_i  (fill_data),
+    .fill_tag_i   (fill_tag),
+    .fill_first_i (fill_first),
+    .fill_last_i  (fill_last),
+    .fill_admit_o (fill_admit),
+    .chan_valid_o (chan_valid),
+    .chan_ready_i (chan_ready),
+    .chan_data_o  (chan_data),
+    .chan_tag_o   (chan_tag),
+    .stat_valid_i (stat_valid),
+    .stat_ready_o (stat_ready),
+    .stat_data_i  (stat_data),
+    .reg_req_i    (reg_req),
+    .reg_ack_o    (reg_ack),
+    .reg_write_i  (reg_write),
+    .reg_addr_i   (reg_addr),
+    .reg_wdata_i  (reg_wdata),
+    .reg_rdata_o  (reg_rdata)
+  );
+
+  wsq_tb_bridge u_bridge (
+    .clk           (fab_clk),
+    .rst_fab_n     (rst_fab_n),
+    .rst_core_n    (rst_core_n),
+    .valid         (fill_valid),
+    .ready         (fill_ready),
+    .data          (fill_data),
+    .tag           (fill_tag),
+    .first         (fill_first),
+    .last          (fill_last),
+    .admit         (fill_admit),
+    .groups_filled (groups_filled)
+  );
+
+  wsq_tb_chan u_chan (
+    .clk           (chan_clk),
+    .rst_chan_n    (rst_chan_n),
+    .rst_core_n    (rst_core_n),
+    .valid         (chan_valid),
+    .ready         (chan_ready),
+    .data          (chan_data),
+    .tag           (chan_tag),
+    .stat_valid    (stat_valid),
+    .stat_ready    (stat_ready),
+    .stat_data     (stat_data),
+    .groups_filled (groups_filled)
+  );
+
+  wsq_tb_host u_host (
+    .clk        (reg_clk),
+    .rst_reg_n  (rst_reg_n),
+    .rst_core_n (rst_core_n),
+    .req        (reg_req),
+    .write      (reg_write),
+    .addr       (reg_addr),
+    .wdata      (reg_wdata),
+    .ack        (reg_ack),
+    .rdata      (reg_rdata)
+  );
+
+  real core_period;
+  string test;
+  geometry_t config_now;
+  int groups_planned [DIES];
+  realtime last_event;
+  bit admit_check;
+  longint admit_checks;
+  bit finished;
+  event report_now;
+
+  // Loops over these run-time bounds stay rolled in the compiled bench, which keeps it small.
+  int dies_total;
+  int counters_total;
+
+  // clocks
+
+  initial begin
+    real period = 0.9009;
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period));
+    period_ps = int'(period * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    core_period = period_ps / 1000.0;
+    forever begin
+      #((period_ps - high_ps) / 1000.0);
+      core_clk = 1'b1;
+      fab_clk = !fab_clk;
+      #(high_ps / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever #1.25 chan_clk = !chan_clk;
+  end
+
+  initial begin
+    #1.13;
+    forever #5.0 reg_clk = !reg_clk;
+  end
+
+  // registers
+
+  task automatic reg_access(input bit is_write, input logic [15:0] address,
+                            input logic [31:0] data, output logic [31:0] value, output bit ok,
+                            input bit abort = 1);
+    u_host.start(is_write, address, data, abort);
+    while (!u_host.done) @(posedge reg_clk);
+    value = u_host.result;
+    ok = u_host.ok;
+  endtask
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] value);
+    bit ok;
+    reg_access(0, address, '0, value, ok);
+    if (!ok) fail($sformatf("register read of %04h did not complete", address));
+  endtask
+
+  task automatic write_reg(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit ok;
+    reg_access(1, address, value, unused, ok);
+    if (!ok) fail($sformatf("register write of %04h did not complete", address));
+  endtask
+
+  function automatic void compare(logic [15:0] address, logic [31:0] value,
+                                  logic [31:0] expected, logic [31:0] mask, string what);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s (%04h): read %08h, expected %08h", what, address, value & mask,
+                     expected & mask));
+    end
+  endfunction
+
+  task automatic expect_reg(input logic [15:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    read_reg(address, value);
+    compare(address, value, expected, mask, what);
+  endtask
+
+  task automatic expect_count(input logic [15:0] address, input int low, input int high,
+                              input string what);
+    logic [31:0] value;
+    read_reg(address, value);
+    if (int'(value[15:0]) < low || int'(value[15:0]) > high) begin
+      fail($sformatf("%s: %0d, expected %0d to %0d", what, value[15:0], low, high));
+    end
+  endtask
+
+  // STATUS must show the bits of expected, may show those of allowed, and is then cleared
+  task automatic expect_status(input logic [31:0] expected, input logic [31:0] allowed,
+                               input string what);
+    logic [31:0] value;
+    read_reg(ADDR_STATUS, value);
+    value &= STATUS_MASK;
+    if ((value & ~allowed) != expected) begin
+      fail($sformatf("%s: STATUS %02h, expected %02h", what, value, expected));
+    end
+    if ((value & expected) != 0) write_reg(ADDR_STATUS, value & expected);
+  endtask
+
+  task automatic die_command(input int d, input logic [1:0] command);
+    note($sformatf("DIE_CMD %0d for die %0d", command, d));
+    last_event = $realtime;
+    write_reg(ADDR_DIE_CMD, {22'd0, command, 3'd0, 5'(d)});
+    last_event = $realtime;
+  endtask
+
+  // the models take the command first, because the block may act on it before the write completes
+  task automatic flush(input int d);
+    last_event = $realtime;
+    u_chan.flush_die(d);
+    u_bridge.flush_die(d);
+    groups_planned[d] = 0;
+    die_command(d, CMD_FLUSH);
+  endtask
+
+  task automatic resume(input int d);
+    last_event = $realtime;
+    u_chan.resume_die(d);
+    die_command(d, CMD_RESUME);
+  endtask
+
+  // configuration and traffic
+
+  function automatic geometry_t geometry(int bits, int planes, int strings, int wordlines,
+                                         int window);
+    geometry_t g;
+    g.bits = 8'(bits);
+    g.planes = 8'(planes);
+    g.strings = 8'(strings);
+    g.wordlines = 16'(wordlines);
+    g.window = 8'(window);
+    return g;
+  endfunction
+
+  task automatic configure(input geometry_t g);
+    if (!legal(g)) fail("the bench asked for an illegal geometry");
+    if (g != config_now) begin
+      write_reg(ADDR_GEOMETRY, GEOMETRY_RESET);
+      write_reg(ADDR_WINDOW, 32'(g.window));
+      write_reg(ADDR_GEOMETRY, geometry_word(g));
+    end
+    expect_reg(ADDR_STATUS, 32'd0, 32'd1, "configuration refused");
+    expect_reg(ADDR_GEOMETRY, geometry_word(g), GEOMETRY_MASK, "GEOMETRY after configuration");
+    expect_reg(ADDR_WINDOW, 32'(g.window), WINDOW_MASK, "WINDOW after configuration");
+    config_now = g;
+    last_event = $realtime;
+    u_chan.load_order($sformatf("tests/cases/pass_order_s%0d_l%0d.hex", g.strings, g.wordlines));
+    u_chan.ppg = pages_per_group(g);
+    u_bridge.ppg = pages_per_group(g);
+  endtask
+
+  task automatic plan(input int d, input int groups);
+    groups_planned[d] += groups;
+    u_bridge.plan(d, groups * pages_per_group(config_now));
+  endtask
+
+  function automatic int expected_passes(int d);
+    for (int i = 0; i < u_chan.order_length; i++) begin
+      if (u_chan.order_group(i) >= groups_planned[d]) return i;
+    end
+    return u_chan.order_length;
+  endfunction
+
+  function automatic int held(int d);
+    return u_bridge.accepted[d] - u_chan.freed_pages[d];
+  endfunction
+
+  function automatic bit traffic_done();
+    if (u_bridge.remaining() != 0 || !u_bridge.idle()) return 0;
+    if (u_chan.pending_count() != 0) return 0;
+    for (int d = 0; d < DIES; d++) begin
+      if (!u_chan.judged[d]) continue;
+      if (u_chan.next[d] < expected_passes(d) || !u_chan.is_idle(d)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void report_progress();
+    $display("  fill_admit_o %06h, bridge %s die %0d beat %0d", fill_admit,
+             u_bridge.active ? "busy with" : "idle after", u_bridge.die, u_bridge.beat);
+    for (int d = 0; d < DIES; d++) begin
+      if (groups_planned[d] == 0) continue;
+      $display("  die %0d: %0d of %0d passes, %s is due, state %s, %0d pages filled, %0d planned",
+               d, u_chan.next[d], expected_passes(d), u_chan.expected_name(d), u_chan.state_name(d),
+               u_bridge.accepted[d], u_bridge.planned[d]);
+    end
+  endfunction
+
+  always begin
+    #20.0;
+    finished = traffic_done();
+  end
+
+  always @(report_now) report_progress();
+
+  task automatic wait_done(input real limit_ns, input string what);
+    realtime start = $realtime;
+    #40.0;
+    while (!finished) begin
+      if ($realtime - start > limit_ns) begin
+        -> report_now;
+        #1.0;
+        fail($sformatf("%s: traffic did not finish within %0.0f ns", what, limit_ns));
+        return;
+      end
+      #20.0;
+    end
+  endtask
+
+  task automatic check_idle(input string what);
+    #300;
+    expect_reg(ADDR_OCCUPANCY, 32'h30, OCCUPANCY_MASK, {what, ": OCCUPANCY"});
+    expect_reg(ADDR_HALTED, 32'd0, 32'h00FF_FFFF, {what, ": HALTED"});
+  endtask
+
+  task automatic expect_counters(input int lost, input int corrected, input int uncorrectable,
+                                 input int unmatched, input int tag_errors, input string what);
+    int expected [5] = '{lost, corrected, uncorrectable, unmatched, tag_errors};
+    string names [5] = '{"LOST_PAGES", "CORRECTED", "UNCORRECTABLE", "UNMATCHED_STATUS",
+                         "TAG_ERRORS"};
+    for (int i = 0; i < counters_total; i++) begin
+      expect_count(ADDR_LOST_PAGES + 16'(4 * i), expected[i], expected[i], {what, ": ", names[i]});
+    end
+  endtask
+
+  task automatic check_reset_registers(input bit every_die, input string what);
+    expect_reg(ADDR_ID, ID_VALUE, '1, {what, ": ID"});
+    expect_reg(ADDR_GEOMETRY, GEOMETRY_RESET, GEOMETRY_MASK, {what, ": GEOMETRY"});
+    expect_reg(ADDR_WINDOW, 32'd2, WINDOW_MASK, {what, ": WINDOW"});
+    expect_reg(ADDR_STATUS, 32'd0, STATUS_MASK, {what, ": STATUS"});
+    expect_counters(0, 0, 0, 0, 0, what);
+    expect_reg(ADDR_ERR_INJECT, 32'd0, 32'h001F_FFFF, {what, ": ERR_INJECT"});
+    expect_reg(ADDR_HALTED, 32'd0, 32'h00FF_FFFF, {what, ": HALTED"});
+    expect_reg(ADDR_OCCUPANCY, 32'h30, OCCUPANCY_MASK, {what, ": OCCUPANCY"});
+    for (int d = 0; d < dies_total; d += every_die ? 1 : 7) begin
+      expect_reg(ADDR_DIE_STATE + 16'(4 * d), 32'd0, DIE_STATE_MASK,
+                 $sformatf("%s: DIE_STATE(%0d)", what, d));
+    end
+  endtask
+
+  // resets
+
+  function automatic void core_reset_taken();
+    for (int d = 0; d < DIES; d++) groups_planned[d] = 0;
+    config_now = GEOMETRY_DEFAULT;
+  endfunction
+
+  task automatic assert_resets(input bit core, input bit fab, input bit chan, input bit register);
+    note($sformatf("reset asserted: core %0d fab %0d chan %0d reg %0d", core, fab, chan, register));
+    if (core) rst_core_n = 1'b0;
+    if (fab) rst_fab_n = 1'b0;
+    if (chan) rst_chan_n = 1'b0;
+    if (register) rst_reg_n = 1'b0;
+    if (core) core_reset_taken();
+    last_event = $realtime;
+  endtask
+
+  task automatic release_resets(input bit core, input bit fab, input bit chan, input bit register);
+    if (core) rst_core_n = 1'b1;
+    if (fab) rst_fab_n = 1'b1;
+    if (chan) rst_chan_n = 1'b1;
+    if (register) rst_reg_n = 1'b1;
+    last_event = $realtime;
+  endtask
+
+  task automatic pulse(input bit core, input bit fab, input bit chan, input bit register);
+    assert_resets(core, fab, chan, register);
+    #40.0;
+    release_resets(core, fab, chan, register);
+  endtask
+
+  // a read raised while the reset is still asserted must wait and then complete
+  task automatic pulse_with_read(input bit core, input bit register, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    bit ok;
+    assert_resets(core, 0, 0, register);
+    #15.0;
+    fork
+      begin
+        `UNTIL_EDGE(reg_clk, !u_host.busy())
+        reg_access(0, ADDR_GEOMETRY, '0, value, ok, 0);
+      end
+      begin
+        #25.0;
+        release_resets(core, 0, 0, register);
+      end
+    join
+    if (!ok) fail({what, ": read raised in reset did not complete"});
+    else if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: GEOMETRY %08h after the reset, expected %08h", what, value & mask,
+                     expected & mask));
+    end
+  endtask
+
+  task automatic power_on();
+    for (int d = 0; d < DIES; d++) groups_planned[d] = 0;
+    config_now = GEOMETRY_DEFAULT;
+    #40.0;
+    release_resets(1, 1, 1, 1);
+    #100.0;
+  endtask
+
+  // admission at quiet points
+
+  function automatic bit admission_quiet();
+    if (!rst_core_n || !rst_fab_n || !rst_chan_n) return 0;
+    if ($realtime - last_event < 400.0) return 0;
+    if (u_bridge.active || u_bridge.tail_pending) return 0;
+    if (u_bridge.cycle - u_bridge.last_page_cycle < 150) return 0;
+    if (u_chan.cycle - u_chan.last_handover_cycle < 120) return 0;
+    for (int d = 0; d < DIES; d++) if (!u_chan.judged[d]) return 0;
+    return 1;
+  endfunction
+
+  always @(posedge fab_clk) begin
+    if (admit_check && admission_quiet()) begin
+      int counts [DIES];
+      bit halted [DIES];
+      logic [DIES-1:0] expected;
+      for (int d = 0; d < DIES; d++) begin
+        counts[d] = held(d);
+        halted[d] = u_chan.is_halted(d);
+      end
+      expected = admission(counts, halted, config_now);
+      admit_checks++;
+      if (fill_admit != expected) begin
+        fail($sformatf("fill_admit_o %06h, expected %06h from the held pages", fill_admit,
+                       expected));
+        for (int d = 0; d < DIES; d++) begin
+          if (counts[d] != 0 || halted[d]) $display("  die %0d holds %0d, halted %0d", d, counts[d],
+                                                    halted[d]);
+        end
+      end
+    end
+  end
+
+  // checks of the bench's own functions against the model's files
+
+  task automatic self_check();
+    logic [231:0] vectors [256];
+    logic [319:0] samples [8];
+    for (int i = 0; i < 256; i++) vectors[i] = '1;
+    for (int i = 0; i < 8; i++) samples[i] = '1;
+    $readmemh("tests/cases/admission.hex", vectors);
+    $readmemh("tests/cases/page_data.hex", samples);
+    if (vectors[0] == '1 || samples[0] == '1) fail("expectation files in tests/cases not read");
+    for (int i = 0; i < 256 && vectors[i] != '1; i++) begin
+      int counts [DIES];
+      bit halted [DIES];
+      geometry_t g;
+      for (int d = 0; d < DIES; d++) begin
+        counts[d] = int'(vectors[i][6*d +: 6]);
+        halted[d] = vectors[i][144 + d];
+      end
+      g = with_window_word(with_geometry_word(GEOMETRY_DEFAULT, vectors[i][199:168]),
+                           32'(vectors[i][207:200]));
+      if (admission(counts, halted, g) != vectors[i][231:208]) begin
+        fail($sformatf("bench admission rule differs from the model at vector %0d", i));
+      end
+    end
+    for (int i = 0; i < 8 && samples[i] != '1; i++) begin
+      logic [255:0] expected;
+      logic [255:0] value;
+      expected = samples[i][255:0];
+      value = page_word(int'(samples[i][319:312]), int'(samples[i][311:304]),
+                        int'(samples[i][303:288]), int'(samples[i][287:280]),
+                        int'(samples[i][279:272]));
+      if (value != expected) fail($sformatf("bench page data differs from the model at %0d", i));
+    end
+  endtask
+
+  // runs
+
+  task automatic run_smoke();
+    real cycles;
+    check_reset_registers(0, "after power-on");
+    configure(geometry(3, 1, 1, 1, 2));
+    u_chan.delay_min = 0;
+    u_chan.delay_max = 0;
+    plan(0, 1);
+    wait_done(30000, "latency");
+    cycles = u_chan.latency_max[0] / core_period;
+    $display("status to first beat of the next pass: %0d passes, at most %0.2f ns",
+             u_chan.latency_count[0], u_chan.latency_max[0]);
+    $display("FIGURE status_to_next_pass_cycles %0.1f", cycles);
+    if (u_chan.latency_count[0] != 2) fail("latency: expected two measured pass changes");
+    if (cycles > LATENCY_BOUND) begin
+      fail($sformatf("status to next pass took %0.1f core cycles, bound %0d", cycles,
+                     LATENCY_BOUND));
+    end
+    check_idle("latency");
+
+    u_chan.delay_max = 40;
+    configure(geometry(3, 1, 1, 2, 2));
+    plan(1, 2);
+    plan(8, 2);
+    plan(15, 2);
+    plan(22, 2);
+    wait_done(60000, "smoke");
+    check_idle("smoke");
+    expect_counters(0, 0, 0, 0, 0, "smoke");
+    expect_reg(ADDR_STATUS, 32'd0, STATUS_MASK, "smoke: STATUS");
+  endtask
+
+  task automatic run_geometry(input geometry_t g, input int first_die, input int dies,
+                              input int groups, input string what);
+    realtime start;
+    longint words;
+    configure(g);
+    for (int i = 0; i < dies; i++) plan((first_die + 7 * i) % DIES, groups);
+    start = $realtime;
+    words = u_chan.words_delivered;
+    wait_done(200000, what);
+    $display("%s: %0d words in %0.0f ns, %0.2f core cycles per word", what,
+             u_chan.words_delivered - words, $realtime - start,
+             ($realtime - start) / core_period / real'(u_chan.words_delivered - words));
+    check_idle(what);
+  endtask
+
+  task automatic run_tlc();
+    check_reset_registers(0, "after power-on");
+    u_chan.delay_max = 30;
+    run_geometry(geometry(3, 1, 2, 1, 3), 0, 4, 2, "TLC, one plane, two strings");
+    run_geometry(geometry(3, 2, 1, 1, 2), 2, 4, 1, "TLC, two planes, one string");
+    expect_counters(0, 0, 0, 0, 0, "TLC");
+  endtask
+
+  task automatic run_qlc();
+    check_reset_registers(0, "after power-on");
+    u_chan.delay_max = 30;
+    run_geometry(geometry(4, 1, 2, 1, 3), 1, 4, 2, "QLC, one plane, two strings");
+    run_geometry(geometry(4, 2, 1, 1, 2), 3, 3, 1, "QLC, two planes, one string");
+    expect_counters(0, 0, 0, 0, 0, "QLC");
+  endtask
+
+  // four strings: three dies reserve 45 slots and a page of a fourth stands first in the bridge
+  task automatic run_strings4();
+    realtime start;
+    longint words;
+    check_reset_registers(0, "after power-on");
+    u_chan.delay_max = 20;
+    configure(geometry(3, 1, 4, 1, 5));
+    u_bridge.round_robin = 0;
+    u_bridge.rank[0] = 18;
+    for (int i = 1; i < DIES; i++) u_bridge.rank[i] = (i <= 18) ? i - 1 : i;
+    plan(0, 4);
+    plan(6, 4);
+    plan(12, 4);
+    `UNTIL(held(0) > 0 && held(6) > 0 && held(12) > 0)
+    plan(18, 4);
+    start = $realtime;
+    words = u_chan.words_delivered;
+    #2000;
+    if (fill_admit[18]) fail("four strings: die 18 admitted while three dies reserve 45 slots");
+    if (u_bridge.accepted[18] != 0) fail("four strings: a page of die 18 was filled");
+    `UNTIL(u_chan.next[0] == expected_passes(0) || u_chan.next[6] == expected_passes(6)
+           || u_chan.next[12] == expected_passes(12))
+    $display("FIGURE strings4_cycles_per_word %0.2f",
+             ($realtime - start) / core_period / real'(u_chan.words_delivered - words));
+    wait_done(200000, "four strings");
+    check_idle("four strings");
+    expect_counters(0, 0, 0, 0, 0, "four strings");
+
+    // a first beat offered against a low admission bit waits in the skid buffer
+    configure(geometry(3, 1, 1, 1, 2));
+    plan(3, 2);
+    `UNTIL(u_bridge.accepted[3] == 6)
+    #300;
+    if (fill_admit[3]) fail("window: die 3 admitted beyond two groups");
+    u_chan.delay_min = 400;
+    u_chan.delay_max = 400;
+    plan(3, 1);
+    u_bridge.force_die = 3;
+    `UNTIL_EDGE(fab_clk, u_bridge.active && u_bridge.die == 3)
+    #300;
+    if (u_bridge.beats_taken > 2 || fill_ready) begin
+      fail($sformatf("window: %0d beats of a page of die 3 taken while it was not admitted",
+                     u_bridge.beats_taken));
+    end
+    u_chan.delay_min = 0;
+    u_chan.delay_max = 20;
+    wait_done(100000, "skid buffer");
+    check_idle("skid buffer");
+  endtask
+
+  task automatic run_backpressure();
+    int dies [8] = '{0, 1, 6, 7, 12, 13, 18, 19};
+    check_reset_registers(0, "after power-on");
+    configure(geometry(3, 1, 1, 1, 2));
+    u_chan.delay_min = 0;
+    u_chan.delay_max = 60;
+    u_bridge.gap_percent = 20;
+    for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 35 + 15 * c;
+    foreach (dies[i]) plan(dies[i], 1);
+    wait_done(200000, "back-pressure");
+    for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 100 - 20 * c;
+    foreach (dies[i]) plan(dies[i], 1);
+    wait_done(200000, "back-pressure");
+    check_idle("back-pressure");
+    expect_counters(0, 0, 0, 0, 0, "back-pressure");
+  endtask
+
+  task automatic inject_into_next_page(input logic [47:0] item);
+    u_bridge.hold = 1;
+    `UNTIL_EDGE(fab_clk, !u_bridge.active && !u_bridge.tail_pending)
+    repeat (20) @(posedge fab_clk);
+    write_reg(ADDR_ERR_INJECT, 32'(item[20:0]));
+    u_bridge.mark_taken = 0;
+    u_bridge.mark_next = 1;
+    u_bridge.hold = 0;
+    `UNTIL_EDGE(fab_clk, u_bridge.mark_taken)
+    u_chan.add_injection(u_bridge.marked_die, u_bridge.marked_group, u_bridge.marked_page,
+                         item[39:32], item[47:40]);
+    `UNTIL_EDGE(fab_clk, u_bridge.beats_taken > 8 || !u_bridge.active)
+    #50;
+    expect_reg(ADDR_ERR_INJECT, 32'd0, 32'h0010_0000, "ERR_INJECT armed after the injected beat");
+  endtask
+
+  task automatic run_failure();
+    logic [47:0] cases [8];
+    logic [15:0] stale;
+    logic [31:0] value;
+    int corrected = 0;
+    int uncorrectable = 0;
+    check_reset_registers(0, "after power-on");
+    for (int i = 0; i < 8; i++) cases[i] = '1;
+    $readmemh("tests/cases/secded.hex", cases);
+    configure(geometry(3, 1, 1, 2, 2));
+    u_chan.delay_max = 20;
+    u_chan.fail_at[0] = 2;
+    u_chan.fail_at[1] = 1;
+    plan(0, 2);
+    plan(1, 2);
+    plan(7, 2);
+    plan(14, 2);
+
+    // error injection into the next page written
+    for (int i = 0; i < 8 && cases[i] != '1; i++) inject_into_next_page(cases[i]);
+
+    // halt and resume
+    `UNTIL(u_chan.is_halted(0))
+    stale = u_chan.last_status[0];
+    #300;
+    expect_reg(ADDR_HALTED, 32'h1, 32'h1, "HALTED after a failed middle pass");
+    expect_reg(ADDR_DIE_STATE, {15'd0, 8'd0, 2'(MIDDLE), 1'b1, 6'(held(0))}, DIE_STATE_MASK,
+               "DIE_STATE(0) after a failed middle pass");
+    if (fill_admit[0]) fail("halted die 0 still admitted");
+    u_chan.send_stray(0, stale);
+    #1000;
+    resume(0);
+    u_chan.send_stray(0, stale);
+
+    // halt and flush
+    `UNTIL(u_chan.is_halted(1))
+    #300;
+    expect_reg(ADDR_DIE_STATE + 16'd4, {15'd0, 8'd1, 2'(COARSE), 1'b1, 6'(held(1))},
+               DIE_STATE_MASK, "DIE_STATE(1) after a failed coarse pass");
+    flush(1);
+    #300;
+    expect_reg(ADDR_DIE_STATE + 16'd4, 32'd0, 32'h7F, "DIE_STATE(1) after the flush");
+    expect_reg(ADDR_HALTED, 32'h0, 32'h2, "HALTED after the flush");
+    plan(1, 2);
+
+    // commands refused: die not halted, and a flush while a page of the die is filled
+    die_command(7, CMD_RESUME);
+    expect_status(32'h08, 32'h30, "resume of a die not halted");
+    die_command(7, CMD_FLUSH);
+    expect_status(32'h08, 32'h30, "flush of a die not halted");
+    u_bridge.slow_die = 12;
+    u_bridge.slow_spacing = 10;
+    u_chan.fail_at[12] = 0;
+    u_chan.held_die = 12;
+    plan(12, 2);
+    `UNTIL(u_chan.pending_of(12) > 0)
+    `UNTIL_EDGE(fab_clk, u_bridge.active && u_bridge.die == 12 && u_bridge.beat >= 8)
+    u_chan.release_held();
+    `UNTIL_EDGE(chan_clk, u_chan.is_halted(12))
+    #100;
+    if (!(u_bridge.active && u_bridge.die == 12 && u_bridge.beat < 100)) begin
+      fail("flush while filling: the page of die 12 ended before the flush could be tried");
+    end
+    die_command(12, CMD_FLUSH);
+    expect_status(32'h08, 32'h30, "flush while a page of the die is filled");
+    expect_reg(ADDR_HALTED, 32'h1000, 32'h1000, "HALTED after a refused flush");
+    `UNTIL(!(u_bridge.active && u_bridge.die == 12))
+    #300;
+    expect_reg(ADDR_DIE_STATE + 16'd48, {15'd0, 8'd0, 2'(COARSE), 1'b1, 6'(held(12))},
+               DIE_STATE_MASK, "DIE_STATE(12) with the page completed after the halt");
+    u_chan.held_die = -1;
+    u_bridge.slow_die = -1;
+    flush(12);
+    expect_status(32'h00, 32'h30, "flush of die 12 after its page");
+    plan(12, 2);
+
+    wait_done(200000, "failures");
+    check_idle("failures");
+    for (int i = 0; i < u_chan.injections; i++) begin
+      if (u_chan.injected_uncorrectable[i] != 0) uncorrectable += u_chan.injected_reads[i];
+      else if (u_chan.injected_corrected[i] != 0) corrected += u_chan.injected_reads[i];
+      $display("injected word %0d: die %0d group %0d page %0d, read %0d times", i,
+               u_chan.injected_die[i], u_chan.injected_group[i], u_chan.injected_page[i],
+               u_chan.injected_reads[i]);
+    end
+    if (corrected == 0 || uncorrectable == 0) fail("error injection: no word was read back");
+    expect_counters(0, corrected, uncorrectable, 2, 0, "failures");
+    expect_status(32'h30, 32'h00, "failures");
+  endtask
+
+  task automatic play_config_writes();
+    logic [63:0] ops [600];
+    logic [31:0] value;
+    int count = 0;
+    for (int i = 0; i < 600; i++) ops[i] = '1;
+    $readmemh("tests/cases/config_writes.hex", ops);
+    for (int i = 0; i < 600 && ops[i] != '1; i++) begin
+      logic [15:0] address;
+      logic [31:0] data;
+      address = ops[i][55:40];
+      data = ops[i][31:0];
+      if (ops[i][63:60] == 4'd0) begin
+        write_reg(address, data);
+        read_reg(ADDR_STATUS, value);
+        if (value[0] != ops[i][56]) begin
+          fail($sformatf("write %08h to %04h: STATUS[0] %0d, the model gives %0d", data, address,
+                         value[0], ops[i][56]));
+        end
+        if (value[0]) write_reg(ADDR_STATUS, 32'h1);
+      end else begin
+        expect_reg(address, data, address == ADDR_GEOMETRY ? GEOMETRY_MASK : WINDOW_MASK,
+                   $sformatf("configuration step %0d", i));
+      end
+      count++;
+    end
+    if (count == 0) fail("no configuration steps read");
+    $display("configuration writes: %0d steps", count);
+    config_now = GEOMETRY_DEFAULT;
+  endtask
+
+  task automatic refused_in_traffic(input logic [15:0] first_address, input logic [31:0] first_data,
+                                    input logic [15:0] second_address,
+                                    input logic [31:0] second_data);
+    int holder = -1;
+    for (int d = 0; d < DIES; d++) if (held(d) > 0) holder = d;
+    if (holder < 0) fail("writes in traffic: no die holds a slot");
+    write_reg(first_address, first_data);
+    expect_status(32'h01, 32'h3C, "first write while a die holds slots");
+    write_reg(second_address, second_data);
+    expect_status(32'h01, 32'h3C, "second write while a die holds slots");
+    if (held(holder) == 0) fail("writes in traffic: the die let go of its slots during the test");
+    expect_reg(ADDR_GEOMETRY, geometry_word(config_now), GEOMETRY_MASK, "GEOMETRY after refusals");
+    expect_reg(ADDR_WINDOW, 32'(config_now.window), WINDOW_MASK, "WINDOW after refusals");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] raised;
+    logic [31:0] wider;
+    logic [15:0] early;
+    check_reset_registers(1, "after power-on");
+    play_config_writes();
+
+    // read-only and unmapped addresses ignore writes
+    write_reg(ADDR_ID, 32'hFFFF_FFFF);
+    write_reg(ADDR_LOST_PAGES, 32'hFFFF_FFFF);
+    write_reg(ADDR_OCCUPANCY, 32'h0);
+    write_reg(ADDR_HALTED, 32'hFFFF_FFFF);
+    write_reg(ADDR_DIE_STATE + 16'd12, 32'hFFFF_FFFF);
+    write_reg(16'h0034, 32'hFFFF_FFFF);
+    write_reg(16'h00FC, 32'hFFFF_FFFF);
+    write_reg(16'h8000, 32'hFFFF_FFFF);
+    check_reset_registers(0, "after writes to read-only addresses");
+    expect_reg(16'h0034, 32'd0, '1, "unmapped 0034");
+    expect_reg(16'h00FC, 32'd0, '1, "unmapped 00FC");
+    expect_reg(16'h0160, 32'd0, '1, "unmapped 0160");
+    expect_reg(16'h8000, 32'd0, '1, "unmapped 8000");
+    write_reg(ADDR_ERR_INJECT, 32'h000C_4A05);
+    expect_reg(ADDR_ERR_INJECT, 32'h000C_4A05, 32'h001F_FFFF, "ERR_INJECT read back");
+    write_reg(ADDR_ERR_INJECT, 32'd0);
+    expect_reg(ADDR_ERR_INJECT, 32'd0, 32'h001F_FFFF, "ERR_INJECT cleared");
+    write_reg(ADDR_DIE_CMD, {22'd0, CMD_RESUME, 3'd0, 5'd3});
+    expect_reg(ADDR_STATUS, 32'h08, STATUS_MASK, "resume of a die not halted");
+    write_reg(ADDR_STATUS, 32'h37);
+    expect_reg(ADDR_STATUS, 32'h08, STATUS_MASK, "STATUS after clearing other bits");
+    write_reg(ADDR_DIE_CMD, {22'd0, CMD_FLUSH, 3'd0, 5'd3});
+    write_reg(ADDR_STATUS, 32'h08);
+    expect_reg(ADDR_STATUS, 32'h00, STATUS_MASK, "STATUS after clearing");
+
+    // traffic with refused configuration writes, tag errors and stray status words
+    configure(geometry(3, 1, 1, 2, 2));
+    u_chan.delay_max = 30;
+    plan(0, 2);
+    plan(6, 2);
+    plan(12, 2);
+    plan(18, 2);
+    `UNTIL(held(0) > 0 && held(6) > 0)
+    raised = geometry_word(geometry(3, 1, 1, 3, 2));
+    wider = 32'd3;
+    refused_in_traffic(ADDR_GEOMETRY, raised, ADDR_WINDOW, wider);
+    refused_in_traffic(ADDR_WINDOW, wider, ADDR_GEOMETRY, raised);
+    refused_in_traffic(ADDR_GEOMETRY, geometry_word(config_now), ADDR_WINDOW, 32'd2);
+    refused_in_traffic(ADDR_WINDOW, 32'd2, ADDR_GEOMETRY, GEOMETRY_RESET);
+    u_bridge.strays = 1;
+    u_bridge.corrupt_die = 6;
+    u_chan.send_stray(0, {2'b11, 1'b0, 1'b0, 1'b0, 4'd0, 3'd0, 2'd0, 3'd5});
+    `UNTIL(u_chan.receiving(0) && u_chan.page[0] == 1)
+    early = u_chan.status_of(0);
+    u_chan.send_stray(0, early);
+
+    // rst_reg_n alone during a read, then a read raised in reset
+    u_host.start(0, ADDR_OCCUPANCY, '0, 1);
+    fork
+      begin
+        repeat (3) @(posedge reg_clk);
+        #3.0;
+        pulse_with_read(0, 1, geometry_word(config_now), GEOMETRY_MASK, "rst_reg_n in traffic");
+      end
+    join
+    expect_reg(ADDR_WINDOW, 32'd2, WINDOW_MASK, "WINDOW after rst_reg_n");
+
+    wait_done(100000, "registers");
+    check_idle("registers");
+    expect_count(ADDR_TAG_ERRORS, 2, 256, "TAG_ERRORS after two pages with tag errors");
+    expect_count(ADDR_UNMATCHED, 2, 2, "UNMATCHED_STATUS");
+    expect_count(ADDR_LOST_PAGES, 0, 0, "LOST_PAGES");
+    expect_status(32'h14, 32'h00, "registers");
+    expect_reg(ADDR_STATUS, 32'h00, STATUS_MASK, "STATUS after clearing");
+  endtask
+
+  // rst_chan_n at a chosen beat of a delivery on channel 0
+  task automatic run_reset_chan();
+    int points [24] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 127, 511, 512,
+                        513, -1, -2};
+    int dies [8] = '{0, 1, 6, 7, 12, 13, 18, 19};
+    int lower;
+    check_reset_registers(0, "after power-on");
+    configure(geometry(3, 1, 1, 1, 2));
+    u_chan.stray_after_reset = 1;
+    u_chan.delay_min = 10;
+    u_chan.delay_max = 30;
+    foreach (dies[i]) plan(dies[i], 1);
+    foreach (points[i]) begin
+      int point;
+      point = points[i];
+      for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = (i % 2) ? 100 : 45;
+      if (u_chan.next[0] >= expected_passes(0) && u_chan.next[1] >= expected_passes(1)) begin
+        plan(0, 1);
+        plan(1, 1);
+      end
+      if (point >= 0) begin
+        `UNTIL_EDGE(chan_clk, u_chan.delivering(0) && u_chan.beats_in_delivery[0] >= point)
+      end else if (point == -1) begin
+        `UNTIL_EDGE(chan_clk, u_chan.answering(0))
+      end else begin
+        longint seen;
+        seen = u_chan.last_handover_cycle;
+        `UNTIL_EDGE(chan_clk, u_chan.last_handover_cycle != seen)
+      end
+      #($urandom_range(2499) / 1000.0);
+      pulse(0, 0, 1, 0);
+      #($urandom_range(300, 100));
+    end
+    for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 100;
+    wait_done(200000, "channel resets");
+    check_idle("channel resets");
+    lower = u_chan.strays_safe;
+    expect_count(ADDR_UNMATCHED, lower, lower + u_chan.strays_unsafe,
+                 "UNMATCHED_STATUS after status words offered in reset");
+    expect_counters(0, 0, 0, lower, 0, "channel resets");
+  endtask
+
+  // fill and core resets at chosen beats of a page
+
+  task automatic fill_reset_at(input int d, input int beat, input int phase, input bit core,
+                               input bit fab, output bit resent_same);
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    logic [31:0] tags_before;
+    logic [31:0] tags_after;
+    longint age;
+    read_reg(ADDR_LOST_PAGES, lost_before);
+    read_reg(ADDR_TAG_ERRORS, tags_before);
+    resent_same = 1;
+    u_bridge.hold = 1;
+    `UNTIL_EDGE(fab_clk, !u_bridge.active && !u_bridge.tail_pending)
+    repeat (20) @(posedge fab_clk);
+    u_bridge.prefer = d;
+    plan(d, 1);
+    u_bridge.hold = 0;
+    `UNTIL_EDGE(fab_clk, u_bridge.active && u_bridge.die == d && !u_bridge.tail
+                         && u_bridge.beats_taken >= beat + 1)
+    repeat (phase) @(posedge core_clk);
+    #0.213;
+    age = u_bridge.cycle - u_bridge.first_taken_cycle;
+    pulse(core, fab, 0, 0);
+    if (core) begin
+      u_bridge.prefer = -1;
+      return;
+    end
+    `UNTIL(u_bridge.accepted[d] > 0 || u_bridge.planned[d] == 0)
+    #200;
+    read_reg(ADDR_LOST_PAGES, lost_after);
+    read_reg(ADDR_TAG_ERRORS, tags_after);
+    if (age >= 8 && lost_after != lost_before + 1) begin
+      fail($sformatf("rst_fab_n at beat %0d of die %0d: LOST_PAGES %0d, expected %0d", beat, d,
+                     lost_after, lost_before + 1));
+    end else if (lost_after < lost_before || lost_after > lost_before + 1) begin
+      fail($sformatf("rst_fab_n at beat %0d of die %0d: LOST_PAGES from %0d to %0d", beat, d,
+                     lost_before, lost_after));
+    end
+    if (tags_after != tags_before) begin
+      resent_same = 0;
+      u_chan.loosen_die(d);
+      $display("note: after rst_fab_n the block moved die %0d past its abandoned page", d);
+    end
+    if (lost_after != lost_before) expect_status(32'h02, 32'h04, "page abandoned by rst_fab_n");
+    u_bridge.prefer = -1;
+  endtask
+
+  task automatic run_reset_fill();
+    int loose = 0;
+    bit resent_same;
+    check_reset_registers(0, "after power-on");
+    configure(geometry(3, 1, 1, 1, 2));
+    u_bridge.tail_after_reset = 1;
+    u_chan.delay_max = 20;
+    plan(6, 2);
+    plan(12, 2);
+    plan(18, 2);
+    for (int i = 0; i < 18; i++) begin
+      int d;
+      d = (i % 5) + 1 + 6 * ((i / 5) % 4);
+      if (d == 6 || d == 12 || d == 18 || groups_planned[d] != 0 || !u_chan.judged[d]) continue;
+      u_bridge.tail_after_reset = i % 3 != 2;
+      fill_reset_at(d, (i * 53) % 127, i % 4, 0, 1, resent_same);
+      if (!resent_same) loose++;
+    end
+    for (int d = 0; d < DIES; d++) if (!u_chan.judged[d]) groups_planned[d] = 0;
+    if (loose == 0) begin
+      wait_done(200000, "fill resets");
+      check_idle("fill resets");
+      expect_count(ADDR_TAG_ERRORS, 0, 0, "TAG_ERRORS after fill resets");
+    end
+
+    // rst_core_n alone and with rst_fab_n, in mid-page and mid-traffic
+    for (int i = 0; i < 6; i++) begin
+      bit unused;
+      configure(geometry(3, 1, 1, 1, 2));
+      u_chan.stray_after_reset = 1;
+      plan(0, 1);
+      plan(7, 1);
+      plan(14, 1);
+      u_bridge.tail_after_reset = i % 2;
+      fill_reset_at(21, (i * 41 + 5) % 127, i % 4, 1, i >= 3, unused);
+      u_chan.stray_after_reset = 0;
+      #300;
+      expect_reg(ADDR_GEOMETRY, GEOMETRY_RESET, GEOMETRY_MASK, "GEOMETRY after rst_core_n");
+      expect_counters(0, 0, 0, CHANNELS, 0, "after rst_core_n");
+      expect_status(32'h10, 32'h00, "after rst_core_n");
+      expect_reg(ADDR_OCCUPANCY, 32'h30, OCCUPANCY_MASK, "OCCUPANCY after rst_core_n");
+    end
+    configure(geometry(3, 1, 1, 1, 2));
+    plan(2, 1);
+    plan(9, 1);
+    wait_done(100000, "after core resets");
+    check_idle("after core resets");
+  endtask
+
+  task automatic run_reset_all();
+    int dies [8] = '{0, 1, 6, 7, 12, 13, 18, 19};
+    bit resent_same;
+    check_reset_registers(1, "after a minimum power-on reset from a random state");
+    #200;
+    if (fill_admit != '1) fail($sformatf("fill_admit_o %06h after reset", fill_admit));
+    configure(geometry(3, 1, 1, 1, 2));
+    u_chan.delay_max = 30;
+    foreach (dies[i]) plan(dies[i], 1);
+    #3000;
+
+    pulse_with_read(0, 1, geometry_word(config_now), GEOMETRY_MASK, "rst_reg_n alone");
+    #500;
+    pulse(0, 0, 1, 0);
+    #2000;
+    u_bridge.tail_after_reset = 1;
+    fill_reset_at(23, 60, 1, 0, 1, resent_same);
+    wait_done(200000, "each reset alone");
+    check_idle("each reset alone");
+
+    // every reset together, released in several orders, each time in traffic
+    for (int order = 0; order < 4; order++) begin
+      configure(geometry(3, 1, 1, 1, 2));
+      foreach (dies[i]) plan(dies[i], 1);
+      #(1500 + 700 * order);
+      u_chan.stray_after_reset = 0;
+      assert_resets(1, 1, 1, 1);
+      #40.0;
+      case (order)
+        0: release_resets(1, 1, 1, 1);
+        1: begin
+          release_resets(0, 1, 1, 1);
+          #7.3;
+          release_resets(1, 0, 0, 0);
+        end
+        2: begin
+          release_resets(1, 0, 0, 0);
+          #3.1;
+          release_resets(0, 0, 1, 0);
+          #11.0;
+          release_resets(0, 1, 0, 1);
+        end
+        default: begin
+          release_resets(0, 0, 0, 1);
+          #13.0;
+          release_resets(0, 1, 0, 0);
+          #2.2;
+          release_resets(1, 0, 1, 0);
+        end
+      endcase
+      #200;
+      check_reset_registers(0, $sformatf("after all resets, release order %0d", order));
+    end
+
+    // rst_core_n alone with a register read raised in it
+    configure(geometry(3, 1, 1, 1, 2));
+    foreach (dies[i]) plan(dies[i], 1);
+    #2000;
+    pulse_with_read(1, 0, GEOMETRY_RESET, GEOMETRY_MASK, "rst_core_n alone");
+    configure(geometry(3, 1, 1, 1, 2));
+    foreach (dies[i]) plan(dies[i], 1);
+    wait_done(200000, "after the last reset");
+    check_idle("after the last reset");
+  endtask
+
+  // fine statuses held back and released at chosen offsets from the start of a fill page
+  task automatic run_collide();
+    int dies [8] = '{0, 1, 6, 7, 12, 13, 18, 19};
+    int offset = 0;
+    check_reset_registers(0, "after power-on");
+    configure(geometry(3, 1, 1, 1, 2));
+    u_chan.delay_max = 4;
+    u_chan.hold_fine = 1;
+    foreach (dies[i]) plan(dies[i], 2);
+    while (!traffic_done()) begin
+      longint seen;
+      if (u_chan.held_count() == 0) begin
+        #20;
+        continue;
+      end
+      if (u_bridge.remaining() == 0) begin
+        u_chan.release_held();
+        #20;
+        continue;
+      end
+      u_bridge.spacing = 1 + offset % 3;
+      seen = u_bridge.first_taken_cycle;
+      for (int t = 0; t < 2000 && u_bridge.first_taken_cycle == seen; t++) @(posedge fab_clk);
+      repeat (offset % 12) @(posedge chan_clk);
+      u_chan.release_held();
+      offset++;
+    end
+    u_chan.hold_fine = 0;
+    $display("collisions: %0d fine statuses released against fill pages", offset);
+    check_idle("collisions");
+    expect_counters(0, 0, 0, 0, 0, "collisions");
+  endtask
+
+  task automatic run_workload();
+    int dies [8] = '{0, 1, 6, 7, 12, 13, 18, 19};
+    realtime start;
+    longint words;
+    real figure;
+    check_reset_registers(0, "after power-on");
+    configure(geometry(3, 1, 1, 64, 2));
+    u_chan.delay_min = 2;
+    u_chan.delay_max = 8;
+    u_bridge.spacing = 1;
+    foreach (dies[i]) plan(dies[i], 60);
+    foreach (dies[i]) `UNTIL(u_bridge.accepted[dies[i]] >= 6)
+    start = $realtime;
+    words = u_chan.words_delivered;
+    $display("FIGURE workload_window_start_ns %0.1f", start);
+    repeat (WORKLOAD_WINDOW) @(posedge core_clk);
+    words = u_chan.words_delivered - words;
+    $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+    if (words == 0) begin
+      fail("workload: no word delivered in the window");
+      return;
+    end
+    figure = real'(WORKLOAD_WINDOW) / real'(words);
+    $display("workload window: %0d core cycles, %0d words", WORKLOAD_WINDOW, words);
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("  channel %0d: %0d words", c, u_chan.words_channel[c]);
+    end
+    $display("FIGURE reload_cycles_per_word %0.3f", figure);
+  endtask
+
+  // main
+
+  initial begin
+    int seconds_ns = 400000;
+    dies_total = DIES;
+    counters_total = 5;
+    finished = 0;
+    test = "smoke";
+    last_event = 0;
+    admit_check = 1;
+    admit_checks = 0;
+    config_now = GEOMETRY_DEFAULT;
+    for (int d = 0; d < DIES; d++) groups_planned[d] = 0;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("watchdog_ns=%d", seconds_ns));
+    fork
+      begin
+        #(seconds_ns * 1.0);
+        $display("BENCH FAIL watchdog: run %s still going at %0d ns", test, seconds_ns);
+        report_progress();
+        $finish;
+      end
+    join_none
+    self_check();
+    power_on();
+    case (test)
+      "smoke": run_smoke();
+      "tlc": run_tlc();
+      "qlc": run_qlc();
+      "strings4": run_strings4();
+      "backpressure": run_backpressure();
+      "failure": run_failure();
+      "registers": run_registers();
+      "reset_chan": run_reset_chan();
+      "reset_fill": run_reset_fill();
+      "reset_all": run_reset_all();
+      "collide": run_collide();
+      "workload": run_workload();
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    $display("run %s: %0d admission checks, %0d register accesses, %0d words delivered", test,
+             admit_checks, u_host.accesses, u_chan.words_delivered);
+    if (errors == 0) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
