@@ -26,3 +26,7 @@ equiv: $(NETLIST)
 		> $(BUILD)/equiv/job.yaml
 	cd $$(readlink -f $(BUILD))/equiv && eqcheck --config job.yaml > $(CURDIR)/$(LOG)/equiv.log 2>&1 || (tail -3 $(CURDIR)/$(LOG)/equiv.log; exit 1)
 	@grep -h "Verdict" $(LOG)/equiv.log
+
+# four-state simulation of a bench, given its top and a file list
+XSIM = poppy sim --threads 2 --top $(1) -f $(2)
+XSIM_NETLIST = $(XSIM) -nospecify
