@@ -173,7 +173,7 @@ def main():
     result = Result()
     os.makedirs(args.out, exist_ok=True)
     if not os.path.isfile(args.db):
-        result.fail(f"no layout database at {args.db}")
+        result.fail(f"no layout database at '{args.db}': no routed DEF and no clock-tree stage yet")
         return 1
     args.db = os.path.abspath(args.db)
     domains = args.trees.split()[0::2]
@@ -219,8 +219,8 @@ def main():
             outside = sum(1 for early, late in offsets.values() if early < low or late > high)
             earliest = min(early for early, _ in offsets.values())
             latest = max(late for _, late in offsets.values())
-            figures.append(f"sram {mode} {corner}: {len(offsets)} SRAMs arrive {earliest:.1f} to {latest:.1f} ps "
-                           f"before their launching registers, {outside} outside {low:.0f} to {high:.0f} ps")
+            figures.append(f"sram {mode} {corner}: {len(offsets)} SRAM clock pins lead their launching registers by "
+                           f"{earliest:.1f} to {latest:.1f} ps, {outside} outside {low:.0f} to {high:.0f} ps")
         match = fill_match(session, args.fill_prefix)
         if match is None:
             result.fail(f"{mode} {corner}: no fab and core registers under {args.fill_prefix}")

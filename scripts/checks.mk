@@ -21,7 +21,7 @@ CASES := tests/cases/checks
 own-checks:
 	@status=0; \
 	for target in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$target || status=1; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
 
@@ -47,7 +47,7 @@ own-checks-selftest:
 	@mkdir -p $(CHECKS_BUILD)/selftest; \
 	passed=0; failed=0; \
 	for target in $(SELFTESTS); do \
-		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -20,7 +20,7 @@ run() {
   fi
   $command > "$log" 2>&1
   local status=$?
-  grep -h "unknown" "$log" | head -20
+  grep -h -A1 "unknown\|^ERROR" "$log" | head -20
   if [ $status -eq 0 ] && grep -q "^RESET XSIM PASS" "$log"; then
     echo "PASS reset xsim $name"
   else
@@ -46,10 +46,11 @@ fi
 stdcell=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
 mkdir -p "$out/cells"
 models=()
-# The copies share the kit's primitives, which are renamed in each copy to keep them apart.
+# The copies would share the kit's primitives and the macros that guard them, so both are
+# renamed in each copy.
 primitives=$(grep -ho "^\s*primitive\s\+\w\+" "$stdcell"/asap7sc7p5t_*_RVT_*.v | awk '{print $2}' | sort -u)
 for flavour in L SL; do
-  rename=(-e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g")
+  rename=(-e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" -e "s/\`\(ifdef\|ifndef\|define\)\s\+\(\w\+\)/\`\1 \2_$flavour/")
   for primitive in $primitives; do
     rename+=(-e "s/\b$primitive\b/${primitive}_$flavour/g")
   done
