@@ -57,8 +57,9 @@ module wsq_page_bank
     );
   end
 
-  always_comb begin
-    assert (rst | ~(read_i & write_i));
+  always @(posedge clk) begin
+    if (rst == 1'b0)
+      assert (~(read_i & write_i));
   end
 
 endmodule
