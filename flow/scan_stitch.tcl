@@ -117,14 +117,38 @@ foreach tree $trees {
 # and open while it is low, is put in wherever a chain passes to another tree, because the trees'
 # insertion delays differ by far more than the hold margin of a direct hop.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
-set si_nets {}
+
+# chain ends
+# A flop that launches a clock-domain crossing must not also drive a scan port, or the crossing
+# loses the structure of its scheme. Such a flop never ends a chain, and the cut moves back past it.
+set crossing_sources {*_gray_q* *live_q* *.g_word\[* u_reg_if.ack_q* u_reg_if.rdata_q*}
+proc launches_crossing {inst patterns} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set cuts {}
+for {set chain 0} {$chain <= $chain_count} {incr chain} {
+  set cut [expr {round(double($chain) * $total / $chain_count)}]
+  while {$cut > 0 && [launches_crossing [lindex $walk $cut-1 0] $crossing_sources]} {
+    incr cut -1
+  }
+  lappend cuts $cut
+}
+if {[lindex $cuts end] != $total} {
+  error "scan stitch: the walk ends on a flop that launches a crossing"
+}
 set lockups 0
 set report_file $::results/reports/scan_chains.txt
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {round(double($chain) * $total / $chain_count)}]
-  set last [expr {round(double($chain + 1) * $total / $chain_count) - 1}]
+  set first [lindex $cuts $chain]
+  set last [expr {[lindex $cuts $chain+1] - 1}]
   set source [[$block findBTerm scan_in_i\[$chain\]] getNet]
   set source_tree ""
   set source_clock ""
@@ -162,9 +186,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {![$iterm isOutputSignal]} continue
     set iterm
   }]
+  if {[llength $drivers] != 1} {
+    error "scan stitch: scan_out_o\[$chain\] has [llength $drivers] drivers"
+  }
   set buffer [[lindex $drivers 0] getInst]
-  if {[llength $drivers] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
-    error "scan stitch: scan_out_o\[$chain\] is not driven by one port buffer"
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "scan stitch: scan_out_o\[$chain\] is not driven by a port buffer"
   }
   set buffer_input [$buffer findITerm A]
   $buffer_input disconnect

@@ -231,6 +231,20 @@ def main():
                  f"{len(set(on_chains))} of {len(scan_flops)} scan flops on chains, {repeated} repeated"
                  + (f", left out such as {left_out[:3]}" if left_out else ""))
 
+    # scan enable
+    def enabled(name):
+        point = design.source(name, "SE")
+        seen = set()
+        while point and point not in seen and point[0] != "PIN":
+            seen.add(point)
+            entry = transparent(design.masters.get(point[0], ""))
+            point = design.source(point[0], entry[0]) if entry and not entry[1] else None
+        return point == ("PIN", "scan_en_i")
+    not_enabled = [name for name in on_chains if not enabled(name)]
+    report.check("chains.scan_enable", not not_enabled,
+                 f"{len(on_chains) - len(not_enabled)} of {len(on_chains)} chain flops take SE from scan_en_i"
+                 + (f", missing at {not_enabled[:3]}" if not_enabled else ""))
+
     # synchronisers
     synchronisers += [f"{name} is a scan flop on a chain" for name in on_chains
                       if any(name.startswith(prefix) for prefix in wrappers)]

@@ -61,11 +61,12 @@ COMPONENTS 55 ;
     - u_unit11.data_q\[2\] SDFHx1_ASAP7_75t_L + PLACED ( 7000 13000 ) N ;
     - output11 BUFx2_ASAP7_75t_L + PLACED ( 500 13000 ) N ;
 END COMPONENTS
-PINS 28 ;
+PINS 29 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL ;
     - fab_clk + NET fab_clk + DIRECTION INPUT + USE SIGNAL ;
     - scan_clk + NET scan_clk + DIRECTION INPUT + USE SIGNAL ;
     - scan_mode_i + NET scan_mode_i + DIRECTION INPUT + USE SIGNAL ;
+    - scan_en_i + NET scan_en_i + DIRECTION INPUT + USE SIGNAL ;
     - scan_in_i[0] + NET scan_in_i[0] + DIRECTION INPUT + USE SIGNAL ;
     - scan_out_o[0] + NET scan_out_o[0] + DIRECTION OUTPUT + USE SIGNAL ;
     - scan_in_i[1] + NET scan_in_i[1] + DIRECTION INPUT + USE SIGNAL ;
@@ -91,11 +92,12 @@ PINS 28 ;
     - scan_in_i[11] + NET scan_in_i[11] + DIRECTION INPUT + USE SIGNAL ;
     - scan_out_o[11] + NET scan_out_o[11] + DIRECTION OUTPUT + USE SIGNAL ;
 END PINS
-NETS 71 ;
+NETS 72 ;
     - core_clk ( PIN core_clk ) ( u_clk_mux_core.u_mux A1 ) + USE SIGNAL ;
     - fab_clk ( PIN fab_clk ) ( u_clk_mux_fab.u_mux A1 ) + USE SIGNAL ;
     - scan_clk ( PIN scan_clk ) ( u_clk_mux_core.u_mux B1 ) ( u_clk_mux_fab.u_mux B1 ) + USE SIGNAL ;
     - scan_mode_i ( PIN scan_mode_i ) ( u_clk_mux_core.u_mux B2 ) ( u_clk_mux_fab.u_mux B2 ) + USE SIGNAL ;
+    - scan_en_i ( PIN scan_en_i ) ( u_unit0.data_q\[0\] SE ) ( u_unit0.data_q\[1\] SE ) ( u_unit0.data_q\[2\] SE ) ( u_unit1.data_q\[0\] SE ) ( u_unit1.data_q\[1\] SE ) ( u_unit1.data_q\[2\] SE ) ( u_unit2.data_q\[0\] SE ) ( u_unit2.data_q\[2\] SE ) ( u_unit3.data_q\[0\] SE ) ( u_unit3.data_q\[1\] SE ) ( u_unit3.data_q\[2\] SE ) ( u_unit3.data_q\[3\] SE ) ( u_unit3.data_q\[4\] SE ) ( u_unit4.data_q\[0\] SE ) ( u_unit4.data_q\[1\] SE ) ( u_unit4.data_q\[2\] SE ) ( u_unit5.data_q\[0\] SE ) ( u_unit5.data_q\[1\] SE ) ( u_unit5.data_q\[2\] SE ) ( u_unit6.data_q\[0\] SE ) ( u_unit6.data_q\[1\] SE ) ( u_unit6.data_q\[2\] SE ) ( u_unit7.data_q\[0\] SE ) ( u_unit7.data_q\[1\] SE ) ( u_unit7.data_q\[2\] SE ) ( u_unit8.data_q\[0\] SE ) ( u_unit8.data_q\[1\] SE ) ( u_unit8.data_q\[2\] SE ) ( u_unit9.data_q\[0\] SE ) ( u_unit9.data_q\[1\] SE ) ( u_unit9.data_q\[2\] SE ) ( u_unit10.data_q\[0\] SE ) ( u_unit10.data_q\[1\] SE ) ( u_unit10.data_q\[2\] SE ) ( u_unit11.data_q\[0\] SE ) ( u_unit11.data_q\[1\] SE ) ( u_unit11.data_q\[2\] SE ) + USE SIGNAL ;
     - core_root ( u_clk_mux_core.u_mux Y ) ( u_engine.u_gate.u_icg CLK ) ( u_reg_if.u_sync_req.u_meta CLK ) ( u_unit0.data_q\[1\] CLK ) ( u_unit1.data_q\[0\] CLK ) ( u_unit1.data_q\[1\] CLK ) ( u_unit2.data_q\[0\] CLK ) ( u_unit2.data_q\[1\] CLK ) ( u_unit3.data_q\[0\] CLK ) ( u_unit3.data_q\[1\] CLK ) ( u_unit3.data_q\[3\] CLK ) ( u_unit3.data_q\[4\] CLK ) ( u_unit4.data_q\[1\] CLK ) ( u_unit5.data_q\[0\] CLK ) ( u_unit5.data_q\[1\] CLK ) ( u_unit6.data_q\[0\] CLK ) ( u_unit6.data_q\[1\] CLK ) ( u_unit7.data_q\[0\] CLK ) ( u_unit7.data_q\[1\] CLK ) ( u_unit8.data_q\[0\] CLK ) ( u_unit8.data_q\[1\] CLK ) ( u_unit9.data_q\[0\] CLK ) ( u_unit9.data_q\[1\] CLK ) ( u_unit10.data_q\[0\] CLK ) ( u_unit10.data_q\[1\] CLK ) ( u_unit11.data_q\[0\] CLK ) ( u_unit11.data_q\[1\] CLK ) + USE SIGNAL ;
     - fab_root ( u_clk_mux_fab.u_mux Y ) ( u_unit0.data_q\[0\] CLK ) ( scan_lockup_0_0 CLK ) ( u_unit4.data_q\[0\] CLK ) + USE SIGNAL ;
     - core_gated ( u_engine.u_gate.u_icg GCLK ) ( u_unit0.data_q\[2\] CLK ) ( u_unit1.data_q\[2\] CLK ) ( u_unit2.data_q\[2\] CLK ) ( u_unit3.data_q\[2\] CLK ) ( u_unit4.data_q\[2\] CLK ) ( u_unit5.data_q\[2\] CLK ) ( u_unit6.data_q\[2\] CLK ) ( u_unit7.data_q\[2\] CLK ) ( u_unit8.data_q\[2\] CLK ) ( u_unit9.data_q\[2\] CLK ) ( u_unit10.data_q\[2\] CLK ) ( u_unit11.data_q\[2\] CLK ) + USE SIGNAL ;
