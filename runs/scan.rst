@@ -37,8 +37,8 @@ chain length                  none                 1310 to 1314
 lockup latches                0                    3
 legalized HPWL                807,462 um           835,215 um
 max displacement              30.5 um              30.4 um
-core_clk WNS (placement)      +55.2 ps             +52.2 ps
-hold, ideal clocks            +15.2 ps             +15.4 ps
+core_clk WNS (placement)      +55.2 ps             +50.5 ps
+hold, ideal clocks            +15.2 ps             +14.6 ps
 ============================  ===================  ===================
 
 The lockup latches stand between fab and reg and between reg and core on chain 0, and between
