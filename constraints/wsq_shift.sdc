@@ -8,6 +8,10 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode_i]
 set_case_analysis 1 [get_ports scan_en_i]
 
+# The kit's scan flops keep an unconditional check at D that ignores scan_en_i = 1. It is
+# disabled so that functional paths are not timed under scan_clk while every flop takes SI.
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
