@@ -13,6 +13,8 @@ else
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 endif
 SDC_FILE ?= constraints/wsq_func.sdc
+SDC_FILE_FUNC := $(SDC_FILE)
+SDC_FILE_SHIFT := constraints/wsq_shift.sdc
 
 # kit views
 # SS only: placement is judged at the slow corner. The fakeram views are typical-only.
@@ -24,6 +26,9 @@ LIB_FILES := $(foreach vt,$(VT_FLAVOURS), \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(LIB_DIR)/fakeram7_2048x39.lib $(LIB_DIR)/fakeram7_64x28.lib
+LIB_FILES_SS := $(LIB_FILES)
+LIB_FILES_TT := $(subst _SS_,_TT_,$(LIB_FILES))
+LIB_FILES_FF := $(subst _SS_,_FF_,$(LIB_FILES))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
@@ -32,8 +37,9 @@ ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF* ICG* DFFASRHQN*
 
-export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES DONT_USE_CELLS SYNTH_DONT_USE_CELLS
-export DESIGN_NAME NUM_THREADS SDC_FILE
+export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES LIB_FILES_SS LIB_FILES_TT LIB_FILES_FF
+export DONT_USE_CELLS SYNTH_DONT_USE_CELLS
+export DESIGN_NAME NUM_THREADS SDC_FILE SDC_FILE_FUNC SDC_FILE_SHIFT
 export DESIGN_TOP := $(DESIGN_NAME)
 export SYNTH_LIB_FILES := $(LIB_FILES)
 export RESULTS_DIR := $(BUILD)
@@ -52,7 +58,7 @@ STAMP := python3 scripts/stamp.py
 LOG = $(BUILD)/logs
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan place report picture congestion check-floorplan test-scripts test ci equiv model clean versions FORCE
+.PHONY: all synth floorplan pdn scan global-place stitch place cts hold global-route report picture congestion check-floorplan test-scripts test ci equiv model clean versions FORCE
 all: place
 
 # synthesis
@@ -83,11 +89,41 @@ $(BUILD)/scan.sum: $(BUILD)/2_2_pdn.odb FORCE
 $(BUILD)/2_3_scan.odb: $(BUILD)/scan.sum
 	$(LAYOUT_CMD) -log $(LOG)/2_3_scan.log flow/scan_swap.tcl > /dev/null
 
+global-place: $(BUILD)/3_1_global.odb
+$(BUILD)/global_place.sum: $(BUILD)/2_3_scan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/2_3_scan.odb $(SDC_FILE) $(FLOW_COMMON) flow/global_place.tcl
+$(BUILD)/3_1_global.odb: $(BUILD)/global_place.sum
+	$(LAYOUT_CMD) -log $(LOG)/3_1_global.log flow/global_place.tcl > /dev/null
+
+stitch: $(BUILD)/3_2_stitch.odb
+$(BUILD)/stitch.sum: $(BUILD)/3_1_global.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_1_global.odb $(SYNC_WRAPPERS) $(FLOW_COMMON) flow/scan_stitch.tcl
+$(BUILD)/3_2_stitch.odb: $(BUILD)/stitch.sum
+	$(LAYOUT_CMD) -log $(LOG)/3_2_stitch.log flow/scan_stitch.tcl > /dev/null
+
 place: $(BUILD)/3_place.odb
-$(BUILD)/place.sum: $(BUILD)/2_3_scan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/2_3_scan.odb $(SDC_FILE) $(FLOW_COMMON) flow/place.tcl
+$(BUILD)/place.sum: $(BUILD)/3_2_stitch.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_2_stitch.odb $(SDC_FILE) $(FLOW_COMMON) flow/place.tcl
 $(BUILD)/3_place.odb: $(BUILD)/place.sum
 	$(LAYOUT_CMD) -log $(LOG)/3_place.log flow/place.tcl > /dev/null
+
+cts: $(BUILD)/4_1_cts.odb
+$(BUILD)/cts.sum: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_place.odb $(SDC_FILE) $(FLOW_COMMON) flow/cts.tcl
+$(BUILD)/4_1_cts.odb: $(BUILD)/cts.sum
+	$(LAYOUT_CMD) -log $(LOG)/4_1_cts.log flow/cts.tcl > /dev/null
+
+hold: $(BUILD)/4_2_hold.odb
+$(BUILD)/hold.sum: $(BUILD)/4_1_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_1_cts.odb $(SDC_FILE_FUNC) $(SDC_FILE_SHIFT) $(FLOW_COMMON) flow/hold.tcl
+$(BUILD)/4_2_hold.odb: $(BUILD)/hold.sum
+	$(LAYOUT_CMD) -log $(LOG)/4_2_hold.log flow/hold.tcl > /dev/null
+
+global-route: $(BUILD)/5_1_grt.odb
+$(BUILD)/grt.sum: $(BUILD)/4_2_hold.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_2_hold.odb $(SDC_FILE_FUNC) $(SDC_FILE_SHIFT) $(FLOW_COMMON) flow/global_route.tcl
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.sum
+	$(LAYOUT_CMD) -log $(LOG)/5_1_grt.log flow/global_route.tcl > /dev/null
 
 report: $(BUILD)/reports/place.txt
 $(BUILD)/report.sum: $(BUILD)/3_place.odb FORCE

@@ -53,3 +53,27 @@ set ::path_checks {
   reload_4_correction {u_reload.read_q* u_reload.*_q*} {u_reload.data_q* u_reload.uncorrectable_q*}
   reload_5_channel_fifo {u_reload.*} {g_chan*.u_chan_fifo.*}
 }
+
+# clock tree
+set ::cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set ::cts_max_skew 40
+set ::cts_max_slew 45
+set ::scan_root_buffer BUFx6f_ASAP7_75t_L
+set ::fab_delay_buffer BUFx6f_ASAP7_75t_L
+set ::fab_delay_limit 12
+set ::fab_match 20
+set ::sram_tap_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set ::sram_tap_reach 40
+set ::sram_tap_levels 4
+set ::sram_pin_reach 5
+set ::sram_lead 30
+set ::setup_margin 10
+
+# hold
+set ::hold_margin 2
+set ::hold_buffer_percent 10
+
+# routing
+set ::layer_adjustments {}
+set ::route_time_limit 3600
+set ::filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

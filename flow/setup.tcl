@@ -3,14 +3,56 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::results $::env(RESULTS_DIR)
 file mkdir $::results
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# corners and modes
+# A stage that sets ::corners or ::modes before this file gets one timing scene for each pair.
+# The slow libraries are read first, so cells link to them.
+if {![info exists ::corners]} {
+  set ::corners ss
+}
+foreach corner $::corners {
+  foreach lib $::env(LIB_FILES_[string toupper $corner]) {
+    read_liberty $lib
+  }
 }
 
 proc load_stage {stage} {
   read_db $::results/$stage.odb
-  read_sdc $::env(SDC_FILE)
+  read_constraints
   rc_setup
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    propagate_clocks
+  }
+}
+
+proc propagate_clocks {} {
+  if {![info exists ::modes]} {
+    set_propagated_clock [all_clocks]
+    return
+  }
+  foreach mode $::modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc read_constraints {} {
+  if {![info exists ::modes]} {
+    read_sdc $::env(SDC_FILE)
+    if {[llength $::corners] > 1} {
+      foreach corner $::corners {
+        define_scene $corner -liberty $::env(LIB_FILES_[string toupper $corner])
+      }
+    }
+    return
+  }
+  foreach mode $::modes {
+    read_sdc -mode $mode $::env(SDC_FILE_[string toupper $mode])
+  }
+  foreach mode $::modes {
+    foreach corner $::corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $::env(LIB_FILES_[string toupper $corner])
+    }
+  }
 }
 
 proc save_stage {stage} {

@@ -1,0 +1,28 @@
+set ::corners {ss ff}
+set ::modes {func shift}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 4_2_hold
+
+set reports $::results/reports
+file mkdir $reports
+
+# first route and the congestion it shows
+foreach {layer adjustment} $::layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/congestion_5_1.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair on the routed estimates, then route again over the changes
+repair_design -max_wire_length $::max_wire_length
+repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+detailed_placement -max_displacement $::max_displacement
+check_placement -verbose
+global_route -congestion_report_file $reports/congestion_5_1.rpt -verbose
+estimate_parasitics -global_routing
+
+report_worst_slack -min
+report_worst_slack -max
+
+save_stage 5_1_grt

@@ -1,0 +1,16 @@
+set ::corners {ss ff}
+set ::modes {func shift}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 4_1_cts
+estimate_parasitics -placement
+
+# hold in both modes at both corners
+repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+detailed_placement -max_displacement $::max_displacement
+check_placement -verbose
+
+report_worst_slack -min
+report_worst_slack -max
+
+save_stage 4_2_hold
