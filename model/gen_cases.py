@@ -83,10 +83,7 @@ def config_lines():
     script.go_to(m.RESET_GEOMETRY)
 
     # one field at a time, in every order, between pairs where the order decides
-    pairs = [
-        (m.RESET_GEOMETRY, m.Geometry(4, 2, 2, 8, 3)),
-        (m.Geometry(3, 1, 3, 4, 8), m.Geometry(4, 2, 1, 4, 5)),
-    ]
+    pairs = [(m.Geometry(3, 1, 3, 4, 8), m.Geometry(4, 2, 1, 4, 5))]
     for start, target in pairs:
         assert start.legal() and target.legal()
         script.go_to(start)

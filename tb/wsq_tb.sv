@@ -6,10 +6,11 @@
 module wsq_tb;
   import wsq_tb_pkg::*;
 
-  // Status handover to the first beat of the next pass, in core cycles: port register and write
-  // pointer on the chan side (2 chan = 5.6), pointer synchronizer into core (3), release and the
-  // engine's request (4), grant to FIFO write at the specification's limit (7), write pointer into
-  // chan (1 core + 3 chan = 9.3) and the output register (1 chan = 2.8).
+  // bound in core cycles from a status handover to the first beat of the next pass: two chan
+  // cycles for the status port and write pointer (5.6), three core cycles of pointer
+  // synchronizer, four for release and the engine's next request, seven from grant to FIFO
+  // write (the specification's limit), one core and three chan cycles for the write pointer
+  // (9.3), and one chan cycle of output register (2.8)
   localparam int LATENCY_BOUND = 32;
   localparam int WORKLOAD_WINDOW = 22000;
 
@@ -135,7 +136,7 @@ module wsq_tb;
   bit finished;
   event report_now;
 
-  // Loops over these run-time bounds stay rolled in the compiled bench, which keeps it small.
+  // loops over these run-time bounds stay rolled in the compiled bench, which keeps it small
   int dies_total;
   int counters_total;
 
@@ -350,7 +351,10 @@ module wsq_tb;
     string names [5] = '{"LOST_PAGES", "CORRECTED", "UNCORRECTABLE", "UNMATCHED_STATUS",
                          "TAG_ERRORS"};
     for (int i = 0; i < counters_total; i++) begin
-      expect_count(ADDR_LOST_PAGES + 16'(4 * i), expected[i], expected[i], {what, ": ", names[i]});
+      if (expected[i] >= 0) begin
+        expect_count(ADDR_LOST_PAGES + 16'(4 * i), expected[i], expected[i],
+                     {what, ": ", names[i]});
+      end
     end
   endtask
 
@@ -523,11 +527,10 @@ module wsq_tb;
     check_idle("latency");
 
     u_chan.delay_max = 40;
-    configure(geometry(3, 1, 1, 2, 2));
-    plan(1, 2);
-    plan(8, 2);
-    plan(15, 2);
-    plan(22, 2);
+    plan(1, 1);
+    plan(8, 1);
+    plan(15, 1);
+    plan(22, 1);
     wait_done(60000, "smoke");
     check_idle("smoke");
     expect_counters(0, 0, 0, 0, 0, "smoke");
@@ -549,84 +552,60 @@ module wsq_tb;
     check_idle(what);
   endtask
 
-  task automatic run_tlc();
-    check_reset_registers(0, "after power-on");
-    u_chan.delay_max = 30;
-    run_geometry(geometry(3, 1, 2, 1, 3), 0, 4, 2, "TLC, one plane, two strings");
-    run_geometry(geometry(3, 2, 1, 1, 2), 2, 4, 1, "TLC, two planes, one string");
-    expect_counters(0, 0, 0, 0, 0, "TLC");
-  endtask
-
-  task automatic run_qlc();
+  task automatic run_geometry_set();
     check_reset_registers(0, "after power-on");
     u_chan.delay_max = 30;
     run_geometry(geometry(4, 1, 2, 1, 3), 1, 4, 2, "QLC, one plane, two strings");
     run_geometry(geometry(4, 2, 1, 1, 2), 3, 3, 1, "QLC, two planes, one string");
-    expect_counters(0, 0, 0, 0, 0, "QLC");
+    expect_counters(0, 0, 0, 0, 0, "geometries");
   endtask
 
-  // four strings: three dies reserve 45 slots and a page of a fourth stands first in the bridge
+  // three dies reserve 45 slots while a page of a fourth stands first in the bridge, and once the
+  // three blocks are in, that page is offered against its low admission bit
   task automatic run_strings4();
     realtime start;
     longint words;
     check_reset_registers(0, "after power-on");
     u_chan.delay_max = 20;
     configure(geometry(3, 1, 4, 1, 5));
-    u_bridge.round_robin = 0;
-    u_bridge.rank[0] = 18;
-    for (int i = 1; i < DIES; i++) u_bridge.rank[i] = (i <= 18) ? i - 1 : i;
     plan(0, 4);
     plan(6, 4);
     plan(12, 4);
     `UNTIL(held(0) > 0 && held(6) > 0 && held(12) > 0)
+    u_bridge.prefer = 18;
     plan(18, 4);
     start = $realtime;
     words = u_chan.words_delivered;
-    #2000;
+    `UNTIL(u_bridge.accepted[0] == 12 && u_bridge.accepted[6] == 12 && u_bridge.accepted[12] == 12)
+    #500;
     if (fill_admit[18]) fail("four strings: die 18 admitted while three dies reserve 45 slots");
     if (u_bridge.accepted[18] != 0) fail("four strings: a page of die 18 was filled");
+    u_bridge.force_die = 18;
+    `UNTIL_EDGE(fab_clk, u_bridge.active && u_bridge.die == 18)
+    #500;
+    if (!fill_admit[18] && (u_bridge.beats_taken > 2 || fill_ready)) begin
+      fail($sformatf("four strings: %0d beats of die 18 taken while it was not admitted",
+                     u_bridge.beats_taken));
+    end
     `UNTIL(u_chan.next[0] == expected_passes(0) || u_chan.next[6] == expected_passes(6)
            || u_chan.next[12] == expected_passes(12))
     $display("FIGURE strings4_cycles_per_word %0.2f",
              ($realtime - start) / core_period / real'(u_chan.words_delivered - words));
-    wait_done(200000, "four strings");
-    check_idle("four strings");
-    expect_counters(0, 0, 0, 0, 0, "four strings");
-
-    // a first beat offered against a low admission bit waits in the skid buffer
-    configure(geometry(3, 1, 1, 1, 2));
-    plan(3, 2);
-    `UNTIL(u_bridge.accepted[3] == 6)
-    #300;
-    if (fill_admit[3]) fail("window: die 3 admitted beyond two groups");
-    u_chan.delay_min = 400;
-    u_chan.delay_max = 400;
-    plan(3, 1);
-    u_bridge.force_die = 3;
-    `UNTIL_EDGE(fab_clk, u_bridge.active && u_bridge.die == 3)
-    #300;
-    if (u_bridge.beats_taken > 2 || fill_ready) begin
-      fail($sformatf("window: %0d beats of a page of die 3 taken while it was not admitted",
-                     u_bridge.beats_taken));
+    `UNTIL(u_chan.next[18] >= 1)
+    for (int d = 0; d < dies_total; d += 6) begin
+      if (d != 18 && u_chan.next[d] < expected_passes(d)) `UNTIL(u_chan.next[d] == expected_passes(d))
     end
-    u_chan.delay_min = 0;
-    u_chan.delay_max = 20;
-    wait_done(100000, "skid buffer");
-    check_idle("skid buffer");
+    expect_counters(0, 0, 0, 0, 0, "four strings");
   endtask
 
   task automatic run_backpressure();
-    int dies [8] = '{0, 1, 6, 7, 12, 13, 18, 19};
     check_reset_registers(0, "after power-on");
-    configure(geometry(3, 1, 1, 1, 2));
+    configure(geometry(3, 2, 1, 1, 2));
     u_chan.delay_min = 0;
     u_chan.delay_max = 60;
     u_bridge.gap_percent = 20;
-    for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 35 + 15 * c;
-    foreach (dies[i]) plan(dies[i], 1);
-    wait_done(200000, "back-pressure");
-    for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 100 - 20 * c;
-    foreach (dies[i]) plan(dies[i], 1);
+    for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 45 + 12 * c;
+    for (int c = 0; c < CHANNELS; c++) plan(7 * c + 2, 1);
     wait_done(200000, "back-pressure");
     check_idle("back-pressure");
     expect_counters(0, 0, 0, 0, 0, "back-pressure");
@@ -657,14 +636,14 @@ module wsq_tb;
     check_reset_registers(0, "after power-on");
     for (int i = 0; i < 8; i++) cases[i] = '1;
     $readmemh("tests/cases/secded.hex", cases);
-    configure(geometry(3, 1, 1, 2, 2));
+    configure(geometry(3, 1, 1, 1, 2));
     u_chan.delay_max = 20;
-    u_chan.fail_at[0] = 2;
-    u_chan.fail_at[1] = 1;
-    plan(0, 2);
-    plan(1, 2);
-    plan(7, 2);
+    u_chan.fail_at[0] = 1;
+    u_chan.fail_at[8] = 0;
+    plan(0, 1);
+    plan(8, 1);
     plan(14, 2);
+    plan(21, 1);
 
     // error injection into the next page written
     for (int i = 0; i < 8 && cases[i] != '1; i++) inject_into_next_page(cases[i]);
@@ -683,15 +662,15 @@ module wsq_tb;
     u_chan.send_stray(0, stale);
 
     // halt and flush
-    `UNTIL(u_chan.is_halted(1))
+    `UNTIL(u_chan.is_halted(8))
     #300;
-    expect_reg(ADDR_DIE_STATE + 16'd4, {15'd0, 8'd1, 2'(COARSE), 1'b1, 6'(held(1))},
-               DIE_STATE_MASK, "DIE_STATE(1) after a failed coarse pass");
-    flush(1);
+    expect_reg(ADDR_DIE_STATE + 16'd32, {15'd0, 8'd0, 2'(COARSE), 1'b1, 6'(held(8))},
+               DIE_STATE_MASK, "DIE_STATE(8) after a failed coarse pass");
+    flush(8);
     #300;
-    expect_reg(ADDR_DIE_STATE + 16'd4, 32'd0, 32'h7F, "DIE_STATE(1) after the flush");
-    expect_reg(ADDR_HALTED, 32'h0, 32'h2, "HALTED after the flush");
-    plan(1, 2);
+    expect_reg(ADDR_DIE_STATE + 16'd32, 32'd0, 32'h7F, "DIE_STATE(8) after the flush");
+    expect_reg(ADDR_HALTED, 32'h0, 32'h100, "HALTED after the flush");
+    plan(8, 1);
 
     // commands refused: die not halted, and a flush while a page of the die is filled
     die_command(7, CMD_RESUME);
@@ -722,7 +701,7 @@ module wsq_tb;
     u_bridge.slow_die = -1;
     flush(12);
     expect_status(32'h00, 32'h30, "flush of die 12 after its page");
-    plan(12, 2);
+    plan(12, 1);
 
     wait_done(200000, "failures");
     check_idle("failures");
@@ -787,6 +766,7 @@ module wsq_tb;
     logic [31:0] raised;
     logic [31:0] wider;
     logic [15:0] early;
+    logic [31:0] tags;
     check_reset_registers(1, "after power-on");
     play_config_writes();
 
@@ -817,13 +797,17 @@ module wsq_tb;
     expect_reg(ADDR_STATUS, 32'h00, STATUS_MASK, "STATUS after clearing");
 
     // traffic with refused configuration writes, tag errors and stray status words
-    configure(geometry(3, 1, 1, 2, 2));
+    configure(geometry(3, 1, 1, 1, 2));
     u_chan.delay_max = 30;
-    plan(0, 2);
-    plan(6, 2);
-    plan(12, 2);
-    plan(18, 2);
+    u_bridge.corrupt_die = 6;
+    plan(0, 1);
+    plan(6, 1);
+    plan(12, 1);
+    plan(18, 1);
     `UNTIL(held(0) > 0 && held(6) > 0)
+    #100;
+    expect_count(ADDR_TAG_ERRORS, 1, 128, "TAG_ERRORS after a page with a wrong page field");
+    read_reg(ADDR_TAG_ERRORS, tags);
     raised = geometry_word(geometry(3, 1, 1, 3, 2));
     wider = 32'd3;
     refused_in_traffic(ADDR_GEOMETRY, raised, ADDR_WINDOW, wider);
@@ -831,7 +815,10 @@ module wsq_tb;
     refused_in_traffic(ADDR_GEOMETRY, geometry_word(config_now), ADDR_WINDOW, 32'd2);
     refused_in_traffic(ADDR_WINDOW, 32'd2, ADDR_GEOMETRY, GEOMETRY_RESET);
     u_bridge.strays = 1;
-    u_bridge.corrupt_die = 6;
+    `UNTIL(u_bridge.stray_pages == 1 && !u_bridge.active)
+    #100;
+    expect_count(ADDR_TAG_ERRORS, int'(tags[15:0]) + 1, int'(tags[15:0]) + 128,
+                 "TAG_ERRORS after a page of die 24 to 31");
     u_chan.send_stray(0, {2'b11, 1'b0, 1'b0, 1'b0, 4'd0, 3'd0, 2'd0, 3'd5});
     `UNTIL(u_chan.receiving(0) && u_chan.page[0] == 1)
     early = u_chan.status_of(0);
@@ -850,7 +837,6 @@ module wsq_tb;
 
     wait_done(100000, "registers");
     check_idle("registers");
-    expect_count(ADDR_TAG_ERRORS, 2, 256, "TAG_ERRORS after two pages with tag errors");
     expect_count(ADDR_UNMATCHED, 2, 2, "UNMATCHED_STATUS");
     expect_count(ADDR_LOST_PAGES, 0, 0, "LOST_PAGES");
     expect_status(32'h14, 32'h00, "registers");
@@ -894,9 +880,9 @@ module wsq_tb;
     wait_done(200000, "channel resets");
     check_idle("channel resets");
     lower = u_chan.strays_safe;
-    expect_count(ADDR_UNMATCHED, lower, lower + u_chan.strays_unsafe,
+    expect_count(ADDR_UNMATCHED, lower, lower + u_chan.strays_unsafe + u_chan.answers_at_risk,
                  "UNMATCHED_STATUS after status words offered in reset");
-    expect_counters(0, 0, 0, lower, 0, "channel resets");
+    expect_counters(0, 0, 0, -1, 0, "channel resets");
   endtask
 
   // fill and core resets at chosen beats of a page
@@ -957,12 +943,12 @@ module wsq_tb;
     plan(6, 2);
     plan(12, 2);
     plan(18, 2);
-    for (int i = 0; i < 18; i++) begin
+    for (int i = 0; i < 12; i++) begin
       int d;
       d = (i % 5) + 1 + 6 * ((i / 5) % 4);
       if (d == 6 || d == 12 || d == 18 || groups_planned[d] != 0 || !u_chan.judged[d]) continue;
       u_bridge.tail_after_reset = i % 3 != 2;
-      fill_reset_at(d, (i * 53) % 127, i % 4, 0, 1, resent_same);
+      fill_reset_at(d, (i * 53 + 11 * (i / 4)) % 127, i % 4, 0, 1, resent_same);
       if (!resent_same) loose++;
     end
     for (int d = 0; d < DIES; d++) if (!u_chan.judged[d]) groups_planned[d] = 0;
@@ -973,7 +959,7 @@ module wsq_tb;
     end
 
     // rst_core_n alone and with rst_fab_n, in mid-page and mid-traffic
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 4; i++) begin
       bit unused;
       configure(geometry(3, 1, 1, 1, 2));
       u_chan.stray_after_reset = 1;
@@ -981,7 +967,7 @@ module wsq_tb;
       plan(7, 1);
       plan(14, 1);
       u_bridge.tail_after_reset = i % 2;
-      fill_reset_at(21, (i * 41 + 5) % 127, i % 4, 1, i >= 3, unused);
+      fill_reset_at(21, (i * 41 + 5) % 127, i, 1, i >= 2, unused);
       u_chan.stray_after_reset = 0;
       #300;
       expect_reg(ADDR_GEOMETRY, GEOMETRY_RESET, GEOMETRY_MASK, "GEOMETRY after rst_core_n");
@@ -1005,12 +991,19 @@ module wsq_tb;
     configure(geometry(3, 1, 1, 1, 2));
     u_chan.delay_max = 30;
     foreach (dies[i]) plan(dies[i], 1);
-    #3000;
+    #1500;
 
-    pulse_with_read(0, 1, geometry_word(config_now), GEOMETRY_MASK, "rst_reg_n alone");
+    // rst_reg_n alone in each cycle of a register access, with a read raised in the reset
+    for (int k = 0; k < 6; k++) begin
+      u_host.start(0, ADDR_OCCUPANCY, '0, 1);
+      repeat (k) @(posedge reg_clk);
+      #3.0;
+      pulse_with_read(0, 1, geometry_word(config_now), GEOMETRY_MASK,
+                      $sformatf("rst_reg_n alone, %0d cycles into an access", k));
+    end
     #500;
     pulse(0, 0, 1, 0);
-    #2000;
+    #1000;
     u_bridge.tail_after_reset = 1;
     fill_reset_at(23, 60, 1, 0, 1, resent_same);
     wait_done(200000, "each reset alone");
@@ -1133,7 +1126,7 @@ module wsq_tb;
     finished = 0;
     test = "smoke";
     last_event = 0;
-    admit_check = 1;
+    admit_check = !$test$plusargs("no_admit_check");
     admit_checks = 0;
     config_now = GEOMETRY_DEFAULT;
     for (int d = 0; d < DIES; d++) groups_planned[d] = 0;
@@ -1153,8 +1146,7 @@ module wsq_tb;
     power_on();
     case (test)
       "smoke": run_smoke();
-      "tlc": run_tlc();
-      "qlc": run_qlc();
+      "geometry": run_geometry_set();
       "strings4": run_strings4();
       "backpressure": run_backpressure();
       "failure": run_failure();

@@ -87,6 +87,7 @@ module wsq_tb_chan
   longint beats_in_delivery [CHANNELS];
   int strays_safe;
   int strays_unsafe;
+  int answers_at_risk;
   longint stray_cycle [CHANNELS];
   bit stray_due [CHANNELS];
   int stray_die_local;
@@ -127,6 +128,7 @@ module wsq_tb_chan
     words_delivered = 0;
     strays_safe = 0;
     strays_unsafe = 0;
+    answers_at_risk = 0;
     last_handover_cycle = -1000;
     core_low_before = 1;
     chan_low_before = 1;
@@ -330,7 +332,8 @@ module wsq_tb_chan
     released_at[d] = $realtime;
   endfunction
 
-  // a channel reset re-issues every outstanding pass with its delivery number toggled
+  // a channel reset re-issues every outstanding pass with its delivery number toggled, and a status
+  // handed over just before it may reach release after the toggle and count as unmatched
   function automatic void channel_reset();
     for (int d = 0; d < DIES; d++) begin
       if (!judged[d]) continue;
@@ -342,7 +345,10 @@ module wsq_tb_chan
         end
         IDLE: begin
           delivery_known[d] = 0;
-          if (next[d] > 0 && cycle - answered_cycle[d] < 40) repeat_allowed[d] = 1;
+          if (next[d] > 0 && cycle - answered_cycle[d] < 40) begin
+            repeat_allowed[d] = 1;
+            answers_at_risk++;
+          end
         end
         default: ;
       endcase
