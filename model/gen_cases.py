@@ -142,6 +142,8 @@ SECDED_CASES = [
     (2 * 39 + 7, 2 * 39 + 38, True, True),
     (10, 7 * 39 + 20, True, True),
     (4 * 39 + 31, 311, False, True),
+    (2, 13, True, True),
+    (150, 77, True, True),
 ]
 
 

@@ -628,13 +628,13 @@ module wsq_tb;
   endtask
 
   task automatic run_failure();
-    logic [47:0] cases [8];
+    logic [47:0] cases [16];
     logic [15:0] stale;
     logic [31:0] value;
     int corrected = 0;
     int uncorrectable = 0;
     check_reset_registers(0, "after power-on");
-    for (int i = 0; i < 8; i++) cases[i] = '1;
+    for (int i = 0; i < 16; i++) cases[i] = '1;
     $readmemh("tests/cases/secded.hex", cases);
     configure(geometry(3, 1, 1, 1, 2));
     u_chan.delay_max = 20;
@@ -646,7 +646,7 @@ module wsq_tb;
     plan(21, 1);
 
     // error injection into the next page written
-    for (int i = 0; i < 8 && cases[i] != '1; i++) inject_into_next_page(cases[i]);
+    for (int i = 0; i < 16 && cases[i] != '1; i++) inject_into_next_page(cases[i]);
 
     // halt and resume
     `UNTIL(u_chan.is_halted(0))
@@ -715,6 +715,50 @@ module wsq_tb;
     if (corrected == 0 || uncorrectable == 0) fail("error injection: no word was read back");
     expect_counters(0, corrected, uncorrectable, 2, 0, "failures");
     expect_status(32'h30, 32'h00, "failures");
+  endtask
+
+  function automatic int halted_die(bit handled [DIES]);
+    for (int d = 0; d < dies_total; d++) begin
+      if (!handled[d] && u_chan.is_halted(d)) return d;
+    end
+    return -1;
+  endfunction
+
+  // every die fails its first coarse pass, during a channel reset, and is flushed or resumed
+  task automatic run_halts();
+    bit handled [DIES];
+    int count = 0;
+    check_reset_registers(0, "after power-on");
+    configure(geometry(3, 1, 1, 1, 2));
+    u_chan.delay_max = 10;
+    for (int d = 0; d < DIES; d++) begin
+      handled[d] = 0;
+      u_chan.fail_at[d] = 0;
+      plan(d, 1);
+    end
+    `UNTIL(u_chan.delivering(0) && u_chan.delivering(1))
+    #800;
+    pulse(0, 0, 1, 0);
+    while (count < DIES) begin
+      int d;
+      d = halted_die(handled);
+      if (d < 0) begin
+        #50;
+        continue;
+      end
+      #200;
+      expect_reg(ADDR_HALTED, 32'(1) << d, 32'(1) << d, $sformatf("HALTED for die %0d", d));
+      expect_reg(ADDR_DIE_STATE + 16'(4 * d), {15'd0, 8'd0, 2'(COARSE), 1'b1, 6'(held(d))},
+                 DIE_STATE_MASK, $sformatf("DIE_STATE(%0d) after a failed coarse pass", d));
+      if (d == 0 || d == 15) resume(d);
+      else flush(d);
+      handled[d] = 1;
+      count++;
+    end
+    wait_done(100000, "halts");
+    check_idle("halts");
+    expect_counters(0, 0, 0, 0, 0, "halts");
+    expect_reg(ADDR_STATUS, 32'd0, STATUS_MASK, "halts: STATUS");
   endtask
 
   task automatic play_config_writes();
@@ -823,6 +867,9 @@ module wsq_tb;
     `UNTIL(u_chan.receiving(0) && u_chan.page[0] == 1)
     early = u_chan.status_of(0);
     u_chan.send_stray(0, early);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 10; k++) u_chan.send_stray(c, {2'(k), 6'd0, 4'(k), 3'd0, 2'(k), 3'd5});
+    end
 
     // rst_reg_n alone during a read, then a read raised in reset
     u_host.start(0, ADDR_OCCUPANCY, '0, 1);
@@ -837,7 +884,7 @@ module wsq_tb;
 
     wait_done(100000, "registers");
     check_idle("registers");
-    expect_count(ADDR_UNMATCHED, 2, 2, "UNMATCHED_STATUS");
+    expect_count(ADDR_UNMATCHED, 42, 42, "UNMATCHED_STATUS");
     expect_count(ADDR_LOST_PAGES, 0, 0, "LOST_PAGES");
     expect_status(32'h14, 32'h00, "registers");
     expect_reg(ADDR_STATUS, 32'h00, STATUS_MASK, "STATUS after clearing");
@@ -847,7 +894,7 @@ module wsq_tb;
   task automatic run_reset_chan();
     int points [24] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 127, 511, 512,
                         513, -1, -2};
-    int dies [8] = '{0, 1, 6, 7, 12, 13, 18, 19};
+    int dies [8] = '{2, 3, 8, 9, 14, 15, 20, 21};
     int lower;
     check_reset_registers(0, "after power-on");
     configure(geometry(3, 1, 1, 1, 2));
@@ -859,9 +906,9 @@ module wsq_tb;
       int point;
       point = points[i];
       for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = (i % 2) ? 100 : 45;
-      if (u_chan.next[0] >= expected_passes(0) && u_chan.next[1] >= expected_passes(1)) begin
-        plan(0, 1);
-        plan(1, 1);
+      if (u_chan.next[2] >= expected_passes(2) && u_chan.next[3] >= expected_passes(3)) begin
+        plan(2, 1);
+        plan(3, 1);
       end
       if (point >= 0) begin
         `UNTIL_EDGE(chan_clk, u_chan.delivering(0) && u_chan.beats_in_delivery[0] >= point)
@@ -1056,7 +1103,7 @@ module wsq_tb;
 
   // fine statuses held back and released at chosen offsets from the start of a fill page
   task automatic run_collide();
-    int dies [8] = '{0, 1, 6, 7, 12, 13, 18, 19};
+    int dies [8] = '{4, 5, 10, 11, 16, 17, 22, 23};
     int offset = 0;
     check_reset_registers(0, "after power-on");
     configure(geometry(3, 1, 1, 1, 2));
@@ -1150,6 +1197,7 @@ module wsq_tb;
       "strings4": run_strings4();
       "backpressure": run_backpressure();
       "failure": run_failure();
+      "halts": run_halts();
       "registers": run_registers();
       "reset_chan": run_reset_chan();
       "reset_fill": run_reset_fill();
