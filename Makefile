@@ -17,7 +17,7 @@ SDC_FILE_FUNC := $(SDC_FILE)
 SDC_FILE_SHIFT := constraints/wsq_shift.sdc
 
 # kit views
-# SS only: placement is judged at the slow corner. The fakeram views are typical-only.
+# Synthesis and placement read the SS views. The fakeram views are typical-only and serve every corner.
 VT_FLAVOURS := LVT SLVT
 LIB_FILES := $(foreach vt,$(VT_FLAVOURS), \
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -58,7 +58,7 @@ STAMP := python3 scripts/stamp.py
 LOG = $(BUILD)/logs
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan global-place stitch place cts hold global-route report picture congestion check-floorplan test-scripts test ci equiv model clean versions FORCE
+.PHONY: all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds stage-reports report picture congestion check-floorplan test-scripts test ci equiv model clean versions FORCE
 all: place
 
 # synthesis
@@ -124,6 +124,40 @@ $(BUILD)/grt.sum: $(BUILD)/4_2_hold.odb FORCE
 	@$(STAMP) $@ $(BUILD)/4_2_hold.odb $(SDC_FILE_FUNC) $(SDC_FILE_SHIFT) $(FLOW_COMMON) flow/global_route.tcl
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.sum
 	$(LAYOUT_CMD) -log $(LOG)/5_1_grt.log flow/global_route.tcl > /dev/null
+
+route: $(BUILD)/5_2_route.odb
+$(BUILD)/route.sum: $(BUILD)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_1_grt.odb $(SDC_FILE) $(FLOW_COMMON) flow/detail_route.tcl
+$(BUILD)/5_2_route.odb: $(BUILD)/route.sum
+	$(LAYOUT_CMD) -log $(LOG)/5_2_route.log flow/detail_route.tcl > /dev/null
+
+# final views
+FINAL := $(BUILD)/final
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
+final: $(FINAL)/$(DESIGN_NAME).def
+$(BUILD)/final.sum: $(BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_2_route.odb $(SDC_FILE) $(FLOW_COMMON) flow/final.tcl
+$(FINAL)/$(DESIGN_NAME).def: $(BUILD)/final.sum
+	$(LAYOUT_CMD) -log $(LOG)/6_final.log flow/final.tcl > /dev/null
+
+gds: $(FINAL)/$(DESIGN_NAME).gds
+$(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/$(DESIGN_NAME).def flow/gds.py
+	DEF_FILE=$< GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" GDS_ALLOW_EMPTY="fakeram" \
+		LEF_FILES="$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
+		python3 flow/gds.py > $(LOG)/6_gds.log 2>&1 || (tail -5 $(LOG)/6_gds.log; exit 1)
+
+# stage reports: slack per clock, mode and corner, clock trees per corner
+REPORT_STAGES := 4_1_cts:placement 4_2_hold:placement 5_1_grt:global_routing 5_2_route:extracted
+stage-reports: $(foreach entry,$(REPORT_STAGES),$(BUILD)/reports/$(word 1,$(subst :, ,$(entry))).txt)
+define stage_report
+$(BUILD)/reports/$(1).txt: $(BUILD)/$(1).odb flow/stage_report.tcl flow/clock_report.tcl
+	STAGE=$(1) PARASITICS=$(2) $$(LAYOUT_CMD) -log $$(LOG)/report_$(1).log flow/stage_report.tcl > /dev/null
+	for corner in ss tt ff; do \
+		STAGE=$(1) PARASITICS=$(2) CORNER=$$$$corner $$(LAYOUT_CMD) -log $$(LOG)/clocks_$(1)_$$$$corner.log flow/clock_report.tcl > /dev/null || exit 1; \
+	done
+endef
+$(foreach entry,$(REPORT_STAGES),$(eval $(call stage_report,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))))
 
 report: $(BUILD)/reports/place.txt
 $(BUILD)/report.sum: $(BUILD)/3_place.odb FORCE

@@ -72,8 +72,13 @@ set ::setup_margin 10
 # hold
 set ::hold_margin 2
 set ::hold_buffer_percent 10
+set ::hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set ::layer_adjustments {}
+set ::slew_margin 10
+set ::cap_margin 10
 set ::route_time_limit 3600
-set ::filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set ::filler_cells [concat [lmap size {10 6 4 2 1} {format DECAPx%s_ASAP7_75t_L $size}] \
+  [lmap size {10 6 4 2 1} {format DECAPx%s_ASAP7_75t_SL $size}] \
+  {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}]

@@ -1,0 +1,31 @@
+set ::corners {ss ff}
+set ::modes {func shift}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 5_1_grt
+
+set reports $::results/reports
+file mkdir $reports
+
+# fill before routing
+# The decap cells carry M1 shapes of their own, so they go in before the router and it sees them.
+filler_placement $::filler_cells
+global_connect
+check_placement -verbose
+
+foreach {layer adjustment} $::layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/congestion_5_2.rpt
+
+lassign [split $::signal_layers -] bottom top
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+  -droute_time_limit $::route_time_limit -verbose 1
+
+# hold and setup on extracted wires, in both modes at both corners
+unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
+repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin -hold_args {-hold_missed_only} \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+check_placement -verbose
+
+save_stage 5_2_route

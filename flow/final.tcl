@@ -1,0 +1,18 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 5_2_route
+
+set final $::results/final
+file mkdir $final
+
+# router and wiring checks
+set reports $::results/reports
+file mkdir $reports
+set markers [detailed_route -check_only -output_drc $reports/final_drc.rpt]
+set faults [check_wiring]
+puts "final: $faults wiring faults"
+
+write_db $final/$::env(DESIGN_NAME).odb
+write_def $final/$::env(DESIGN_NAME).def
+write_verilog -remove_cells [concat $::filler_cells $::tap_master] $final/$::env(DESIGN_NAME).v
+write_verilog -include_pwr_gnd -remove_cells $::filler_cells $final/$::env(DESIGN_NAME)_power.v
