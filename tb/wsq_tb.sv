@@ -556,8 +556,9 @@ module wsq_tb;
     check_reset_registers(0, "after power-on");
     u_chan.delay_max = 30;
     run_geometry(geometry(4, 1, 2, 1, 3), 1, 4, 2, "QLC, one plane, two strings");
-    run_geometry(geometry(4, 2, 1, 1, 2), 3, 3, 1, "QLC, two planes, one string");
-    expect_counters(0, 0, 0, 0, 0, "geometries");
+    u_chan.burst_after_fine = 5;
+    run_geometry(geometry(4, 2, 1, 1, 2), 9, 3, 1, "QLC, two planes, one string");
+    expect_counters(0, 0, 0, u_chan.strays_burst, 0, "geometries");
   endtask
 
   // three dies reserve 45 slots while a page of a fourth stands first in the bridge, and once the
@@ -1110,7 +1111,8 @@ module wsq_tb;
     u_chan.delay_max = 4;
     u_chan.hold_fine = 1;
     foreach (dies[i]) plan(dies[i], 2);
-    while (!traffic_done()) begin
+    #100;
+    while (!finished) begin
       longint seen;
       if (u_chan.held_count() == 0) begin
         #20;
@@ -1126,12 +1128,15 @@ module wsq_tb;
       for (int t = 0; t < 2000 && u_bridge.first_taken_cycle == seen; t++) @(posedge fab_clk);
       repeat (offset % 12) @(posedge chan_clk);
       u_chan.release_held();
+      for (int c = 0; c < CHANNELS; c++) begin
+        repeat (3) u_chan.send_stray(c, {2'b10, 6'd0, 4'(offset), 3'd0, 2'd3, 3'd7});
+      end
       offset++;
     end
     u_chan.hold_fine = 0;
     $display("collisions: %0d fine statuses released against fill pages", offset);
     check_idle("collisions");
-    expect_counters(0, 0, 0, 0, 0, "collisions");
+    expect_counters(0, 0, 0, 12 * offset, 0, "collisions");
   endtask
 
   task automatic run_workload();
@@ -1167,7 +1172,7 @@ module wsq_tb;
   // main
 
   initial begin
-    int seconds_ns = 400000;
+    int watchdog_us;
     dies_total = DIES;
     counters_total = 5;
     finished = 0;
@@ -1180,11 +1185,16 @@ module wsq_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("max_errors=%d", max_errors));
     verbose = $test$plusargs("verbose");
-    void'($value$plusargs("watchdog_ns=%d", seconds_ns));
+    case (test)
+      "reset_fill", "reset_all": watchdog_us = 250;
+      "geometry", "registers": watchdog_us = 180;
+      default: watchdog_us = 140;
+    endcase
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
     fork
       begin
-        #(seconds_ns * 1.0);
-        $display("BENCH FAIL watchdog: run %s still going at %0d ns", test, seconds_ns);
+        #(watchdog_us * 1000.0);
+        $display("BENCH FAIL watchdog: run %s still going at %0d us", test, watchdog_us);
         report_progress();
         $finish;
       end

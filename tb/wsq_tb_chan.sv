@@ -38,6 +38,7 @@ module wsq_tb_chan
   bit hold_fine;
   int held_die;
   bit stray_after_reset;
+  int burst_after_fine;
   int fail_at [DIES];
 
   // state of every die
@@ -87,6 +88,7 @@ module wsq_tb_chan
   longint beats_in_delivery [CHANNELS];
   int strays_safe;
   int strays_unsafe;
+  int strays_burst;
   int answers_at_risk;
   longint stray_cycle [CHANNELS];
   bit stray_due [CHANNELS];
@@ -106,6 +108,7 @@ module wsq_tb_chan
     hold_fine = 0;
     held_die = -1;
     stray_after_reset = 0;
+    burst_after_fine = 0;
     stray_die_local = 5;
     for (int c = 0; c < CHANNELS; c++) begin
       ready_percent[c] = 100;
@@ -128,6 +131,7 @@ module wsq_tb_chan
     words_delivered = 0;
     strays_safe = 0;
     strays_unsafe = 0;
+    strays_burst = 0;
     answers_at_risk = 0;
     last_handover_cycle = -1000;
     core_low_before = 1;
@@ -302,6 +306,15 @@ module wsq_tb_chan
     entry.answer = judged[d];
     entry.failed = failed;
     pending[c].push_back(entry);
+    if (kind == FINE) begin
+      for (int i = 0; i < burst_after_fine; i++) begin
+        entry.word = {2'b01, 6'd0, 4'(i), 3'd0, 2'd3, 3'd7};
+        entry.die = -1;
+        entry.answer = 0;
+        pending[c].push_back(entry);
+        strays_burst++;
+      end
+    end
   endfunction
 
   function automatic void handed_over(int c, status_t entry);
