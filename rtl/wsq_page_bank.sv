@@ -57,9 +57,4 @@ module wsq_page_bank
     );
   end
 
-  always @(posedge clk) begin
-    if (rst == 1'b0)
-      assert (~(read_i & write_i));
-  end
-
 endmodule

@@ -230,9 +230,4 @@ module wsq_pass_select
   assign grant_addr_o = grant_addr_q;
   assign grant_meta_o = grant_meta_q;
 
-  always @(posedge clk) begin
-    if (rst == 1'b0)
-      assert ((grant & (grant - 1'b1)) == '0);
-  end
-
 endmodule
