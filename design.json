@@ -26,32 +26,103 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9009, "target_ns": 0.9009},
-    {"port": "fab_clk", "period_ns": 1.8018, "target_ns": 1.8018},
-    {"port": "chan_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9009,
+      "target_ns": 0.9009
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.8018,
+      "target_ns": 1.8018
+    },
+    {
+      "port": "chan_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fab_n", "active": "low", "sync": false},
-    {"port": "rst_chan_n", "active": "low", "sync": false},
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_chan_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wsq_tb",
-    "files": ["tb/wsq_tb.sv"],
+    "files": [
+      "tb/wsq_tb_pkg.sv",
+      "tb/wsq_tb_bridge.sv",
+      "tb/wsq_tb_chan.sv",
+      "tb/wsq_tb_host.sv",
+      "tb/wsq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=geometry",
+      "+test=strings4",
+      "+test=backpressure",
+      "+test=failure",
+      "+test=halts",
+      "+test=registers",
+      "+test=reset_chan",
+      "+test=reset_fill",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=collide",
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/wsq_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/wsq_func.sdc"]},
-  "goal": {"figure": "bench_reload_cycles_per_word", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/wsq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_reload_cycles_per_word",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
