@@ -27,6 +27,9 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
 sources.VDD = [
   ["M9", 10.26, 23.76], ["M9", 53.46, 23.76], ["M9", 96.66, 23.76], ["M9", 139.86, 23.76],
   ["M9", 183.06, 23.76], ["M9", 226.26, 23.76], ["M9", 269.46, 23.76], ["M9", 312.66, 23.76],
