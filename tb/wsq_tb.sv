@@ -140,6 +140,8 @@ module wsq_tb;
   int dies_total;
   int counters_total;
 
+  longint status_stalls [CHANNELS];
+
   // clocks
 
   initial begin
@@ -325,6 +327,12 @@ module wsq_tb;
 
   always @(report_now) report_progress();
 
+  always @(posedge chan_clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rst_chan_n && rst_core_n && stat_valid[c] && !stat_ready[c]) status_stalls[c]++;
+    end
+  end
+
   task automatic wait_done(input real limit_ns, input string what);
     realtime start = $realtime;
     #40.0;
@@ -509,6 +517,7 @@ module wsq_tb;
 
   task automatic run_smoke();
     real cycles;
+    longint checks;
     check_reset_registers(0, "after power-on");
     configure(geometry(3, 1, 1, 1, 2));
     u_chan.delay_min = 0;
@@ -533,6 +542,19 @@ module wsq_tb;
     plan(22, 1);
     wait_done(60000, "smoke");
     check_idle("smoke");
+
+    // a die whose statuses are held fills its window of two groups and must then lose its bit
+    u_chan.held_die = 7;
+    plan(7, 2);
+    `UNTIL(u_bridge.accepted[7] == 2 * pages_per_group(config_now) && !u_bridge.active)
+    checks = admit_checks;
+    #1500;
+    if (fill_admit[7]) fail("window: die 7 admitted while it holds two complete groups");
+    if (admit_checks == checks) fail("window: no admission check while die 7 held its window");
+    u_chan.held_die = -1;
+    u_chan.release_held();
+    wait_done(60000, "window");
+    check_idle("window");
     expect_counters(0, 0, 0, 0, 0, "smoke");
     expect_reg(ADDR_STATUS, 32'd0, STATUS_MASK, "smoke: STATUS");
   endtask
@@ -555,7 +577,7 @@ module wsq_tb;
   task automatic run_geometry_set();
     check_reset_registers(0, "after power-on");
     u_chan.delay_max = 30;
-    run_geometry(geometry(4, 1, 2, 1, 3), 1, 4, 2, "QLC, one plane, two strings");
+    run_geometry(geometry(4, 1, 2, 1, 3), 1, 5, 2, "QLC, one plane, two strings");
     u_chan.burst_after_fine = 5;
     run_geometry(geometry(4, 2, 1, 1, 2), 9, 3, 1, "QLC, two planes, one string");
     expect_counters(0, 0, 0, u_chan.strays_burst, 0, "geometries");
@@ -1102,10 +1124,31 @@ module wsq_tb;
     check_idle("after the last reset");
   endtask
 
+  // the held statuses of one channel leave back to back while strays on every channel keep release
+  // busy, so the status FIFO of that channel runs full
+  task automatic flood_status(input int channel, output int strays);
+    longint stalls = status_stalls[channel];
+    strays = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < (c == channel ? 8 : 16); k++) begin
+        u_chan.send_stray(c, {2'b10, 6'd0, 4'(k), 3'd0, 2'd3, 3'd7});
+        strays++;
+      end
+    end
+    u_chan.release_held();
+    `UNTIL(u_chan.pending[channel].size() == 0)
+    $display("status flood: stat_ready_o[%0d] low for %0d cycles with a word offered", channel,
+             status_stalls[channel] - stalls);
+    if (status_stalls[channel] - stalls < 20) begin
+      fail($sformatf("status flood: the status FIFO of channel %0d did not fill", channel));
+    end
+  endtask
+
   // fine statuses held back and released at chosen offsets from the start of a fill page
   task automatic run_collide();
     int dies [8] = '{4, 5, 10, 11, 16, 17, 22, 23};
     int offset = 0;
+    int strays;
     check_reset_registers(0, "after power-on");
     configure(geometry(3, 1, 1, 1, 2));
     u_chan.delay_max = 4;
@@ -1137,6 +1180,16 @@ module wsq_tb;
     $display("collisions: %0d fine statuses released against fill pages", offset);
     check_idle("collisions");
     expect_counters(0, 0, 0, 12 * offset, 0, "collisions");
+
+    // the six fine statuses of channel 3 are held and then sent back to back
+    u_chan.hold_fine = 1;
+    for (int l = 0; l < DIES_PER_CHANNEL; l++) plan(3 * DIES_PER_CHANNEL + l, 1);
+    `UNTIL(u_chan.held_count() == DIES_PER_CHANNEL)
+    u_chan.hold_fine = 0;
+    flood_status(3, strays);
+    wait_done(60000, "status flood");
+    check_idle("status flood");
+    expect_counters(0, 0, 0, 12 * offset + strays, 0, "status flood");
   endtask
 
   task automatic run_workload();
@@ -1187,7 +1240,7 @@ module wsq_tb;
     verbose = $test$plusargs("verbose");
     case (test)
       "reset_fill", "reset_all": watchdog_us = 250;
-      "geometry", "registers": watchdog_us = 180;
+      "geometry", "registers", "collide": watchdog_us = 180;
       default: watchdog_us = 140;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
