@@ -30,3 +30,22 @@ equiv: $(NETLIST)
 # four-state simulation of a bench, given its top and a file list
 XSIM = poppy sim --threads 2 --top $(1) -f $(2)
 XSIM_NETLIST = $(XSIM) -nospecify
+
+# equivalence of the last netlist of the flow with the RTL
+# Scan is held off by scan_en_i = 0, and scan_out_o, which the RTL ties low and the layout drives
+# from the chains, is taken off both designs.
+equiv-final: $(BUILD)/final/$(DESIGN_NAME).v
+	@mkdir -p $(LOG)
+	rm -rf $(BUILD)/equiv_final && mkdir -p $(BUILD)/equiv_final/in
+	python3 scripts/drop_ports.py scan_out_o < $< > $(BUILD)/equiv_final/in/net.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv_final/in/stages
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --threads $(NUM_THREADS) --remove-port scan_out_o \
+		--findings $(BUILD)/equiv_final/in/findings.txt -o $(BUILD)/equiv_final/in/ref.v $(RTL_FILES) > $(LOG)/equiv_final_ref.log 2>&1
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(DESIGN_NAME)" "verilog_design2_top: $(DESIGN_NAME)" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(LIB_FILES)))]" \
+		"mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: [$(EQUIV_CLOCKS)]" \
+		"constants: {scan_en_i: 0}" "control_rule: off" "hints: ['in/stages']" "budget_wall_s: 1800" \
+		"report_json: report.json" > $(BUILD)/equiv_final/job.yaml
+	cd $$(readlink -f $(BUILD))/equiv_final && eqcheck --config job.yaml > $(CURDIR)/$(LOG)/equiv_final.log 2>&1 || (tail -3 $(CURDIR)/$(LOG)/equiv_final.log; exit 1)
+	@grep -h "Verdict" $(LOG)/equiv_final.log
