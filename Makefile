@@ -47,7 +47,9 @@ export NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 export SYNC_WRAPPERS := $(BUILD)/synth/sync_wrappers.txt
 
 comma := ,
+OWN_CHECKS ?=
 include tools/tools.mk
+-include scripts/checks.mk
 -include formal/model.mk
 ifeq ($(wildcard formal/model.mk),)
 model:
@@ -58,7 +60,7 @@ STAMP := python3 scripts/stamp.py
 LOG = $(BUILD)/logs
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds stage-reports report picture congestion check-floorplan test-scripts test ci equiv model clean versions FORCE
+.PHONY: all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff equiv model clean versions FORCE
 all: place
 
 # synthesis
@@ -147,6 +149,32 @@ $(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/$(DESIGN_NAME).def flow/gds.py
 		LEF_FILES="$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
 		python3 flow/gds.py > $(LOG)/6_gds.log 2>&1 || (tail -5 $(LOG)/6_gds.log; exit 1)
 
+# gates on the routed design
+# STA-3526 only says that the fast and typical cells are not the ones that instances link to.
+gate: $(FINAL)/$(DESIGN_NAME).def flow/gate.tcl
+	GATE_DB=$(FINAL)/$(DESIGN_NAME).odb PENDING=signoff/pending $(LAYOUT_CMD) -log $(LOG)/gate.log flow/gate.tcl > /dev/null || \
+		(grep FAIL $(BUILD)/reports/gate.txt; tail -2 $(LOG)/gate.log; exit 1)
+	@if grep -E "not found|is dropped|names nothing|does nothing" $(LOG)/gate.log | grep -v STA-3526; then \
+		echo "gate: a constraint matches nothing"; exit 1; fi
+	@grep -q "check_wiring: 0 faults" $(LOG)/gate.log || (echo "gate: wiring faults"; exit 1)
+	@cat $(BUILD)/reports/gate.txt
+
+# hand-off views
+VIEWS := $(BUILD)/views
+views: $(FINAL)/$(DESIGN_NAME).gds flow/views.tcl
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(SDC_FILE_FUNC) > $(VIEWS)/view.sdc
+	for corner in ss tt ff; do \
+		CORNER=$$corner VIEWS=$(VIEWS) VIEW_SDC=$(VIEWS)/view.sdc \
+			$(LAYOUT_CMD) -log $(LOG)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	rm $(VIEWS)/view.sdc
+	cp $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).v $(VIEWS)/
+	cp $(SDC_FILE_FUNC) $(VIEWS)/$(DESIGN_NAME)_func.sdc
+	cp $(SDC_FILE_SHIFT) $(VIEWS)/$(DESIGN_NAME)_shift.sdc
+	cp flow/pin_order.txt $(VIEWS)/$(DESIGN_NAME)_pin_order.txt
+	ls $(VIEWS)
+
 # stage reports: slack per clock, mode and corner, clock trees per corner
 REPORT_STAGES := 4_1_cts:placement 4_2_hold:placement 5_1_grt:global_routing 5_2_route:extracted
 stage-reports: $(foreach entry,$(REPORT_STAGES),$(BUILD)/reports/$(word 1,$(subst :, ,$(entry))).txt)
@@ -170,6 +198,10 @@ picture: runs/wsq_placed.png
 runs/wsq_placed.png: $(BUILD)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ DEF_FILE=$< openroad -exit -no_splash flow/picture.tcl > $(LOG)/picture.log 2>&1
 
+routed-picture: runs/wsq_routed.png
+runs/wsq_routed.png: $(BUILD)/final/$(DESIGN_NAME).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen ROUTED=1 PIXELS=640 PICTURE=$@ DEF_FILE=$< openroad -exit -no_splash flow/picture.tcl > $(LOG)/routed_picture.log 2>&1
+
 congestion: $(BUILD)/reports/congestion.png
 $(BUILD)/reports/congestion.png: $(BUILD)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen CONGESTION=1 PICTURE=$@ DEF_FILE=$< openroad -exit -no_splash -threads $(NUM_THREADS) flow/picture.tcl > $(LOG)/congestion.log 2>&1
@@ -189,6 +221,18 @@ ci:
 	$(MAKE) report equiv || status=1; \
 	signoff run signoff/wsq.toml -j $(NUM_THREADS) --early $(BUILD)/3_place.def --out build/signoff/early || status=1; \
 	$(MAKE) test-scripts check-floorplan || status=1; \
+	$(MAKE) final gate equiv-final || status=1; \
+	exit $$status
+
+# Sign-off rebuilds the layout from an empty build folder, then runs the whole sign-off and the
+# project's own checks, each to its end.
+SIGNOFF_JOBS ?= 4
+signoff:
+	rm -rf $(BUILD)
+	@status=0; \
+	$(MAKE) gds views || status=1; \
+	signoff run signoff/wsq.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 versions:

@@ -282,4 +282,5 @@ report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 
+global_connect
 save_stage 4_1_cts

@@ -27,4 +27,5 @@ estimate_parasitics -global_routing
 report_worst_slack -min
 report_worst_slack -max
 
+global_connect
 save_stage 5_1_grt

@@ -16,4 +16,5 @@ check_placement -verbose
 report_worst_slack -min
 report_worst_slack -max
 
+global_connect
 save_stage 4_2_hold

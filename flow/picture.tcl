@@ -17,10 +17,13 @@ if {[info exists ::env(CONGESTION)]} {
   catch {gui::set_heatmap Routing rebuild} msg
   puts "heatmap: $msg"
   lappend options -display_option {{Heat Maps/Routing Congestion} true}
+} elseif {[info exists ::env(ROUTED)]} {
+  lappend options -display_option {{Instances/Physical/Fill cell} false}
 } else {
   lappend options -display_option {{Heat Maps/Placement density} true}
 }
 
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / 1000.0}] {*}$options $::env(PICTURE)
+set pixels [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 1000}]
+save_image -resolution [expr {$width / $pixels}] {*}$options $::env(PICTURE)
