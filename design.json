@@ -99,7 +99,7 @@
       "+test=registers",
       "+test=reset_chan",
       "+test=reset_fill",
-      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_all +verilator+rand+reset+2",
       "+test=collide",
       "+test=workload"
     ]
