@@ -634,7 +634,8 @@ resets may be released in any order.
      - Both sides of every channel and status FIFO are cleared. In the core, the credits of every
        channel go to 0, reload drops the words in flight for the channels, and the outstanding pass of
        every die, whether being sent or awaiting its status, is issued again from its first word with
-       the delivery number toggled. The credits of a channel return, four per channel, once the channel
+       the delivery number toggled. A pass of which no word has been granted yet keeps its delivery
+       number, because the controller has seen nothing of it. The credits of a channel return, four per channel, once the channel
        side is seen out of reset and the reload pipeline holds no word of that channel. A halted die
        has no outstanding pass and stays halted.
    * - rst_reg_n
