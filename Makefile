@@ -111,7 +111,7 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sum
 
 cts: $(BUILD)/4_1_cts.odb
 $(BUILD)/cts.sum: $(BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/3_place.odb $(SDC_FILE) $(FLOW_COMMON) flow/cts.tcl
+	@$(STAMP) $@ $(BUILD)/3_place.odb $(SDC_FILE) $(FLOW_COMMON) flow/cts.tcl flow/sram_taps.tcl
 $(BUILD)/4_1_cts.odb: $(BUILD)/cts.sum
 	$(LAYOUT_CMD) -log $(LOG)/4_1_cts.log flow/cts.tcl > /dev/null
 

@@ -2,20 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 3_place
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] sram_taps.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-proc clock_pins {cells} {
-  return [get_pins -quiet -of_objects $cells -filter "is_clock == 1 && direction == input"]
-}
 
 # new buffer between a net's driver and all its loads
 proc drive_loads {net master name} {
@@ -35,15 +25,6 @@ proc drive_loads {net master name} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   return $buffer
-}
-
-proc driver_of {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [$pin getInst]
-    }
-  }
-  return ""
 }
 
 # root muxes
@@ -71,17 +52,17 @@ foreach {name port} {u_clk_mux_chan.u_mux chan_clk u_clk_mux_reg.u_mux reg_clk} 
 detailed_placement -max_displacement $::max_displacement
 
 # SRAM clock taps
-# The tree builder would give the SRAMs a tree of their own. Each pair of SRAMs instead gets one
-# buffer in the strip below its pin channel, which the tree treats as a register leaf. After the
-# tree is built the buffer moves up the branch to the net that puts the SRAM pins the chosen lead
-# ahead of the registers that drive their inputs.
+# The tree builder would give the SRAMs a tree of their own. Each SRAM instead gets a buffer in the
+# strip below its pin channel, which the tree treats as a register leaf, and which is later moved to
+# the net that gives the chosen lead. One buffer for both SRAMs of a channel left some clock pins at
+# 61 ps of slew at TT.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend srams $inst
   }
 }
-set channels {}
+set feet {}
 foreach inst $srams {
   set box [$inst getBBox]
   set gap [expr {[[$inst getMaster] getName] eq $::bank_master ? $::bank_channel : $::desc_spacing}]
@@ -90,11 +71,11 @@ foreach inst $srams {
   } else {
     set centre [expr {[$box xMin] - round($gap * $dbu / 2)}]
   }
-  dict lappend channels $centre $inst
+  lappend feet $centre [list $inst]
 }
 
 set taps {}
-dict for {centre members} $channels {
+foreach {centre members} $feet {
   set name sram_clk_tap_[llength $taps]
   set root [[[lindex $members 0] findITerm clk] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::sram_tap_sizes 0]] $name]
@@ -168,101 +149,7 @@ foreach delay $delays {
 }
 
 # SRAM leads
-# Every tap tries the nets of its branch up to the root and each size of buffer, and keeps the
-# pair whose lead at the slow corner comes nearest the target.
-foreach tap $taps {
-  lassign $tap buffer members
-  set sram_cells [get_cells [lmap inst $members {$inst getName}]]
-  set launch {}
-  foreach pin [get_fanin -to [get_pins -of_objects $sram_cells -filter "direction == input && is_clock == 0"] -startpoints_only] {
-    if {![catch {get_property $pin is_clock} clock] && $clock} {
-      lappend launch $pin
-    }
-  }
-  set launch_arrival [mean_arrival $launch]
-
-  set branch {}
-  set net [[$buffer findITerm A] getNet]
-  while {[llength $branch] < $::sram_tap_levels} {
-    lappend branch $net
-    set driver [driver_of $net]
-    if {$driver eq "" || [lsearch -exact $::cts_buffers [[$driver getMaster] getName]] < 0} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-
-  set best {}
-  set best_error 1e9
-  lassign [$buffer getLocation] tap_x tap_y
-  set feed ""
-  foreach net $branch {
-    set reach 1e12
-    foreach pin [$net getITerms] {
-      if {[$pin getInst] ne $buffer} {
-        set box [$pin getBBox]
-        set distance [expr {abs([$box xMin] - $tap_x) + abs([$box yMin] - $tap_y)}]
-        if {$distance < $reach} {
-          set reach $distance
-          set near [list [$box xMin] [$box yMin]]
-        }
-      }
-    }
-    # a net out of reach drives the tap through a feed buffer beside its nearest pin
-    set source $net
-    if {$net ne [lindex $branch 0] && $reach > $::sram_tap_reach * $dbu} {
-      if {$feed eq ""} {
-        set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::sram_tap_sizes 0]] [$buffer getName]_feed]
-        set feed_net [odb::dbNet_create $block [$buffer getName]_feed]
-        [$feed findITerm Y] connect $feed_net
-      }
-      set input [$feed findITerm A]
-      $input disconnect
-      $input connect $net
-      $feed setLocation {*}$near
-      $feed setPlacementStatus PLACED
-      set source $feed_net
-    }
-    foreach feed_size [expr {$source ne $net ? $::sram_tap_sizes : [lindex $::sram_tap_sizes 0]}] {
-      if {$source ne $net} {
-        $feed swapMaster [[ord::get_db] findMaster $feed_size]
-      }
-      foreach size $::sram_tap_sizes {
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect $source
-        $buffer swapMaster [[ord::get_db] findMaster $size]
-        estimate_parasitics -placement
-        set lead [expr {$launch_arrival - [mean_arrival [clock_pins $sram_cells]]}]
-        if {abs($lead - $::sram_lead) < $best_error} {
-          set best_error [expr {abs($lead - $::sram_lead)}]
-          set best [list $net $size $lead [expr {$source ne $net}] $near $feed_size]
-        }
-      }
-    }
-  }
-  lassign $best net size lead fed near feed_size
-  set input [$buffer findITerm A]
-  $input disconnect
-  if {$fed} {
-    set input [$feed findITerm A]
-    $input disconnect
-    $input connect $net
-    $feed setLocation {*}$near
-    $feed swapMaster [[ord::get_db] findMaster $feed_size]
-    $feed setDoNotTouch 1
-    [$buffer findITerm A] connect $feed_net
-  } else {
-    if {$feed ne ""} {
-      odb::dbInst_destroy $feed
-      odb::dbNet_destroy $feed_net
-    }
-    $input connect $net
-  }
-  $buffer swapMaster [[ord::get_db] findMaster $size]
-  $buffer setDoNotTouch 1
-  puts [format "sram lead: %s %s on %s%s, %.1f ps" [$buffer getName] $size [$net getName] [expr {$fed ? " by a feed" : ""}] $lead]
-}
+tune_sram_taps {estimate_parasitics -placement}
 detailed_placement -max_displacement $::max_displacement
 estimate_parasitics -placement
 

@@ -64,9 +64,13 @@ set ::fab_delay_limit 12
 set ::fab_match 20
 set ::sram_tap_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ::sram_tap_reach 40
-set ::sram_tap_levels 4
+set ::sram_tap_tries 8
 set ::sram_pin_reach 5
 set ::sram_lead 30
+set ::sram_tap_slew 55
+set ::sram_feed_delay 20
+set ::sram_feed_delay_per_um 0.25
+set ::sram_feed_layers M6-M7
 set ::setup_margin 10
 
 # hold

@@ -67,6 +67,9 @@ proc rc_setup {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   # Clock nets are routed on M5 and above, so they are estimated with its values.
   set_wire_rc -clock -layer M5
+  # With the extraction rules read, estimates foretell the extracted wires. The SRAM taps are chosen
+  # on such estimates, and with set_wire_rc alone their leads came out up to 55 ps larger once routed.
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set_dont_use $::env(DONT_USE_CELLS)
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
