@@ -1,4 +1,3 @@
--- two dies on one channel, one page per group, two strings, two word lines a block
 const
   DIES: 2;
   SLOTS: 7;

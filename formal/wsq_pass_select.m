@@ -1,4 +1,3 @@
--- engines 0 and 1 share channel 0, engine 2 has channel 1
 const
   ENGINES: 3;
   CHANNELS: 2;
@@ -11,7 +10,7 @@ const
   -- the fill write stage shows its bank claim this many cycles before the write, to line up with the read edge
   CLAIM_LEAD: 2;
 
-  WAIT_LIMIT: 9;
+  WAIT_LIMIT: 8;
   WATCHED: 1;
   -- only channel 0, shared by two engines, is reset
   CHAN_RESETS: 1;
@@ -59,6 +58,7 @@ var
   wait: 0..WAIT_LIMIT+1;
   chan_resets: 0..CHAN_RESETS;
 
+-- engines 0 and 1 share channel 0, engine 2 has channel 1
 function channel_of(e: engine_t): channel_t;
 begin
   if e < 2 then return 0; end;
@@ -200,7 +200,6 @@ ruleset e: engine_t do
   end;
 end;
 
--- core clock edge
 -- a fill beat reaches the write stage at most every second cycle
 ruleset fill_in: 0..BANKS; desc_write: boolean; pulses: 0..3; event: 0..2*CHANNELS do
 rule "core clock"
