@@ -299,7 +299,8 @@ The tag is valid with every beat and constant within a page.
 
 The bridge must present the pages of one die in program order, by ascending group sequence number and
 ascending page within a group. The group sequence number of a die starts at 0 after rst_core_n and after
-a flush of that die, and counts up by one per group.
+a flush of that die, and counts up by one per group. A page that a fill or core reset abandoned is
+presented again from its first beat.
 
 The block keeps its own expected group and page for each die and files every page under that
 position. A page whose tag differs in group or page is still accepted and filed, and is counted in
@@ -348,9 +349,6 @@ words in order. The delivery number is defined with the release rules of the spe
 different dies on one channel may interleave word by word, and their order is free. A word's four beats
 are never split.
 
-The controller must answer every delivery with one status word, after its last beat. For a repeat of a
-pass that it has already received whole, it answers again without programming again.
-
 
 Status ports
 ============
@@ -378,6 +376,15 @@ transferred at a rising edge of chan_clk at which valid and ready are both high.
      - 1 if the program failed
    * - [15:14]
      - reserved, ignored
+
+The controller must keep these rules:
+
+* Every delivery is answered with one status word, sent after the last beat of the delivery.
+* When the controller takes the first word of a new delivery for a die, it withdraws every answer that
+  it still holds for that die. The block cannot tell such an answer from one for the new delivery,
+  because the delivery number restarts at 0 after rst_core_n and repeats after two channel resets.
+* A repeat of a pass that was programmed successfully is answered again without programming again. A
+  delivery issued by a resume after a failed program is programmed again.
 
 A status word matches the outstanding pass of its die when pass, group bits and delivery number all
 agree.

@@ -116,7 +116,8 @@ either of these holds:
 * d holds no slot, fewer than eight dies hold slots, and the unreserved free slots number at least R.
 
 ``wsq_slot_alloc`` computes this for every die in the core domain, and the result is registered at the
-fill port as fill_admit_o.
+fill port as fill_admit_o. Admission is decided at the first beat of a page. A page is 128 beats long,
+so by then the registered bit has caught up with the previous page.
 
 At the first beat of a page a slot is taken in a bank that no engine is reading at the time, if one has
 a free slot, or else in any bank. Within the chosen bank the free slot with the lowest index is taken.
@@ -136,29 +137,48 @@ when all of these hold:
 
 The oldest legal request is granted, and the grant is registered. Age is the order in which the
 engines' current passes became ready. The implementation may take instead the order in which each
-request register was loaded for a new pass. A younger pass goes first only when the older ones are
-blocked.
+request register was loaded for a new pass, and the RTL does. A pass issued again after a channel reset
+or a resume is then loaded anew and becomes the youngest. A younger pass goes first only when the older
+ones are blocked.
 
 Engines see only the registered grant. An engine is masked in the cycle after its grant and loads its
 next request during that cycle from registers of its own, so its pointer and page logic stay off the
-loop.
+loop. This load is made after every grant. If the next word is not ready, for example while the link
+to the next page is still being read, an empty request is loaded, so a granted word never stays in the
+register. A channel reset clears the registered grant, and an engine that restarts its pass in that
+cycle ignores the grant.
 
 A fill beat occupies its bank for exactly the core cycle in which it is written. Fill beats come at most
-every second core cycle. The fill write stage presents a registered claim of its bank for that cycle, and
-pass select grants no read of that bank in it. Reads use all other cycles.
+every second core cycle. A read granted in cycle 0 reaches its SRAM at the end of cycle 2, so the fill
+write stage shows its bank claim to pass select two cycles before its own SRAM edge. Pass select grants
+no read of the claimed bank in that cycle, and the read and the write never meet at one edge. Reads use
+all other cycles.
+
+A ready pass waits for its first word at most while the older passes of its channel send the words
+they still hold, at most five passes of ppg x 128 words. A younger pass of the channel can be granted
+ahead of it only in a cycle in which a fill claims the bank of the waiting pass and of every older one,
+which adds at most one word for each older word. With every die busy, the time from the status word
+that ends a pass to the first beat of the die's next pass is therefore at most the latency of a quiet
+design (32 core cycles) plus (2 x 5 x ppg x 128 + 5) words at four chan_clk beats each. At TLC on one
+plane this is 42,707 core cycles.
 
 The descriptor table holds two 64 x 28 SRAMs that are written together, one read by issue and one by
 release. A descriptor write has priority over both reads in its cycle. A read that loses holds its
-request and repeats it in the next cycle. Release must read a slot's descriptor before it returns the
-slot, because a freed slot can be allocated and its descriptor written in the next cycle.
+request and repeats it in the next cycle. The issue read serves one engine a cycle, the lowest-numbered
+that asks. An engine asks it only for the link to the next page of its pass, once a page. Release must
+read a slot's descriptor before it returns the slot, because a freed slot can be allocated and its
+descriptor written in the next cycle.
 
 
 Release and failure
 -------------------
 
 ``wsq_release`` matches every status word to the outstanding pass of the die that it names, by the
-fields and outcomes given in the interface document. A good status ends the pass, and the die's next
-pass may start. On a good fine status the group's slots are returned by a walk along its links in the
+fields and outcomes given in the interface document. A status word matches only once the last word of
+its delivery has been written into the channel FIFO, and an earlier one is dropped and counted as
+unmatched. A pass is at least 384 words, far longer than the FIFO, so by then the controller has taken
+the first word of the delivery and withdrawn any answer that it held for the die. A good status ends
+the pass, and the die's next pass may start. On a good fine status the group's slots are returned by a walk along its links in the
 descriptor table.
 
 A failed status halts the die with its pages kept. Software then either resumes the die, which issues
@@ -167,6 +187,10 @@ start of a block with group 0.
 
 The delivery number is one bit per die. It is 0 after rst_core_n and after a flush, and toggles each
 time a pass is issued again after a channel reset or a resume.
+
+After a channel reset, reload drops every word of that channel from the start of the reset until the
+channel's credits are reloaded. No word is granted in that time, and the words already in reload reach
+the FIFO while it is still cleared, because a reset lasts at least 40 ns.
 
 
 Units and pipeline
@@ -613,7 +637,9 @@ of delivery k that the controller still holds after two channel resets matches d
 arrives after delivery k + 2 has been sent, it is taken as the status of that delivery, and the
 controller's own answer to delivery k + 2 is then dropped and counted as unmatched. A status word held
 across rst_core_n can likewise match the first delivery of the same die, pass and group after the reset,
-because the group count and the delivery number restart at 0.
+because the group count and the delivery number restart at 0. A controller that withdraws its held
+answers at the first word of a new delivery, as the interface document requires, never gives such a
+word while it can match.
 
 The group sequence number in the channel tag and the status word has four bits. Matching stays
 unambiguous because a die holds at most 16 groups.
