@@ -46,57 +46,94 @@ routed netlists from random start states, and on mutants.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 58 12
+   :widths: 16 72 12
 
    * - Run
      - Cases
      - Status
    * - smoke
-     - a few pages of several dies through every pass
-     - planned
-   * - geometries
-     - TLC and QLC on one and two planes at several string counts, one of them at four strings at its
-       lower rate
-     - planned
-   * - back-pressure
-     - random back-pressure on all four channels
-     - planned
-   * - failures and errors
-     - a failed pass with halt, resume and flush, and a corrected and an uncorrectable word set up by
-       error injection
-     - planned
-   * - resets
-     - each reset alone in mid-traffic and all together, at the minimum length, from a random start
-       state, in each cycle of a transfer between clocks, and an access in the first cycle after each
-       reset ends
-     - planned
-   * - admission
-     - a page of a die that cannot be admitted offered ahead of pages of admitted dies
-     - planned
+     - reset values, one pass change of a quiet design timed from the status word to the first beat of
+       the next pass (``FIGURE status_to_next_pass_cycles``, bound 32 core cycles), pages of five dies
+       through every pass, a die that fills its window of two groups and loses its admission bit, and
+       all 24 dies busy with fills one beat every second core cycle, printing the longest wait from a
+       status word to the next pass (``FIGURE longest_wait_cycles``) against the bound of the
+       specification
+     - in the repository
+   * - geometry
+     - QLC on one plane at two strings and QLC on two planes at one string, with bursts of unmatched
+       status words after each fine status
+     - in the repository
+   * - strings4
+     - TLC at four strings, three dies reserving 45 slots while a page of a fourth die stands first at
+       the fill port and is offered against its low admission bit (``FIGURE strings4_cycles_per_word``)
+     - in the repository
+   * - backpressure
+     - TLC on two planes with random ready on all four channels and random gaps between fill beats
+     - in the repository
+   * - failure
+     - error injection from tests/cases/secded.hex with corrected and uncorrectable words, a failed
+       middle pass resumed and a failed coarse pass flushed, stale status words after each, and
+       commands refused for a die not halted and for a flush during a fill of the die
+     - in the repository
+   * - halts
+     - every die fails its first coarse pass during a channel reset and is resumed or flushed
+     - in the repository
    * - registers
-     - GEOMETRY and WINDOW written in every order, idle and in traffic, counters and STATUS clearing
-     - planned
-   * - status
-     - a status word that matches no pass, and one for a pass still being sent
-     - planned
-   * - collisions
-     - fills and releases at once on the descriptor table, and evenly spaced fills against reads of
-       their bank
-     - planned
+     - reset values at every address, GEOMETRY and WINDOW writes from tests/cases/config_writes.hex,
+       read-only and unmapped addresses, STATUS clearing, writes refused in traffic, tag errors and
+       pages of dies 24 to 31, early and stray status words, and rst_reg_n during an access
+     - in the repository
+   * - reset_chan
+     - rst_chan_n at chosen beats of a delivery and at the status handover, with and without
+       back-pressure, then swept one core cycle at a time over 14 cycles so that it meets a grant in
+       every cycle of the credit cadence. A failed answer held over two channel resets is given while
+       the new delivery with the same delivery number waits in the channel FIFO, and must be dropped.
+     - in the repository
+   * - reset_fill
+     - rst_fab_n at chosen beats and phases of a page, rst_core_n alone and with rst_fab_n in
+       mid-page, and an answer held over rst_core_n, given once with no pass in flight (unmatched) and
+       once kept until the new delivery of the die starts (withdrawn by the controller model)
+     - in the repository
+   * - reset_all
+     - from a random start state, rst_reg_n in each cycle of a register access, each reset alone in
+       traffic, all resets together released in four orders, and rst_core_n with a read raised in it
+     - in the repository
+   * - collide
+     - fine statuses held back and released at chosen offsets from the start of a fill page, the status
+       FIFO of one channel run full, and fills one beat every second core cycle with first beats moved
+       one fab cycle per page against eight dies that read every bank
+     - in the repository
    * - workload
-     - TLC, one plane, one string, eight dies with two on each channel, resident pages of every die
-       first, fills at one beat every two core cycles whenever fill_admit_o allows. It prints
-       ``FIGURE reload_cycles_per_word`` over a stated window of at least 20,000 core cycles, and gives
-       the switching activity for power analysis.
-     - planned
-   * - latency
-     - from a quiet design with one resident group, the core cycles from the status word that ends a
-       pass to the first beat of the next pass, printed as a figure and bounded by the reload stages
-       plus the crossings
-     - planned
+     - TLC, one plane, one string, eight dies with two on each channel, fills at one beat every two
+       core cycles, ``FIGURE reload_cycles_per_word`` over a window of 22,000 core cycles, and the
+       window's start and end for power analysis
+     - in the repository
 
-Cases are combined into fewer runs where the limit of twelve requires it. Each counterexample of the
-protocol models becomes a case of one of these runs.
+The controller model keeps the rules of the interface document. It withdraws an answer that it holds
+for a die when the first word of a new delivery of that die arrives, and the held-answer cases check
+the block under that behaviour. Because the bench does not reach inside the design, a read that meets a
+fill write at one SRAM edge is seen as a wrong or repeated word at the channel port.
+
+Each counterexample of the protocol models is a directed case of one of these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Counterexample
+     - Run
+   * - answer held across a core reset
+     - reset_fill
+   * - delivery number back at 0 after two channel resets, with a held failed answer
+     - reset_chan
+   * - fill claim against a read at the same SRAM edge
+     - collide, workload
+   * - word granted twice when a descriptor write follows a grant
+     - collide
+   * - word skipped when a channel reset meets a grant
+     - reset_chan
+   * - longest wait of a request with 24 engines
+     - smoke
 
 
 Unit tests
@@ -122,44 +159,71 @@ Unit tests
    * - fill interface and transfer
      - beat order, the hold of a first beat whose die is not admitted, and dropping until a first beat
      - in the repository
+   * - die engine
+     - pass order, word and page pointers and page links of one engine against a request register
+       model
+     - in the repository
    * - reload latency
      - grant to FIFO write for an uncontended grant, failing above seven core cycles
-     - planned
+     - in the repository
 
 
 Protocol models
 ===============
 
-Two Murphi models check the protocol before the control RTL exists. Each must finish within five
-minutes on four threads, or is cut down, and ``make model`` runs both outside CI.
+Two Murphi models in formal/ check the protocol. ``make model`` builds them with rumur and runs each
+on four threads under a five-minute limit, outside CI.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 28 12
+   :widths: 16 46 26 12
 
    * - Model
      - Checks
      - Size
      - Status
    * - messages
-     - fills and admission, issue and delivery numbers, status and release, failure with resume and
-       flush, channel reset, fill reset in mid-page and core reset. A message that a state does not
-       expect is an error. It checks slot ownership, page identity, pass order and freedom from
-       deadlock.
-     - two dies, one or two channels, slots for the reservations of two dies plus one, one or two
-       pages per group, two strings
-     - planned
+     - slot ownership, freed slots, pages and passes identified by their tags, the pass order against
+       the controller's own table, status completing only its own delivery, reservations and admission,
+       and the absence of a state without an enabled rule
+     - two dies on one channel, one page a group, two strings, two word lines, W = 4, seven slots,
+       pages of two words
+     - in the repository
    * - pass select
-     - cycle by cycle, the request registers, age matrix, per-word bank claims, credits, the mask after
-       a grant and the registered grant. It checks that no word is granted twice, that no bank is read
-       and written in one cycle, that credits stay between 0 and the FIFO depth, that the oldest legal
-       request wins, and that no request starves while fills come at most every second cycle.
-     - the smallest number of engines, banks and channels at which requests collide
-     - planned
+     - no word granted twice, every word of a delivery granted, no bank read and written at one edge,
+       credits within the FIFO depth, the oldest legal request granted, and a wait of engine 1 of at
+       most eight cycles
+     - three engines, two channels, two banks, passes of two words, a FIFO of two entries
+     - in the repository
 
-The models leave out the data bits and the code, the timing of the clock crossings, and every size
-beyond the smallest at which requests collide. What they find, and each decision that their writer had
-to take, is added to the specification.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Run
+     - Disturbances
+     - States
+     - Time
+   * - messages_fill
+     - one fill reset, one core reset
+     - 1,699,281
+     - 27 s
+   * - messages_channel
+     - one channel reset, one program failure
+     - 9,567,516
+     - 128 s
+   * - pass_select
+     - one reset of channel 0
+     - 4,385,978
+     - 230 s
+
+The models leave out the data bits and the code, the timing of the clock crossings, banks and slot
+choice in the message model, the page order within a pass, a second channel's credits and the cap of
+eight holding dies. No trace combines a channel reset with a fill or core reset. The pipeline model
+resets only channel 0 and only once, does not model the release read or the delivery number, and
+watches only engine 1 for starvation. Neither model proves that progress stays possible, because the
+liveness check did not finish within ten minutes. The six counterexamples they found are directed
+cases of the testbench, and their decisions are stated in the specification and the interface document.
 
 
 Scan and reset simulations
@@ -226,4 +290,4 @@ These targets are not measured by the sign-off command and have scripts of their
      - planned
    * - reload latency and throughput
      - the reload latency unit test and the workload figure above
-     - planned
+     - in the repository
