@@ -13,6 +13,8 @@ module wsq_tb;
   // (9.3), and one chan cycle of output register (2.8)
   localparam int LATENCY_BOUND = 32;
   localparam int WORKLOAD_WINDOW = 22000;
+  localparam real CHAN_PERIOD = 2.5;
+  localparam int FIFO_DEPTH = 4;
 
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -555,8 +557,49 @@ module wsq_tb;
     u_chan.release_held();
     wait_done(60000, "window");
     check_idle("window");
+
+    longest_wait();
     expect_counters(0, 0, 0, 0, 0, "smoke");
     expect_reg(ADDR_STATUS, 32'd0, STATUS_MASK, "smoke: STATUS");
+  endtask
+
+  // A ready pass can be overtaken on its channel by the words that older passes still hold, and at
+  // most once more for each of them by a younger pass whose bank is free while a fill claims its own.
+  task automatic longest_wait();
+    int older_words;
+    int slowest = -1;
+    real longest = 0.0;
+    real bound;
+    for (int d = 0; d < DIES; d++) begin
+      u_chan.latency_max[d] = 0;
+      u_chan.latency_count[d] = 0;
+      u_chan.released_at[d] = 0;
+    end
+    u_chan.delay_min = 0;
+    u_chan.delay_max = 0;
+    u_bridge.spacing = 1;
+    for (int d = 0; d < DIES; d++) plan(d, 1);
+    wait_done(150000, "every die busy");
+    check_idle("every die busy");
+
+    for (int d = 0; d < DIES; d++) begin
+      if (u_chan.latency_count[d] != 2) begin
+        fail($sformatf("every die busy: %0d measured pass changes of die %0d, expected two",
+                       u_chan.latency_count[d], d));
+      end
+      if (u_chan.latency_max[d] > longest) begin
+        longest = u_chan.latency_max[d];
+        slowest = d;
+      end
+    end
+    older_words = (DIES_PER_CHANNEL - 1) * pages_per_group(config_now) * WORDS;
+    bound = LATENCY_BOUND + real'(2 * older_words + FIFO_DEPTH + 1) * 4.0 * CHAN_PERIOD / core_period;
+    $display("status to next pass with every die busy: longest %0.2f ns, die %0d", longest, slowest);
+    $display("FIGURE longest_wait_cycles %0.1f", longest / core_period);
+    if (longest / core_period > bound) begin
+      fail($sformatf("every die busy: die %0d waited %0.1f core cycles, bound %0.1f", slowest,
+                     longest / core_period, bound));
+    end
   endtask
 
   task automatic run_geometry(input geometry_t g, input int first_die, input int dies,
@@ -946,13 +989,67 @@ module wsq_tb;
       pulse(0, 0, 1, 0);
       #($urandom_range(300, 100));
     end
+
+    // one core cycle later each time, so that the reset meets a grant in every cycle of its cadence
     for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 100;
+    for (int k = 0; k < 14; k++) begin
+      if (u_chan.next[2] >= expected_passes(2) && u_chan.next[3] >= expected_passes(3)) begin
+        plan(2, 1);
+        plan(3, 1);
+      end
+      `UNTIL_EDGE(chan_clk, u_chan.delivering(0) && u_chan.beats_in_delivery[0] >= 48)
+      @(posedge core_clk);
+      repeat (k) @(posedge core_clk);
+      #0.2;
+      pulse(0, 0, 1, 0);
+      #($urandom_range(300, 100));
+    end
     wait_done(200000, "channel resets");
     check_idle("channel resets");
+    failure_held_over_two_resets();
     lower = u_chan.strays_safe;
     expect_count(ADDR_UNMATCHED, lower, lower + u_chan.strays_unsafe + u_chan.answers_at_risk,
                  "UNMATCHED_STATUS after status words offered in reset");
     expect_counters(0, 0, 0, -1, 0, "channel resets");
+  endtask
+
+  // Die 1 fails C(0,0) and the controller holds the answer while two channel resets bring the
+  // delivery number back to 0. The answer is given while the new delivery waits in the channel FIFO,
+  // before the controller has taken a word of it, so it must be dropped.
+  task automatic failure_held_over_two_resets();
+    int d = 1;
+    int kept;
+    logic [31:0] unmatched;
+    u_chan.stray_after_reset = 0;
+    u_chan.keep_held = 1;
+    u_chan.delay_max = 10;
+    u_chan.fail_at[d] = 0;
+    u_chan.held_die = d;
+    plan(d, 1);
+    `UNTIL(u_chan.pending_of(d) > 0)
+    u_chan.held_die = -1;
+    kept = u_chan.answers_kept;
+    read_reg(ADDR_UNMATCHED, unmatched);
+    u_chan.ready_percent[0] = 0;
+    for (int i = 0; i < 2; i++) begin
+      #200;
+      pulse(0, 0, 1, 0);
+      `UNTIL_EDGE(chan_clk, chan_valid[0])
+    end
+    #300;
+    if (u_chan.answers_kept != kept + 2) fail("delivery wrap: the failed answer was not kept");
+    if (u_chan.deliveries[d] != 1) fail("delivery wrap: the controller took a word too early");
+    u_chan.release_held();
+    `UNTIL(u_chan.pending_count() == 0)
+    #300;
+    expect_reg(ADDR_HALTED, 32'd0, 32'(1) << d, "delivery wrap: HALTED after the held failure");
+    expect_count(ADDR_UNMATCHED, int'(unmatched[15:0]) + 1, int'(unmatched[15:0]) + 1,
+                 "delivery wrap: UNMATCHED_STATUS");
+    u_chan.ready_percent[0] = 100;
+    wait_done(60000, "delivery wrap");
+    check_idle("delivery wrap");
+    if (u_chan.next[d] != expected_passes(d)) fail("delivery wrap: die 1 did not finish its passes");
+    u_chan.keep_held = 0;
   endtask
 
   // fill and core resets at chosen beats of a page
@@ -1050,6 +1147,50 @@ module wsq_tb;
     plan(9, 1);
     wait_done(100000, "after core resets");
     check_idle("after core resets");
+
+    answer_held_over_core_reset(0);
+    answer_held_over_core_reset(1);
+  endtask
+
+  // The controller holds the answer to C(0,0) of die 0 across rst_core_n. It gives the answer while
+  // no pass is in flight, or keeps it until the new C(0,0) starts and then withdraws it.
+  task automatic answer_held_over_core_reset(input bit until_new_delivery);
+    string what;
+    int kept;
+    int withdrawn;
+    what = until_new_delivery ? "answer held into the next delivery"
+                              : "answer given after rst_core_n";
+    configure(geometry(3, 1, 1, 1, 2));
+    u_chan.stray_after_reset = 0;
+    u_chan.keep_held = 1;
+    u_chan.held_die = 0;
+    plan(0, 1);
+    `UNTIL(u_chan.pending_of(0) > 0)
+    u_chan.held_die = -1;
+    kept = u_chan.answers_kept;
+    withdrawn = u_chan.answers_withdrawn;
+    #200;
+    pulse(1, 0, 0, 0);
+    #300;
+    if (u_chan.answers_kept != kept + 1) fail({what, ": the held answer was not kept"});
+    configure(geometry(3, 1, 1, 1, 2));
+    if (!until_new_delivery) begin
+      u_chan.release_held();
+      `UNTIL(u_chan.held_count() == 0 && u_chan.pending_count() == 0)
+      #300;
+      expect_reg(ADDR_HALTED, 32'd0, 32'h1, {what, ": HALTED"});
+      expect_count(ADDR_UNMATCHED, 1, 1, {what, ": UNMATCHED_STATUS"});
+      expect_status(32'h10, 32'h00, what);
+    end
+    plan(0, 1);
+    wait_done(60000, what);
+    check_idle(what);
+    if (until_new_delivery && u_chan.answers_withdrawn != withdrawn + 1) begin
+      fail({what, ": the held answer was not withdrawn"});
+    end
+    if (u_chan.next[0] != expected_passes(0)) fail({what, ": die 0 did not finish its passes"});
+    expect_counters(0, 0, 0, until_new_delivery ? 0 : 1, 0, what);
+    u_chan.keep_held = 0;
   endtask
 
   task automatic run_reset_all();
@@ -1190,6 +1331,18 @@ module wsq_tb;
     wait_done(60000, "status flood");
     check_idle("status flood");
     expect_counters(0, 0, 0, 12 * offset + strays, 0, "status flood");
+
+    // A bank that is written cannot serve a read at the same edge, and the lost read would show as a
+    // wrong or repeated word. Fills come every second core cycle, with first beats (descriptor writes)
+    // moved one fab cycle per page against the grants of eight dies that read every bank.
+    u_chan.delay_max = 4;
+    u_bridge.spacing = 1;
+    u_bridge.page_gap = 7;
+    foreach (dies[i]) plan(dies[i], 2);
+    wait_done(100000, "fills against reads");
+    u_bridge.page_gap = 0;
+    check_idle("fills against reads");
+    expect_counters(0, 0, 0, 12 * offset + strays, 0, "fills against reads");
   endtask
 
   task automatic run_workload();
@@ -1239,8 +1392,9 @@ module wsq_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     verbose = $test$plusargs("verbose");
     case (test)
-      "reset_fill", "reset_all": watchdog_us = 250;
-      "geometry", "registers", "collide": watchdog_us = 180;
+      "reset_fill", "reset_all", "collide": watchdog_us = 250;
+      "smoke": watchdog_us = 300;
+      "geometry", "registers": watchdog_us = 180;
       default: watchdog_us = 140;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));

@@ -26,6 +26,7 @@ module wsq_tb_bridge
   int prefer;
   int gap_percent;
   int spacing;
+  int page_gap;
   int slow_die;
   int slow_spacing;
   bit obey;
@@ -89,6 +90,7 @@ module wsq_tb_bridge
     prefer = -1;
     gap_percent = 0;
     spacing = 1;
+    page_gap = 0;
     slow_die = -1;
     slow_spacing = 1;
     obey = 1;
@@ -204,6 +206,7 @@ module wsq_tb_bridge
     beats_taken = 0;
     stall = 0;
     page_tag = {8'(group), 3'(page), 5'(d)};
+    if (page_gap > 0) idle_wait = pages_sent % page_gap;
     if (corrupt_die == d) begin
       page_tag[7:5] = 3'(page + 1);
       corrupt_die = -1;

@@ -24,6 +24,7 @@ module wsq_tb_chan
     longint due;
     logic [15:0] word;
     int die;
+    int owner;
     bit answer;
     bit failed;
   } status_t;
@@ -40,6 +41,7 @@ module wsq_tb_chan
   bit stray_after_reset;
   int burst_after_fine;
   int fail_at [DIES];
+  bit keep_held;
 
   // state of every die
   die_state_t state [DIES];
@@ -90,6 +92,8 @@ module wsq_tb_chan
   int strays_unsafe;
   int strays_burst;
   int answers_at_risk;
+  int answers_kept;
+  int answers_withdrawn;
   longint stray_cycle [CHANNELS];
   bit stray_due [CHANNELS];
   int stray_die_local;
@@ -109,6 +113,7 @@ module wsq_tb_chan
     held_die = -1;
     stray_after_reset = 0;
     burst_after_fine = 0;
+    keep_held = 0;
     stray_die_local = 5;
     for (int c = 0; c < CHANNELS; c++) begin
       ready_percent[c] = 100;
@@ -133,6 +138,8 @@ module wsq_tb_chan
     strays_unsafe = 0;
     strays_burst = 0;
     answers_at_risk = 0;
+    answers_kept = 0;
+    answers_withdrawn = 0;
     last_handover_cycle = -1000;
     core_low_before = 1;
     chan_low_before = 1;
@@ -226,6 +233,7 @@ module wsq_tb_chan
     entry.due = cycle;
     entry.word = status;
     entry.die = -1;
+    entry.owner = -1;
     entry.answer = 0;
     entry.failed = 0;
     pending[c].push_back(entry);
@@ -303,6 +311,7 @@ module wsq_tb_chan
     entry.word = {2'($urandom), 1'b0, failed, deliv, 4'(group), 3'd0, kind,
                   3'(d % DIES_PER_CHANNEL)};
     entry.die = d;
+    entry.owner = d;
     entry.answer = judged[d];
     entry.failed = failed;
     pending[c].push_back(entry);
@@ -310,6 +319,7 @@ module wsq_tb_chan
       for (int i = 0; i < burst_after_fine; i++) begin
         entry.word = {2'b01, 6'd0, 4'(i), 3'd0, 2'd3, 3'd7};
         entry.die = -1;
+        entry.owner = -1;
         entry.answer = 0;
         pending[c].push_back(entry);
         strays_burst++;
@@ -366,6 +376,36 @@ module wsq_tb_chan
         default: ;
       endcase
     end
+  endfunction
+
+  // with keep_held, an answer still held survives a reset as a stray that remembers its die
+  function automatic void drop_pending(int c);
+    status_t kept [$];
+    foreach (pending[c][i]) begin
+      if (keep_held && pending[c][i].due == HELD && pending[c][i].owner >= 0) begin
+        status_t entry;
+        entry = pending[c][i];
+        entry.die = -1;
+        entry.answer = 0;
+        kept.push_back(entry);
+        answers_kept++;
+      end
+    end
+    pending[c] = kept;
+  endfunction
+
+  // the controller withdraws what it still holds for a die once a new delivery of that die starts
+  function automatic void withdraw(int c, int d);
+    status_t kept [$];
+    foreach (pending[c][i]) begin
+      if (pending[c][i].owner == d && !(i == 0 && stat_valid[c])) begin
+        answers_withdrawn++;
+        note($sformatf("die %0d: held status %04h withdrawn", d, pending[c][i].word));
+      end else begin
+        kept.push_back(pending[c][i]);
+      end
+    end
+    pending[c] = kept;
   endfunction
 
   function automatic void core_reset();
@@ -460,6 +500,7 @@ module wsq_tb_chan
       latency_count[d]++;
       released_at[d] = 0;
     end
+    withdraw(c, d);
     delivery[d] = t[12];
     delivery_known[d] = 1;
     repeat_allowed[d] = 0;
@@ -614,9 +655,10 @@ module wsq_tb_chan
         else if (chan_low && !chan_low_before) channel_reset();
         for (int c = 0; c < CHANNELS; c++) begin
           beat[c] = 0;
-          pending[c].delete();
+          drop_pending(c);
           if (stray_after_reset && !power_on) begin
             send_stray(c, {2'b00, 1'b0, 1'b0, 1'b0, 4'(cycle), 3'd0, 2'd0, 3'(stray_die_local)});
+            pending[c].push_front(pending[c].pop_back());
             stat_valid[c] <= 1'b1;
             stat_data[16*c +: 16] <= pending[c][0].word;
           end else begin
