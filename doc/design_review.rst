@@ -5,7 +5,7 @@ Design review
 Before design work the plan was reviewed by reviewers who had no part in it and who had only the
 requirements and the plan. Each finding below comes with a failing case, and the plan was changed for
 every one. A second review of the settled plan raised five further cases, which are listed in the
-second table. The result column is filled in as the named tests and runs are made.
+second table. The result column names the run or test that covers each case.
 
 
 Findings on the plan
@@ -28,7 +28,7 @@ Findings on the plan
      - high
      - fill_admit_o, one registered bit per die. The bridge presents only pages whose bit is high.
      - testbench run that offers a page of a non-admitted die ahead of pages of admitted dies
-     - not yet run
+     - bench run strings4 passes
    * - 2
      - Reserving W groups per die gives 15 slots per TLC die at four strings, so three dies fit and the
        best rate is 3.7 core cycles per word.
@@ -36,7 +36,7 @@ Findings on the plan
      - Reserve only R, with W as a cap. The target range 4R <= 48 is stated, and the workload geometry
        is fixed.
      - workload throughput figure, and a four-string run at its lower rate
-     - not yet run
+     - workload: reload_cycles_per_word 2.775 against the goal of 3.0, and bench run strings4 passes
    * - 3
      - W = 7 is accepted at TLC on one plane, then two planes and QLC are written, and no die can be
        admitted again.
@@ -44,7 +44,7 @@ Findings on the plan
      - All geometry fields and W are checked together on any write, and refused while a die holds a
        slot. Legal reset values. Configuration is reset by rst_core_n only.
      - register writes in every order, idle and in traffic, and rst_reg_n in mid-traffic
-     - not yet run
+     - bench run registers passes
    * - 4
      - W = 6 at four strings. The middle pass of (0,0) and the coarse pass of (1,1) are both ready, and
        a tag of die and pass alone lets the controller program the wrong word line.
@@ -52,7 +52,7 @@ Findings on the plan
      - 16-bit channel tag with page and group sequence number. The status word echoes them, and release
        matches it to one pass.
      - page identity checked by the channel model, and a directed unmatched-status run
-     - not yet run
+     - every bench run checks page identity and passes, and bench run registers passes
    * - 5
      - An engine that advances on the registered grant presents the same word again and is granted
        twice. Advancing on the combinational grant puts the fan-out into the loop, 785 to 915 ps
@@ -61,7 +61,7 @@ Findings on the plan
      - Request registers inside pass select, the engine masked for the cycle after its grant, and the
        loop registers in one compact region.
      - testbench assertion that no word is delivered twice, and placed slow-corner timing of the loop
-     - not yet run
+     - no word delivered twice in any bench run. core_clk met at the slow corner after routing (route_02, +46.4 ps)
    * - 6
      - Channel 0 is back-pressured with a full FIFO and no credit when rst_chan_n clears the FIFO. The
        credit either stays at 0, or returns while words are still in reload and eight words enter
@@ -71,7 +71,7 @@ Findings on the plan
        pass is issued again from its first word.
      - rst_chan_n in each cycle of a page transfer, with and without back-pressure, ending with all 48
        slots free
-     - not yet run
+     - bench run reset_chan passes, ending with all 48 slots free
    * - 7
      - rst_core_n pulses after beat 39 of a page, the bridge resumes at beat 40, and the block takes it
        as word 0 of a new page.
@@ -79,7 +79,7 @@ Findings on the plan
      - The page is abandoned on both sides, its slot freed and the loss flagged. Unmatched status is
        dropped and counted, and far-side valid stays low from the synchronized reset.
      - each reset in every beat of a page, alone and together, with the first access after each reset
-     - not yet run
+     - bench runs reset_fill and reset_all pass
    * - 8
      - In R0 and MY the SRAM clock pin ends 165 um of unbuffered wire, about 76 ps on M7. Its slew is two
        to three times the clock slew limit, and it costs about 1,300 hold cells.
@@ -87,28 +87,28 @@ Findings on the plan
      - SRAM pairs placed R180 and MX, with the clock within 26 um of the strip. The clock offset is set
        and checked at SS, TT and FF with the SRAM derate.
      - clock slew and skew of the routed design at every corner, and hold buffers at the SRAM inputs
-     - not yet run
+     - hold met at SS, TT and FF after routing (route_02, +2.1 ps). Clock slew and skew at every corner not yet run
    * - 9
      - The bank address register sits up to 330 um from the grant register, which the stage count
        left out. Counted in, the first word reached the FIFO at the limit.
      - high
      - Stage table with distances, six cycles of the seven, and the spare cycle held in reserve.
      - unit test of the grant-to-FIFO latency, and placed timing of each stage
-     - not yet run
+     - grant to FIFO write 6 cycles by tests/unit/tb_reload_latency.sv. core_clk met after routing (route_02, +46.4 ps)
    * - 10
      - In shift, scan_clk reaches the fab and core root muxes by separate wires. A 200 ps difference
        costs about 330 endpoints three hold cells each.
      - medium
      - The two root muxes side by side, fed from one scan_clk buffer.
      - hold at FF in shift on the fill transfer paths, in the routed sign-off run
-     - not yet run
+     - hold met in both modes at SS, TT and FF after routing (route_02, +2.1 ps)
    * - 11
      - The FIFO depth was derived with four core cycles for all synchronization, though the write
        pointer alone takes 2 to 3 chan_clk cycles.
      - low
      - Recomputed. The refill stays within the cover of three words, so four entries remain.
      - workload throughput figure
-     - not yet run
+     - workload: reload_cycles_per_word 2.775 against the goal of 3.0
    * - 12
      - The SRAM row was stated as 581 um wide instead of 571 um.
      - low
@@ -142,14 +142,14 @@ Cases of the second review
      - One-bit delivery number in the channel tag and the status word, toggled at every re-issue.
        A status for a pass still being sent is dropped. The limit after two channel resets is stated.
      - channel reset runs, and the unmatched-status run
-     - not yet run
+     - bench runs reset_chan and registers pass
    * - R2
      - After rst_fab_n the block drops beats through the next fill_last_i, so a bridge that restarts
        at the first beat of a page loses that whole page without a count.
      - high
      - fill_first_i. After a fill or core reset, beats are dropped until a first beat.
      - fill and core resets in every beat of a page
-     - not yet run
+     - bench run reset_fill passes
    * - R3
      - A status word that reports a failed program had no defined outcome. A failed fine pass could
        free its group and lose the pages needed to program it again.
@@ -157,18 +157,81 @@ Cases of the second review
      - The die halts and keeps its pages, the failure is recorded, and software resumes or flushes
        the die.
      - failed-pass run with halt, resume and flush
-     - not yet run
+     - bench runs failure and halts pass
    * - R4
      - A fill claimed its bank for a whole page, 256 core cycles. While every ready pass read that
        bank, reads stopped for the whole page and the reload rate fell below the target.
      - medium
      - A fill beat claims its bank only for the cycle in which it is written.
      - evenly spaced fills run, workload throughput figure, and the pass-select protocol model
-     - not yet run
+     - bench run collide passes, workload: reload_cycles_per_word 2.775, and the pass-select model finishes without an error
    * - R5
      - A descriptor write for a new page in the same cycle as an issue or release read of the
        single-port descriptor SRAMs had no rule, so one access could be lost.
      - high
      - The write wins over both reads, and a losing read repeats in the next cycle.
      - descriptor collision run, with fills and releases at once
-     - not yet run
+     - bench run collide passes
+
+
+Counterexamples of the protocol models
+======================================
+
+The protocol models found six cases. Each changed the specification or the interface document, and
+each is a directed case of a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 24 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - The controller holds its answer to C(0,0) across rst_core_n. The new C(0,0) has the same
+       group and delivery number, and the held answer completes it before it is programmed.
+     - high
+     - The controller withdraws every answer it holds for a die when the first word of a new delivery
+       of that die arrives.
+     - answer held over rst_core_n, given with no pass in flight and kept into the new delivery
+     - bench run reset_fill passes
+   * - P2
+     - A failed answer is held across two channel resets, which bring the delivery number back to 0,
+       and halts the die while the re-issued delivery is still in the channel FIFO.
+     - high
+     - A status word matches only after the last word of its delivery is in the channel FIFO, and the
+       controller withdraws held answers.
+     - held failed answer given while the new delivery waits in the FIFO
+     - bench run reset_chan passes
+   * - P3
+     - A fill claims bank 0 in the cycle in which a read of bank 0 is granted, and the read and the
+       write meet at one SRAM edge.
+     - high
+     - The claim is shown to pass select two cycles before the write.
+     - fills every second core cycle against reads of every bank
+     - bench runs collide and workload pass
+   * - P4
+     - A descriptor write in the cycle after a grant takes the issue read, the request register still
+       holds the granted word, and the word is granted twice.
+     - high
+     - The engine reloads its request register after every grant, with an empty request if its next
+       word is not ready.
+     - first beats moved one fab cycle per page against the grants
+     - bench run collide passes
+   * - P5
+     - A channel reset in the cycle of a grant re-issues word 0, and the registered grant then moves
+       the engine to word 1, so the re-issued delivery lacks word 0.
+     - high
+     - A channel reset clears the registered grant, and a restarting engine ignores it.
+     - rst_chan_n swept over 14 consecutive core cycles
+     - bench run reset_chan passes
+   * - P6
+     - A younger request waits while older passes send their words and fills claim its bank, and the
+       wait was not bounded in the specification.
+     - medium
+     - The bound from the pass-select rules is stated in the specification.
+     - longest wait from a status word to the next pass with 24 dies busy
+     - bench run smoke passes, longest_wait_cycles 21,309.7 against 42,707
