@@ -722,6 +722,4 @@ The testbench must not judge these outcomes:
 * reg_addr_i with bits [1:0] not zero, and the value read from DIE_CMD or from bits outside the listed
   fields,
 * DIE_CMD command values 0 and 3, and the failed pass and group in DIE_STATE after a resume or flush,
-* the point at which a pass stops counting as being sent, between its last word written into the
-  channel FIFO and its last beat at the port,
 * which two dies of a channel share an engine when N_ENGINES is below 24.

@@ -175,8 +175,9 @@ Release and failure
 
 ``wsq_release`` matches every status word to the outstanding pass of the die that it names, by the
 fields and outcomes given in the interface document. A status word matches only once the last word of
-its delivery has been written into the channel FIFO, and an earlier one is dropped and counted as
-unmatched. A pass is at least 384 words, far longer than the FIFO, so by then the controller has taken
+its delivery has been granted, which is five core cycles before that word is written into the channel
+FIFO, and an earlier one is dropped and counted as unmatched. A controller that answers after the last
+beat cannot tell the two points apart. A pass is at least 384 words, far longer than the FIFO, so by then the controller has taken
 the first word of the delivery and withdrawn any answer that it held for the die. A good status ends
 the pass, and the die's next pass may start. On a good fine status the group's slots are returned by a walk along its links in the
 descriptor table.
