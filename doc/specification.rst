@@ -443,6 +443,13 @@ um2 for cells and taps gives A = 157,200 um2. At an aspect ratio of 2.2:1 that i
 are estimates. The first synthesis replaces the cell area, and the outline is fixed from the formula at
 RTL freeze. The core is never narrower than the SRAM row.
 
+At RTL freeze the synthesized netlist has 8,096 um2 of standard cells, and the taps are estimated at
+131 um2. The formula then gives A = (8,096 + 131 + 81,463) / 0.62 = 144,660 um2, and a 2.2:1 rectangle
+would be 564 x 256 um. That is narrower than the 570.92 um SRAM row, so the width is set by the row and
+the height by the area: the core is 570.94 x 253.53 um (144,751 um2, an aspect ratio of 2.25:1), and the
+logic strip under the row is about 86 um high. The floorplan script computes the outline from the
+synthesized netlist in the same way at every run.
+
 SRAM row
 --------
 
