@@ -31,6 +31,9 @@ equiv: $(NETLIST)
 XSIM = poppy sim --threads 2 --top $(1) -f $(2)
 XSIM_NETLIST = $(XSIM) -nospecify
 
+# scan shift simulation of a netlist; the script fills in the file list and the top
+export SCAN_SIM_CMD = poppy sim -nospecify --threads 4 -f {files} --top {top}
+
 # equivalence of the last netlist of the flow with the RTL
 # Scan is held off by scan_en_i = 0, and scan_out_o, which the RTL ties low and the layout drives
 # from the chains, is taken off both designs.
