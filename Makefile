@@ -60,7 +60,7 @@ STAMP := python3 scripts/stamp.py
 LOG = $(BUILD)/logs
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff equiv model clean versions FORCE
+.PHONY: check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff equiv model clean versions FORCE
 all: place
 
 # synthesis
@@ -211,17 +211,31 @@ check-floorplan: $(BUILD)/3_place.def
 		--lef $(SC_LEF) $(ADDITIONAL_LEFS) --sync-wrappers $(SYNC_WRAPPERS)
 
 test-scripts:
-	python3 -m pytest -q tests/test_check_floorplan.py
+	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_chains.py model
+
+# scan chains of the final layout
+check-chains: $(BUILD)/final/$(DESIGN_NAME).def
+	python3 scripts/check_chains.py --def $< --lef $(SC_LEF) $(ADDITIONAL_LEFS) --sync-wrappers $(SYNC_WRAPPERS)
+
+SCAN_MODELS := tb/macros/fakeram7_2048x39.v tb/macros/fakeram7_64x28.v
+scan-sim: $(BUILD)/final/$(DESIGN_NAME).v
+	python3 scripts/scan_shift_sim.py --netlist $< --chains $(BUILD)/reports/scan_chains.txt \
+		--macros $(SCAN_MODELS) --build $(BUILD)/scan_sim
+	python3 scripts/scan_shift_sim.py --netlist $< --chains $(BUILD)/reports/scan_chains.txt \
+		--macros $(SCAN_MODELS) --build $(BUILD)/scan_sim_cut --case tests/cases/scan/cut_hop.case
+
+OWN_CHECKS += check-chains scan-sim
 
 test: ci
 # Every step runs even after one has failed, so that a failing bench still shows the flow's state.
 ci:
 	@status=0; \
-	signoff run signoff/wsq.toml -j $(NUM_THREADS) --only lock,design,bench || status=1; \
+	signoff run signoff/wsq.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) report equiv || status=1; \
 	signoff run signoff/wsq.toml -j $(NUM_THREADS) --early $(BUILD)/3_place.def --out build/signoff/early || status=1; \
 	$(MAKE) test-scripts check-floorplan || status=1; \
 	$(MAKE) final gate equiv-final || status=1; \
+	$(MAKE) check-chains scan-sim || status=1; \
 	exit $$status
 
 # Sign-off rebuilds the layout from an empty build folder, then runs the whole sign-off and the
