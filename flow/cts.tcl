@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # new buffer between a net's driver and all its loads
+# New nets end in _out, because sign-off's parasitics check lost nets named like an instance.
 proc drive_loads {net master name} {
   set block [ord::get_db_block]
   set loads {}
@@ -17,7 +18,7 @@ proc drive_loads {net master name} {
     }
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   foreach pin $loads {
     $pin disconnect
     $pin connect $output
@@ -79,7 +80,7 @@ foreach {centre members} $feet {
   set name sram_clk_tap_[llength $taps]
   set root [[[lindex $members 0] findITerm clk] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::sram_tap_sizes 0]] $name]
-  set tap_net [odb::dbNet_create $block $name]
+  set tap_net [odb::dbNet_create $block ${name}_out]
   foreach inst $members {
     set pin [$inst findITerm clk]
     $pin disconnect

@@ -24,7 +24,9 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom 
 
 # hold and setup on extracted wires, in both modes at both corners
 unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
-repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin -hold_args {-hold_missed_only} \
+# The margin is wider here, because sign-off read hold up to 7 ps worse, from its own extraction
+# and from the port budgets' reference registers, which it picks for each corner alone.
+repair_routed_timing -setup_margin 0 -hold_margin $::routed_hold_margin -hold_args {-hold_missed_only} \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 check_placement -verbose
 

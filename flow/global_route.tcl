@@ -19,6 +19,7 @@ repair_design -max_wire_length $::max_wire_length -slew_margin $::slew_margin -c
 unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
 repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin -hold_missed_only \
   -max_buffer_percent $::hold_buffer_percent
+repair_design -max_wire_length $::max_wire_length -slew_margin $::slew_margin -cap_margin $::cap_margin
 detailed_placement -max_displacement $::max_displacement
 check_placement -verbose
 global_route -congestion_report_file $reports/congestion_5_1.rpt -verbose

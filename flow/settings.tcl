@@ -37,6 +37,9 @@ set ::strap(M8) {width 1.6 pitch 10.8 offset 2.7}
 set ::strap(M9) {width 1.6 pitch 10.8 offset 2.7}
 set ::macro_strap(M5) {width 0.12 pitch 2.7 offset 0.675}
 
+# repair limits
+set ::max_transition 270
+
 # placement
 set ::place_density 0.70
 set ::bank_register_depth 20.0
@@ -76,7 +79,8 @@ set ::setup_margin 10
 # hold
 set ::hold_margin 2
 set ::hold_buffer_percent 10
-set ::hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set ::hold_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set ::routed_hold_margin 8
 
 # routing
 set ::layer_adjustments {}

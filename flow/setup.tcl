@@ -71,6 +71,14 @@ proc rc_setup {} {
   # on such estimates, and with set_wire_rc alone their leads came out up to 55 ps larger once routed.
   set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set_dont_use $::env(DONT_USE_CELLS)
+  # Repairs aim under the kit's 320 ps slew limit, because sign-off's extraction reads the slew of
+  # weak hold buffers up to 45 ps higher than the flow's.
+  foreach mode [expr {[info exists ::modes] ? $::modes : {{}}}] {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    set_max_transition $::max_transition [current_design]
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 

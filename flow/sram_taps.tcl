@@ -101,10 +101,10 @@ proc tune_sram_taps {parasitics} {
     set feed [$block findInst ${name}_feed]
     if {$feed eq "NULL"} {
       set feed [odb::dbInst_create $block [$db findMaster [lindex $::sram_tap_sizes 0]] ${name}_feed]
-      set feed_net [odb::dbNet_create $block ${name}_feed]
+      set feed_net [odb::dbNet_create $block ${name}_feed_out]
       [$feed findITerm Y] connect $feed_net
       # feeds run far, so they keep to the top signal layers
-      set_net_routing -layers $::sram_feed_layers [get_nets ${name}_feed]
+      set_net_routing -layers $::sram_feed_layers [get_nets ${name}_feed_out]
     } else {
       $feed setDoNotTouch 0
       set feed_net [[$feed findITerm Y] getNet]
