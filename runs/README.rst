@@ -2,11 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Setup slack is read at the slow corner (SS, 0.63 V,
-100 C) on placement parasitics with ideal clocks, the 5% derates and the specification's setup
-uncertainty. Hold is the worst hold slack with ideal clocks, so it says nothing yet about the
-routed design. Overflow comes from a trial global route of the placed design. No run has reached
-detailed routing, so no run has a DRC count. Every figure on an SRAM path rests on the typical-only
-fakeram view with a 10% derate and is an estimate.
+100 C) with the 5% derates and the specification's setup uncertainty. Placement rows use placement
+parasitics and ideal clocks, so their hold column says nothing about the routed design. Rows from
+the clock tree on use propagated clocks, and their hold column is the worst over func and shift at
+SS, TT and FF. Overflow comes from global routing, and DRC is the router's own count. Every figure
+on an SRAM path rests on the typical-only fakeram view with a 10% derate and is an estimate.
 
 Placement
 ---------
@@ -26,6 +26,26 @@ reg_clk by over 4 ns. Cell area counts standard cells without taps. Utilization 
 and the 26 macros over the core. place_04 is the flow of place_03 on a later RTL, and place_05 sets the routing layers in
 every stage, so that global placement and the trial route also keep signals off M8 and M9.
 
+Clock tree and routing
+----------------------
+
+==========  ====================  ============  ==========  ==========  ========  =======  ===============  ===========
+Run         Stage (parasitics)    core_clk WNS  TNS         Hold        Overflow  DRC      Cell area        Utilization
+==========  ====================  ============  ==========  ==========  ========  =======  ===============  ===========
+route_01    routed (sign-off)     +67.6 ps      0           +0.1 ps     0         0        11,078 um2       not read
+route_02    routed (extracted)    +46.4 ps      0           +2.1 ps     0         0        10,449.0 um2     63.6%
+route_03    tree (placement)      +36.9 ps      0           -69.1 ps    not run   not run  10,099.6 um2     63.3%
+route_03    hold (placement)      +37.0 ps      0           +2.1 ps     not run   not run  10,276.8 um2     63.5%
+route_03    global route (routes) +22.8 ps      0           -3.9 ps     0         not run  10,509.8 um2     63.6%
+route_03    routed (extracted)    +26.8 ps      0           +8.1 ps     0         0        10,719.4 um2     63.8%
+==========  ====================  ============  ==========  ==========  ========  =======  ===============  ===========
+
+The other clocks meet setup by over 450 ps. route_01 is the first routed layout, read by sign-off.
+Its hold buffers took 8% of the cell area. route_02 holds them to 2.2% but missed hold and slew
+at sign-off by a few picoseconds, and route_03 is the flow as it now stands, with 3.7%. Cell area
+counts standard cells without fill, decap and tap cells. The hold column of the tree stage is
+before hold repair.
+
 Synthesis
 ---------
 
@@ -43,3 +63,6 @@ Records
 - ``place_01.rst``: the first placement of the RTL, the outline and the timing of each stage.
 - ``place_02.rst``: the bank registers moved under their banks, and the SRAM read path that this
   broke and the wire-length cap that mended it.
+- ``cts_01.rst``: the clock trees, the SRAM clock taps and their leads, and the fab match.
+- ``hold_01.rst``: hold buffers from 10,743 to under 3,000.
+- ``route_01.rst``: the routed layout, its sign-off runs and the CI time.
