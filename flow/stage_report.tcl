@@ -29,6 +29,24 @@ switch -- $::env(PARASITICS) {
 }
 puts $summary "stage $stage, parasitics $::env(PARASITICS)"
 
+# overflow and router markers
+proc markers {file} {
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $count
+}
+switch -- $::env(PARASITICS) {
+  global_routing {
+    set routable [check_routability -allow_congestion -report_file $reports/${stage}_overflow.rpt]
+    puts $summary [format "overflow %s, %d congested places" [expr {$routable ? "none" : "left"}] [markers $reports/${stage}_overflow.rpt]]
+  }
+  extracted {
+    detailed_route -check_only -output_drc $reports/${stage}_drc.rpt
+    puts $summary [format "router markers %d" [markers $reports/${stage}_drc.rpt]]
+  }
+}
+
 # slack per clock, mode and corner
 proc slack_sum {paths} {
   set total 0.0
