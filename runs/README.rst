@@ -66,3 +66,5 @@ Records
 - ``cts_01.rst``: the clock trees, the SRAM clock taps and their leads, and the fab match.
 - ``hold_01.rst``: hold buffers from 10,743 to under 3,000.
 - ``route_01.rst``: the routed layout, its sign-off runs and the CI time.
+- ``scan.rst``: the scan stitching and the shift simulation.
+- ``signoff.rst``: the first whole sign-off run and the own checks on the same layout.
