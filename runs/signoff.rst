@@ -37,9 +37,14 @@ constrained  PASS     19 of 19 items
 exceptions   PASS     3 of 3 items
 antenna      N/A      the kit has no antenna rules
 rtl          PASS     7 of 7 items
-drc          running  had covered 153 of its 302 windows when this record was written
-mutants      running  (CI's run of the same commit: 26 of 30 and 18 of 20, PASS)
+drc          PASS     3 of 3 items, 302 windows; markers of the 16 rules that stock blocks break are not judged
+mutants      PASS     2 of 2 items
+goals        PASS     bench_reload_cycles_per_word 2.775 (at most 3.0)
+record       ERROR    runs/signoff.csv has no row for wsq: the run was not made with --record
 ===========  =======  ==============================================================
+
+The run's figures: setup slack +4.96 ps, hold slack +2.37 ps, power 178.2 mW (estimate), 51,915
+synthesized cells. The verdict was SIGNOFF FAIL on ir and record, with 27 checks passed.
 
 The failing lines::
 

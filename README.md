@@ -20,9 +20,9 @@ on SRAM paths and SRAM power rest on the typical-only SRAM views and are estimat
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.11 GHz (0.9009 ns) | met at SS with 5% OCV: setup WNS +26.8 ps (flow's extraction) | CI gate, sign-off slack PASS |
+| Core clock | 1.11 GHz (0.9009 ns) | met at SS with 5% OCV: setup WNS +5.0 ps (sign-off), +26.8 ps (flow's extraction) | sign-off slack PASS, CI gate |
 | Setup, SS 0.63 V 100 C, both modes | no negative slack | no negative slack in func or shift | sign-off slack PASS (45 items) |
-| Hold, SS, TT and FF, both modes | no negative slack | worst +8.1 ps (FF) | sign-off slack PASS, CI gate |
+| Hold, SS, TT and FF, both modes | no negative slack | worst +2.4 ps (sign-off) | sign-off slack PASS, CI gate |
 | Hold buffers | at most 5% of standard-cell area | 3.68% (5,254 cells, 394.9 um2) | `make check-hold-buffers` |
 | Skew per functional domain | at most 60 ps | core_clk 71.7 ps at SS (SRAM clock pins included), other domains 11 to 16 ps | `make check-clocks`, open |
 | Insertion delay per functional domain | at most 380 ps | func at most 281 ps; shift at SS 388 to 419 ps | `make check-clocks`, open in shift |
@@ -34,7 +34,7 @@ on SRAM paths and SRAM power rest on the typical-only SRAM views and are estimat
 | Size | about 85,000 instances | 51,941 cells after synthesis, 68,426 standard cells placed and routed (fill, decap and taps aside), N_ENGINES = 24 | synthesis, `make check-vt` |
 | Utilization at RTL freeze | 62% | 61.9% at the floorplan, 63.8% routed, core 570.94 x 253.53 um | floorplan log, runs/README.rst |
 | Routing | M1 to M7 signals, M8/M9 power | no router violation, no overflow | sign-off routing PASS |
-| DRC and LVS | no error beyond a stock block's | LVS PASS; DRC not ended (see Status) | sign-off |
+| DRC and LVS | no error beyond a stock block's | DRC PASS (302 windows), LVS PASS | sign-off |
 | Equivalence | final netlist equal to the RTL | proved | sign-off equiv PASS, CI |
 | Mutants and coverage | 26 of 30, 14 of 20; 90% lines and branches | 26 of 30, 18 of 20; 98.1% lines, 97.6% branches | CI |
 
@@ -62,7 +62,7 @@ in tools/README.rst, OpenROAD, KLayout, Verilator, the ASAP7 platform of OpenROA
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run gives SIGNOFF FAIL, and the misses stand in
+The block is **not signed off**. The whole sign-off run gives SIGNOFF FAIL on ir and record, and the misses stand in
 `signoff/pending` with their figures:
 
 - Static IR drop is 7.5% on VDD and 8.2% on VSS against 3%, worst at the descriptor SRAMs in the middle
@@ -74,9 +74,10 @@ The block is **not signed off**. The whole sign-off run gives SIGNOFF FAIL, and 
 
 Every other check of that run passed: lock, design, bench, coverage, gatesim, size, equiv, structure,
 crossings, placement, macros, grid, routing, lvs, power, corners, parasitics, slack, clocks, electrical,
-sdc, constrained and exceptions. Antenna is not applicable (the kit has no rules). The rtl check passed too. The DRC
-and mutant checks of that run had not ended when this was written (runs/signoff.rst), and no
-runs/signoff.csv has been recorded yet, so `record` is open as well.
+sdc, constrained and exceptions. Antenna is not applicable (the kit has no rules). So did rtl, drc, mutants and goals
+(27 checks in all, runs/signoff.rst). The `record` check fails because runs/signoff.csv has not been
+written yet: the run was not made with --record. Power at the workload is 178 mW, an estimate
+that rests on the typical-only SRAM views.
 
 RTL freeze is declared at commit d141af3, the last change to rtl/. Later RTL changes need a reason
 from a report, a review or a failing test, recorded with the change. The outline is derived from the
