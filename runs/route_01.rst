@@ -72,6 +72,10 @@ whose clock leads its registers by only 1 ps, where the flow read 22 ps more sla
     Endpoint: u_reload.read_q[274]$_DFF_P_
                                             0.0050   slack (MET)
 
+On route_04, the layout with the descriptor grid of ``ir_01.rst``, sign-off again passes slack,
+electrical, parasitics, clocks, placement and macros, with setup +61.8 ps and hold +1.6 ps at
+worst.
+
 CI
 --
 
