@@ -27,7 +27,7 @@ on SRAM paths and SRAM power rest on the typical-only SRAM views and are estimat
 | Skew per functional domain | at most 60 ps | core_clk 71.7 ps at SS (SRAM clock pins included), other domains 11 to 16 ps | `make check-clocks`, open |
 | Insertion delay per functional domain | at most 380 ps | func at most 281 ps; shift at SS 388 to 419 ps | `make check-clocks`, open in shift |
 | SLVT share | at most 35% of cells | 2.06% | `make check-vt` |
-| Static IR drop per rail | at most 3% | VDD 7.49%, VSS 8.19%, at a descriptor SRAM | sign-off ir FAIL, open |
+| Static IR drop per rail | at most 3% | VDD 2.82%, VSS under 3% with the descriptor SRAMs' own stripes; 7.49% and 8.19% before | sign-off ir on that layout alone (runs/ir_01.rst) |
 | Scan chains | 12, lengths within 5% | 12 chains of 1,312 to 1,313 flops (0.08%), 3 lockup latches, every chain shifts | `make check-chains`, `make scan-sim` |
 | Grant to channel FIFO | at most 7 core cycles | 6 cycles | tests/unit/tb_reload_latency.sv |
 | Reload throughput | one word per 3 core cycles | 2.775 core cycles per word over 22,000 cycles | bench run workload |
@@ -62,11 +62,12 @@ in tools/README.rst, OpenROAD, KLayout, Verilator, the ASAP7 platform of OpenROA
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run gives SIGNOFF FAIL on ir and record, and the misses stand in
+The block is **not signed off**. The whole sign-off run gave SIGNOFF FAIL on ir and record, and the misses stand in
 `signoff/pending` with their figures:
 
-- Static IR drop is 7.5% on VDD and 8.2% on VSS against 3%, worst at the descriptor SRAMs in the middle
-  of the logic strip, which the grid reaches only through the rails and sparse M5/M6 straps.
+- Static IR drop failed in the whole run (7.5% on VDD, 8.2% on VSS at the descriptor SRAMs). With
+  their own M5 to M7 stripes it reads 2.82% in a run of the power, ir, grid, routing, drc and lvs
+  checks alone (runs/ir_01.rst), but no whole run has been made on that layout yet.
 - The core_clk skew is 71.7 ps at SS, because the SRAM clock pins are placed ahead of the bank registers
   by design and count among the sinks, and in shift mode the insertion delay at SS is 388 to 419 ps.
 - The four-state reset simulation of the final netlist leaves scan_out_o unknown after reset, because
