@@ -36,8 +36,6 @@ set ::strap(M7) {width 0.544 pitch 21.6 offset 5.4}
 set ::strap(M8) {width 1.6 pitch 10.8 offset 2.7}
 set ::strap(M9) {width 1.6 pitch 10.8 offset 2.7}
 set ::macro_strap(M5) {width 0.12 pitch 2.7 offset 0.675}
-set ::macro_strap(M6) {width 0.288 pitch 2.7 offset 0.675}
-set ::macro_strap(M7) {width 0.544 pitch 2.7 offset 0.675}
 
 # repair limits
 set ::max_transition 270

@@ -38,13 +38,11 @@ route_03    tree (placement)      +36.9 ps      0           -69.1 ps    not run 
 route_03    hold (placement)      +37.0 ps      0           +2.1 ps     not run   not run  10,276.8 um2     63.5%
 route_03    global route (routes) +22.8 ps      0           -3.9 ps     0         not run  10,509.8 um2     63.6%
 route_03    routed (extracted)    +26.8 ps      0           +8.1 ps     0         0        10,719.4 um2     63.8%
-route_04    routed (extracted)    +44.8 ps      0           +8.1 ps     0         0        10,718.9 um2     63.8%
 ==========  ====================  ============  ==========  ==========  ========  =======  ===============  ===========
 
 The other clocks meet setup by over 450 ps. route_01 is the first routed layout, read by sign-off.
 Its hold buffers took 8% of the cell area. route_02 holds them to 2.2% but missed hold and slew
-at sign-off by a few picoseconds, and route_03 met them with 3.7%. route_04, the flow as it now
-stands, adds the supply grid over the descriptor SRAMs, which also moved the placement. Cell area
+at sign-off by a few picoseconds, and route_03 is the flow as it now stands, with 3.7%. Cell area
 counts standard cells without fill, decap and tap cells. The hold column of the tree stage is
 before hold repair.
 
@@ -68,6 +66,5 @@ Records
 - ``cts_01.rst``: the clock trees, the SRAM clock taps and their leads, and the fab match.
 - ``hold_01.rst``: hold buffers from 10,743 to under 3,000.
 - ``route_01.rst``: the routed layout, its sign-off runs and the CI time.
-- ``ir_01.rst``: the supply grid over the descriptor SRAMs and the static drop.
 - ``scan.rst``: the scan stitching and the shift simulation.
 - ``signoff.rst``: the first whole sign-off run and the own checks on the same layout.
