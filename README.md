@@ -27,7 +27,7 @@ on SRAM paths and SRAM power rest on the typical-only SRAM views and are estimat
 | Skew per functional domain | at most 60 ps | core_clk 71.7 ps at SS (SRAM clock pins included), other domains 11 to 16 ps | `make check-clocks`, open |
 | Insertion delay per functional domain | at most 380 ps | func at most 281 ps; shift at SS 388 to 419 ps | `make check-clocks`, open in shift |
 | SLVT share | at most 35% of cells | 2.06% | `make check-vt` |
-| Static IR drop per rail | at most 3% | VDD 2.82%, VSS under 3% with the descriptor SRAMs' own stripes; 7.49% and 8.19% before | sign-off ir on that layout alone (runs/ir_01.rst) |
+| Static IR drop per rail | at most 3% | VDD 7.49%, VSS 8.19%, at a descriptor SRAM; a trial grid with their own stripes read 2.82% but is not in the flow | sign-off ir FAIL, open (runs/ir_01.rst) |
 | Scan chains | 12, lengths within 5% | 12 chains of 1,312 to 1,313 flops (0.08%), 3 lockup latches, every chain shifts | `make check-chains`, `make scan-sim` |
 | Grant to channel FIFO | at most 7 core cycles | 6 cycles | tests/unit/tb_reload_latency.sv |
 | Reload throughput | one word per 3 core cycles | 2.775 core cycles per word over 22,000 cycles | bench run workload |
@@ -65,9 +65,9 @@ in tools/README.rst, OpenROAD, KLayout, Verilator, the ASAP7 platform of OpenROA
 The block is **not signed off**. The whole sign-off run gave SIGNOFF FAIL on ir and record, and the misses stand in
 `signoff/pending` with their figures:
 
-- Static IR drop failed in the whole run (7.5% on VDD, 8.2% on VSS at the descriptor SRAMs). With
-  their own M5 to M7 stripes it reads 2.82% in a run of the power, ir, grid, routing, drc and lvs
-  checks alone (runs/ir_01.rst), but no whole run has been made on that layout yet.
+- Static IR drop is 7.5% on VDD and 8.2% on VSS at the descriptor SRAMs. A trial grid with their own
+  M5 to M7 stripes read 2.82% (runs/ir_01.rst), but it broke the CI scan-enable check of the chains
+  and was taken out of the flow until that is understood.
 - The core_clk skew is 71.7 ps at SS, because the SRAM clock pins are placed ahead of the bank registers
   by design and count among the sinks, and in shift mode the insertion delay at SS is 388 to 419 ps.
 - The four-state reset simulation of the final netlist leaves scan_out_o unknown after reset, because
