@@ -75,3 +75,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_reload_cycles_per_word"
 max = 3.0
+
+[[goal]]
+figure = "bench_reload_cycles_per_word_spaced"
+max = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 148400
