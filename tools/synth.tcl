@@ -32,6 +32,9 @@ close $wrappers
 # clock gates placed by the RTL
 set_dont_touch [get_cells -hier -filter {ref_name=~ICG*}]
 
+# scan output gates, whose chain input stays a tie until the chains are stitched
+set_dont_touch [get_cells -hier -filter {ref_name=~AND2x2*}]
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort high -stages $out_dir/stages
