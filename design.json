@@ -4,6 +4,7 @@
     "rtl/wsq_pkg.sv",
     "rtl/wsq_clk_gate.sv",
     "rtl/wsq_clk_mux.sv",
+    "rtl/wsq_scan_out.sv",
     "rtl/wsq_rst_sync.sv",
     "rtl/wsq_sync_bit.sv",
     "rtl/wsq_sram_2048x39.sv",

@@ -40,6 +40,29 @@ proc clock_tree {net} {
   return $tree
 }
 
+# a tie cell left without loads once the chain takes its place
+proc remove_unloaded_tie {net} {
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    return
+  }
+  foreach tie $ties {
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      error "scan stitch: [$net getName] is driven by [$tie getName], not a tie cell"
+    }
+    odb::dbInst_destroy $tie
+  }
+  odb::dbNet_destroy $net
+}
+
 # scan flops by tree
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -180,22 +203,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set source_location [$inst getLocation]
   }
 
-  # The RTL ties scan_out_o low through a port buffer, whose input now takes the last flop.
-  set port_net [[$block findBTerm scan_out_o\[$chain\]] getNet]
-  set drivers [lmap iterm [$port_net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set iterm
-  }]
-  if {[llength $drivers] != 1} {
-    error "scan stitch: scan_out_o\[$chain\] has [llength $drivers] drivers"
+  # The RTL drives scan_out_o from a gate that holds it low outside scan mode. The gate's chain
+  # input takes the last flop in place of its tie.
+  set net [[$block findBTerm scan_out_o\[$chain\]] getNet]
+  while {1} {
+    set drivers [lmap iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      $iterm getInst
+    }]
+    if {[llength $drivers] != 1} {
+      error "scan stitch: scan_out_o\[$chain\] is reached from [llength $drivers] drivers"
+    }
+    set driver [lindex $drivers 0]
+    set master [[$driver getMaster] getName]
+    if {[string match AND2* $master]} {
+      set gate $driver
+      break
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "scan stitch: scan_out_o\[$chain\] is driven by [$driver getName] ($master), not its output gate"
+    }
   }
-  set buffer [[lindex $drivers 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    error "scan stitch: scan_out_o\[$chain\] is not driven by a port buffer"
-  }
-  set buffer_input [$buffer findITerm A]
-  $buffer_input disconnect
-  $buffer_input connect $source
+  set gate_input [$gate findITerm A]
+  set tie_net [$gate_input getNet]
+  $gate_input disconnect
+  $gate_input connect $source
+  remove_unloaded_tie $tie_net
 
   set length [expr {$last - $first + 1}]
   puts $report "chain $chain length $length"

@@ -77,7 +77,14 @@ module wsq
     .clk_o       (reg_clk_root)
   );
 
-  assign scan_out_o = '0;
+  // scan outputs, joined to the chains when they are stitched
+  for (genvar chain = 0; chain < 12; chain++) begin : g_scan_out
+    wsq_scan_out u_scan_out (
+      .chain_i     (1'b0),
+      .scan_mode_i (scan_mode_i),
+      .scan_out_o  (scan_out_o[chain])
+    );
+  end
 
   // reset synchronizers, own reset and views of the others in each domain
   logic rst_core;

@@ -17,6 +17,7 @@ FLOP_MASTER = re.compile(r"^(SDF|DFF)")
 LOCKUP_MASTER = re.compile(r"^DLLx")
 ROOT_MUX = re.compile(r"^u_clk_mux_(\w+)\.")
 CLOCK_GATE = re.compile(r"^ICG")
+OUTPUT_GATE = re.compile(r"^AND2x")
 
 # cells that pass a scan bit on unchanged or inverted: input pin and whether the output inverts
 TRANSPARENT = {"BUF": ("A", False), "HB": ("A", False), "INV": ("A", True), "CKINV": ("A", True)}
@@ -135,10 +136,22 @@ class SynchroniserError(ValueError):
     pass
 
 
+def from_port(design, inst, pin, port):
+    """Whether inst/pin is driven by an input port through non-inverting buffers."""
+    point = design.source(inst, pin)
+    seen = set()
+    while point and point not in seen and point[0] != "PIN":
+        seen.add(point)
+        entry = transparent(design.masters.get(point[0], ""))
+        point = design.source(point[0], entry[0]) if entry and not entry[1] else None
+    return point == ("PIN", port)
+
+
 def trace(design, chain, wrappers):
-    """Elements from scan_in to scan_out as (instance, master), and the number of inversions."""
+    """Elements from scan_in to scan_out as (instance, master), the number of inversions and the output gate."""
     elements = []
     inversions = 0
+    gate = None
     point = design.source("PIN", f"scan_out_o[{chain}]")
     seen = set()
     while point is not None:
@@ -150,7 +163,7 @@ def trace(design, chain, wrappers):
             if pin != f"scan_in_i[{chain}]":
                 raise ValueError(f"chain {chain} starts at port {pin}")
             elements.reverse()
-            return elements, inversions
+            return elements, inversions, gate
         master = design.masters.get(name, "")
         if SCAN_MASTER.match(master):
             elements.append((name, master))
@@ -163,6 +176,9 @@ def trace(design, chain, wrappers):
             input_pin, inverts = transparent(master)
             inversions += inverts
             point = design.source(name, input_pin)
+        elif OUTPUT_GATE.match(master) and not elements and gate is None:
+            gate = (name, from_port(design, name, "B", "scan_mode_i"))
+            point = design.source(name, "A")
         elif FLOP_MASTER.match(master) and any(name.startswith(prefix) for prefix in wrappers):
             where = "passes" if elements else "ends on"
             raise SynchroniserError(f"chain {chain} {where} the synchroniser stage {name}")
@@ -216,14 +232,14 @@ def main():
 
     # balance
     lengths = {chain: sum(1 for _, master in elements if SCAN_MASTER.match(master))
-               for chain, (elements, _) in chains.items()}
+               for chain, (elements, _, _) in chains.items()}
     shortest, longest = min(lengths.values()), max(lengths.values())
     spread = (longest - shortest) / shortest if shortest else float("inf")
     report.check("chains.balance", spread <= BALANCE and len(chains) == CHAINS,
                  f"lengths {shortest} to {longest}, {100 * spread:.2f} % apart (limit {100 * BALANCE:.0f} %)")
 
     # every scan flop once
-    on_chains = [name for elements, _ in chains.values() for name, master in elements if SCAN_MASTER.match(master)]
+    on_chains = [name for elements, _, _ in chains.values() for name, master in elements if SCAN_MASTER.match(master)]
     scan_flops = {name for name, master in masters.items() if SCAN_MASTER.match(master)}
     repeated = len(on_chains) - len(set(on_chains))
     left_out = sorted(scan_flops - set(on_chains))
@@ -232,15 +248,7 @@ def main():
                  + (f", left out such as {left_out[:3]}" if left_out else ""))
 
     # scan enable
-    def enabled(name):
-        point = design.source(name, "SE")
-        seen = set()
-        while point and point not in seen and point[0] != "PIN":
-            seen.add(point)
-            entry = transparent(design.masters.get(point[0], ""))
-            point = design.source(point[0], entry[0]) if entry and not entry[1] else None
-        return point == ("PIN", "scan_en_i")
-    not_enabled = [name for name in on_chains if not enabled(name)]
+    not_enabled = [name for name in on_chains if not from_port(design, name, "SE", "scan_en_i")]
     report.check("chains.scan_enable", not not_enabled,
                  f"{len(on_chains) - len(not_enabled)} of {len(on_chains)} chain flops take SE from scan_en_i"
                  + (f", missing at {not_enabled[:3]}" if not_enabled else ""))
@@ -251,9 +259,16 @@ def main():
     report.check("chains.synchronisers", not synchronisers,
                  "no chain passes or ends on a synchroniser" if not synchronisers else "; ".join(synchronisers[:3]))
 
+    # output gates, held low outside scan mode
+    ungated = [f"{chain}: {'no gate' if gate is None else gate[0] + ' not held by scan_mode_i'}"
+               for chain, (_, _, gate) in sorted(chains.items()) if gate is None or not gate[1]]
+    report.check("chains.outputs", not ungated,
+                 "every scan_out_o passes a gate that scan_mode_i holds" if not ungated
+                 else f"{len(ungated)} outputs not held low outside scan mode: {ungated[:3]}")
+
     # last flop of each chain
     bad_ends = []
-    for chain, (elements, _) in sorted(chains.items()):
+    for chain, (elements, _, _) in sorted(chains.items()):
         last = elements[-1] if elements else ("none", "")
         if not SCAN_MASTER.match(last[1]) or "." not in last[0]:
             bad_ends.append(f"{chain}: {last[0]}")
@@ -264,7 +279,7 @@ def main():
     unlocked = []
     lockups = 0
     unknown = []
-    for chain, (elements, _) in sorted(chains.items()):
+    for chain, (elements, _, _) in sorted(chains.items()):
         previous = None
         latch = None
         for name, master in elements:
@@ -289,7 +304,7 @@ def main():
 
     if args.write_chains:
         with open(args.write_chains, "w") as handle:
-            for chain, (elements, inversions) in sorted(chains.items()):
+            for chain, (elements, inversions, _) in sorted(chains.items()):
                 handle.write(f"chain {chain} length {lengths[chain]} inversions {inversions}\n")
 
     print(f"{report.passed} passed, {report.failed} failed")

@@ -33,6 +33,7 @@ def test_faulty_chains_fail():
         "FAIL chains.balance: lengths 3 to 5",
         "FAIL chains.scan_enable: 34 of 35 chain flops take SE from scan_en_i, missing at ['u_unit2.data_q[1]']",
         "FAIL chains.synchronisers: chain 7 ends on the synchroniser stage u_reg_if.u_sync_req.u_meta",
+        "FAIL chains.outputs: 1 outputs not held low outside scan mode: ['5: u_scan_out_5 not held by scan_mode_i']",
         "FAIL chains.lockups: 1 crossings without a lockup latch on the launching tree: ['4: u_unit4.data_q[0] (fab)",
     ]
     for start in expected:
