@@ -38,21 +38,13 @@ set macro_height [expr {double([$bank_cell getHeight]) / $dbu}]
 set row_width [expr {24 * $macro_width + 12 * $::bank_channel + 11 * $::bank_gap}]
 
 # outline
-# Taps are estimated for the rows of the logic strip, one every two tap distances in a row as the
-# checkerboard places them, and the outline is worked out again with them.
-set tap_cell [[ord::get_db] findMaster $::tap_master]
-set tap_area [expr {double([$tap_cell getWidth]) * [$tap_cell getHeight] / ($dbu * $dbu)}]
-set taps_area 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $taps_area + $macro_area) / $::core_utilization}]
-  set core_width [expr {max(sqrt($::core_aspect * $core_area), $row_width)}]
-  set core_height [expr {$core_area / $core_width}]
-  set strip_rows [expr {int(($core_height - $macro_height) / $::row_height)}]
-  set taps_area [expr {$strip_rows * (ceil($core_width / (2 * $::tap_distance)) + 2) * $tap_area}]
+set core_width $::core_width
+set core_height $::core_height
+if {$core_width < $row_width} {
+  error "floorplan: core width $core_width um is less than the macro row's $row_width um"
 }
-set core_width [expr {ceil($core_width / $::site_width) * $::site_width}]
-set core_height [expr {ceil($core_height / $::row_height) * $::row_height}]
-puts [format "outline: cells %.1f um2, taps %.1f um2 (estimate), macros %.1f um2" $cell_area $taps_area $macro_area]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, %.1f%% of the core before taps" $cell_area $macro_area [expr {100 * $utilization}]]
 puts [format "outline: core %.3f x %.3f um, macro row %.2f um" $core_width $core_height $row_width]
 
 set core_lx $::core_margin

@@ -1,6 +1,7 @@
 # floorplan
-set ::core_utilization 0.62
-set ::core_aspect 2.2
+# The outline was fixed at RTL freeze and no longer follows the netlist.
+set ::core_width 570.942
+set ::core_height 253.53
 set ::core_margin 2.16
 set ::row_height 0.27
 set ::site_width 0.054

@@ -13,6 +13,8 @@ import sys
 # the specification's floorplan
 UTILIZATION = 0.62
 ASPECT = 2.2
+CORE_UM = (570.942, 253.53)
+DIE_UM = (575.262, 257.85)
 CHANNEL_UM = 6.0
 GAP_UM = 1.0
 BANK_MASTER = "fakeram7_2048x39"
@@ -167,14 +169,15 @@ def layer_number(name):
 
 def check_settings(report, settings):
     values = {
-        "core_utilization": UTILIZATION,
-        "core_aspect": ASPECT,
+        "core_width": CORE_UM[0],
+        "core_height": CORE_UM[1],
+        "core_margin": (DIE_UM[0] - CORE_UM[0]) / 2,
         "bank_channel": CHANNEL_UM,
         "bank_gap": GAP_UM,
     }
-    wrong = [f"{key} {settings.get(key)} (needs {value})" for key, value in values.items()
-             if key not in settings or abs(float(settings[key]) - value) > 1e-9]
-    report.check("settings.floorplan", not wrong, ", ".join(wrong) or "utilization, aspect, channel and gap")
+    wrong = [f"{key} {settings.get(key)} (needs {value:g})" for key, value in values.items()
+             if key not in settings or abs(float(settings[key]) - value) > 1e-6]
+    report.check("settings.floorplan", not wrong, ", ".join(wrong) or "frozen outline, margin, channel and gap")
 
     wrong = []
     for key in ("signal_layers", "clock_layers"):
@@ -193,6 +196,13 @@ def check_outline(report, design, sizes, core, row_width):
     width = core_ux - core_lx
     height = core_uy - core_ly
     aspect = width / height
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    frozen = (abs(width - CORE_UM[0]) <= TOLERANCE_UM and abs(height - CORE_UM[1]) <= TOLERANCE_UM
+              and abs(die_width - DIE_UM[0]) <= TOLERANCE_UM and abs(die_height - DIE_UM[1]) <= TOLERANCE_UM)
+    report.check("outline.frozen", frozen,
+                 f"core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um"
+                 f" (frozen at {CORE_UM[0]:.3f} x {CORE_UM[1]:.3f} and {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f})")
     row_limited = width <= row_width + 0.06
     report.check("outline.aspect", abs(aspect - ASPECT) <= 0.05 * ASPECT or row_limited,
                  f"core {width:.2f} x {height:.2f} um, {aspect:.2f}:1"
