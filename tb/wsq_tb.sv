@@ -3,7 +3,9 @@
 `define UNTIL(condition) while (!(condition)) #5.0;
 `define UNTIL_EDGE(clock, condition) while (!(condition)) @(posedge clock);
 
-module wsq_tb;
+module wsq_tb #(
+  parameter int N_ENGINES = 24
+);
   import wsq_tb_pkg::*;
 
   // bound in core cycles from a status handover to the first beat of the next pass: two chan
@@ -52,7 +54,9 @@ module wsq_tb;
   logic [31:0] reg_rdata;
   int groups_filled [DIES];
 
-  wsq dut (
+  wsq #(
+    .N_ENGINES (N_ENGINES)
+  ) dut (
     .core_clk     (core_clk),
     .fab_clk      (fab_clk),
     .chan_clk     (chan_clk),
