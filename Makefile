@@ -232,7 +232,7 @@ signoff:
 	rm -rf $(BUILD)
 	@status=0; \
 	$(MAKE) gds views || status=1; \
-	signoff run signoff/wsq.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/wsq.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -422,8 +422,10 @@ Every flop is a scan flop except the stages of ``wsq_rst_sync`` and ``wsq_sync_b
 chains are stitched by location after the first global placement, in the order of the clock tree's leaf
 clusters. A DLLx1 lockup latch is placed wherever a chain passes
 from one tree to another, because the insertion delays of the trees differ by up to a few hundred
-picoseconds under scan_clk. Chains start and end at the west edge. scan_out_o is tied low in the RTL
-and connected when the chains are stitched.
+picoseconds under scan_clk. Chains start and end at the west edge. Each scan_out_o bit is driven by an AND
+gate in ``wsq_scan_out`` whose other input is scan_mode_i, so the port is low in the functional mode
+whatever the last flop of the chain holds. The RTL ties the gate's chain input low, and the stitch stage
+connects the last flop of the chain there.
 
 
 Sizes and margins
@@ -447,8 +449,10 @@ At RTL freeze the synthesized netlist has 8,096 um2 of standard cells, and the t
 131 um2. The formula then gives A = (8,096 + 131 + 81,463) / 0.62 = 144,660 um2, and a 2.2:1 rectangle
 would be 564 x 256 um. That is narrower than the 570.92 um SRAM row, so the width is set by the row and
 the height by the area: the core is 570.94 x 253.53 um (144,751 um2, an aspect ratio of 2.25:1), and the
-logic strip under the row is about 86 um high. The floorplan script computes the outline from the
-synthesized netlist in the same way at every run.
+logic strip under the row is about 86 um high. With the 2.16 um margin the die is 575.262 x 257.85 um
+(148,330 um2). These numbers are now fixed. The floorplan takes them as given, later syntheses no
+longer move the block's edges, and the floorplan check fails when the placed core or die differs from
+them.
 
 SRAM row
 --------
