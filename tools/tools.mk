@@ -35,8 +35,8 @@ XSIM_NETLIST = $(XSIM) -nospecify
 export SCAN_SIM_CMD = poppy sim -nospecify --threads 4 -f {files} --top {top}
 
 # equivalence of the last netlist of the flow with the RTL
-# Scan is held off by scan_en_i = 0, and scan_out_o, which the RTL ties low and the layout drives
-# from the chains, is taken off both designs.
+# Scan is held off by scan_en_i = 0, and scan_out_o, whose gates take a tie in the RTL and the
+# chains' last flops in the layout, is taken off both designs.
 equiv-final: $(BUILD)/final/$(DESIGN_NAME).v
 	@mkdir -p $(LOG)
 	rm -rf $(BUILD)/equiv_final && mkdir -p $(BUILD)/equiv_final/in
