@@ -106,7 +106,9 @@ routed netlists from random start states, and on mutants.
    * - workload
      - TLC, one plane, one string, eight dies with two on each channel, fills at one beat every two
        core cycles, ``FIGURE reload_cycles_per_word`` over a window of 22,000 core cycles, and the
-       window's start and end for power analysis
+       window's start and end for power analysis. Then fill beats evenly spaced at one every four
+       fab cycles, and ``FIGURE reload_cycles_per_word_spaced`` over a window of 66,000 core cycles
+       that opens 30,000 core cycles after the change.
      - in the repository
 
 The controller model keeps the rules of the interface document. It withdraws an answer that it holds
@@ -135,6 +137,43 @@ Each counterexample of the protocol models is a directed case of one of these ru
    * - longest wait of a request with 24 engines
      - smoke
 
+
+Throughput
+==========
+
+The workload run counts the words delivered at the four channel ports in each window and divides the
+window's core cycles by that count. The bench check of the sign-off command gave these figures on the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 30 10 18
+
+   * - Phase
+     - Fill beats
+     - Window
+     - Words
+     - Core cycles per word
+   * - peak
+     - one every fab cycle
+     - 22,000 core cycles from 12,931 ns
+     - 7,929
+     - 2.775
+   * - spaced
+     - one every four fab cycles
+     - 66,000 core cycles from 59,783 ns
+     - 23,494
+     - 2.809
+
+Both figures are held to 3.0. With spaced beats the fill port brings one page every 1,024 core cycles.
+The 384 words that a page gives over its three passes take 1,067 core cycles at the channels' best rate,
+so the spaced fills keep up with a margin of about 4%.
+
+The spaced window opens only after a settling time. The eight dies leave the peak phase in step and
+all wait for group 2 at once, while the bridge model sends one page of each die in turn, so no group is
+complete before 24 spaced pages have arrived. A run that printed the count every 1,000 core cycles
+showed no word leaving the block for about 7,000 core cycles. The settling time of 30,000 core cycles
+gave 6,746 words, which is 4.45 core cycles per word.
 
 Unit tests
 ==========

@@ -15,6 +15,8 @@ module wsq_tb #(
   // (9.3), and one chan cycle of output register (2.8)
   localparam int LATENCY_BOUND = 32;
   localparam int WORKLOAD_WINDOW = 22000;
+  localparam int SPACED_SETTLE = 30000;
+  localparam int SPACED_WINDOW = 66000;
   localparam real CHAN_PERIOD = 2.5;
   localparam int FIFO_DEPTH = 4;
 
@@ -1349,11 +1351,21 @@ module wsq_tb #(
     expect_counters(0, 0, 0, 12 * offset + strays, 0, "fills against reads");
   endtask
 
+  task automatic count_words(input int cycles, output longint words);
+    longint earlier [CHANNELS];
+    words = u_chan.words_delivered;
+    for (int c = 0; c < CHANNELS; c++) earlier[c] = u_chan.words_channel[c];
+    repeat (cycles) @(posedge core_clk);
+    words = u_chan.words_delivered - words;
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("  channel %0d: %0d words", c, u_chan.words_channel[c] - earlier[c]);
+    end
+  endtask
+
   task automatic run_workload();
     int dies [8] = '{0, 1, 6, 7, 12, 13, 18, 19};
     realtime start;
     longint words;
-    real figure;
     check_reset_registers(0, "after power-on");
     configure(geometry(3, 1, 1, 64, 2));
     u_chan.delay_min = 2;
@@ -1361,22 +1373,32 @@ module wsq_tb #(
     u_bridge.spacing = 1;
     foreach (dies[i]) plan(dies[i], 60);
     foreach (dies[i]) `UNTIL(u_bridge.accepted[dies[i]] >= 6)
+
+    // peak fills
     start = $realtime;
-    words = u_chan.words_delivered;
     $display("FIGURE workload_window_start_ns %0.1f", start);
-    repeat (WORKLOAD_WINDOW) @(posedge core_clk);
-    words = u_chan.words_delivered - words;
+    count_words(WORKLOAD_WINDOW, words);
     $display("FIGURE workload_window_end_ns %0.1f", $realtime);
-    if (words == 0) begin
-      fail("workload: no word delivered in the window");
-      return;
-    end
-    figure = real'(WORKLOAD_WINDOW) / real'(words);
     $display("workload window: %0d core cycles, %0d words", WORKLOAD_WINDOW, words);
-    for (int c = 0; c < CHANNELS; c++) begin
-      $display("  channel %0d: %0d words", c, u_chan.words_channel[c]);
+    if (words == 0) fail("workload: no word delivered in the window");
+    else $display("FIGURE reload_cycles_per_word %0.3f", real'(WORKLOAD_WINDOW) / real'(words));
+
+    // Fill beats one every four fab cycles. The window opens only after SPACED_SETTLE cycles,
+    // because the eight dies leave the peak phase in step and first wait together for whole groups
+    // that the bridge sends one page per die in turn.
+    u_bridge.spacing = 4;
+    $display("spaced fills from %0.1f ns, settling:", $realtime);
+    count_words(SPACED_SETTLE, words);
+    $display("spaced settling: %0d core cycles, %0d words", SPACED_SETTLE, words);
+    start = $realtime;
+    count_words(SPACED_WINDOW, words);
+    $display("spaced window: %0.1f to %0.1f ns, %0d core cycles, %0d words", start, $realtime,
+             SPACED_WINDOW, words);
+    foreach (dies[i]) begin
+      if (u_bridge.planned[dies[i]] == 0) fail($sformatf("workload: die %0d ran out of pages", dies[i]));
     end
-    $display("FIGURE reload_cycles_per_word %0.3f", figure);
+    if (words == 0) fail("workload: no word delivered in the spaced window");
+    else $display("FIGURE reload_cycles_per_word_spaced %0.3f", real'(SPACED_WINDOW) / real'(words));
   endtask
 
   // main
@@ -1399,6 +1421,7 @@ module wsq_tb #(
       "reset_fill", "reset_all", "collide": watchdog_us = 250;
       "smoke": watchdog_us = 300;
       "geometry", "registers": watchdog_us = 180;
+      "workload": watchdog_us = 160;
       default: watchdog_us = 140;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
