@@ -19,6 +19,7 @@
     "rtl/wsq_page_bank.sv",
     "rtl/wsq_desc_table.sv",
     "rtl/wsq_die_engine.sv",
+    "rtl/wsq_die_pair.sv",
     "rtl/wsq_pass_select.sv",
     "rtl/wsq_reload.sv",
     "rtl/wsq_release.sv",

@@ -38,9 +38,12 @@ module wsq
   output logic [31:0]  reg_rdata_o
 );
 
-  if (N_ENGINES != NUM_DIES) begin : g_engine_count_check
-    $error("wsq: N_ENGINES = %0d is not built, only 24", N_ENGINES);
+  if ((N_ENGINES < NUM_DIES / 2) || (N_ENGINES > NUM_DIES)) begin : g_engine_count_check
+    $error("wsq: N_ENGINES = %0d is outside 12 to 24", N_ENGINES);
   end
+
+  // engines below PAIRS serve two dies each, the rest one die
+  localparam int PAIRS = NUM_DIES - N_ENGINES;
 
   // root clocks
   logic core_clk_root;
@@ -363,10 +366,12 @@ module wsq
     .any_holding_o     (any_holding)
   );
 
-  // die engines
-  for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
-    wsq_die_engine #(
-      .DIE (e)
+  // die engines serving two dies of one channel
+  for (genvar e = 0; e < PAIRS; e++) begin : g_pair
+    localparam int FIRST = engine_first_die(e, N_ENGINES);
+
+    wsq_die_pair #(
+      .FIRST_DIE (FIRST)
     ) u_engine (
       .clk               (core_clk_root),
       .rst               (rst_core),
@@ -382,7 +387,7 @@ module wsq
       .load_bank_o       (load_bank[e*3 +: 3]),
       .load_addr_o       (load_addr[e*ADDR_WIDTH +: ADDR_WIDTH]),
       .load_meta_o       (load_meta[e*META_WIDTH +: META_WIDTH]),
-      .filled_i          (filled & (filled_die == 5'(e))),
+      .filled_i          ({filled & (filled_die == 5'(FIRST + 1)), filled & (filled_die == 5'(FIRST))}),
       .filled_first_i    (filled_first),
       .filled_last_i     (filled_last),
       .filled_slot_i     (filled_slot),
@@ -391,16 +396,60 @@ module wsq
       .link_ack_i        (link_ack[e]),
       .link_valid_i      (link_valid[e]),
       .link_next_i       (link_data[SLOT_WIDTH-1:0]),
-      .await_o           (await[e]),
-      .pass_o            (pass[e*2 +: 2]),
-      .group_o           (group[e*8 +: 8]),
-      .delivery_o        (delivery[e]),
-      .head_slot_o       (head_slot[e*SLOT_WIDTH +: SLOT_WIDTH]),
-      .done_i            (done[e]),
-      .fail_i            (fail[e]),
-      .resume_i          (resume & (command_die == 5'(e))),
-      .flush_i           (flush & (command_die == 5'(e))),
-      .halted_o          (halted[e]),
+      .await_o           (await[FIRST +: 2]),
+      .pass_o            (pass[FIRST*2 +: 4]),
+      .group_o           (group[FIRST*8 +: 16]),
+      .delivery_o        (delivery[FIRST +: 2]),
+      .head_slot_o       (head_slot[FIRST*SLOT_WIDTH +: 2*SLOT_WIDTH]),
+      .done_i            (done[FIRST +: 2]),
+      .fail_i            (fail[FIRST +: 2]),
+      .resume_i          ({resume & (command_die == 5'(FIRST + 1)), resume & (command_die == 5'(FIRST))}),
+      .flush_i           ({flush & (command_die == 5'(FIRST + 1)), flush & (command_die == 5'(FIRST))}),
+      .halted_o          (halted[FIRST +: 2]),
+      .reading_bank_o    (reading_bank[e*3 +: 3])
+    );
+  end
+
+  // die engines serving one die
+  for (genvar e = PAIRS; e < N_ENGINES; e++) begin : g_engine
+    localparam int DIE = engine_first_die(e, N_ENGINES);
+
+    wsq_die_engine #(
+      .DIE (DIE)
+    ) u_engine (
+      .clk               (core_clk_root),
+      .rst               (rst_core),
+      .chan_rst          (rst_chan_core),
+      .scan_en_i         (scan_en_i),
+      .pages_per_group_i (pages_per_group),
+      .strings_i         (strings),
+      .wordlines_i       (wordlines),
+      .grant_i           (grant[e]),
+      .load_o            (load[e]),
+      .load_new_o        (load_new[e]),
+      .load_valid_o      (load_valid[e]),
+      .load_bank_o       (load_bank[e*3 +: 3]),
+      .load_addr_o       (load_addr[e*ADDR_WIDTH +: ADDR_WIDTH]),
+      .load_meta_o       (load_meta[e*META_WIDTH +: META_WIDTH]),
+      .filled_i          (filled & (filled_die == 5'(DIE))),
+      .filled_first_i    (filled_first),
+      .filled_last_i     (filled_last),
+      .filled_slot_i     (filled_slot),
+      .link_req_o        (link_req[e]),
+      .link_slot_o       (link_slot[e*SLOT_WIDTH +: SLOT_WIDTH]),
+      .link_ack_i        (link_ack[e]),
+      .link_valid_i      (link_valid[e]),
+      .link_next_i       (link_data[SLOT_WIDTH-1:0]),
+      .await_o           (await[DIE]),
+      .pass_o            (pass[DIE*2 +: 2]),
+      .group_o           (group[DIE*8 +: 8]),
+      .delivery_o        (delivery[DIE]),
+      .head_slot_o       (head_slot[DIE*SLOT_WIDTH +: SLOT_WIDTH]),
+      .done_i            (done[DIE]),
+      .fail_i            (fail[DIE]),
+      .resume_i          (resume & (command_die == 5'(DIE))),
+      .flush_i           (flush & (command_die == 5'(DIE))),
+      .halted_o          (halted[DIE]),
       .reading_bank_o    (reading_bank[e*3 +: 3])
     );
   end
