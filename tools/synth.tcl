@@ -16,7 +16,13 @@ set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy wsq_sync_bit wsq_rst_sync
 
-read_rtl -top $::env(DESIGN_TOP) {*}$rtl_files
+# engine count from the environment, 24 when it names none
+set engine_count 24
+if {[info exists ::env(N_ENGINES)]} {
+  set engine_count $::env(N_ENGINES)
+}
+
+read_rtl -top $::env(DESIGN_TOP) -parameter N_ENGINES=$engine_count {*}$rtl_files
 link_design
 
 # synchroniser wrappers

@@ -52,3 +52,19 @@ equiv-final: $(BUILD)/final/$(DESIGN_NAME).v
 		"report_json: report.json" > $(BUILD)/equiv_final/job.yaml
 	cd $$(readlink -f $(BUILD))/equiv_final && eqcheck --config job.yaml > $(CURDIR)/$(LOG)/equiv_final.log 2>&1 || (tail -3 $(CURDIR)/$(LOG)/equiv_final.log; exit 1)
 	@grep -h "Verdict" $(LOG)/equiv_final.log
+
+# equivalence of the synthesized netlist with an earlier one, register by register
+# REFERENCE_NETLIST names the earlier netlist, for example one kept from the commit before a change.
+equiv-netlists: $(NETLIST)
+	@test -f "$(REFERENCE_NETLIST)" || (echo "equiv-netlists: REFERENCE_NETLIST must name a netlist"; exit 1)
+	@mkdir -p $(LOG)
+	rm -rf $(BUILD)/equiv_netlists && mkdir -p $(BUILD)/equiv_netlists/in
+	cp $(REFERENCE_NETLIST) $(BUILD)/equiv_netlists/in/reference.v
+	cp $(NETLIST) $(BUILD)/equiv_netlists/in/net.v
+	printf '%s\n' "input_paths: [in/reference.v, in/net.v]" \
+		"verilog_design1_top: $(DESIGN_NAME)" "verilog_design2_top: $(DESIGN_NAME)" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(LIB_FILES)))]" \
+		"mode: strict" "registers: paired" "clock: [$(EQUIV_CLOCKS)]" "control_rule: off" \
+		"budget_wall_s: 900" "report_json: report.json" > $(BUILD)/equiv_netlists/job.yaml
+	cd $$(readlink -f $(BUILD))/equiv_netlists && eqcheck --config job.yaml > $(CURDIR)/$(LOG)/equiv_netlists.log 2>&1 || (tail -3 $(CURDIR)/$(LOG)/equiv_netlists.log; exit 1)
+	@grep -h "Verdict" $(LOG)/equiv_netlists.log
