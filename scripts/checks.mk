@@ -7,8 +7,8 @@ FINAL_DEF ?= $(BUILD)/final/$(DESIGN_NAME).def
 CLOCK_DB ?= $(firstword $(wildcard $(FINAL_DEF)) $(lastword $(sort $(wildcard $(BUILD)/4_*.odb))))
 CLOCK_MODES := func=constraints/wsq_func.sdc shift=constraints/wsq_shift.sdc
 
-# the final netlist joins the reset simulation when given
-RESET_NETLIST ?=
+# the synthesized and final netlists follow the RTL in the reset simulation
+RESET_NETLISTS ?= synth=$(NETLIST) final=$(basename $(FINAL_DEF)).v
 XSIM_DIR = $(CHECKS_BUILD)/xsim
 XSIM_BENCH := wsq_reset_xsim_tb
 
@@ -40,7 +40,7 @@ check-clocks:
 check-reset-xsim:
 	RTL_SIM='$(call XSIM,$(XSIM_BENCH),$(XSIM_DIR)/rtl.f)' \
 	NETLIST_SIM='$(call XSIM_NETLIST,$(XSIM_BENCH),$(XSIM_DIR)/netlist.f)' \
-	scripts/reset_xsim.sh $(XSIM_DIR) $(RESET_NETLIST)
+	scripts/reset_xsim.sh $(XSIM_DIR) $(RESET_NETLISTS)
 
 # Each check must fail on its bad case, and say why.
 own-checks-selftest:

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# usage: scripts/reset_xsim.sh OUT_DIR [NETLIST]
+# usage: scripts/reset_xsim.sh OUT_DIR [NAME=NETLIST ...]
 # RTL_SIM and NETLIST_SIM hold the simulator command for OUT_DIR/rtl.f and OUT_DIR/netlist.f.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$(realpath -m "${1:?usage: reset_xsim.sh OUT_DIR [NETLIST]}")
-netlist=${2:-}
+out=$(realpath -m "${1:?usage: reset_xsim.sh OUT_DIR [NAME=NETLIST ...]}")
+shift
 bench=tb/wsq_reset_xsim_tb.sv
 cd "$root"
 mkdir -p "$out"
@@ -34,14 +34,10 @@ design=${RESET_XSIM_DESIGN:-$(python3 -c 'import json; print(" ".join(json.load(
 printf '%s\n' $design tb/cells/*.v tb/macros/*.v $bench > "$out/rtl.f"
 run rtl "${RTL_SIM:-}"
 
-# final netlist, with run-time copies of the kit's cell models under the LVT and SLVT names
-if [ -z "$netlist" ]; then
-  echo "reset xsim netlist: not run, no netlist given"
+# netlists, with run-time copies of the kit's cell models under the LVT and SLVT names
+if [ $# -eq 0 ]; then
+  echo "reset xsim netlists: not run, none given"
   exit $failed
-fi
-if [ ! -f "$netlist" ]; then
-  echo "FAIL reset xsim netlist: no file $netlist"
-  exit 1
 fi
 stdcell=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
 mkdir -p "$out/cells"
@@ -64,7 +60,16 @@ if [ ${#models[@]} -eq 0 ]; then
   echo "FAIL reset xsim netlist: no cell models in $stdcell"
   exit 1
 fi
-printf '%s\n' "$netlist" "${models[@]}" tb/macros/*.v $bench > "$out/netlist.f"
-run netlist "${NETLIST_SIM:-}"
+for entry in "$@"; do
+  name=${entry%%=*}
+  netlist=${entry#*=}
+  if [ "$name" = "$entry" ] || [ ! -f "$netlist" ]; then
+    echo "FAIL reset xsim $name: no netlist file in '$entry'"
+    failed=1
+    continue
+  fi
+  printf '%s\n' "$netlist" "${models[@]}" tb/macros/*.v $bench > "$out/netlist.f"
+  run "$name" "${NETLIST_SIM:-}"
+done
 
 exit $failed
