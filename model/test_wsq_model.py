@@ -1,4 +1,5 @@
 import itertools
+import random
 from pathlib import Path
 
 import pytest
@@ -228,3 +229,79 @@ def test_page_data_differs_by_every_key():
 def test_generated_cases_are_current():
     for name, text in gen_cases.cases().items():
         assert (CASES / name).read_text() == text, f"{name} is stale: run model/gen_cases.py"
+
+
+@pytest.mark.parametrize("engines", range(m.ENGINES_MIN, m.ENGINES_MAX + 1))
+def test_every_die_has_one_engine_on_its_channel(engines):
+    served = [die for engine in range(engines) for die in m.engine_dies(engine, engines)]
+    assert sorted(served) == list(range(m.DIES))
+    for engine in range(engines):
+        dies = m.engine_dies(engine, engines)
+        assert len(dies) == (2 if engine < m.DIES - engines else 1)
+        assert len({m.channel_of(die) for die in dies}) == 1
+        assert all(m.engine_of(die, engines) == engine for die in dies)
+
+
+def test_engine_count_outside_the_range_is_refused():
+    for engines in (m.ENGINES_MIN - 1, m.ENGINES_MAX + 1):
+        with pytest.raises(ValueError):
+            m.engine_dies(0, engines)
+
+
+def test_pointer_alternates_between_two_waiting_dies():
+    turn = 0
+    taken = []
+    for _ in range(4):
+        die, turn = m.take_pointer([True, True], turn)
+        taken.append(die)
+    assert taken == [0, 1, 0, 1]
+    assert m.take_pointer([False, True], 0) == (1, 0)
+    assert m.take_pointer([True, False], 1) == (0, 1)
+    assert m.take_pointer([False, False], 1) == (None, 1)
+
+
+def random_engine_case(rng, dies):
+    strings = rng.randint(1, 3)
+    wordlines = rng.randint(1, 4)
+    groups = 2 * strings * wordlines
+    orders = [m.pass_order(strings, wordlines, groups) for _ in range(dies)]
+    arrivals = []
+    for _ in range(dies):
+        times = sorted(rng.randint(0, 3000) for _ in range(groups))
+        arrivals.append(times)
+    return orders, arrivals, rng.randint(1, 400), rng.randint(1, 400)
+
+
+@pytest.mark.parametrize("seed", range(40))
+def test_two_dies_keep_their_own_pass_order(seed):
+    rng = random.Random(seed)
+    orders, arrivals, send, answer = random_engine_case(rng, 2)
+    trace = m.engine_trace(orders, arrivals, send, answer)
+    for die in range(2):
+        assert [(kind, group) for _, d, kind, group, _ in trace if d == die] == orders[die]
+    for (start, *_), (later, *_) in zip(trace, trace[1:]):
+        assert later - start >= send
+    for die in range(2):
+        starts = [start for start, d, *_ in trace if d == die]
+        for start, later in zip(starts, starts[1:]):
+            assert later - start >= send + answer
+
+
+@pytest.mark.parametrize("seed", range(40))
+def test_a_waiting_die_lets_its_partner_start_at_most_once(seed):
+    rng = random.Random(seed)
+    orders, arrivals, send, answer = random_engine_case(rng, 2)
+    trace = m.engine_trace(orders, arrivals, send, answer)
+    for start, die, _, _, ready in trace:
+        overtaken = [s for s, d, *_ in trace if d != die and ready <= s < start]
+        assert len(overtaken) <= 1
+        assert start - ready <= send
+
+
+@pytest.mark.parametrize("seed", range(10))
+def test_one_die_engine_starts_each_pass_when_it_is_ready(seed):
+    rng = random.Random(seed)
+    orders, arrivals, send, answer = random_engine_case(rng, 1)
+    trace = m.engine_trace(orders, arrivals, send, answer)
+    assert [(kind, group) for _, _, kind, group, _ in trace] == orders[0]
+    assert all(start == ready for start, *_, ready in trace)

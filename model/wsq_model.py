@@ -198,6 +198,83 @@ def channel_of(die):
     return die // DIES_PER_CHANNEL
 
 
+ENGINES_MIN = DIES // 2
+ENGINES_MAX = DIES
+
+
+def engine_dies(engine, engines):
+    """Dies served by one engine: below DIES - engines an engine serves the pair (2e, 2e + 1)."""
+    if not ENGINES_MIN <= engines <= ENGINES_MAX or not 0 <= engine < engines:
+        raise ValueError(f"no engine {engine} of {engines}")
+    pairs = DIES - engines
+    if engine < pairs:
+        return (2 * engine, 2 * engine + 1)
+    return (engine + pairs,)
+
+
+def engine_of(die, engines):
+    pairs = DIES - engines
+    if die < 2 * pairs:
+        return die // 2
+    return die - pairs
+
+
+def take_pointer(want, turn):
+    """Die of a two-die engine that takes the free word pointer, and the turn after it.
+
+    `want` tells, per die, whether the die has a pass ready or one to be issued again. When both
+    want the pointer, the die that `turn` names takes it, and the turn passes to the other die.
+    """
+    if want[0] and (not want[1] or turn == 0):
+        return 0, 1
+    if want[1]:
+        return 1, 0
+    return None, turn
+
+
+def engine_trace(orders, arrivals, send_time, answer_time, limit=1_000_000):
+    """Passes that one engine starts for its one or two dies, in the order it starts them.
+
+    orders: the pass order of each die. arrivals: for each die, the time at which each of its groups
+    becomes resident. A pass holds the word pointer for send_time from its start, and its status
+    comes answer_time later. Returns (start, die, pass kind, group, ready since) for every pass.
+    """
+    dies = len(orders)
+    position = [0] * dies
+    status_at = [0] * dies
+    ready_since = [None] * dies
+    pointer_free_at = 0
+    turn = 0
+    trace = []
+    for time in range(limit):
+        if all(position[d] == len(orders[d]) for d in range(dies)):
+            return trace
+        want = [False, False]
+        for d in range(dies):
+            if position[d] == len(orders[d]) or time < status_at[d]:
+                continue
+            kind, group = orders[d][position[d]]
+            if kind != COARSE or arrivals[d][group] <= time:
+                want[d] = True
+                if ready_since[d] is None:
+                    ready_since[d] = time
+        if time < pointer_free_at:
+            continue
+        if dies == 1:
+            taken = 0 if want[0] else None
+        else:
+            taken, turn = take_pointer(want, turn)
+        if taken is None:
+            continue
+        kind, group = orders[taken][position[taken]]
+        trace.append((time, taken, kind, group, ready_since[taken]))
+        position[taken] += 1
+        ready_since[taken] = None
+        pointer_free_at = time + send_time
+        status_at[taken] = time + send_time + answer_time
+    raise RuntimeError("engine trace did not end")
+
+
 def parity(value):
     return bin(value).count("1") & 1
 
