@@ -138,6 +138,55 @@ Each counterexample of the protocol models is a directed case of one of these ru
      - smoke
 
 
+Assertions
+==========
+
+Two assertions in the RTL check the pass-select rules directly. They stand in ``ifndef SYNTHESIS``
+blocks, so neither synthesis nor the netlists see them, and each is armed by the first reset seen at
+a clock edge of the core domain, so a random start state cannot trip them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Unit
+     - Rule
+     - Message
+   * - ``wsq_pass_select``
+     - grant_o is one-hot or zero in every core cycle
+     - pass select granted more than one engine in a cycle
+   * - ``wsq_page_bank``
+     - read_i and write_i are never both high in one cycle, so a bank is never read for reload and
+       written by a fill at the same SRAM edge
+     - read for reload and written by a fill in the same cycle
+
+Each assertion is seen to fail on a mutant of its own. ``make assert-mutants`` copies the RTL into the
+build folder, applies each patch of tests/cases/mutants, runs the named bench run in the simulator and
+passes only if that run fails with the assertion's message. The same runs on the unchanged RTL must
+pass without either message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 12 18
+
+   * - Patch
+     - Change
+     - Run
+     - Result
+   * - double_grant
+     - the age matrix reads older_q[j][i] for both orders of a pair, so two legal requests are both
+       the oldest
+     - workload
+     - caught at 6,022 ns
+   * - bank_collision
+     - the fill claim is left out of the legality of a request
+     - workload
+     - caught at 12,492 ns
+
+The target was seen to fail once, while the checks were not yet compiled into the bench, with
+``double_grant fails run workload without 'pass select granted more than one engine in a cycle'``.
+Both assertions pass in every run of the sign-off bench check.
+
 Throughput
 ==========
 

@@ -57,4 +57,17 @@ module wsq_page_bank
     );
   end
 
+`ifndef SYNTHESIS
+  // checked only from the first reset on, because the registers power up in any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      assert (!(read_i && write_i))
+      else $error("page bank %m read for reload and written by a fill in the same cycle");
+    end
+    if (rst) reset_seen <= 1'b1;
+  end
+`endif
+
 endmodule

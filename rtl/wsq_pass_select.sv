@@ -230,4 +230,17 @@ module wsq_pass_select
   assign grant_addr_o = grant_addr_q;
   assign grant_meta_o = grant_meta_q;
 
+`ifndef SYNTHESIS
+  // checked only from the first reset on, because the registers power up in any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      assert ($onehot0(grant_q))
+      else $error("pass select granted more than one engine in a cycle: grant_o %h", grant_q);
+    end
+    if (rst) reset_seen <= 1'b1;
+  end
+`endif
+
 endmodule

@@ -56,9 +56,15 @@ module wsq_tb #(
   logic [31:0] reg_rdata;
   int groups_filled [DIES];
 
+  // Sign-off builds the design as it stands, so the engine count reaches it only when the
+  // build defines BENCH_ENGINES, as the engine-count runs do.
+`ifdef BENCH_ENGINES
   wsq #(
     .N_ENGINES (N_ENGINES)
   ) dut (
+`else
+  wsq dut (
+`endif
     .core_clk     (core_clk),
     .fab_clk      (fab_clk),
     .chan_clk     (chan_clk),
@@ -1433,6 +1439,9 @@ module wsq_tb #(
         $finish;
       end
     join_none
+`ifndef BENCH_ENGINES
+    if (N_ENGINES != DIES) fail($sformatf("N_ENGINES = %0d reaches the design only with BENCH_ENGINES defined", N_ENGINES));
+`endif
     self_check();
     power_on();
     case (test)
