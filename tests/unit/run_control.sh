@@ -68,4 +68,29 @@ else
   failed=$((failed + 1))
 fi
 
+# pass order of an engine with two dies, each die against the same cases
+sources=(rtl/wsq_pkg.sv rtl/wsq_clk_gate.sv rtl/wsq_die_pair.sv)
+if verilator "${flags[@]}" --top-module tb_die_pair -Mdir "$out/die_pair" "${sources[@]}" \
+     tests/unit/tb_die_pair.sv "${cell_args[@]}" > "$out/build_die_pair.log" 2>&1; then
+  for case_file in tests/cases/pass_order_s*_l*.hex; do
+    name=$(basename "$case_file" .hex)
+    geometry=${name#pass_order_s}
+    strings=${geometry%_l*}
+    wordlines=${geometry#*_l}
+    log="$out/die_pair_$name.log"
+    "$out/die_pair/Vtb_die_pair" +strings=$strings +wordlines=$wordlines +expect=$case_file > "$log" 2>&1
+    status=$?
+    if [ $status -eq 0 ] && grep -q "^PASS die pair order" "$log"; then
+      echo "PASS die pair $name"
+    else
+      grep -m 3 ERROR "$log"
+      echo "FAIL die pair $name"
+      failed=$((failed + 1))
+    fi
+  done
+else
+  echo "FAIL build die_pair"
+  failed=$((failed + 1))
+fi
+
 [ "$failed" -eq 0 ]
