@@ -1,0 +1,41 @@
+# bench at a reduced engine count
+# The bench is built as the sign-off bench check builds it, but with the engine count given to the
+# top and with the project's own cell models. Every run of design.json must end in BENCH PASS.
+BENCH_ENGINES ?= 12
+BENCH_ENGINES_DIR ?= build/eng/bench_$(BENCH_ENGINES)
+BENCH_ENGINES_SEED ?= 1
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_PERIOD_NS := 0.9009
+
+.PHONY: bench-12 bench-engines
+bench-12: bench-engines
+
+bench-engines:
+	@rm -rf $(BENCH_ENGINES_DIR) && mkdir -p $(BENCH_ENGINES_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_ENGINES_DIR)/obj \
+		--cc --main --exe --prefix Vbench --top-module wsq_tb -o bench --x-initial unique --x-assign unique \
+		-GN_ENGINES=$(BENCH_ENGINES) -Itb -Irtl tb/cells/*.v tb/macros/*.v $(BENCH_FILES) \
+		> $(BENCH_ENGINES_DIR)/build.log 2>&1 || (tail -20 $(BENCH_ENGINES_DIR)/build.log; exit 1)
+	$(MAKE) -s -C $(BENCH_ENGINES_DIR)/obj -f Vbench.mk -j $(NUM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+		> $(BENCH_ENGINES_DIR)/compile.log 2>&1 || (tail -20 $(BENCH_ENGINES_DIR)/compile.log; exit 1)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+		> $(BENCH_ENGINES_DIR)/runs.txt
+	@status=0; \
+	while read -r args; do \
+		name=$$(echo $$args | sed 's/^+test=//; s/ .*//'); \
+		log=$(BENCH_ENGINES_DIR)/$$name.log; \
+		$(BENCH_ENGINES_DIR)/obj/bench +verilator+seed+$(BENCH_ENGINES_SEED) $$args \
+			+period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+		code=$$?; \
+		last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" $$log; then \
+			echo "PASS $$args at $(BENCH_ENGINES) engines"; \
+		else \
+			echo "FAIL $$args at $(BENCH_ENGINES) engines (exit $$code): $$last"; \
+			status=1; \
+		fi; \
+		grep -h "^FIGURE" $$log | sed "s/^/  /"; \
+	done < $(BENCH_ENGINES_DIR)/runs.txt; \
+	test -s $(BENCH_ENGINES_DIR)/runs.txt || status=1; \
+	exit $$status
