@@ -137,14 +137,20 @@ class SynchroniserError(ValueError):
 
 
 def from_port(design, inst, pin, port):
-    """Whether inst/pin is driven by an input port through non-inverting buffers."""
+    """Whether inst/pin takes an input port's value through buffers and an even number of inverters."""
+    # Timing repair rebuilds large enable trees with inverter pairs, so inverters are followed and
+    # only an odd count, which would hand the flops the complement, fails.
     point = design.source(inst, pin)
     seen = set()
+    inversions = 0
     while point and point not in seen and point[0] != "PIN":
         seen.add(point)
         entry = transparent(design.masters.get(point[0], ""))
-        point = design.source(point[0], entry[0]) if entry and not entry[1] else None
-    return point == ("PIN", port)
+        if entry is None:
+            return False
+        inversions += entry[1]
+        point = design.source(point[0], entry[0])
+    return point == ("PIN", port) and inversions % 2 == 0
 
 
 def trace(design, chain, wrappers):

@@ -24,6 +24,21 @@ def test_stitched_chains_pass():
     assert "PASS chains.lockups: 2 tree crossings" in result.stdout, result.stdout
 
 
+def test_inverter_pairs_on_scan_enable_pass():
+    result = run_check("chains_se_pairs.def")
+    assert result.returncode == 0, result.stdout
+    assert "PASS chains.scan_enable: 36 of 36 chain flops" in result.stdout, result.stdout
+
+
+def test_inverted_scan_enable_fails():
+    result = run_check("chains_se_inverted.def")
+    assert result.returncode == 1, result.stdout
+    failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+    assert failures == [
+        "FAIL chains.scan_enable: 35 of 36 chain flops take SE from scan_en_i, missing at ['u_unit9.data_q[1]']"
+    ], result.stdout
+
+
 def test_faulty_chains_fail():
     result = run_check("chains_bad.def")
     assert result.returncode == 1, result.stdout
