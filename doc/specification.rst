@@ -428,6 +428,56 @@ whatever the last flop of the chain holds. The RTL ties the gate's chain input l
 connects the last flop of the chain there.
 
 
+Scan mode
+---------
+
+scan_mode_i acts on the clocks, the SRAMs and the scan outputs. It does not bypass the reset
+synchronizers, and it does not open the clock gates, which follow scan_en_i.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - scan_mode_i low
+     - scan_mode_i high
+   * - root clocks (four ``wsq_clk_mux``)
+     - core_clk, fab_clk, chan_clk and reg_clk
+     - scan_clk on all four trees
+   * - reset synchronizers
+     - released on the second edge of the domain's clock
+     - released on the second edge of scan_clk
+   * - SRAM chip enables
+     - from the bank and descriptor logic
+     - held low in all 26 SRAMs
+   * - clock gates (test enable)
+     - scan_en_i, held at 0 in func
+     - scan_en_i
+   * - scan_out_o
+     - held low
+     - the chain's last flop
+
+Each root mux is an AO22 with an inverter on scan_mode_i. scan_mode_i may change only while the
+functional clock and scan_clk are both stopped, because the mux has no glitch guard.
+
+Resets are handled as in functional operation. A reset port still asserts its domain's reset
+asynchronously, and each ``wsq_rst_sync`` releases it on the second edge of its root clock, which is
+scan_clk in scan mode. The synchronizer stages are not on a chain, so the tester sets the
+synchronized resets only through the reset ports. The logic behind them is reset synchronously, so a
+reset port held low resets its domain at a scan_clk edge with scan_en_i low, and has no effect on a
+scan flop that shifts with scan_en_i high.
+
+``wsq_sram_2048x39`` and ``wsq_sram_64x28`` AND the chip enable with the inverse of scan_mode_i, so
+no SRAM is read or written in scan mode, whatever the fill, channel and register ports and the
+resets do. Address, write enable and data pins still move.
+
+Every ``wsq_clk_gate`` takes scan_en_i as its test enable. In shift every gated clock runs. With
+scan_mode_i high and scan_en_i low the gates follow their functional enables.
+
+Because the RTL ties the chain input of ``wsq_scan_out`` low, scan_out_o is 0 in every RTL
+simulation, in scan mode too.
+
+
 Sizes and margins
 =================
 
