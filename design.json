@@ -50,7 +50,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -95,7 +95,7 @@
       "+test=smoke",
       "+test=geometry",
       "+test=strings4",
-      "+test=backpressure",
+      "+test=scan",
       "+test=failure",
       "+test=halts",
       "+test=registers",

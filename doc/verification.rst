@@ -40,7 +40,7 @@ at the ports. Assertions check that no word is delivered twice within one delive
 the words of a pass arrive in order.
 
 A run passes when its last line is ``BENCH PASS``, with no ``BENCH FAIL``, error, failed assertion or
-crash, and every run has a watchdog. The runs take at most twelve sets of arguments and together fit
+crash, and every run has a watchdog. The runs take at most twelve sets of arguments, the sign-off command's limit and together fit
 within the sign-off command's time for the testbench. They are made on the RTL, on the synthesized and
 routed netlists from random start states, and on mutants.
 
@@ -61,14 +61,15 @@ routed netlists from random start states, and on mutants.
      - in the repository
    * - geometry
      - QLC on one plane at two strings and QLC on two planes at one string, with bursts of unmatched
-       status words after each fine status
+       status words after each fine status, then TLC on two planes with random ready on all four
+       channels and random gaps between fill beats
      - in the repository
    * - strings4
      - TLC at four strings, three dies reserving 45 slots while a page of a fourth die stands first at
        the fill port and is offered against its low admission bit (``FIGURE strings4_cycles_per_word``)
      - in the repository
-   * - backpressure
-     - TLC on two planes with random ready on all four channels and random gaps between fill beats
+   * - scan
+     - scan mode, described below
      - in the repository
    * - failure
      - error injection from tests/cases/secded.hex with corrected and uncorrectable words, a failed
@@ -88,6 +89,9 @@ routed netlists from random start states, and on mutants.
        back-pressure, then swept one core cycle at a time over 14 cycles so that it meets a grant in
        every cycle of the credit cadence. A failed answer held over two channel resets is given while
        the new delivery with the same delivery number waits in the channel FIFO, and must be dropped.
+       For every die, in three sets of eight, a second channel reset 5 ns after the first meets the
+       re-issued pass before a credit can return, and the pass must keep the delivery number of the
+       first reset.
      - in the repository
    * - reset_fill
      - rst_fab_n at chosen beats and phases of a page, rst_core_n alone and with rst_fab_n in
@@ -110,6 +114,21 @@ routed netlists from random start states, and on mutants.
        fab cycles, and ``FIGURE reload_cycles_per_word_spaced`` over a window of 66,000 core cycles
        that opens 30,000 core cycles after the change.
      - in the repository
+
+The scan run stops the functional clocks and first shows that scan_clk alone moves nothing in func
+mode: after the resets are released, fill_ready_o and stat_ready_o stay low. With scan_mode_i high
+the same release brings both up within 20 scan_clk cycles, fill_admit_o is all ones, and register
+reads and writes complete, so every tree runs from scan_clk. Until the noise below, every output
+must move only at a rising edge of scan_clk, which catches a tree that runs on the inverted clock. In
+scan mode the bridge model then fills
+a group of die 0 and its coarse pass is granted until a word reaches a channel port, and for 2,000
+scan_clk cycles every input, scan_en_i and the four resets take random values. Throughout, an
+assertion in ``wsq_page_bank`` checks at every clock edge that the chip enable pin of each bank SRAM
+is low while scan_mode_i is high (message ``enabled an SRAM in scan mode``). The run then returns to
+func mode and sends two dies through their passes with scan_in_i moving. In every run the testbench
+fails if scan_out_o is not 0 while scan_mode_i is low. The descriptor SRAMs are not watched by an
+assertion, because their wrapper lies outside the units that hold the bench's checks, and they are
+covered only by the argument that both SRAM wrappers gate the chip enable alike.
 
 The controller model keeps the rules of the interface document. It withdraws an answer that it holds
 for a die when the first word of a new delivery of that die arrives, and the held-answer cases check
@@ -141,9 +160,10 @@ Each counterexample of the protocol models is a directed case of one of these ru
 Assertions
 ==========
 
-Two assertions in the RTL check the pass-select rules directly. They stand in ``ifndef SYNTHESIS``
-blocks, so neither synthesis nor the netlists see them, and each is armed by the first reset seen at
-a clock edge of the core domain, so a random start state cannot trip them.
+Three assertions in the RTL check the pass-select rules and scan mode directly. They stand in
+``ifndef SYNTHESIS`` blocks, so neither synthesis nor the netlists see them. The two pass-select
+checks are armed by the first reset seen at a clock edge of the core domain, so a random start state
+cannot trip them. The scan check needs no reset, because the chip enable is gated without a register.
 
 .. list-table::
    :header-rows: 1
@@ -159,11 +179,14 @@ a clock edge of the core domain, so a random start state cannot trip them.
      - read_i and write_i are never both high in one cycle, so a bank is never read for reload and
        written by a fill at the same SRAM edge
      - read for reload and written by a fill in the same cycle
+   * - ``wsq_page_bank``
+     - the chip enable pin of every bank SRAM is low at each clock edge while scan_mode_i is high
+     - enabled an SRAM in scan mode
 
-Each assertion is seen to fail on a mutant of its own. ``make assert-mutants`` copies the RTL into the
-build folder, applies each patch of tests/cases/mutants, runs the named bench run in the simulator and
-passes only if that run fails with the assertion's message. The same runs on the unchanged RTL must
-pass without either message.
+Each assertion, and the scan run's check that the trees follow scan_clk, is seen to fail on a mutant
+of its own. ``make assert-mutants`` copies the RTL into the build folder, applies each patch of
+tests/cases/mutants, runs the named bench run in the simulator and passes only if that run fails with
+the expected message. The same runs on the unchanged RTL must pass without any of the messages.
 
 .. list-table::
    :header-rows: 1
@@ -182,10 +205,18 @@ pass without either message.
      - the fill claim is left out of the legality of a request
      - workload
      - caught at 12,492 ns
+   * - scan_enable
+     - the bank SRAM wrapper passes its chip enable without the scan_mode_i gate
+     - scan
+     - caught
+   * - scan_clock
+     - every root mux passes its functional clock whatever scan_mode_i is
+     - scan
+     - caught with ``scan mode after reset``
 
 The target was seen to fail once, while the checks were not yet compiled into the bench, with
 ``double_grant fails run workload without 'pass select granted more than one engine in a cycle'``.
-Both assertions pass in every run of the sign-off bench check.
+Every assertion passes in every run of the sign-off bench check.
 
 Throughput
 ==========
@@ -324,7 +355,8 @@ A short four-state simulation of the design starts from unknown state and assert
 reset, none of the control outputs fill_ready_o, fill_admit_o, chan_valid_o, stat_ready_o and reg_ack_o
 may be unknown.
 
-Status: both planned.
+Status: both in the repository, as ``make scan-sim`` and ``make check-reset-xsim``. Neither was
+run for the figures of this document.
 
 
 Sign-off checks

@@ -68,6 +68,15 @@ module wsq_page_bank
     end
     if (rst) reset_seen <= 1'b1;
   end
+
+  for (genvar m = 0; m < NUM_LANES; m++) begin : g_scan_check
+    always @(posedge clk) begin
+      if (scan_mode_i) begin
+        assert (!g_lane[m].u_sram.u_macro.ce_in)
+        else $error("page bank %m enabled an SRAM in scan mode");
+      end
+    end
+  end
 `endif
 
 endmodule

@@ -4,18 +4,23 @@ ASSERT_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json
 ASSERT_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ASSERT_MODELS := $(sort $(wildcard tb/cells/*.v)) tb/macros/fakeram7_2048x39.v tb/macros/fakeram7_64x28.v
 
-# assertion mutants: each patch, the run that must catch it, and the assertion's message
+# mutants of the assertions and scan checks: each patch, the run that must catch it, and the message
 ASSERT_MUTANTS := double_grant bank_collision
 double_grant_RUN := workload
 double_grant_MESSAGE := pass select granted more than one engine in a cycle
 bank_collision_RUN := workload
 bank_collision_MESSAGE := read for reload and written by a fill in the same cycle
+ASSERT_MUTANTS += scan_enable scan_clock
+scan_enable_RUN := scan
+scan_enable_MESSAGE := enabled an SRAM in scan mode
+scan_clock_RUN := scan
+scan_clock_MESSAGE := scan mode after reset
 
 .PHONY: assert-mutants $(addprefix assert-mutant-,clean $(ASSERT_MUTANTS))
 
 # The unchanged RTL must pass every run that a mutant is checked with, and show no message.
 assert-mutants: assert-mutant-clean $(addprefix assert-mutant-,$(ASSERT_MUTANTS))
-	@echo "assert-mutants: $(words $(ASSERT_MUTANTS)) mutants caught by their assertions"
+	@echo "assert-mutants: $(words $(ASSERT_MUTANTS)) mutants caught by their checks"
 
 assert-mutant-clean:
 	@rm -rf $(ASSERT_BUILD)/clean && mkdir -p $(ASSERT_BUILD)/clean

@@ -56,6 +56,51 @@ module wsq_tb #(
   logic [31:0] reg_rdata;
   int groups_filled [DIES];
 
+  // the models drive the ports except while the scan run puts noise on them
+  bit noise = 1'b0;
+  logic bridge_valid;
+  logic [255:0] bridge_data;
+  logic [15:0] bridge_tag;
+  logic bridge_first;
+  logic bridge_last;
+  logic [3:0] model_ready;
+  logic [3:0] model_stat_valid;
+  logic [63:0] model_stat_data;
+  logic host_req;
+  logic host_write;
+  logic [15:0] host_addr;
+  logic [31:0] host_wdata;
+  logic [255:0] noise_data;
+  logic [15:0] noise_tag;
+  logic [63:0] noise_stat_data;
+  logic [15:0] noise_addr;
+  logic [31:0] noise_wdata;
+  logic [15:0] noise_bits;
+
+  assign fill_valid = noise ? noise_bits[0] : bridge_valid;
+  assign fill_data = noise ? noise_data : bridge_data;
+  assign fill_tag = noise ? noise_tag : bridge_tag;
+  assign fill_first = noise ? noise_bits[1] : bridge_first;
+  assign fill_last = noise ? noise_bits[2] : bridge_last;
+  assign chan_ready = noise ? noise_bits[6:3] : model_ready;
+  assign stat_valid = noise ? noise_bits[10:7] : model_stat_valid;
+  assign stat_data = noise ? noise_stat_data : model_stat_data;
+  assign reg_req = noise ? noise_bits[11] : host_req;
+  assign reg_write = noise ? noise_bits[12] : host_write;
+  assign reg_addr = noise ? noise_addr : host_addr;
+  assign reg_wdata = noise ? noise_wdata : host_wdata;
+
+  // In scan mode the models follow scan_clk, as the block's trees do, and they stop while noise
+  // is on.
+  bit models_frozen = 1'b0;
+  logic bridge_clk;
+  logic controller_clk;
+  logic host_clk;
+
+  assign bridge_clk = models_frozen ? 1'b0 : scan_mode ? scan_clk : fab_clk;
+  assign controller_clk = models_frozen ? 1'b0 : scan_mode ? scan_clk : chan_clk;
+  assign host_clk = models_frozen ? 1'b0 : scan_mode ? scan_clk : reg_clk;
+
   // Sign-off builds the design as it stands, so the engine count reaches it only when the
   // build defines BENCH_ENGINES, as the engine-count runs do.
 `ifdef BENCH_ENGINES
@@ -101,41 +146,41 @@ module wsq_tb #(
   );
 
   wsq_tb_bridge u_bridge (
-    .clk           (fab_clk),
+    .clk           (bridge_clk),
     .rst_fab_n     (rst_fab_n),
     .rst_core_n    (rst_core_n),
-    .valid         (fill_valid),
+    .valid         (bridge_valid),
     .ready         (fill_ready),
-    .data          (fill_data),
-    .tag           (fill_tag),
-    .first         (fill_first),
-    .last          (fill_last),
+    .data          (bridge_data),
+    .tag           (bridge_tag),
+    .first         (bridge_first),
+    .last          (bridge_last),
     .admit         (fill_admit),
     .groups_filled (groups_filled)
   );
 
   wsq_tb_chan u_chan (
-    .clk           (chan_clk),
+    .clk           (controller_clk),
     .rst_chan_n    (rst_chan_n),
     .rst_core_n    (rst_core_n),
     .valid         (chan_valid),
-    .ready         (chan_ready),
+    .ready         (model_ready),
     .data          (chan_data),
     .tag           (chan_tag),
-    .stat_valid    (stat_valid),
+    .stat_valid    (model_stat_valid),
     .stat_ready    (stat_ready),
-    .stat_data     (stat_data),
+    .stat_data     (model_stat_data),
     .groups_filled (groups_filled)
   );
 
   wsq_tb_host u_host (
-    .clk        (reg_clk),
+    .clk        (host_clk),
     .rst_reg_n  (rst_reg_n),
     .rst_core_n (rst_core_n),
-    .req        (reg_req),
-    .write      (reg_write),
-    .addr       (reg_addr),
-    .wdata      (reg_wdata),
+    .req        (host_req),
+    .write      (host_write),
+    .addr       (host_addr),
+    .wdata      (host_wdata),
     .ack        (reg_ack),
     .rdata      (reg_rdata)
   );
@@ -158,6 +203,9 @@ module wsq_tb #(
 
   // clocks
 
+  bit functional_clocks = 1'b1;
+  bit scan_clock = 1'b0;
+
   initial begin
     real period = 0.9009;
     int period_ps;
@@ -168,8 +216,10 @@ module wsq_tb #(
     core_period = period_ps / 1000.0;
     forever begin
       #((period_ps - high_ps) / 1000.0);
-      core_clk = 1'b1;
-      fab_clk = !fab_clk;
+      if (functional_clocks) begin
+        core_clk = 1'b1;
+        fab_clk = !fab_clk;
+      end
       #(high_ps / 1000.0);
       core_clk = 1'b0;
     end
@@ -177,12 +227,36 @@ module wsq_tb #(
 
   initial begin
     #0.37;
-    forever #1.25 chan_clk = !chan_clk;
+    forever #1.25 chan_clk = functional_clocks && !chan_clk;
   end
 
   initial begin
     #1.13;
-    forever #5.0 reg_clk = !reg_clk;
+    forever #5.0 reg_clk = functional_clocks && !reg_clk;
+  end
+
+  initial begin
+    #2.71;
+    forever #5.0 scan_clk = scan_clock && !scan_clk;
+  end
+
+  // with the resets steady in scan mode, every output moves only at a rising edge of scan_clk
+  realtime scan_rise = 0.0;
+  bit edge_check = 1'b0;
+
+  always @(posedge scan_clk) scan_rise = $realtime;
+
+  always @(fill_ready or fill_admit or chan_valid or stat_ready or reg_ack) begin
+    if (scan_mode && edge_check && $realtime != scan_rise) begin
+      fail($sformatf("scan mode: an output moved %0.3f ns after the rising edge of scan_clk",
+                     $realtime - scan_rise));
+    end
+  end
+
+  // scan_out_o is checked once the gates have settled after each change
+  always @(scan_out or scan_mode) begin
+    #0.001;
+    if (!scan_mode && scan_out != '0) fail($sformatf("scan_out_o %03h outside scan mode", scan_out));
   end
 
   // registers
@@ -191,7 +265,7 @@ module wsq_tb #(
                             input logic [31:0] data, output logic [31:0] value, output bit ok,
                             input bit abort = 1);
     u_host.start(is_write, address, data, abort);
-    while (!u_host.done) @(posedge reg_clk);
+    while (!u_host.done) @(posedge host_clk);
     value = u_host.result;
     ok = u_host.ok;
   endtask
@@ -636,6 +710,9 @@ module wsq_tb #(
     u_chan.burst_after_fine = 5;
     run_geometry(geometry(4, 2, 1, 1, 2), 9, 3, 1, "QLC, two planes, one string");
     expect_counters(0, 0, 0, u_chan.strays_burst, 0, "geometries");
+    u_chan.burst_after_fine = 0;
+    run_backpressure();
+    expect_counters(0, 0, 0, u_chan.strays_burst, 0, "back-pressure");
   endtask
 
   // three dies reserve 45 slots while a page of a fourth stands first in the bridge, and once the
@@ -676,8 +753,8 @@ module wsq_tb #(
     expect_counters(0, 0, 0, 0, 0, "four strings");
   endtask
 
+  // TLC on two planes with random ready on every channel and random gaps between fill beats
   task automatic run_backpressure();
-    check_reset_registers(0, "after power-on");
     configure(geometry(3, 2, 1, 1, 2));
     u_chan.delay_min = 0;
     u_chan.delay_max = 60;
@@ -686,7 +763,8 @@ module wsq_tb #(
     for (int c = 0; c < CHANNELS; c++) plan(7 * c + 2, 1);
     wait_done(200000, "back-pressure");
     check_idle("back-pressure");
-    expect_counters(0, 0, 0, 0, 0, "back-pressure");
+    u_bridge.gap_percent = 0;
+    for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 100;
   endtask
 
   task automatic inject_into_next_page(input logic [47:0] item);
@@ -1019,10 +1097,43 @@ module wsq_tb #(
     wait_done(200000, "channel resets");
     check_idle("channel resets");
     failure_held_over_two_resets();
+    reset_before_credit('{0, 1, 6, 7, 12, 13, 18, 19});
+    reset_before_credit('{4, 5, 10, 11, 16, 17, 22, 23});
+    reset_before_credit(dies);
     lower = u_chan.strays_safe;
     expect_count(ADDR_UNMATCHED, lower, lower + u_chan.strays_unsafe + u_chan.answers_at_risk,
                  "UNMATCHED_STATUS after status words offered in reset");
     expect_counters(0, 0, 0, -1, 0, "channel resets");
+  endtask
+
+  // A second channel reset 5 ns after the first ends meets every outstanding pass again in its
+  // first cycles, before the channel side can return a credit. No word of the issued pass has then
+  // been granted, so the pass must keep the delivery number toggled by the first reset. The
+  // controller fails the middle pass that follows, and the die is flushed to keep the run short.
+  task automatic reset_before_credit(input int dies [8]);
+    bit number [DIES];
+    u_chan.stray_after_reset = 0;
+    u_chan.delay_max = 10;
+    u_chan.hold_all = 1;
+    foreach (dies[i]) plan(dies[i], 1);
+    foreach (dies[i]) `UNTIL(u_chan.pending_of(dies[i]) > 0)
+    foreach (dies[i]) number[dies[i]] = !u_chan.delivery[dies[i]];
+    u_chan.hold_all = 0;
+    pulse(0, 0, 1, 0);
+    #5.0;
+    pulse(0, 0, 1, 0);
+    foreach (dies[i]) begin
+      u_chan.delivery[dies[i]] = number[dies[i]];
+      u_chan.delivery_known[dies[i]] = 1;
+      u_chan.fail_at[dies[i]] = u_chan.next[dies[i]] + 1;
+    end
+    foreach (dies[i]) begin
+      `UNTIL(u_chan.is_halted(dies[i]))
+      #300;
+      flush(dies[i]);
+    end
+    wait_done(60000, "reset before a credit");
+    check_idle("reset before a credit");
   endtask
 
   // Die 1 fails C(0,0) and the controller holds the answer while two channel resets bring the
@@ -1407,6 +1518,132 @@ module wsq_tb #(
     else $display("FIGURE reload_cycles_per_word_spaced %0.3f", real'(SPACED_WINDOW) / real'(words));
   endtask
 
+  // scan mode
+
+  task automatic stop_functional_clocks();
+    @(negedge fab_clk);
+    functional_clocks = 0;
+    #10.0;
+  endtask
+
+  task automatic set_scan_mode(input bit value);
+    scan_clock = 0;
+    #10.0;
+    scan_mode = value;
+    #10.0;
+    scan_clock = 1;
+  endtask
+
+  task automatic expect_ports(input bit ready, input string what);
+    logic [3:0] stat_expected = ready ? 4'hF : 4'h0;
+    if (fill_ready != ready || stat_ready != stat_expected || chan_valid != 4'h0) begin
+      fail($sformatf("%s: fill_ready_o %0d, stat_ready_o %h, chan_valid_o %h", what, fill_ready,
+                     stat_ready, chan_valid));
+    end
+  endtask
+
+  task automatic make_noise();
+    noise_bits = 16'($urandom);
+    noise_data = {8{$urandom}};
+    noise_tag = 16'($urandom);
+    noise_stat_data = {$urandom, $urandom};
+    noise_addr = 16'($urandom_range(ADDR_DIE_STATE + 4 * DIES));
+    noise_wdata = $urandom;
+    scan_en = 1'($urandom);
+    scan_in = 12'($urandom);
+    if ($urandom_range(99) < 3) rst_core_n = !rst_core_n;
+    if ($urandom_range(99) < 3) rst_fab_n = !rst_fab_n;
+    if ($urandom_range(99) < 3) rst_chan_n = !rst_chan_n;
+    if ($urandom_range(99) < 3) rst_reg_n = !rst_reg_n;
+  endtask
+
+  // Scan mode must move every root clock to scan_clk and keep every SRAM disabled, while the
+  // SRAM check in wsq_page_bank watches the macro pins. Outside scan mode scan_out_o stays low.
+  task automatic run_scan();
+    int cycles;
+    bit scan_in_moving;
+    stop_functional_clocks();
+
+    // scan_clk alone does nothing outside scan mode
+    scan_clock = 1;
+    assert_resets(1, 1, 1, 1);
+    #50.0;
+    release_resets(1, 1, 1, 1);
+    repeat (20) @(posedge scan_clk);
+    expect_ports(0, "scan_clk alone in func mode");
+
+    // in scan mode every tree leaves reset on scan_clk
+    set_scan_mode(1);
+    assert_resets(1, 1, 1, 1);
+    #50.0;
+    release_resets(1, 1, 1, 1);
+    @(posedge scan_clk);
+    edge_check = 1;
+    repeat (20) @(posedge scan_clk);
+    expect_ports(1, "scan mode after reset");
+    if (fill_admit != '1) fail($sformatf("scan mode: fill_admit_o %06h after reset", fill_admit));
+    check_reset_registers(0, "scan mode");
+    write_reg(ADDR_ERR_INJECT, 32'h000C_4A05);
+    expect_reg(ADDR_ERR_INJECT, 32'h000C_4A05, 32'h001F_FFFF, "scan mode: ERR_INJECT read back");
+    write_reg(ADDR_ERR_INJECT, 32'd0);
+
+    // A group of die 0 is filled and its coarse pass granted, with every SRAM disabled. The
+    // controller takes no word, because the words read in scan mode carry no data.
+    for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 0;
+    plan(0, 1);
+    cycles = 0;
+    while ((u_bridge.accepted[0] < pages_per_group(config_now) || chan_valid == 4'h0) && cycles < 3000) begin
+      @(posedge scan_clk);
+      cycles++;
+    end
+    if (u_bridge.accepted[0] < pages_per_group(config_now)) begin
+      fail($sformatf("scan mode: %0d pages of die 0 filled", u_bridge.accepted[0]));
+    end
+    if (chan_valid == 4'h0) fail("scan mode: no word of die 0 reached a channel port");
+    $display("scan mode: %0d pages filled and a word at the channel port after %0d scan_clk cycles",
+             u_bridge.accepted[0], cycles);
+
+    // noise on every input, scan_en_i and the resets
+    edge_check = 0;
+    models_frozen = 1;
+    noise = 1;
+    repeat (2000) begin
+      @(negedge scan_clk);
+      make_noise();
+    end
+    @(negedge scan_clk);
+    noise = 0;
+    scan_en = 0;
+    assert_resets(1, 1, 1, 1);
+    models_frozen = 0;
+    repeat (4) @(posedge scan_clk);
+
+    // back in func mode the block runs traffic again, with scan_in_i moving
+    set_scan_mode(0);
+    scan_clock = 0;
+    functional_clocks = 1;
+    for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 100;
+    #100.0;
+    release_resets(1, 1, 1, 1);
+    #200.0;
+    check_reset_registers(0, "after scan mode");
+    scan_in_moving = 1;
+    fork
+      while (scan_in_moving) begin
+        #3.3;
+        scan_in = 12'($urandom);
+      end
+    join_none
+    configure(geometry(3, 1, 1, 1, 2));
+    u_chan.delay_max = 20;
+    plan(0, 1);
+    plan(13, 1);
+    wait_done(60000, "after scan mode");
+    check_idle("after scan mode");
+    expect_counters(0, 0, 0, 0, 0, "after scan mode");
+    scan_in_moving = 0;
+  endtask
+
   // main
 
   initial begin
@@ -1424,9 +1661,10 @@ module wsq_tb #(
     void'($value$plusargs("max_errors=%d", max_errors));
     verbose = $test$plusargs("verbose");
     case (test)
-      "reset_fill", "reset_all", "collide": watchdog_us = 250;
+      "reset_fill", "reset_all", "collide", "reset_chan", "geometry": watchdog_us = 250;
       "smoke": watchdog_us = 300;
-      "geometry", "registers": watchdog_us = 180;
+      "registers": watchdog_us = 180;
+      "scan": watchdog_us = 150;
       "workload": watchdog_us = 160;
       default: watchdog_us = 140;
     endcase
@@ -1448,7 +1686,7 @@ module wsq_tb #(
       "smoke": run_smoke();
       "geometry": run_geometry_set();
       "strings4": run_strings4();
-      "backpressure": run_backpressure();
+      "scan": run_scan();
       "failure": run_failure();
       "halts": run_halts();
       "registers": run_registers();

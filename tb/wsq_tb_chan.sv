@@ -38,6 +38,7 @@ module wsq_tb_chan
   int delay_max;
   bit hold_fine;
   int held_die;
+  bit hold_all;
   bit stray_after_reset;
   int burst_after_fine;
   int fail_at [DIES];
@@ -111,6 +112,7 @@ module wsq_tb_chan
     delay_max = 20;
     hold_fine = 0;
     held_die = -1;
+    hold_all = 0;
     stray_after_reset = 0;
     burst_after_fine = 0;
     keep_held = 0;
@@ -307,7 +309,7 @@ module wsq_tb_chan
     int c = d / DIES_PER_CHANNEL;
     status_t entry;
     entry.due = cycle + longint'($urandom_range(delay_max, delay_min));
-    if ((hold_fine && kind == FINE) || d == held_die) entry.due = HELD;
+    if ((hold_fine && kind == FINE) || d == held_die || hold_all) entry.due = HELD;
     entry.word = {2'($urandom), 1'b0, failed, deliv, 4'(group), 3'd0, kind,
                   3'(d % DIES_PER_CHANNEL)};
     entry.die = d;
