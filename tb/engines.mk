@@ -15,7 +15,7 @@ bench-engines:
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_ENGINES_DIR)/obj \
 		--cc --main --exe --prefix Vbench --top-module wsq_tb -o bench --x-initial unique --x-assign unique \
-		-GN_ENGINES=$(BENCH_ENGINES) -Itb -Irtl tb/cells/*.v tb/macros/*.v $(BENCH_FILES) \
+		-GN_ENGINES=$(BENCH_ENGINES) -DBENCH_ENGINES -Itb -Irtl tb/cells/*.v tb/macros/*.v $(BENCH_FILES) \
 		> $(BENCH_ENGINES_DIR)/build.log 2>&1 || (tail -20 $(BENCH_ENGINES_DIR)/build.log; exit 1)
 	$(MAKE) -s -C $(BENCH_ENGINES_DIR)/obj -f Vbench.mk -j $(NUM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 		> $(BENCH_ENGINES_DIR)/compile.log 2>&1 || (tail -20 $(BENCH_ENGINES_DIR)/compile.log; exit 1)
