@@ -208,6 +208,19 @@ def wrapper(pins, design):
     return "\n".join(lines) + "\n"
 
 
+def arc_roles(text):
+    """(role, largest delay) of each arc set in a one-line edge report."""
+    roles = []
+    for part in text.split("|"):
+        values = re.match(r"\s*[\^v] -> [\^v] (-?[\d.]+):(-?[\d.]+)", part)
+        if values and roles:
+            roles[-1][1] = max(roles[-1][1], *map(float, values.groups()))
+        elif " -> " in part and not values:
+            role = re.sub(r"^\s*\S+ -> \S+ ", "", part).strip()
+            roles.append([role.replace("Reg Clk to Q", "clock to output"), float("-inf")])
+    return [(role, delay) for role, delay in roles if delay != float("-inf")]
+
+
 def run_session(result, args, label, script, settings):
     """Runs a Tcl script in a fresh session and returns its log, or None where it could not finish."""
     log_path = os.path.join(args.out, f"readback_{label}.log")
@@ -276,12 +289,12 @@ def read_back(result, args, corner, wrapper_path, signal_count):
         result.fail(f"readback {corner}: the linked model has {instance.group(1)} signal pins, not {signal_count}")
     for arc in ARCS:
         line = re.search(rf"^VIEW arc {re.escape(arc)} (.*)$", text, re.M)
-        delays = [float(value) for value in re.findall(r"(-?\d+\.\d+)", line.group(1))] if line else []
-        if not delays:
+        roles = arc_roles(line.group(1)) if line else []
+        if not roles:
             result.fail(f"readback {corner}: no delay on the arc {arc}")
         else:
-            figures[arc] = max(delays)
-            print(f"  {corner}: arc {arc} {' '.join(f'{value:.1f}' for value in sorted(set(delays), reverse=True))} ps")
+            figures[arc] = max(delay for _, delay in roles)
+            print(f"  {corner}: arc {arc}: {', '.join(f'{role} {delay:.1f}' for role, delay in roles)} ps")
     if len(result.failures) == failures:
         print(f"PASS readback {corner}: {lef.group(3)} macro pins, {instance.group(1)} model pins, "
               f"{len(figures)} arcs with delays")
