@@ -24,7 +24,9 @@ GDS of the same build that ``make signoff`` signs off, and builds no layout of i
    * - File
      - Contents
    * - ``wsq.gds``
-     - routed layout, merged with the kit's standard cells and the SRAM layouts as sign-off reads it
+     - routed layout, merged with the kit's standard cells as sign-off reads it. The kit ships no
+       layout for the two SRAM kinds, so their cells are empty and the chip must merge the SRAM
+       layouts itself.
    * - ``wsq.lef``
      - abstract: outline, signal pins, VDD and VSS straps on M9 as pins, and an obstruction over the
        whole outline on every layer that the block uses (M1 to M9 and the threshold-voltage layers)
@@ -47,7 +49,7 @@ kit's extraction rules hold one process corner, so the three SPEF files carry th
 differ only in the last digits of the coupling values.
 
 ``make views`` fails when a view is missing or empty, and when the views do not read back. The
-check reads the LEF as a macro after the kit's technology LEF, and each Liberty with
+GDS must hold the top cell ``wsq`` alone, with the LEF's outline. The check reads the LEF as a macro after the kit's technology LEF, and each Liberty with
 ``read_liberty``, in a fresh session per corner. It links the model into a top that connects every
 pin, and reports the pin counts and the delay of five arcs. It also times the delivered netlist with
 the delivered SPEF and each mode's SDC in a session that has read nothing else, and fails on any

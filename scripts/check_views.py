@@ -107,6 +107,38 @@ def check_files(result, views, expected):
         print(f"PASS files: {len(expected)} views, none empty")
 
 
+def check_gds(result, path, design, size):
+    failures = len(result.failures)
+    try:
+        import klayout.db as db
+    except ImportError:
+        result.fail("gds: the layout reader is not installed")
+        return
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        result.fail(f"gds: {error}")
+        return
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [design]:
+        result.fail(f"gds: top cells {tops}, not {design} alone")
+        return
+    box = layout.top_cell().bbox()
+    outline = (round(box.width() * layout.dbu, 3), round(box.height() * layout.dbu, 3))
+    if outline != size:
+        result.fail(f"gds: outline {outline[0]} x {outline[1]}, not the LEF's {size[0]} x {size[1]}")
+    cells = [cell for cell in layout.each_cell() if cell.name != design and not cell.name.startswith("VIA_")]
+    empty = sorted(cell.name for cell in cells if cell.is_empty())
+    drawn = len(cells) - len(empty)
+    if drawn == 0:
+        result.fail("gds: no cell has a layout")
+    # the kit ships no layout for its fakeram macros, so they stay empty as in sign-off's reading
+    if len(result.failures) == failures:
+        print(f"PASS gds: top {design}, outline {outline[0]} x {outline[1]}, {drawn} cells drawn, "
+              f"empty: {' '.join(empty) or 'none'}")
+
+
 def check_lef(result, lef, sections, pin_layers, layers_used):
     (width, height), pins, obstructions = lef
     listed = [name for _, names in sections for name in names]
@@ -150,6 +182,8 @@ def check_lef(result, lef, sections, pin_layers, layers_used):
         straps = [shape for shape in pins[supply][2] if shape[4] - shape[2] > 0.9 * height]
         if not straps:
             result.fail(f"lef: {supply} has no strap across the block")
+    if not layers_used:
+        result.fail("lef: no layer in use was read from the routed DEF")
     missing = sorted(layers_used - obstructions)
     if missing:
         result.fail(f"lef: no obstruction on {', '.join(missing)}, which the layout uses")
@@ -219,6 +253,17 @@ def arc_roles(text):
             role = re.sub(r"^\s*\S+ -> \S+ ", "", part).strip()
             roles.append([role.replace("Reg Clk to Q", "clock to output"), float("-inf")])
     return [(role, delay) for role, delay in roles if delay != float("-inf")]
+
+
+def name_sets(roles):
+    """Tells the late and early set of a role that the model gives twice."""
+    named = []
+    for role, delay in roles:
+        twins = sorted((value for other, value in roles if other == role), reverse=True)
+        if len(twins) == 2:
+            role = f"{role} {'late' if delay == twins[0] else 'early'}"
+        named.append((role, delay))
+    return named
 
 
 def run_session(result, args, label, script, settings):
@@ -294,7 +339,7 @@ def read_back(result, args, corner, wrapper_path, signal_count):
             result.fail(f"readback {corner}: no delay on the arc {arc}")
         else:
             figures[arc] = max(delay for _, delay in roles)
-            print(f"  {corner}: arc {arc}: {', '.join(f'{role} {delay:.1f}' for role, delay in roles)} ps")
+            print(f"  {corner}: arc {arc}: {', '.join(f'{role} {delay:.1f}' for role, delay in name_sets(roles))} ps")
     if len(result.failures) == failures:
         print(f"PASS readback {corner}: {lef.group(3)} macro pins, {instance.group(1)} model pins, "
               f"{len(figures)} arcs with delays")
@@ -330,6 +375,9 @@ def main():
         lef = None
     if lef:
         check_lef(result, lef, sections, read_settings(args.settings), used_layers(args.def_file))
+        gds_path = os.path.join(args.views, f"{args.design}.gds")
+        if os.path.isfile(gds_path):
+            check_gds(result, gds_path, args.design, lef[0])
     ports = [name for _, names in sections for name in names]
     for mode in args.modes:
         path = os.path.join(args.views, f"{args.design}_{mode}.sdc")
