@@ -48,15 +48,20 @@ leak into another's model. The session reads the functional constraints without
 kit's extraction rules hold one process corner, so the three SPEF files carry the same wires and
 differ only in the last digits of the coupling values.
 
-``make views`` fails when a view is missing or empty, and when the views do not read back. The
-GDS must hold the top cell ``wsq`` alone, with the LEF's outline. The check reads the LEF as a macro after the kit's technology LEF, and each Liberty with
-``read_liberty``, in a fresh session per corner. It links the model into a top that connects every
-pin, and reports the pin counts and the delay of five arcs. It also times the delivered netlist with
-the delivered SPEF and each mode's SDC in a session that has read nothing else, and fails on any
-error or on a constraint that names a missing object. A model whose arcs are not slower at SS than at
-TT, and at TT than at FF, fails as well. ``make views-selftest`` runs the same check on a copy of the
-views in which ``wsq_tt.lib`` is cut off after 200,000 bytes, and passes only if the check fails.
-On the views of views_dev it failed with a syntax error at line 5740 of the cut file, and then::
+``make views`` fails when a view is missing or empty, and when the views do not read back. The GDS
+must hold the top cell ``wsq`` alone, with the LEF's outline. In the LEF every signal pin must lie on
+its edge and layer, in the order of the pin-order file, VDD and VSS must be on M9, and every layer
+that the routed layout uses must be obstructed. Each model must time every fill port on fab_clk and
+every channel and status port on chan_clk. The SDC files must read no other file and hold no
+unresolved value. The check then reads the LEF as a macro after the kit's technology LEF, and each
+Liberty with ``read_liberty``, in a fresh session per corner. It links the model into a top that
+connects every pin, and reports the pin counts and the delay of five arcs. It also times the
+delivered netlist with the delivered SPEF and each mode's SDC in a session that has read nothing
+else, and fails on any error or on a constraint that names a missing object. A model whose arcs are
+not slower at SS than at TT, and at TT than at FF, fails as well. ``make views-selftest`` runs the
+same check on a copy of the views in which ``wsq_tt.lib`` is cut off after 200,000 bytes, and passes
+only if the check fails. On the views of views_dev the check stopped at a syntax error at line 5740
+of the cut file, and then reported::
 
     FAIL readback tt: the Liberty cell was not read
     FAIL readback tt: the model was not linked

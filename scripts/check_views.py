@@ -219,6 +219,50 @@ def check_sdc(result, path, ports):
         print(f"PASS sdc {os.path.basename(path)}: stands alone, {delays} port delays as numbers")
 
 
+def related_clocks(path):
+    """{port: set of related pins} from the timing groups of a Liberty file, by pin or bus."""
+    with open(path) as handle:
+        text = handle.read()
+    related = {}
+    stack = []
+    for token in re.finditer(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{|\}|related_pin\s*:\s*"([^"]+)"', text):
+        if token.group(1):
+            stack.append((token.group(1), token.group(2)))
+        elif token.group(3):
+            owner = next((name for kind, name in reversed(stack) if kind in ("pin", "bus")), None)
+            if owner:
+                related.setdefault(re.sub(r"\[\d+\]$", "", owner), set()).add(token.group(3))
+        elif stack:
+            stack.pop()
+    return related
+
+
+def check_port_clocks(result, path, ports):
+    failures = len(result.failures)
+    try:
+        related = related_clocks(path)
+    except OSError as error:
+        result.fail(f"lib {os.path.basename(path)}: {error}")
+        return
+    groups = {"fill_": "fab_clk", "chan_": "chan_clk", "stat_": "chan_clk"}
+    bases = {re.sub(r"\[\d+\]$", "", port) for port in ports} - set(CLOCK_PORTS)
+    for port in sorted(bases):
+        if any(port.startswith(prefix) for prefix in groups) and port not in related:
+            result.fail(f"lib {os.path.basename(path)}: {port} has no arc")
+    counted = 0
+    for port, clocks in sorted(related.items()):
+        for prefix, clock in groups.items():
+            if port.startswith(prefix) and port != "chan_clk":
+                counted += 1
+                if clocks != {clock}:
+                    result.fail(f"lib {os.path.basename(path)}: {port} is timed on {', '.join(sorted(clocks))}, not {clock}")
+    if counted == 0:
+        result.fail(f"lib {os.path.basename(path)}: no fill, channel or status port has an arc")
+    elif len(result.failures) == failures:
+        print(f"PASS lib {os.path.basename(path)}: {counted} fill, channel and status ports, fill on fab_clk and "
+              f"channel and status on chan_clk")
+
+
 def wrapper(pins, design):
     """A top that instantiates the block with every signal pin on a port of its own."""
     buses = {}
@@ -379,6 +423,10 @@ def main():
         if os.path.isfile(gds_path):
             check_gds(result, gds_path, args.design, lef[0])
     ports = [name for _, names in sections for name in names]
+    for corner in args.corners:
+        path = os.path.join(args.views, f"{args.design}_{corner}.lib")
+        if os.path.isfile(path):
+            check_port_clocks(result, path, ports)
     for mode in args.modes:
         path = os.path.join(args.views, f"{args.design}_{mode}.sdc")
         if os.path.isfile(path):
