@@ -11,12 +11,15 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 # build folder with its inputs one level below. The reference holds x where the RTL leaves a value
 # open (a constant x, an index past the end of an array), hence golden_x: dont_care.
 EQUIV_CLOCKS := core_clk, fab_clk, chan_clk, reg_clk, scan_clk
+
+# the reference takes the engine count that synthesis took from the environment
+REF_ENGINES = $(if $(N_ENGINES),-G N_ENGINES=$(N_ENGINES))
 equiv: $(NETLIST)
 	@mkdir -p $(LOG)
 	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
 	cp $(NETLIST) $(BUILD)/equiv/in/net.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
-	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --threads $(NUM_THREADS) \
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --threads $(NUM_THREADS) $(REF_ENGINES) \
 		--findings $(BUILD)/equiv/in/findings.txt -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(LOG)/equiv_ref.log 2>&1
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 		"verilog_design1_top: $(DESIGN_NAME)" "verilog_design2_top: $(DESIGN_NAME)" \
@@ -42,7 +45,7 @@ equiv-final: $(BUILD)/final/$(DESIGN_NAME).v
 	rm -rf $(BUILD)/equiv_final && mkdir -p $(BUILD)/equiv_final/in
 	python3 scripts/drop_ports.py scan_out_o < $< > $(BUILD)/equiv_final/in/net.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equiv_final/in/stages
-	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --threads $(NUM_THREADS) --remove-port scan_out_o \
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --threads $(NUM_THREADS) $(REF_ENGINES) --remove-port scan_out_o \
 		--findings $(BUILD)/equiv_final/in/findings.txt -o $(BUILD)/equiv_final/in/ref.v $(RTL_FILES) > $(LOG)/equiv_final_ref.log 2>&1
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 		"verilog_design1_top: $(DESIGN_NAME)" "verilog_design2_top: $(DESIGN_NAME)" \
