@@ -122,10 +122,11 @@ models also give as minimum and maximum clock tree paths. The models carry the b
 exceeds the input paths. The models describe the functional mode only. The scan ports have no arcs
 in them, because scan_mode_i and scan_en_i are held at 0.
 
-The register port inputs and the resets are bounded inside the block by a maximum delay to their
-synchronizers, not by a clock. The models show these bounds as setup checks against core_clk (and,
-for the resets, against the clock of each domain that they reach). The chip must time these
-inputs as asynchronous, with the same bound of 900.9 ps that the block's constraints give.
+The register port inputs and the resets are bounded inside the block by a maximum delay of 900.9 ps,
+not by a clock, because the register handshake and the reset synchronizers make them asynchronous.
+The models show these bounds as setup checks against core_clk (and, for the resets, against the clock
+of each domain that they reach). The chip must time these inputs as asynchronous, with the same
+bound.
 
 
 Clocks
