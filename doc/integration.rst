@@ -60,12 +60,15 @@ delivered netlist with the delivered SPEF and each mode's SDC in a session that 
 else, and fails on any error or on a constraint that names a missing object. A model whose arcs are
 not slower at SS than at TT, and at TT than at FF, fails as well. ``make views-selftest`` runs the
 same check on a copy of the views in which ``wsq_tt.lib`` is cut off after 200,000 bytes, and passes
-only if the check fails. On the views of views_dev the check stopped at a syntax error at line 5740
-of the cut file, and then reported::
+only if the check fails. On the views of views_dev it reported 25 failures, all on that file, among
+them::
 
+    FAIL lib wsq_tt.lib: chan_data_o has no arc
     FAIL readback tt: the Liberty cell was not read
     FAIL readback tt: the model was not linked
-    FAIL readback tt: no delay on the arc fab_clk fill_ready_o
+    FAIL readback tt: no delay on the arc reg_clk reg_ack_o
+
+The timer itself stopped reading the cut file with a syntax error at its line 5740.
 
 
 Instantiating the block
