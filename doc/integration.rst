@@ -410,12 +410,18 @@ and are listed in ``reports/scan_chains.txt`` of the build folder.
 
 A shift runs as follows:
 
-1. Hold the four resets high, as the shift simulation of the final netlist does.
+1. Stop the functional clocks and scan_clk. The root muxes have no glitch guard, so scan_mode_i may
+   change only while both inputs of each mux are still.
 2. Set scan_mode_i high, so that every root mux selects scan_clk and the SRAM chip enables are held
    low. Scan never writes or reads the page buffer.
 3. Set scan_en_i high, so that every scan flop takes its scan input and every clock gate stays open.
-4. Apply one bit to each scan_in_i and pulse scan_clk for each bit. A bit appears at scan_out_o
+4. Hold the four resets high, as the shift simulation of the final netlist does. A reset held low
+   does not disturb a flop that shifts, but it resets its domain at the first scan_clk edge with
+   scan_en_i low.
+5. Apply one bit to each scan_in_i and pulse scan_clk for each bit. A bit appears at scan_out_o
    after as many pulses as its chain has flops, since scan_out_o follows the last flop of the chain.
+
+To leave scan mode, stop scan_clk before scan_mode_i goes low, and start the functional clocks after.
 
 scan_out_o is driven by an AND gate with scan_mode_i on each chain's end, so it is low whenever
 scan_mode_i is low, whatever the chain holds. Capture with scan_mode_i high and scan_en_i low is not
