@@ -1057,7 +1057,7 @@ module wsq_tb #(
     u_chan.stray_after_reset = 1;
     u_chan.delay_min = 10;
     u_chan.delay_max = 30;
-    foreach (dies[i]) plan(dies[i], 1);
+    plan_at_reset(dies);
     foreach (points[i]) begin
       int point;
       point = points[i];
@@ -1106,6 +1106,37 @@ module wsq_tb #(
     expect_counters(0, 0, 0, -1, 0, "channel resets");
   endtask
 
+  // The groups of the dies are filled while rst_chan_n is held, so that their passes start together
+  // in the second core cycle after the core sees the channel out of reset. A second reset is raised
+  // in exactly that cycle and meets every engine before its first link read.
+  task automatic plan_at_reset(input int dies [8]);
+    int filled [DIES];
+    int started [DIES];
+    realtime start;
+    assert_resets(0, 0, 1, 0);
+    foreach (dies[i]) filled[dies[i]] = u_bridge.accepted[dies[i]] + pages_per_group(config_now);
+    foreach (dies[i]) plan(dies[i], 1);
+    foreach (dies[i]) `UNTIL(u_bridge.accepted[dies[i]] >= filled[dies[i]])
+    #200;
+    @(posedge core_clk);
+    #0.2;
+    release_resets(0, 0, 1, 0);
+    repeat (3) @(posedge core_clk);
+    #0.2;
+    foreach (dies[i]) started[dies[i]] = u_chan.deliveries[dies[i]];
+    assert_resets(0, 0, 1, 0);
+    #40.0;
+    release_resets(0, 0, 1, 0);
+    start = $realtime;
+    foreach (dies[i]) begin
+      while (u_chan.deliveries[dies[i]] == started[dies[i]] && $realtime - start < 20000.0) #20.0;
+      if (u_chan.deliveries[dies[i]] == started[dies[i]]) begin
+        fail($sformatf("die %0d sent nothing after a channel reset in the first cycle of its pass",
+                       dies[i]));
+      end
+    end
+  endtask
+
   // A second channel reset 5 ns after the first ends meets every outstanding pass again in its
   // first cycles, before the channel side can return a credit. No word of the issued pass has then
   // been granted, so the pass must keep the delivery number toggled by the first reset. The
@@ -1115,7 +1146,7 @@ module wsq_tb #(
     u_chan.stray_after_reset = 0;
     u_chan.delay_max = 10;
     u_chan.hold_all = 1;
-    foreach (dies[i]) plan(dies[i], 1);
+    plan_at_reset(dies);
     foreach (dies[i]) `UNTIL(u_chan.pending_of(dies[i]) > 0)
     foreach (dies[i]) number[dies[i]] = !u_chan.delivery[dies[i]];
     u_chan.hold_all = 0;
