@@ -56,8 +56,8 @@ every channel and status port on chan_clk. The SDC files must read no other file
 unresolved value. The check then reads the LEF as a macro after the kit's technology LEF, and each
 Liberty with ``read_liberty``, in a fresh session per corner. It links the model into a top that
 connects every pin, and reports the pin counts and the delay of five arcs. It also times the
-delivered netlist with the delivered SPEF and each mode's SDC in a session that has read nothing
-else, and fails on any error or on a constraint that names a missing object. A model whose arcs are
+delivered netlist with the delivered SPEF and each mode's SDC at SS and at FF, each in a session that
+has read nothing else, and fails on any error or on a constraint that names a missing object. A model whose arcs are
 not slower at SS than at TT, and at TT than at FF, fails as well. ``make views-selftest`` runs the
 same check on a copy of the views in which ``wsq_tt.lib`` is cut off after 200,000 bytes, and passes
 only if the check fails. On the views of views_dev it reported 25 failures, all on that file, among

@@ -20,13 +20,15 @@ read_sdc $::env(SDC_FILE_[string toupper $mode])
 set sdc_file $views/${name}_$mode.sdc
 write_sdc -digits 4 $sdc_file
 
-# The writer names one library of each corner in a lib-cell pattern. The library part is widened,
-# so that the file serves a session that has read any one corner, and the copies are dropped.
+# The writer names the slow library of the port driver and one library of each corner in a lib-cell
+# pattern. The driver loses its library and the patterns are widened, so that the file serves a
+# session that has read any one corner, and the copies are dropped.
 set handle [open $sdc_file]
 set lines {}
 set seen [dict create]
 foreach line [split [string trimright [read $handle] \n] \n] {
   regsub -all {\{asap7sc7p5t_\w+?_(SS|TT|FF)_nldm_\d+/} $line "\{*/" line
+  regsub {^(set_driving_cell) -library \S+} $line {\1} line
   if {[string match {*get_lib_cells*} $line]} {
     if {[dict exists $seen $line]} {
       continue

@@ -336,20 +336,23 @@ def run_session(result, args, label, script, settings):
     return text
 
 
-def read_back_sdc(result, args, mode):
+def read_back_sdc(result, args, mode, corner):
     failures = len(result.failures)
-    text = run_session(result, args, mode, SDC_SCRIPT, {
-        "VIEW_LIBS": " ".join(args.libs), "VIEW_NETLIST": os.path.join(args.views, f"{args.design}.v"),
-        "VIEW_SPEF": os.path.join(args.views, f"{args.design}_ss.spef"),
+    label = f"{mode} {corner}"
+    # the SRAM views are typical-only and serve every corner
+    libs = [re.sub(r"_SS_", f"_{corner.upper()}_", lib) for lib in args.libs]
+    text = run_session(result, args, f"{mode}_{corner}", SDC_SCRIPT, {
+        "VIEW_LIBS": " ".join(libs), "VIEW_NETLIST": os.path.join(args.views, f"{args.design}.v"),
+        "VIEW_SPEF": os.path.join(args.views, f"{args.design}_{corner}.spef"),
         "VIEW_SDC": os.path.join(args.views, f"{args.design}_{mode}.sdc")})
     if text is None:
         return
     figures = re.search(r"^VIEW sdc clocks (\d+) setup (-?[\d.]+) hold (-?[\d.]+)$", text, re.M)
     if not figures:
-        result.fail(f"readback {mode}: no slack was reported")
+        result.fail(f"readback {label}: no slack was reported")
     elif len(result.failures) == failures:
-        print(f"PASS readback {mode}: the constraints time the netlist alone with {figures.group(1)} of 5 clocks, "
-              f"slow corner setup slack {figures.group(2)} ps, hold slack {figures.group(3)} ps")
+        print(f"PASS readback {label}: the constraints time the netlist alone with {figures.group(1)} of "
+              f"{len(CLOCK_PORTS)} clocks, setup slack {figures.group(2)} ps, hold slack {figures.group(3)} ps")
 
 
 def read_back(result, args, corner, wrapper_path, signal_count):
@@ -446,8 +449,10 @@ def main():
                     result.fail(f"readback: arc {arc} is {figures[faster][arc]} at {faster}, "
                                 f"not below {figures[slower][arc]} at {slower}")
 
+    # the slow and the fast corner, each with its own cells, so that no lib-cell name ties a file to one
     for mode in args.modes:
-        read_back_sdc(result, args, mode)
+        for corner in (args.corners[0], args.corners[-1]):
+            read_back_sdc(result, args, mode, corner)
 
     if result.failures:
         print(f"views: {len(result.failures)} failures")
