@@ -25,7 +25,8 @@ Testbench
 =========
 
 The testbench instantiates the design once, as ``dut``, at the periods of the specification. It does not
-override parameters or reach inside the design. It models the bridge and four channel controllers:
+reach inside the design, and it passes its engine count to the design only when the build defines
+BENCH_ENGINES, as the reduced engine-count build does. It models the bridge and four channel controllers:
 
 * The bridge model presents pages in each die's program order, obeys fill_admit_o, and offers up to one
   beat per fab_clk cycle.
@@ -85,7 +86,8 @@ routed netlists from random start states, and on mutants.
        pages of dies 24 to 31, early and stray status words, and rst_reg_n during an access
      - in the repository
    * - reset_chan
-     - rst_chan_n at chosen beats of a delivery and at the status handover, with and without
+     - rst_chan_n held while the first groups fill and raised again in the first cycle of the
+       passes, then rst_chan_n at chosen beats of a delivery and at the status handover, with and without
        back-pressure, then swept one core cycle at a time over 14 cycles so that it meets a grant in
        every cycle of the credit cadence. A failed answer held over two channel resets is given while
        the new delivery with the same delivery number waits in the channel FIFO, and must be dropped.
@@ -120,9 +122,9 @@ mode: after the resets are released, fill_ready_o and stat_ready_o stay low. Wit
 the same release brings both up within 20 scan_clk cycles, fill_admit_o is all ones, and register
 reads and writes complete, so every tree runs from scan_clk. Until the noise below, every output
 must move only at a rising edge of scan_clk, which catches a tree that runs on the inverted clock. In
-scan mode the bridge model then fills
-a group of die 0 and its coarse pass is granted until a word reaches a channel port, and for 2,000
-scan_clk cycles every input, scan_en_i and the four resets take random values. Throughout, an
+scan mode the bridge model then fills a group of die 0 and its coarse pass is granted until a word
+reaches a channel port, and for 2,000 scan_clk cycles every input, scan_en_i and the four resets
+take random values. Throughout, an
 assertion in ``wsq_page_bank`` checks at every clock edge that the chip enable pin of each bank SRAM
 is low while scan_mode_i is high (message ``enabled an SRAM in scan mode``). The run then returns to
 func mode and sends two dies through their passes with scan_in_i moving. In every run the testbench
@@ -132,8 +134,9 @@ covered only by the argument that both SRAM wrappers gate the chip enable alike.
 
 The controller model keeps the rules of the interface document. It withdraws an answer that it holds
 for a die when the first word of a new delivery of that die arrives, and the held-answer cases check
-the block under that behaviour. Because the bench does not reach inside the design, a read that meets a
-fill write at one SRAM edge is seen as a wrong or repeated word at the channel port.
+the block under that behaviour. The testbench itself does not reach inside the design, so apart from
+the assertions below, a read that meets a fill write at one SRAM edge is seen as a wrong or repeated
+word at the channel port.
 
 Each counterexample of the protocol models is a directed case of one of these runs.
 
@@ -218,6 +221,7 @@ The target was seen to fail once, while the checks were not yet compiled into th
 ``double_grant fails run workload without 'pass select granted more than one engine in a cycle'``.
 Every assertion passes in every run of the sign-off bench check.
 
+
 Throughput
 ==========
 
@@ -254,6 +258,77 @@ all wait for group 2 at once, while the bridge model sends one page of each die 
 complete before 24 spaced pages have arrived. A run that printed the count every 1,000 core cycles
 showed no word leaving the block for about 7,000 core cycles. The settling time of 30,000 core cycles
 gave 6,746 words, which is 4.45 core cycles per word.
+
+
+Coverage and mutants
+====================
+
+The coverage and mutant checks of the sign-off command were run on the RTL and testbench of this
+document, with the runs listed above. Lines reached 98.1% (931 of 949) and branches 97.4% (333 of
+342). Of the mutants, 27 of 30 in the general draw and 19 of 20 in the control draw were caught,
+against bars of 85% and 70%. The twelve runs took 26.5 s together in the bench check.
+
+Two survivors of earlier runs are now caught by new cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 30 20
+
+   * - #
+     - Change, as the mutant check lists it
+     - Case
+     - Caught by
+   * - 21
+     - ``wsq_clk_mux`` line 16: scan_clk inverted at pin B1 of the fab root mux
+     - every output moves only at a rising edge of scan_clk in scan mode
+     - scan
+   * - 96
+     - ``wsq_die_engine`` line 310: ``state_q == ARM`` stuck at 0 in the logic of sent_q of engine
+       16
+     - a second channel reset before a credit returns, for every die
+     - reset_chan
+
+Four mutants survive. None changes what the ports show from a reset on, for the reasons below. The
+sign-off command's own proof did not decide any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - #
+     - Change, as the mutant check lists it
+     - Reason
+   * - 11
+     - ``wsq_rst_sync`` line 11: core_clk inverted at the clock pin of the first stage of
+       ``u_rst_reg_core``
+     - The first stage samples on the falling edge, so the core's view of rst_reg_n is released
+       one core cycle earlier when the port rises in the high phase of core_clk, and in the same
+       cycle otherwise. That is the behaviour of the unchanged design for a port released up to
+       one cycle earlier, which an asynchronous reset allows. Only the settling time of the first
+       stage is shorter, and simulation does not model it.
+   * - 13
+     - ``wsq_clk_gate`` line 8: core_clk inverted at the clock pin of the gate of word 0 of the
+       channel 3 FIFO
+     - The gate latches its enable in the high phase and clocks the word at the falling edge, so
+       the word takes the same data and enable half a cycle earlier. The channel side reads the
+       word only behind the write pointer, which still moves at the next rising edge, and the core
+       writes a word only after the synchronized read pointer has freed it. Only the timing of the
+       half-cycle path differs.
+   * - 22
+     - ``wsq_scan_out`` line 9: scan_mode_i stuck at 1 at the gate of scan_out_o[10]
+     - The RTL ties the gate's chain input low, so the output is 0 whatever the other input is.
+       After stitching the mutant would drive scan_out_o in func. The testbench's check of
+       scan_out_o covers that only in the gate-level runs of the final netlist, which were not run
+       for this document.
+   * - 95
+     - ``wsq_die_engine`` line 320: the next value of link_wait_q of engine 23 stuck at 0
+     - link_wait_q is read only in the restart state together with a low chan_rst. It is 1 only in
+       the cycle after a link acknowledge, which needs the sending state. An engine leaves the
+       sending state for the restart state only because chan_rst rose during that cycle, and the
+       reset synchronizer then holds chan_rst for at least the following cycle, so link_wait_q is
+       0 again before chan_rst can be low. The register never changes the state, the delivery
+       number or the pointers.
+
 
 Unit tests
 ==========
