@@ -7,9 +7,9 @@ dies on each, 24 dies in all, and programs TLC or QLC pages in three passes: coa
 The fabric bridge writes each page once into a 192 KiB page buffer. The block sends the page to its
 die once for every pass and keeps it until the die reports the fine pass done.
 
-The block is implemented flat, as one level named ``wsq``. Its estimated 85,000 instances fit one
-level, and the pass-select loop and the bank buses would cross any partition boundary within one core
-cycle.
+The block is implemented flat, as one level named ``wsq``. Its size (see `Engine count and size`_)
+fits one level, and the pass-select loop and the bank buses would cross any partition boundary within
+one core cycle.
 
 
 Operation
@@ -170,6 +170,37 @@ read a slot's descriptor before it returns the slot, because a freed slot can be
 descriptor written in the next cycle.
 
 
+Engines with two dies
+---------------------
+
+An engine that serves two dies keeps, for each die, the program order, the group ring, the pass
+being sent or awaited, the delivery number and the halt state. The pass order, the window, halt,
+resume, flush and status matching therefore apply to each die as they do to a die with an engine of
+its own. The two dies share the engine's word pointer and its request register in pass select, so
+the engine sends one pass at a time.
+
+A die asks for the pointer when its next pass is ready, or when a pass must be issued again after a
+resume or a channel reset. The pointer is free when neither die is sending, the channel is not in
+reset and no link read of the engine is outstanding. A free pointer goes to the die that asks. When
+both dies ask in the same cycle, it goes to the die whose turn it is, and the turn passes to the other
+die. After rst_core_n the turn is with the lower die. A die that takes the pointer from a ready state
+fixes its pass and group in that cycle.
+
+A die's next pass needs the status of its previous pass, and that status follows the last word of
+the pass. A die that is ready while its partner sends therefore takes the pointer as soon as the
+partner's last word is granted, ahead of any later pass of the partner. A die waits for at most one
+pass of its partner, that is ppg x 128 granted words. Both dies of an engine are on one channel, so a
+channel reset restarts the passes of both, and they are issued again one after the other.
+
+The request register, and with it the age in pass select, belongs to the engine. A pass's age counts
+from the cycle in which its first word is loaded, not from the cycle in which its die became ready,
+so a pass that waited for its partner enters pass select as the youngest of its channel. Between
+engines the oldest legal request is granted as before. The two dies of an engine never have requests
+in pass select at the same time. The passes that a waiting pass lets go first are still at most one
+of each other die of its channel, one of them the partner's, so the bound on the wait given under
+`Pass select`_ holds for two dies on an engine as well.
+
+
 Release and failure
 -------------------
 
@@ -220,9 +251,12 @@ Units and pipeline
    * - ``wsq_desc_table``
      - core_clk
      - two 64 x 28 SRAMs written together, one read by issue and one by release
-   * - ``wsq_die_engine`` (N_ENGINES)
+   * - ``wsq_die_engine`` (2 x N_ENGINES - 24)
      - core_clk
-     - program order of its dies, slot links of each resident group, current page and word pointer
+     - program order of its die, slot links of each resident group, current page and word pointer
+   * - ``wsq_die_pair`` (24 - N_ENGINES)
+     - core_clk
+     - program order and slot links of each of its two dies, one current page and word pointer
    * - ``wsq_pass_select``
      - core_clk
      - request, age, credit and claim registers, age-matrix arbiter, registered grant
@@ -247,10 +281,12 @@ SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers ``wsq_
 standard cells that the wrappers name are LVT cells of the kit (suffix ``_ASAP7_75t_L``).
 
 The module parameter N_ENGINES sets the number of die engines, from 12 to 24 with a default of 24.
-Die d (0 to 23) is on channel d / 6, as die d mod 6 of that channel. With 24 engines engine e serves
-die e. Below 24 engines, engines 0 to 23 - N_ENGINES each serve two dies of one channel. The value is
-chosen after the first synthesis to come nearest 85,000 placed instances, and every unit exists at full
-size at every value.
+Die d (0 to 23) is on channel d / 6, as die d mod 6 of that channel. Engine e serves dies 2e and
+2e + 1 when e is below 24 - N_ENGINES, and die e + 24 - N_ENGINES alone otherwise. With 24 engines
+engine e serves die e, and with 12 every engine serves two dies. Both dies of an engine are on one
+channel. Every unit other than the engines and the request and age registers of pass select exists
+at full size at every value. The released block is built with 24 engines, which comes nearest the
+85,000 instances of the first estimate (see `Engine count and size`_).
 
 The fill path takes one beat per fab_clk cycle at most. ``wsq_fill_xfer`` flips a toggle bit with every
 new beat on the fab side, and the core side takes a beat when the toggle differs from the last one it
@@ -503,6 +539,46 @@ logic strip under the row is about 86 um high. With the 2.16 um margin the die i
 (148,330 um2). These numbers are now fixed. The floorplan takes them as given, later syntheses no
 longer move the block's edges, and the floorplan check fails when the placed core or die differs from
 them.
+
+The engines that serve two dies were added to the RTL after freeze, because the size requirement
+accepts 12 to 24 die engines, each serving one or two dies. With 24 engines the synthesized netlist
+is the same as before that change and is proved equal to it, so the outline and the cell area at
+freeze stand.
+
+Engine count and size
+---------------------
+
+The size requirement estimated about 85,000 instances with 24 engines and 57,000 with 12. The
+synthesis and the flow through detailed routing of commit aad61ea, run at both ends with the same
+scripts, give fewer cells and a smaller step between the two ends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 20 34
+
+   * - N_ENGINES
+     - Cells after synthesis
+     - Registers
+     - Cell area after synthesis
+     - Routed standard cells (fill, decap and taps aside)
+   * - 24
+     - 51,691
+     - 15,897
+     - 7,260 um2
+     - 68,323
+   * - 12
+     - 48,871
+     - 14,979
+     - 6,810 um2
+     - 64,843
+
+The channel FIFOs, slot allocation, page banks and reload do not depend on N_ENGINES, and every die
+keeps its own program order and group ring on either kind of engine. Going from 24 to 12 engines
+removes twelve word pointers (324 registers) and shrinks the request and age registers of pass select
+from 1,071 to 489. The planned size is therefore about 52,000 cells after synthesis and 68,000 routed
+standard cells with 24 engines, and about 49,000 and 65,000 with 12. No logic is added or removed to
+reach the first estimates. Both ends meet the throughput target in the testbench's workload run
+(2.775 core cycles per word at 12 and at 24 engines).
 
 SRAM row
 --------
