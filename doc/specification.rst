@@ -766,6 +766,156 @@ correctly at a lower rate.
 The best rate assumes that the admitted dies are spread over the channels and that every busy channel
 always has a pass ready.
 
+Static IR drop
+--------------
+
+The grid is sized for the static drop at the workload's power, with every SRAM drawing its Liberty
+power plus the stated 3.5 mW (2048 x 39) or 0.5 mW (64 x 28). The limit is 3% of 0.7 V, 21 mV per
+rail. The grid is designed for 2.5%, 17.5 mV, because the SRAM powers are estimates. Currents are
+taken at 0.7 V from the sign-off power run of the workload in run record ir_02, and are estimates
+for the same reason.
+
+.. list-table:: Load currents
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Power
+     - Current
+     - Density
+   * - whole block
+     - 178.3 mW
+     - 255 mA
+     -
+   * - 2048 x 39 SRAM, each
+     - 6.63 mW
+     - 9.5 mA
+     - 2.8 uA/um2
+   * - 64 x 28 SRAM, each
+     - 3.61 mW
+     - 5.2 mA
+     - 59 uA/um2
+   * - standard cells
+     - 11.9 mW
+     - 17.0 mA
+     -
+   * - hottest 21.6 um square of the strip
+     - 0.76 mW
+     - 1.08 mA
+     - 2.3 uA/um2
+
+The Liberty view of the 64 x 28 SRAM gives it about the same internal power as the 2048 x 39, so
+each descriptor SRAM draws 5.2 mA into 88 um2, twenty times the density of a bank SRAM. Most of the
+standard-cell power lies in the 240 um of the strip around pass select, the engines, the descriptor
+table and reload.
+
+The resistances are the kit's: 0.46, 0.38 and 0.40 ohm per square on M5, M6 and M7, 1.27 and 0.83
+on the M1 and M2 rails, and 17.2, 11.8, 8.2 and 6.3 ohm per cut for V1 to V3, V4 and V5, V6 and V7,
+and V8. The kit gives M8 and M9 no resistance, and the drop analysis takes 0.4 ohm per square for
+both. The 17.5 mV are shared as follows:
+
+.. list-table:: Drop budget per rail
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - Share
+   * - M1 and M2 rails, M2 to M5 via stacks
+     - 1 mV
+   * - M5, M6 and M7 straps and their vias
+     - 6 mV
+   * - M8 and M9 mesh from the bumps to the M7 straps
+     - 8 mV
+   * - reserve
+     - 2.5 mV
+
+Straps and rails
+~~~~~~~~~~~~~~~~
+
+A strap of width w and sheet resistance rho, one for each net every p, collects the current density
+J of a band p wide and is fed by the layer above at crossings L apart. Its largest drop is
+J p L^2 rho / (8 w). The table takes J = 2.5 uA/um2, the hottest square rounded up:
+
+.. list-table:: Straps over the logic strip
+   :header-rows: 1
+   :widths: 16 14 14 16 24 16
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Fed every
+     - Current per crossing
+     - Drop
+   * - M1 and M2 rails
+     - 0.018 um
+     - 0.54 um
+     - 10.8 um (M5)
+     - 15 uA through 20 ohm
+     - 0.55 + 0.3 mV
+   * - M5
+     - 0.12 um
+     - 10.8 um
+     - 10.8 um (M6)
+     - 0.29 mA through 5.9 ohm
+     - 1.5 + 1.7 mV
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - 21.6 um (M7)
+     - 0.58 mA through 0.3 ohm
+     - 2.1 + 0.2 mV
+   * - M7
+     - 0.544 um
+     - 21.6 um
+     - 5.4 um (M8)
+     - 0.29 mA through 0.06 ohm
+     - 0.1 mV
+
+The second figure of a row is the via array into the layer above. The rail row counts M1 and M2
+together (28 ohm/um) and the three cut levels up to M5, and the two long V5 cuts of an M5 to M6
+crossing are counted as two plain cuts. The straps take 5.6 mV and the rails 0.85 mV, within their
+shares, so the strap widths and pitches over the strip stay as they are. Halving
+the M6 share would need M7 straps every 10.8 um, which doubles the M7 tracks that the grid takes.
+
+Mesh
+~~~~
+
+The bumps of each net stand 43.2 um apart in both directions and lie on the M9 straps, so the M9
+pitch is fixed at 10.8 um for each net. M8 carries no signals. With M8 straps every 10.8 um per net,
+a bump could lie 8.1 um along its M9 strap from the nearest M8 strap of its net. That stretch is
+2 ohm, and in the trial grid of ir_01 a bump next to the descriptor SRAMs sent 4 mA up 7.3 um of it
+(about 7 mV, run record ir_02). M8 straps are therefore every 5.4 um per net, placed so that each net's strap passes 1.35 um from every bump row, which cuts the
+stretch to 0.34 ohm. The 1.1 um gap between neighbouring M8 straps keeps the 1 um spacing of wide
+M8.
+
+Per net the mesh is then a sheet of 0.4 x 5.4 / 1.6 = 1.35 ohm/sq along x and 2.7 ohm/sq along y,
+about 1.9 ohm/sq in effect. A bump that feeds its 43.2 um square of the SRAM row (5.2 mA) loses about
+1.9 / (2 pi) x (ln(24.4 / 1.35) - 0.5) = 0.73 ohm to the far corner, 3.8 mV. Near the descriptor
+SRAMs about 14 mA is shared by four bumps, and each SRAM draws its 5.2 mA from about 22 um away,
+which adds about 3 mV at each SRAM. With 1.4 mV in the M9 stretch, the mesh takes about 5 mV in
+the SRAM row and 7.5 mV at the descriptor SRAMs, within its share.
+
+Descriptor SRAMs
+~~~~~~~~~~~~~~~~
+
+A core M7 strap of one net crosses each 14.6 x 6 um descriptor SRAM, and the other net would reach
+it only through the rails. Each descriptor SRAM therefore has its own M5, M6 and M7 straps of both
+nets, 2.7 um apart for each net (M5 0.12 um, M6 0.288 um, M7 0.544 um), which join its M4 pins to
+the M8 straps that cross it. With M8 straps every 5.4 um per net, at least one of each net crosses
+every 6 um high macro. The 5.2 mA then passes ten M5 to M6 crossings and forty M4 to M5 crossings,
+at most 4 mV together with each long V5 cut counted as one plain cut.
+
+Routing cost
+~~~~~~~~~~~~
+
+A strap blocks every track whose wire would come within the layer's spacing of it. Over the logic
+strip the grid takes 3.6% of the M5 tracks, 7.2% of M6 and 5.7% of M7, counted over the final
+layout. The descriptor straps add about 0.1% to M6 and M7. M8 carries no signals, so its denser
+straps cost no routing.
+
+The sign-off drop analysis of the layout in run record ir_02 reads 1.64% on each rail (11.5 mV),
+worst at a descriptor SRAM, against the 7.5 + 4 mV estimated above.
+
 
 Limits
 ======

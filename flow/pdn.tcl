@@ -35,8 +35,18 @@ dict with ::macro_strap(M5) {
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
+# The descriptor SRAMs are 14.6 by 6 um, so the core's M7 straps cross each of them with one net
+# only, and its M6 straps once or not at all. Their own grid reaches the M8 mesh on M5 to M7.
 define_pdn_grid -name descriptors -macro -cells $::desc_master -voltage_domains CORE -halo {0 0 0 0}
+foreach layer {M5 M6 M7} {
+  dict with ::macro_strap($layer) {
+    add_pdn_stripe -grid descriptors -layer $layer -width $width -pitch $pitch -offset $offset -spacing [expr {$pitch / 2 - $width}]
+  }
+}
 add_pdn_connect -grid descriptors -layers {M4 M5}
+add_pdn_connect -grid descriptors -layers {M5 M6}
+add_pdn_connect -grid descriptors -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid descriptors -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

@@ -34,9 +34,13 @@ set ::rail_width 0.018
 set ::strap(M5) {width 0.12 pitch 10.8 offset 2.7}
 set ::strap(M6) {width 0.288 pitch 10.8 offset 2.7}
 set ::strap(M7) {width 0.544 pitch 21.6 offset 5.4}
-set ::strap(M8) {width 1.6 pitch 10.8 offset 2.7}
+# M8 straps of each net pass 1.35 um from every bump row, so that a bump's current reaches M8
+# within 1.35 um instead of running up to 8 um along its M9 strap.
+set ::strap(M8) {width 1.6 pitch 5.4 offset 4.05}
 set ::strap(M9) {width 1.6 pitch 10.8 offset 2.7}
 set ::macro_strap(M5) {width 0.12 pitch 2.7 offset 0.675}
+set ::macro_strap(M6) {width 0.288 pitch 2.7 offset 0.675}
+set ::macro_strap(M7) {width 0.544 pitch 2.7 offset 0.675}
 
 # repair limits
 set ::max_transition 270
