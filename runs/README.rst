@@ -68,3 +68,5 @@ Records
 - ``route_01.rst``: the routed layout, its sign-off runs and the CI time.
 - ``scan.rst``: the scan stitching and the shift simulation.
 - ``signoff.rst``: the first whole sign-off run and the own checks on the same layout.
+- ``engines.rst``: engine counts from 12 to 24, the unchanged 24-engine netlist, and the bench,
+  proofs and routed size at 12 engines.
