@@ -182,9 +182,9 @@ the engine sends one pass at a time.
 A die asks for the pointer when its next pass is ready, or when a pass must be issued again after a
 resume or a channel reset. The pointer is free when neither die is sending, the channel is not in
 reset and no link read of the engine is outstanding. A free pointer goes to the die that asks. When
-both dies ask in the same cycle, it goes to the die whose turn it is, and the turn passes to the other
-die. After rst_core_n the turn is with the lower die. A die that takes the pointer from a ready state
-fixes its pass and group in that cycle.
+both dies ask in the same cycle, it goes to the die that did not take it last, or to the lower die if
+neither has taken it since rst_core_n. A die that takes the pointer from a ready state fixes its pass
+and group in that cycle.
 
 A die's next pass needs the status of its previous pass, and that status follows the last word of
 the pass. A die that is ready while its partner sends therefore takes the pointer as soon as the
