@@ -70,3 +70,6 @@ Records
 - ``signoff.rst``: the first whole sign-off run and the own checks on the same layout.
 - ``engines.rst``: engine counts from 12 to 24, the unchanged 24-engine netlist, and the bench,
   proofs and routed size at 12 engines.
+- ``ir_02.rst``: the supply grid sized from the workload's current, with the static drop, routing
+  cost and slack against the old grid.
+- ``chains_se.rst``: the chain check's scan-enable trace through inverter pairs.
