@@ -223,7 +223,8 @@ def take_pointer(want, turn):
     """Die of a two-die engine that takes the free word pointer, and the turn after it.
 
     `want` tells, per die, whether the die has a pass ready or one to be issued again. When both
-    want the pointer, the die that `turn` names takes it, and the turn passes to the other die.
+    want the pointer, the die that `turn` names takes it. After any take the turn names the other
+    die, so a tie goes to the die that did not take the pointer last.
     """
     if want[0] and (not want[1] or turn == 0):
         return 0, 1
