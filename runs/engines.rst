@@ -41,7 +41,8 @@ With N_ENGINES=12 in the environment, synthesis and, since e6ff9d3, the referenc
 both take 12 engines. In the 12-engine build of the Size section below, the synthesized netlist and
 the final netlist were both proved equal to the RTL at 12 engines (``make equiv`` and ``make
 equiv-final``, verdict EQUIVALENT, exit 0). The 12-engine netlist against the 24-engine RTL gave
-NOT-EQUIVALENT (exit 1), as it must.
+NOT-EQUIVALENT (exit 1), as it must. The four-state reset simulation (``make check-reset-xsim`` with
+RESET_NETLISTS naming the two 12-engine netlists) passed on both. Its RTL run elaborates 24 engines.
 
 Bench
 -----
@@ -101,7 +102,10 @@ Not checked
 -----------
 
 Sign-off runs only at 24 engines, so the coverage, mutant and gate-level checks never elaborate
-``wsq_die_pair``. Its checks are the bench at 12, the control unit tests and the equivalence proofs
+``wsq_die_pair``. On the export of 27df021 they still pass at 24 with the new file in the design's
+list (coverage 3 of 3 and mutants 2 of 2 items, with no mutant drawn in ``wsq_die_pair``), and the
+control survivor 95 in ``wsq_die_engine`` (reset of ``link_wait_q``) is the same as before the
+change. Its checks are the bench at 12, the control unit tests and the equivalence proofs
 at 12. The 12-engine layout was routed but not taken through sign-off, and the layout at 12 is not a
 deliverable. The bound on a pass's wait with every die busy is derived in the specification for one
 die per engine and argued there for two. The bench's check of that bound passed at 12.
