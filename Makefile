@@ -66,7 +66,7 @@ all: place
 # synthesis
 synth: $(NETLIST)
 $(BUILD)/synth.sum: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) tools/synth.tcl -- $(LIB_FILES) $(SYNTH_DONT_USE_CELLS)
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) tools/synth.tcl -- $(LIB_FILES) $(SYNTH_DONT_USE_CELLS) N_ENGINES=$(N_ENGINES)
 $(NETLIST): $(BUILD)/synth.sum
 	@mkdir -p $(LOG)
 	$(SYNTH_CMD) $(BUILD)/synth $(SDC_FILE) $(RTL_FILES) > $(LOG)/1_synth.log 2>&1 || (tail -20 $(LOG)/1_synth.log; exit 1)
