@@ -52,16 +52,21 @@ The two pending rows are removed with this change. Power was 178.3 mW, of which 
 SRAMs' Liberty power and their stated additions. The worst bank SRAM now reads 6.6 mV on VDD
 against 13.7 mV before, and the logic strip away from the descriptor SRAMs 1.6 to 7.7 mV on either rail.
 
-The baseline is the same commit built with the grid as it was (build/flow/ir/base). Its drop was
-not measured, so the drop columns of the first row come from the whole sign-off run of bb5b6ca and
-those of the trial from its own sign-off run.
+The baseline is the same commit built with the grid as it was (build/flow/ir/base), measured with
+``--only power,ir`` (build/signoff/ir_4, 178.3 mW)::
+
+    fail drop/VDD: 7.3826 % (at most 3), 51.7 mV at u_desc.u_release_sram.u_macro (299.946, 45.696)
+    fail drop/VSS: 8.0863 % (at most 3), 56.6 mV at u_desc.u_release_sram.u_macro (299.946, 45.312)
+
+The first row of the table is the whole sign-off run of bb5b6ca, and the trial's drop comes from its
+own sign-off run.
 
 ==================================  ========  ========  ==============================  ========  ============  ============
 Grid                                VDD drop  VSS drop  Worst instance                  Overflow  WNS (flow)    WNS (SS)
 ==================================  ========  ========  ==============================  ========  ============  ============
 as it was (bb5b6ca, sign-off run)   7.49%     8.19%     u_desc.u_release_sram.u_macro   0         +26.8 ps      +5.0 ps
 trial of ir_01 (7a0d829)            2.82%     2.56%     u_desc.u_release_sram.u_macro   0         +44.8 ps      +61.8 ps
-as it was (aad61ea)                 not run   not run                                   0         +24.1 ps      +31.6 ps
+as it was (aad61ea)                 7.38%     8.09%     u_desc.u_release_sram.u_macro   0         +24.1 ps      +31.6 ps
 designed here (aad61ea)             1.64%     1.64%     u_desc.u_issue_sram.u_macro     0         +28.2 ps      +12.4 ps
 ==================================  ========  ========  ==============================  ========  ============  ============
 
