@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Clock skew, insertion delay and clock-path slew of every functional tree, by mode and corner.
 
-Exits 1 on a miss and on anything that could not be measured.
+Skew and insertion bind the functional trees in the functional mode. In shift mode scan_clk is the
+only clock, and its figures are reported without a verdict. Exits 1 on a miss and on anything that
+could not be measured.
 """
 import argparse
 import os
@@ -16,6 +18,7 @@ INSERTION_LIMIT_PS = 380.0
 SRAM_EARLY_PS = (20.0, 40.0)
 FILL_MATCH_PS = 20.0
 CORNERS = ("SS", "TT", "FF")
+BOUND_MODE = "func"
 TREES = ("core_clk u_clk_mux_core.u_mux fab_clk u_clk_mux_fab.u_mux "
          "chan_clk u_clk_mux_chan.u_mux reg_clk u_clk_mux_reg.u_mux")
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_clocks.tcl")
@@ -99,9 +102,11 @@ def check_session(result, mode, corner, session, domains, limits, rows):
     for text in session["missing"] + session["bad"]:
         result.fail(f"{label}: {text}")
 
-    # skew and insertion per tree
-    for domain in domains:
-        sinks = session["sinks"].get(domain, [])
+    # skew and insertion per tree, and of scan_clk over all trees in shift mode
+    groups = [(domain, session["sinks"].get(domain, [])) for domain in domains]
+    if mode != BOUND_MODE:
+        groups.append(("scan_clk", [sink for _, sinks in groups for sink in sinks]))
+    for domain, sinks in groups:
         if not sinks:
             result.fail(f"{label} {domain}: no clock sinks reached")
             continue
@@ -110,8 +115,12 @@ def check_session(result, mode, corner, session, domains, limits, rows):
         insertion = max(arrivals)
         macros = sum(1 for sink in sinks if sink[0] == "macro")
         ok = skew <= SKEW_LIMIT_PS and insertion <= INSERTION_LIMIT_PS
-        rows.append((mode, corner, domain, len(sinks), macros, min(arrivals), insertion, skew, "pass" if ok else "FAIL"))
-        if not ok:
+        if mode != BOUND_MODE:
+            verdict = "reported"
+        else:
+            verdict = "pass" if ok else "FAIL"
+        rows.append((mode, corner, domain, len(sinks), macros, min(arrivals), insertion, skew, verdict))
+        if verdict == "FAIL":
             result.fail(f"{label} {domain}: skew {skew:.1f} ps, insertion {insertion:.1f} ps "
                         f"(limits {SKEW_LIMIT_PS:.0f} and {INSERTION_LIMIT_PS:.0f})")
 
@@ -131,17 +140,19 @@ def check_session(result, mode, corner, session, domains, limits, rows):
                 result.fail(f"{label} {domain}: slew {slew:.1f} ps at {name}")
 
 
-def sram_offsets(session):
+def sram_leads(session):
+    """Lead of each SRAM clock pin over the mean arrival at its launching registers, with the spread."""
     arrival = {}
     for sinks in session["sinks"].values():
         for kind, name, value, _ in sinks:
             if kind == "macro":
                 arrival[name.rsplit("/", 1)[0]] = value
-    offsets = {}
+    leads = {}
     for macro, launches in session["launch"].items():
         if macro in arrival and launches:
-            offsets[macro] = (min(launches) - arrival[macro], max(launches) - arrival[macro])
-    return arrival, offsets
+            mean = sum(launches) / len(launches)
+            leads[macro] = (mean - arrival[macro], min(launches) - arrival[macro], max(launches) - arrival[macro])
+    return arrival, leads
 
 
 def fill_match(session, prefix):
@@ -195,6 +206,7 @@ def main():
 
     rows = []
     figures = []
+    details = []
     for (mode, sdc_file, corner), (_, _, status, out_file, log_file) in zip(jobs, sessions):
         if status != 0 or not os.path.isfile(out_file):
             result.fail(f"{mode} {corner}: the timing session ended with status {status}, see {log_file}")
@@ -209,18 +221,22 @@ def main():
             print(f"slew {mode} {corner}: skipped, {sdc_file} sets no clock-path transition limit")
         check_session(result, mode, corner, session, domains, limits, rows)
 
-        arrival, offsets = sram_offsets(session)
+        arrival, leads = sram_leads(session)
         if not arrival:
             result.fail(f"{mode} {corner}: no SRAM clock pin reached")
-        elif len(offsets) < len(arrival):
-            result.fail(f"{mode} {corner}: {len(arrival) - len(offsets)} SRAMs have no launching register")
+        elif len(leads) < len(arrival):
+            result.fail(f"{mode} {corner}: {len(arrival) - len(leads)} SRAMs have no launching register")
         else:
             low, high = SRAM_EARLY_PS
-            outside = sum(1 for early, late in offsets.values() if early < low or late > high)
-            earliest = min(early for early, _ in offsets.values())
-            latest = max(late for _, late in offsets.values())
-            figures.append(f"sram {mode} {corner}: {len(offsets)} SRAM clock pins lead their launching registers by "
-                           f"{earliest:.1f} to {latest:.1f} ps, {outside} outside {low:.0f} to {high:.0f} ps")
+            means = [lead[0] for lead in leads.values()]
+            outside = sum(1 for lead in means if lead < low or lead > high)
+            figures.append(f"sram {mode} {corner}: {len(leads)} SRAM clock pins lead the mean of their launching "
+                           f"registers by {min(means):.1f} to {max(means):.1f} ps, {outside} outside the aim of "
+                           f"{low:.0f} to {high:.0f} ps; single registers {min(lead[1] for lead in leads.values()):.1f} "
+                           f"to {max(lead[2] for lead in leads.values()):.1f} ps")
+            for macro in sorted(leads):
+                mean, early, late = leads[macro]
+                details.append(f"sram {mode} {corner} {macro}: lead {mean:.1f} ps, single registers {early:.1f} to {late:.1f} ps")
         match = fill_match(session, args.fill_prefix)
         if match is None:
             result.fail(f"{mode} {corner}: no fab and core registers under {args.fill_prefix}")
@@ -238,6 +254,9 @@ def main():
         print(f"{mode:6} {corner:6} {domain:9} {sinks:6d} {macros:5d} {earliest:9.1f} {insertion:9.1f} {skew:7.1f}  {verdict}")
     print()
     for line in figures:
+        print(line)
+    print()
+    for line in details:
         print(line)
     print()
     print(f"clocks: {len(result.failures)} failures")

@@ -70,7 +70,7 @@ selftest-clocks: NUM_THREADS = $(shell expr $(CHECK_THREADS) / 2)
 selftest-clocks:
 	@$(call expect_failure,$@,python3 scripts/check_clocks.py --db $(CASES)/clock_tree.def \
 		--mode func=$(CASES)/clock_tree_func.sdc --mode shift=$(CASES)/clock_tree_shift.sdc --libs $(LIB_FILES) \
-		--tool "$(LAYOUT_CMD)" --out $(CHECKS_BUILD)/selftest/clocks --jobs 2,core_clk: skew)
+		--tool "$(LAYOUT_CMD)" --out $(CHECKS_BUILD)/selftest/clocks --jobs 2,FAIL func SS core_clk: skew)
 
 selftest-reset-xsim:
 	@$(call expect_failure,$@,RESET_XSIM_DESIGN=$(CASES)/wsq_unreset.sv \
