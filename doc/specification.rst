@@ -435,12 +435,48 @@ not from every strap end.
 Clock structure
 ===============
 
-The core tree is built with a trunk along the strip. The SRAM clock pins hang on the register tree, on
-leaves in the strip just below each pin channel. The leaves are chosen so that the SRAM clocks arrive
-20 to 40 ps before the bank registers that launch the SRAM inputs, at SS, TT and FF alike. The SRAMs'
-50 ps hold time, derated by 10%, is then met mostly by clock-to-output delay instead of delay cells,
-and the read data gains the same time for setup. The skew target applies over all core sinks, SRAMs
-included.
+The core tree has a trunk along the middle of the strip. A binary tree of buffers runs from the root
+mux to eight taps, each of which serves one column of the strip with an eighth of the root's loads.
+The clock gates, leaf buffers and SRAM clock leaves are built below the taps, and the gated branches
+are balanced against the ungated ones. Few registers sit at the east end of the strip, so the SRAM
+leaves there may be fed by a branch from the last tap.
+
+The SRAM clock pins hang on the register tree, on leaves in the strip just below each pin channel.
+The leaves are chosen so that each SRAM clock arrives about 20 to 40 ps before the registers that
+launch its inputs, at SS in the functional mode. This lead is an aim, not a limit. It shrinks at TT
+and FF, because it is mostly cell delay. Setup and hold at every SRAM pin at every corner and the
+skew limit below are binding, and where the skew limit leaves less room the lead is made smaller.
+The SRAMs' 50 ps hold time, derated by 10%, is met mostly by clock-to-output delay instead of delay
+cells, and the read data gains the same time for setup.
+
+The registers that launch an SRAM's inputs are the start points of the functional-mode paths that
+end at its address, data, chip-enable and write-enable pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - SRAM
+     - Launching registers
+   * - bank b, lane m
+     - ``enable_q``, ``write_q`` and ``addr_q`` of bank b, and bits 39m to 39m + 38 of ``code_q`` of
+       bank b, which are clocked through the bank's write gate
+   * - descriptor SRAM read by issue
+     - the descriptor write registers of ``wsq_slot_alloc``, and the state, link request and slot
+       pointer registers of every die engine
+   * - descriptor SRAM read by release
+     - the descriptor write registers of ``wsq_slot_alloc``, and the state and walk registers of
+       ``wsq_release``
+
+The lead of an SRAM is the mean clock arrival at its launching registers less the clock arrival at
+its own clock pin. The flow chooses the leaves by this lead, and the clock check reports it.
+
+The skew and insertion-delay limits under `Targets`_ apply to each of the four functional clocks
+(core_clk, fab_clk, chan_clk and reg_clk) in the functional mode, at SS, TT and FF. Skew is taken
+over every sink of the domain, so the core_clk figure includes the 26 SRAM clock pins. In
+shift mode scan_clk is the only clock and is not a functional domain. Its skew and insertion delay
+are reported at every corner but are not limited, and shift timing is judged by setup and hold in
+that mode.
 
 The fab tree is small and sits at the fill interface. It is built to the core tree's latency at the
 ``wsq_fill_xfer`` registers within 20 ps, because paths run both ways there and an unmatched pair
