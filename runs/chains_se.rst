@@ -5,8 +5,8 @@ Cause
 -----
 
 The CI run of the flow with the trial descriptor grid of ir_01 failed the chain check on 942 chain
-flops whose SE did not trace to scan_en_i. The same grid was built again on commit 7a0d829 in
-build/flow/ir, and the check failed there too, this time on nearly every chain flop::
+flops whose SE did not trace to scan_en_i. The same grid was built again on commit 7a0d829
+(build/flow/ir/trial), and the check failed there too, this time on nearly every chain flop::
 
     FAIL chains.scan_enable: 6 of 15745 chain flops take SE from scan_en_i, missing at ['u_fill_if.skid_data_q[1]$_DFF_P_', ...]
     8 passed, 1 failed
@@ -21,10 +21,8 @@ Every one of the 15,745 chain flops reaches scan_en_i in the same way, through b
 number of inverters, so the flow did not rewire scan enable. The two inverters carry ``SOURCE
 TIMING`` in the DEF. They first appear in the clock-tree stage, where setup repair rebuffers the
 design (3,607 buffers removed and 3,504 inserted), and the scan enable tree is one of the nets it
-rebuilt. The stage databases of this build were overwritten by a later build in the same folder, so
-the stage was read from a build of the same sources in another folder whose final DEF is the same to
-the byte. The last CI build before the trial grid has no inverter on the tree, and a build
-of the grid of ir_02 has none either. Whether inverters appear depends on the placement that timing
+rebuilt. The last CI build before the trial grid has no inverter on the tree, and a build of the
+grid of ir_02 has none either. Whether inverters appear depends on the placement that timing
 repair starts from.
 
 The check followed buffers only and stopped at the first inverter, so it reported a correct tree
@@ -56,6 +54,9 @@ trial grid of ir_01 on 7a0d829 (inverters)     FAIL, 6 of 15,745 flops     PASS,
 grid of ir_02 on aad61ea (no inverters)        PASS, 15,745 of 15,745      PASS, 15,745 of 15,745
 =============================================  ==========================  ==========================
 
-The other eight items of the check pass on both layouts. The shift simulation of the chains
-(``make scan-sim``) was not run on the trial layout, whose stitching report was overwritten with the
-rest of its build.
+The other eight items of the check pass on both layouts. The shift simulation of the final netlist
+(``make scan-sim``) on the trial layout confirms that the tree with inverter pairs enables shifting::
+
+    SCAN 12 chains, 0 failed, 2690 cycles
+    PASS scan shift: 12 of 12 chains deliver the pattern after their length (exit 0)
+    PASS scan shift case cut_hop.case: chains [5] failed, [5] expected (exit 1)
