@@ -91,7 +91,10 @@ buffer ahead of sram_clk_tap_7 that the baseline's tree does not have::
     0.2596 ^ g_bank[0].u_bank.g_lane[7].u_sram.u_macro/clk (fakeram7_2048x39)
 
 The grid changes the global placement. Of about 60,000 cells, only 4,226 stand at the same place
-after global placement in both builds, so the clock trees and repairs differ from there on.
+after global placement in both builds, so the clock trees and repairs differ from there on. A build
+of the M8 change alone, on a layer that no signal uses, kept only 4,225 cells in place as well
+(build/flow/ir/m8), so any change of the grid draws a new placement, and a slack difference of this
+size between two such builds says little about the grid itself.
 
 Routing capacity
 ----------------
