@@ -266,7 +266,10 @@ Coverage and mutants
 The coverage and mutant checks of the sign-off command were run on the RTL and testbench of this
 document, with the runs listed above. Lines reached 98.1% (931 of 949) and branches 97.4% (333 of
 342). Of the mutants, 27 of 30 in the general draw and 19 of 20 in the control draw were caught,
-against bars of 85% and 70%. The twelve runs took 26.5 s together in the bench check.
+against bars of 85% and 70%. The twelve runs took 26.5 s together in the bench check. The
+gate-level check of the sign-off command then passed all twelve runs, the scan run included, on the
+synthesized and final netlists that stood in the build folder, from three random starts and from all
+ones. Those netlists were built from the RTL before the assertions and may lag it by other changes.
 
 Two survivors of earlier runs are now caught by new cases.
 
@@ -318,8 +321,7 @@ sign-off command's own proof did not decide any of them.
      - ``wsq_scan_out`` line 9: scan_mode_i stuck at 1 at the gate of scan_out_o[10]
      - The RTL ties the gate's chain input low, so the output is 0 whatever the other input is.
        After stitching the mutant would drive scan_out_o in func. The testbench's check of
-       scan_out_o covers that only in the gate-level runs of the final netlist, which were not run
-       for this document.
+       scan_out_o covers that only in the gate-level runs of the final netlist.
    * - 95
      - ``wsq_die_engine`` line 320: the next value of link_wait_q of engine 23 stuck at 0
      - link_wait_q is read only in the restart state together with a low chan_rst. It is 1 only in
