@@ -46,11 +46,11 @@ set core_side [mean_arrival [get_pins -of_objects [get_cells {u_fill_xfer.core_*
 set fab_side [mean_arrival [get_pins -of_objects [get_cells {u_fill_xfer.fab_*}] -filter "is_clock == 1 && direction == input"]]
 puts $report [format "fill_xfer core side %6.1f ps  fab side %6.1f ps  difference %5.1f ps" $core_side $fab_side [expr {$core_side - $fab_side}]]
 
-# SRAM clock lead over the registers that drive their inputs
+# SRAM clock lead over the mean of the registers that launch their inputs
 foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
   set launch {}
   foreach pin [get_fanin -to [get_pins -of_objects $sram -filter "direction == input && is_clock == 0"] -startpoints_only] {
-    if {![catch {get_property $pin is_clock} clock] && $clock} {
+    if {[get_property $pin is_register_clock]} {
       lappend launch $pin
     }
   }

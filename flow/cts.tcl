@@ -103,10 +103,127 @@ foreach {centre members} $feet {
 detailed_placement -max_displacement $::max_displacement
 set_cts_config -leaf_gates [get_cells [lmap tap $taps {[lindex $tap 0] getName}]]
 
+# core trunk
+# A row of taps runs along the middle of the strip, one for each column with an equal share of the
+# root's loads, fed from the root mux by a binary trunk whose nodes sit between their children.
+set macro_floor [$core_box yMax]
+foreach inst $srams {
+  if {[[$inst getMaster] getName] eq $::bank_master} {
+    set macro_floor [expr {min($macro_floor, [[$inst getBBox] yMin])}]
+  }
+}
+set trunk_y [expr {([$core_box yMin] + $macro_floor - round($::macro_halo * $dbu)) / 2}]
+set trunk_y [expr {$trunk_y - $trunk_y % round($::row_height * $dbu)}]
+set core_root [[[$block findInst u_clk_mux_core.u_mux] findITerm Y] getNet]
+
+set sinks {}
+foreach pin [$core_root getITerms] {
+  if {[$pin isInputSignal]} {
+    lappend sinks [list [lindex [$pin getAvgXY] 1] $pin]
+  }
+}
+set sinks [lsort -real -index 0 $sinks]
+set column_size [expr {int(ceil(double([llength $sinks]) / $::trunk_taps))}]
+set tap_nets {}
+set level {}
+for {set column 0} {$column < $::trunk_taps} {incr column} {
+  set members [lrange $sinks [expr {$column * $column_size}] [expr {($column + 1) * $column_size - 1}]]
+  set name core_trunk_tap_$column
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_tap_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  set total 0
+  foreach entry $members {
+    set pin [lindex $entry 1]
+    $pin disconnect
+    $pin connect $net
+    incr total [lindex $entry 0]
+  }
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$total / [llength $members]}] $trunk_y
+  $buffer setPlacementStatus PLACED
+  lappend tap_nets ${name}_out
+  lappend level $buffer
+}
+
+# trunk levels, pairing neighbours until one node is left
+set depth 0
+while {[llength $level] > 1} {
+  set upper {}
+  for {set index 0} {$index < [llength $level]} {incr index 2} {
+    set children [lrange $level $index [expr {$index + 1}]]
+    set name core_trunk_${depth}_[llength $upper]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    set total 0
+    foreach child $children {
+      [$child findITerm A] connect $net
+      incr total [lindex [$child getLocation] 0]
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$total / [llength $children]}] $trunk_y
+    $buffer setPlacementStatus PLACED
+    lappend upper $buffer
+  }
+  set level $upper
+  incr depth
+}
+[[lindex $level 0] findITerm A] connect $core_root
+
+detailed_placement -max_displacement $::max_displacement
+
 # trees
+# The tree builder first runs on the tap nets and the nets of the gates on them alone, which leaves
+# the gated branches unbalanced. A second run over every clock keeps the trunk and rebalances the
+# core tree below it. Without the first run the second buffered the trunk again and left more skew.
+set core_nets $tap_nets
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[[$inst findITerm CLK] getNet] getName] in $tap_nets} {
+    lappend core_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -max_skew $::cts_max_skew -max_slew $::cts_max_slew -buf_list $::cts_buffers \
+  -clk_nets [get_nets $core_nets]
+set_cts_config -skip_nets [get_nets [$core_root getName]]
 clock_tree_synthesis -max_skew $::cts_max_skew -max_slew $::cts_max_slew -buf_list $::cts_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# east branch
+# Few registers sit at the east end of the strip, so no early tree net runs below the last pin
+# channels. The SRAM taps beyond the reach of the last column's tap get a branch of their own, built
+# after the tree because the tree builder balanced a branch built before it like a register.
+set last_tap [$block findInst core_trunk_tap_[expr {$::trunk_taps - 1}]]
+set east {}
+foreach tap $taps {
+  set buffer [lindex $tap 0]
+  if {[lindex [$buffer getLocation] 0] > [lindex [$last_tap getLocation] 0] + round($::sram_tap_reach * $dbu)} {
+    lappend east $buffer
+  }
+}
+if {[llength $east]} {
+  set source [[$last_tap findITerm Y] getNet]
+  lassign [$last_tap getLocation] start_x start_y
+  set end_x [expr {round([tcl::mathop::+ {*}[lmap buffer $east {lindex [$buffer getLocation] 0}]] / double([llength $east]))}]
+  set end_y [expr {[lindex [[lindex $east 0] getLocation] 1] - round(2 * $::row_height * $dbu)}]
+  for {set stage 1} {$stage <= $::east_branch_stages} {incr stage} {
+    set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] core_trunk_east_$stage]
+    set branch_net [odb::dbNet_create $block core_trunk_east_${stage}_out]
+    [$branch findITerm A] connect $source
+    [$branch findITerm Y] connect $branch_net
+    set share [expr {double($stage) / $::east_branch_stages}]
+    $branch setLocation [expr {round($start_x + $share * ($end_x - $start_x))}] [expr {round($start_y + $share * ($end_y - $start_y))}]
+    $branch setPlacementStatus PLACED
+    $branch setDoNotTouch 1
+    set source $branch_net
+  }
+  foreach buffer $east {
+    set pin [$buffer findITerm A]
+    $pin disconnect
+    $pin connect $branch_net
+  }
+  detailed_placement -max_displacement $::max_displacement
+  estimate_parasitics -placement
+}
 
 # one scan_clk buffer for the core and fab muxes
 set core_mux [$block findInst u_clk_mux_core.u_mux]
@@ -151,6 +268,21 @@ foreach delay $delays {
 
 # SRAM leads
 tune_sram_taps {estimate_parasitics -placement}
+
+# branch stages that no SRAM tap was given to
+for {set stage $::east_branch_stages} {$stage >= 1} {incr stage -1} {
+  set branch [$block findInst core_trunk_east_$stage]
+  if {$branch eq "NULL"} {
+    continue
+  }
+  set branch_net [[$branch findITerm Y] getNet]
+  if {[llength [$branch_net getITerms]] > 1} {
+    break
+  }
+  $branch setDoNotTouch 0
+  odb::dbInst_destroy $branch
+  odb::dbNet_destroy $branch_net
+}
 detailed_placement -max_displacement $::max_displacement
 estimate_parasitics -placement
 

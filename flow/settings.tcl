@@ -66,6 +66,10 @@ set ::path_checks {
 set ::cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ::cts_max_skew 40
 set ::cts_max_slew 45
+set ::trunk_taps 8
+set ::trunk_buffer BUFx24_ASAP7_75t_L
+set ::trunk_tap_buffer BUFx24_ASAP7_75t_L
+set ::east_branch_stages 1
 set ::scan_root_buffer BUFx6f_ASAP7_75t_L
 set ::fab_delay_buffer BUFx6f_ASAP7_75t_L
 set ::fab_delay_limit 12
@@ -75,6 +79,7 @@ set ::sram_tap_reach 40
 set ::sram_tap_tries 8
 set ::sram_pin_reach 5
 set ::sram_lead 30
+set ::sram_skew_budget 45
 set ::sram_tap_slew 55
 set ::sram_feed_delay 20
 set ::sram_feed_delay_per_um 0.25

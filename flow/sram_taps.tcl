@@ -1,6 +1,6 @@
 # SRAM clock taps
 # Each tap buffer drives the clock pin of one SRAM. It is fed from the ungated core tree
-# net that puts those pins the chosen lead ahead of the registers that drive their inputs. A net
+# net that puts those pins the chosen lead ahead of the registers that launch their inputs. A net
 # further than the reach away feeds it through a feed buffer beside the net's nearest pin.
 
 proc pin_arrival {pin} {
@@ -17,6 +17,17 @@ proc mean_arrival {pins} {
 
 proc clock_pins {cells} {
   return [get_pins -quiet -of_objects $cells -filter "is_clock == 1 && direction == input"]
+}
+
+# clock pins of the registers that launch an SRAM's address, data, enable and write-enable inputs
+proc launching_registers {sram_cells} {
+  set launch {}
+  foreach pin [get_fanin -to [get_pins -of_objects $sram_cells -filter "direction == input && is_clock == 0"] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      lappend launch $pin
+    }
+  }
+  return $launch
 }
 
 proc driver_of {net} {
@@ -76,6 +87,17 @@ proc tune_sram_taps {parasitics} {
   set drivers [ungated_tree_buffers]
   puts "sram taps: [llength $drivers] ungated core tree buffers"
 
+  # No SRAM clock may come more than the budget before the latest register, because the skew limit
+  # binds where the lead is only an aim.
+  set latest 0.0
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      set latest [expr {max($latest, [pin_arrival $pin])}]
+    }
+  }
+  set floor [expr {$latest - $::sram_skew_budget}]
+  puts [format "sram taps: latest core register at %.1f ps, SRAM clocks kept after %.1f ps" $latest $floor]
+
   foreach buffer [$block getInsts] {
     if {![regexp {^sram_clk_tap_\d+$} [$buffer getName]]} {
       continue
@@ -88,13 +110,7 @@ proc tune_sram_taps {parasitics} {
       }
     }
     set sram_cells [get_cells $members]
-    set launch {}
-    foreach pin [get_fanin -to [get_pins -of_objects $sram_cells -filter "direction == input && is_clock == 0"] -startpoints_only] {
-      if {![catch {get_property $pin is_clock} clock] && $clock} {
-        lappend launch $pin
-      }
-    }
-    set launch_arrival [mean_arrival $launch]
+    set launch_arrival [mean_arrival [launching_registers $sram_cells]]
 
     # a feed buffer of this tap, made now if none stands yet
     $buffer setDoNotTouch 0
@@ -149,7 +165,8 @@ proc tune_sram_taps {parasitics} {
           {*}$parasitics
           set lead [expr {$launch_arrival - [mean_arrival [clock_pins $sram_cells]]}]
           set slew [tcl::mathfunc::max {*}[lmap pin [clock_pins $sram_cells] {get_property $pin slew_max_rise}]]
-          set error [expr {abs($lead - $::sram_lead) + ($slew > $::sram_tap_slew ? 1000 + $slew : 0)}]
+          set early [expr {max(0.0, $floor - [tcl::mathfunc::min {*}[lmap pin [clock_pins $sram_cells] {pin_arrival $pin}]])}]
+          set error [expr {abs($lead - $::sram_lead) + 10 * $early + ($slew > $::sram_tap_slew ? 1000 + $slew : 0)}]
           if {$error < $best_error} {
             set best_error $error
             set best [list $net $fed $near_x $near_y $feed_size $size $lead $slew]
@@ -175,6 +192,12 @@ proc tune_sram_taps {parasitics} {
     }
     $buffer swapMaster [$db findMaster $size]
     $buffer setDoNotTouch 1
+    # Feed and tap nets are kept from repair, because a repair buffer there delayed a bank's clock
+    # well past its chosen lead and failed setup on its read data.
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    if {$fed} {
+      $feed_net setDoNotTouch 1
+    }
     puts [format "sram lead: %s %s on %s%s, %.1f ps, slew %.1f ps" $name $size [$net getName] \
       [expr {$fed ? " by a feed" : ""}] $lead $slew]
   }
