@@ -64,6 +64,9 @@ Records
 - ``place_02.rst``: the bank registers moved under their banks, and the SRAM read path that this
   broke and the wire-length cap that mended it.
 - ``cts_01.rst``: the clock trees, the SRAM clock taps and their leads, and the fab match.
+- ``cts_02.rst``: the core trunk, the SRAM leads against the skew limit, and the clock check's
+  shift-mode figures.
+- ``setup_01.rst``: the bank read into reload, what limits it and what would be tried next.
 - ``hold_01.rst``: hold buffers from 10,743 to under 3,000.
 - ``route_01.rst``: the routed layout, its sign-off runs and the CI time.
 - ``scan.rst``: the scan stitching and the shift simulation.
