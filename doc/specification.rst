@@ -136,10 +136,12 @@ when all of these hold:
 * its engine was not granted in the previous cycle.
 
 The oldest legal request is granted, and the grant is registered. Age is the order in which the
-engines' current passes became ready. The implementation may take instead the order in which each
-request register was loaded for a new pass, and the RTL does. A pass issued again after a channel reset
-or a resume is then loaded anew and becomes the youngest. A younger pass goes first only when the older
-ones are blocked.
+request registers were loaded with the first word of their current pass. Of passes loaded in the same
+cycle, the one of the lower engine is older. An engine of one die loads a pass within a few cycles of
+the pass becoming ready, so its age follows readiness. An engine of two dies loads a pass only when
+its die takes the word pointer, and the age of that pass starts there (see `Engines with two dies`_).
+A pass issued again after a channel reset or a resume is loaded anew and becomes the youngest. A
+younger pass goes first only when every older one is blocked.
 
 Engines see only the registered grant. An engine is masked in the cycle after its grant and loads its
 next request during that cycle from registers of its own, so its pointer and page logic stay off the
@@ -154,13 +156,17 @@ write stage shows its bank claim to pass select two cycles before its own SRAM e
 no read of the claimed bank in that cycle, and the read and the write never meet at one edge. Reads use
 all other cycles.
 
-A ready pass waits for its first word at most while the older passes of its channel send the words
-they still hold, at most five passes of ppg x 128 words. A younger pass of the channel can be granted
-ahead of it only in a cycle in which a fill claims the bank of the waiting pass and of every older one,
-which adds at most one word for each older word. With every die busy, the time from the status word
-that ends a pass to the first beat of the die's next pass is therefore at most the latency of a quiet
-design (32 core cycles) plus (2 x 5 x ppg x 128 + 5) words at four chan_clk beats each. At TLC on one
-plane this is 42,707 core cycles.
+A ready pass waits for its first word while the passes ahead of it on its channel send the words they
+still hold. On a channel with k engines, at most k - 1 passes are ahead of a pass of a die that has an
+engine of its own, one of each other engine. At most 2k - 1 are ahead of a pass of a die that shares
+its engine, as derived under `Engines with two dies`_. A younger pass of the channel can be granted
+ahead of the waiting pass only in a cycle in which a fill claims the bank of the waiting pass and every
+older request is blocked as well, by that claim, by its mask in the cycle after its own grant, or by
+an empty request while its engine reads the link to its next page. This adds at most one word for each
+word ahead. With every die busy and m passes ahead, the time from the status word that ends a pass to
+the first beat of the die's next pass is therefore at most the latency of a quiet design (32 core
+cycles) plus (2 x m x ppg x 128 + 5) words at four chan_clk beats each. With 24 engines m is 5, and at
+TLC on one plane the bound is 42,712 core cycles.
 
 The descriptor table holds two 64 x 28 SRAMs that are written together, one read by issue and one by
 release. A descriptor write has priority over both reads in its cycle. A read that loses holds its
@@ -192,13 +198,61 @@ partner's last word is granted, ahead of any later pass of the partner. A die wa
 pass of its partner, that is ppg x 128 granted words. Both dies of an engine are on one channel, so a
 channel reset restarts the passes of both, and they are issued again one after the other.
 
-The request register, and with it the age in pass select, belongs to the engine. A pass's age counts
-from the cycle in which its first word is loaded, not from the cycle in which its die became ready,
-so a pass that waited for its partner enters pass select as the youngest of its channel. Between
-engines the oldest legal request is granted as before. The two dies of an engine never have requests
-in pass select at the same time. The passes that a waiting pass lets go first are still at most one
-of each other die of its channel, one of them the partner's, so the bound on the wait given under
-`Pass select`_ holds for two dies on an engine as well.
+The request register, and with it the age in pass select, belongs to the engine. The age of a pass
+starts when its die takes the pointer, so a pass that waited for its partner enters pass select as the
+youngest of its channel. It can then follow a pass of another engine that became ready after it.
+Keeping each die's age from its readiness would take an age matrix of 24 rows instead of one row per
+engine, and is not done, because the wait stays bounded and at 24 engines the two orders agree.
+The two dies of an engine never have requests in pass select at the same time.
+
+The wait of a die that shares its engine has three parts. When the die becomes ready, its partner's
+pass may have just been loaded, behind one pass of each of the other k - 1 engines of the channel.
+Then the partner's pass itself is sent. Until its last word is granted, each other engine can finish
+its pass and load one more, and these passes are older than the waiting pass. At most
+(k - 1) + 1 + (k - 1) = 2k - 1 passes are therefore ahead of it. A die with an engine of its own on
+the same channel still waits for at most k - 1 passes, because every pass loaded after its own is
+younger.
+
+Pairs are formed from die 0 upwards, so a channel has engines of both kinds when N_ENGINES is not a
+multiple of three: two pairs and two dies with their own engines at 13, 16, 19 and 22 engines, and one
+pair and four such dies at 14, 17, 20 and 23. The table gives the passes ahead and the bound of
+`Pass select`_ at TLC on one plane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 20 20 18
+
+   * - Engines of the channel
+     - k
+     - Passes ahead, die of a pair
+     - Passes ahead, die with its own engine
+     - Bound (core cycles)
+   * - six of one die
+     - 6
+     -
+     - 5
+     - 42,712
+   * - three of two dies
+     - 3
+     - 5
+     -
+     - 42,712
+   * - two of two dies, two of one die
+     - 4
+     - 7
+     - 3
+     - 59,761 and 25,662
+   * - one of two dies, four of one die
+     - 5
+     - 9
+     - 4
+     - 76,811 and 34,187
+
+With every die busy and prompt statuses, pass select serves the engines of a channel in turn, one pass
+each, and the two dies of a pair take the pointer in turn. A die of a pair therefore gets 1/(2k) of
+its channel's words and a die with its own engine 1/k. On a channel of three pairs this is 1/6 for
+every die, as with 24 engines. On a mixed channel the dies of a pair get 1/8 or 1/10 and the other dies
+1/4 or 1/5.
 
 
 Release and failure
