@@ -1,14 +1,21 @@
 # bench at a reduced engine count
 # The bench is built as the sign-off bench check builds it, but with the engine count given to the
-# top and with the project's own cell models. Every run of design.json must end in BENCH PASS.
+# top and with the project's own cell models. Every run of design.json, or those named in
+# BENCH_ENGINES_TESTS, must end in BENCH PASS. BENCH_ENGINES_ARGS is added to every run.
 BENCH_ENGINES ?= 12
 BENCH_ENGINES_DIR ?= build/eng/bench_$(BENCH_ENGINES)
 BENCH_ENGINES_SEED ?= 1
+BENCH_ENGINES_TESTS ?=
+BENCH_ENGINES_ARGS ?=
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_PERIOD_NS := 0.9009
 
-.PHONY: bench-12 bench-engines
+.PHONY: bench-12 bench-23 bench-engines
 bench-12: bench-engines
+
+# 23 engines leave one channel with a two-die engine beside four engines of one die
+bench-23:
+	$(MAKE) bench-engines BENCH_ENGINES=23
 
 bench-engines:
 	@rm -rf $(BENCH_ENGINES_DIR) && mkdir -p $(BENCH_ENGINES_DIR)
@@ -19,14 +26,15 @@ bench-engines:
 		> $(BENCH_ENGINES_DIR)/build.log 2>&1 || (tail -20 $(BENCH_ENGINES_DIR)/build.log; exit 1)
 	$(MAKE) -s -C $(BENCH_ENGINES_DIR)/obj -f Vbench.mk -j $(NUM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 		> $(BENCH_ENGINES_DIR)/compile.log 2>&1 || (tail -20 $(BENCH_ENGINES_DIR)/compile.log; exit 1)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-		> $(BENCH_ENGINES_DIR)/runs.txt
+	@python3 -c 'import json, sys; wanted = sys.argv[1:]; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+		print("\n".join(r for r in runs if not wanted or r.split()[0][len("+test="):] in wanted))' \
+		$(BENCH_ENGINES_TESTS) > $(BENCH_ENGINES_DIR)/runs.txt
 	@status=0; \
 	while read -r args; do \
 		name=$$(echo $$args | sed 's/^+test=//; s/ .*//'); \
 		log=$(BENCH_ENGINES_DIR)/$$name.log; \
 		$(BENCH_ENGINES_DIR)/obj/bench +verilator+seed+$(BENCH_ENGINES_SEED) $$args \
-			+period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+			+period_ns=$(BENCH_PERIOD_NS) $(BENCH_ENGINES_ARGS) > $$log 2>&1 < /dev/null; \
 		code=$$?; \
 		last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -1); \
 		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" $$log; then \

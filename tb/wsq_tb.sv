@@ -649,42 +649,108 @@ module wsq_tb #(
     expect_reg(ADDR_STATUS, 32'd0, STATUS_MASK, "smoke: STATUS");
   endtask
 
-  // A ready pass can be overtaken on its channel by the words that older passes still hold, and at
-  // most once more for each of them by a younger pass whose bank is free while a fill claims its own.
-  task automatic longest_wait();
-    int older_words;
-    int slowest = -1;
-    real longest = 0.0;
-    real bound;
+  // passes that can go ahead of a die's next pass, from the engines of its channel
+  function automatic bit shares_engine(input int die);
+    return die < 2 * (DIES - N_ENGINES);
+  endfunction
+
+  function automatic int passes_ahead(input int die);
+    int first = die - die % DIES_PER_CHANNEL;
+    int engines = 0;
+    for (int d = first; d < first + DIES_PER_CHANNEL; d++) begin
+      if (!shares_engine(d) || d % 2 == 0) engines++;
+    end
+    return shares_engine(die) ? 2 * engines - 1 : engines - 1;
+  endfunction
+
+  function automatic int mixed_channel();
+    for (int c = 0; c < DIES / DIES_PER_CHANNEL; c++) begin
+      if (shares_engine(c * DIES_PER_CHANNEL) && !shares_engine((c + 1) * DIES_PER_CHANNEL - 1)) return c;
+    end
+    return -1;
+  endfunction
+
+  task automatic clear_waits();
     for (int d = 0; d < DIES; d++) begin
       u_chan.latency_max[d] = 0;
       u_chan.latency_count[d] = 0;
       u_chan.released_at[d] = 0;
     end
+  endtask
+
+  // A ready pass can be overtaken on its channel by the words that the passes ahead of it hold, and
+  // at most once more for each of them by a younger pass. +wait_passes=n replaces the count of
+  // passes ahead for every die, so that the check can be seen to fail on a bound that is too small.
+  task automatic check_waits(input string what, input int changes [DIES], output real longest);
+    int passes [DIES];
+    int forced = -1;
+    int slowest = -1;
+    real bound [DIES];
+    longest = 0.0;
+    void'($value$plusargs("wait_passes=%d", forced));
+    for (int d = 0; d < DIES; d++) begin
+      passes[d] = (forced >= 0) ? forced : passes_ahead(d);
+      bound[d] = LATENCY_BOUND + real'(2 * passes[d] * pages_per_group(config_now) * WORDS + FIFO_DEPTH + 1)
+                 * 4.0 * CHAN_PERIOD / core_period;
+    end
+
+    for (int d = 0; d < DIES; d++) begin
+      if (u_chan.latency_count[d] != changes[d]) begin
+        fail($sformatf("%s: %0d measured pass changes of die %0d, expected %0d", what,
+                       u_chan.latency_count[d], d, changes[d]));
+      end
+      if (u_chan.latency_max[d] > longest) begin
+        longest = u_chan.latency_max[d];
+        slowest = d;
+      end
+      if (u_chan.latency_max[d] / core_period > bound[d]) begin
+        fail($sformatf("%s: die %0d waited %0.1f core cycles, bound %0.1f for %0d passes ahead", what,
+                       d, u_chan.latency_max[d] / core_period, bound[d], passes[d]));
+      end
+    end
+
+    for (int count = 0; count <= 2 * DIES_PER_CHANNEL; count++) begin
+      int die = -1;
+      for (int d = 0; d < DIES; d++) begin
+        if (changes[d] > 0 && passes[d] == count
+            && (die < 0 || u_chan.latency_max[d] > u_chan.latency_max[die])) die = d;
+      end
+      if (die >= 0) begin
+        $display("%s, dies with %0d passes ahead: longest wait %0.1f core cycles (die %0d), bound %0.1f", what,
+                 count, u_chan.latency_max[die] / core_period, die, bound[die]);
+      end
+    end
+    $display("%s: longest wait from status to next pass %0.2f ns, die %0d", what, longest, slowest);
+  endtask
+
+  task automatic longest_wait();
+    int changes [DIES];
+    int mixed = mixed_channel();
+    real longest;
+    clear_waits();
     u_chan.delay_min = 0;
     u_chan.delay_max = 0;
     u_bridge.spacing = 1;
     for (int d = 0; d < DIES; d++) plan(d, 1);
     wait_done(150000, "every die busy");
     check_idle("every die busy");
-
-    for (int d = 0; d < DIES; d++) begin
-      if (u_chan.latency_count[d] != 2) begin
-        fail($sformatf("every die busy: %0d measured pass changes of die %0d, expected two",
-                       u_chan.latency_count[d], d));
-      end
-      if (u_chan.latency_max[d] > longest) begin
-        longest = u_chan.latency_max[d];
-        slowest = d;
-      end
-    end
-    older_words = (DIES_PER_CHANNEL - 1) * pages_per_group(config_now) * WORDS;
-    bound = LATENCY_BOUND + real'(2 * older_words + FIFO_DEPTH + 1) * 4.0 * CHAN_PERIOD / core_period;
-    $display("status to next pass with every die busy: longest %0.2f ns, die %0d", longest, slowest);
+    for (int d = 0; d < DIES; d++) changes[d] = 2;
+    check_waits("every die busy", changes, longest);
     $display("FIGURE longest_wait_cycles %0.1f", longest / core_period);
-    if (longest / core_period > bound) begin
-      fail($sformatf("every die busy: die %0d waited %0.1f core cycles, bound %0.1f", slowest,
-                     longest / core_period, bound));
+
+    // On a channel with engines of both kinds the dies of one engine get two groups, so that they
+    // stay busy while the pair sends the passes of its two dies in turn.
+    if (mixed >= 0) begin
+      clear_waits();
+      for (int d = 0; d < DIES; d++) changes[d] = 0;
+      for (int d = mixed * DIES_PER_CHANNEL; d < (mixed + 1) * DIES_PER_CHANNEL; d++) begin
+        plan(d, shares_engine(d) ? 1 : 2);
+        changes[d] = shares_engine(d) ? 2 : 5;
+      end
+      wait_done(250000, "mixed channel");
+      check_idle("mixed channel");
+      check_waits("mixed channel", changes, longest);
+      $display("FIGURE longest_wait_mixed_cycles %0.1f", longest / core_period);
     end
   endtask
 
@@ -1693,7 +1759,7 @@ module wsq_tb #(
     verbose = $test$plusargs("verbose");
     case (test)
       "reset_fill", "reset_all", "collide", "reset_chan", "geometry": watchdog_us = 250;
-      "smoke": watchdog_us = 300;
+      "smoke": watchdog_us = (mixed_channel() >= 0) ? 500 : 300;
       "registers": watchdog_us = 180;
       "scan": watchdog_us = 150;
       "workload": watchdog_us = 160;
