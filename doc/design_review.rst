@@ -235,3 +235,61 @@ each is a directed case of a bench run.
      - The bound from the pass-select rules is stated in the specification.
      - longest wait from a status word to the next pass with 24 dies busy
      - bench run smoke passes, longest_wait_cycles 21,309.7 against 42,707
+
+
+Review of engines with two dies
+===============================
+
+The specification of engines with two dies was reviewed by a reviewer who had no part in it. No case
+showed wrong data, a lost page or a deadlock, so the RTL was not changed. The block is released with 24
+engines, where every engine serves one die and cases E1 and E2 cannot arise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 24 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - E1
+     - 12 engines. Die 1 becomes ready while die 0 sends, and die 2 ten cycles later. Die 2's pass is
+       loaded first and goes ahead of die 1's, although Pass select defined age by readiness.
+     - medium
+     - Age is defined as the order of loads for a new pass, which starts for a die of a pair when it
+       takes the word pointer. An age per die would need 24 rows, and the orders agree at 24 engines.
+     - the wait bound of E2, which allows for the later age
+     - bench run smoke passes at 12, 23 and 24 engines
+   * - E2
+     - 23 engines, channel 0. Die 1 is ready while die 0's pass waits behind dies 2 to 5, which then
+       load their next passes before die 1 can. Die 1 waits for nine passes, not five.
+     - medium
+     - Bound restated per channel: 2k - 1 passes ahead of a die of a pair and k - 1 ahead of a die
+       with its own engine, with k engines on the channel. The share of each die is stated.
+     - bench run smoke with each die's own bound, and at 23 engines a second phase on the mixed
+       channel
+     - make bench-23 passes on 25fcc64, die 0 waited 38,357.4 core cycles against 76,802.3. With
+       four passes allowed instead of nine the check failed.
+   * - E3
+     - The tie rule for the word pointer named the wrong die.
+     - low
+     - Already fixed in 35596bc. The die that did not take the pointer last goes first, as in the RTL.
+     - reading of the hand-over logic of wsq_die_pair
+     - no test forces a tie
+   * - E4
+     - An older pass granted in one cycle is masked in the next, so a younger pass can be granted
+       while the bank of the waiting pass alone is claimed.
+     - low
+     - The mask after a grant, and an empty request at a page change, are named as further ways in
+       which an older request is blocked.
+     - the factor of two in the wait bound
+     - bench run smoke passes at 12, 23 and 24 engines
+   * - E5
+     - The bound was given as 42,707 core cycles, while 3,845 words at 10 ns are 42,679.5 cycles of
+       0.9009 ns, 42,711.5 with the latency of 32.
+     - low
+     - 42,712 at 0.9009 ns. 42,707 is the bound at the testbench's clock of 901 ps (42,706.8).
+     - bench run smoke at 24 engines
+     - bound unchanged at 24 engines

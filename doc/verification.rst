@@ -57,8 +57,10 @@ routed netlists from random start states, and on mutants.
        the next pass (``FIGURE status_to_next_pass_cycles``, bound 32 core cycles), pages of five dies
        through every pass, a die that fills its window of two groups and loses its admission bit, and
        all 24 dies busy with fills one beat every second core cycle, printing the longest wait from a
-       status word to the next pass (``FIGURE longest_wait_cycles``) against the bound of the
-       specification
+       status word to the next pass (``FIGURE longest_wait_cycles``) against each die's bound in the
+       specification. At an engine count that leaves a channel with engines of both kinds (``make
+       bench-23``), that channel's dies are then run again alone, those with an engine of their own
+       for two groups (``FIGURE longest_wait_mixed_cycles``)
      - in the repository
    * - geometry
      - QLC on one plane at two strings and QLC on two planes at one string, with bursts of unmatched
@@ -158,6 +160,8 @@ Each counterexample of the protocol models is a directed case of one of these ru
      - reset_chan
    * - longest wait of a request with 24 engines
      - smoke
+   * - longest wait of a die that shares its engine on a channel with engines of both kinds
+     - smoke at 23 engines
 
 
 Assertions

@@ -98,6 +98,52 @@ check-vt``). Slack is the flow's own figure after the repair on extracted wires,
 The requirement's estimates were about 85,000 instances at 24 and 57,000 at 12. The specification
 now gives the planned size from these runs (Sizes and margins, Engine count and size).
 
+Wait with two-die engines
+-------------------------
+
+A review of the specification showed that a die of a two-die engine can wait behind more than the
+five passes that the specification allowed. On a channel with a two-die engine beside engines of one
+die, the partner's pass waits behind one pass of each other engine, and those engines load their
+next passes before the die can take the word pointer. The specification now allows 2k - 1 passes
+ahead of a die of a pair and k - 1 ahead of a die with its own engine, k being the number of engines
+of the channel (Operation, Pass select and Engines with two dies). The RTL is unchanged.
+
+Commit 25fcc64 gives every die its own bound in the smoke run. When the engine count leaves a channel
+with engines of both kinds, the run then plans that channel's dies alone, one group for each die of
+the pair and two for each of the others, so that the other engines stay busy while the pair sends for
+its two dies in turn. ``make bench-23`` builds the bench at 23 engines, where channel 0 has the pair of
+dies 0 and 1 and four engines of one die. All twelve runs passed at 12 and at 23 engines (``make
+bench-12`` and ``make bench-23``), and at 24 engines ``signoff run signoff/wsq.toml -j 4 --only
+design,bench`` passed design 14 of 14 and bench 19 of 19 items, all on 25fcc64:
+
+============================================  ==========  ==========  ==========
+Figure (core cycles)                          12 engines  23 engines  24 engines
+============================================  ==========  ==========  ==========
+longest_wait_cycles, every die busy           21,309.7    21,309.7    21,309.7
+its bound, five passes ahead                  42,706.8    42,706.8    42,706.8
+longest_wait_mixed_cycles, die 0 of the pair  \-          38,357.4    \-
+its bound, nine passes ahead                  \-          76,802.3    \-
+die with its own engine on channel 0          \-          17,047.7    \-
+its bound, four passes ahead                  \-          34,182.9    \-
+============================================  ==========  ==========  ==========
+
+The bounds are the testbench's, at its core clock of 901 ps. Die 0 waited 34,560 ns, exactly nine
+passes of 384 words at 10 ns, and the longest wait of dies 2 to 5 was exactly four passes, as the
+specification now derives. This is still below the old bound,
+because that bound counts every word ahead twice, so the old check could not fail at 23 engines. The
+other figures did not move at either count (reload_cycles_per_word 2.775, spaced 2.809,
+status_to_next_pass_cycles 22.2, strings4_cycles_per_word 3.83). The twelve runs at 24 engines took
+25.3 s of simulation wall time together against the limit of 40 s. At 23 engines smoke took 3.9 s
+against 3.5 s at 24.
+
+The check was seen to fail once, with ``make bench-23 BENCH_ENGINES_TESTS=smoke
+BENCH_ENGINES_ARGS=+wait_passes=4``, which allows every die four passes ahead as if it had an engine
+of its own::
+
+    BENCH FAIL 313796.130 ns: mixed channel: die 0 waited 38357.4 core cycles, bound 34182.9 for 4 passes ahead
+
+Die 1 failed in the same way, and make stopped with exit status 2.
+
 Not checked
 -----------
 
@@ -107,5 +153,7 @@ list (coverage 3 of 3 and mutants 2 of 2 items, with no mutant drawn in ``wsq_di
 control survivor 95 in ``wsq_die_engine`` (reset of ``link_wait_q``) is the same as before the
 change. Its checks are the bench at 12, the control unit tests and the equivalence proofs
 at 12. The 12-engine layout was routed but not taken through sign-off, and the layout at 12 is not a
-deliverable. The bound on a pass's wait with every die busy is derived in the specification for one
-die per engine and argued there for two. The bench's check of that bound passed at 12.
+deliverable. The wait bound is checked at 12, 23 and 24 engines only, so a channel with two pairs
+and two engines of one die (13, 16, 19 and 22 engines) is not run. No run comes near the half of the
+bound that allows for words of younger passes sent first, which rests on the argument in the
+specification alone.
