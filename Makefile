@@ -218,7 +218,7 @@ test: ci
 ci:
 	@status=0; \
 	signoff run signoff/wsq.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants || status=1; \
-	$(MAKE) bench-12 || status=1; \
+	$(MAKE) bench-12 bench-23 || status=1; \
 	$(MAKE) report equiv || status=1; \
 	signoff run signoff/wsq.toml -j $(NUM_THREADS) --early $(BUILD)/3_place.def --out build/signoff/early || status=1; \
 	$(MAKE) test-scripts check-floorplan || status=1; \
