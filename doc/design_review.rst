@@ -240,8 +240,8 @@ each is a directed case of a bench run.
 Review of engines with two dies
 ===============================
 
-The specification of engines with two dies was reviewed by a reviewer who had no part in it. No case
-showed wrong data, a lost page or a deadlock, so the RTL was not changed. The block is released with 24
+An independent review of the specification of engines with two dies raised the five cases below. No
+case showed wrong data, a lost page or a deadlock, so the RTL was not changed. The block is released with 24
 engines, where every engine serves one die and cases E1 and E2 cannot arise.
 
 .. list-table::
