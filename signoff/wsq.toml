@@ -140,10 +140,3 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fab_n", "rst_chan_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in shift the tester drives the resets against scan_clk, and each still reaches only its wsq_rst_sync stages"
-
-[[crossing]]
-scheme = "other"
-from = ["*.*"]
-to = ["scan_out_o*"]
-modes = ["func"]
-reason = "scan_out_o is sampled by nothing in func, and the last flop of each chain is chosen when the chains are stitched"
