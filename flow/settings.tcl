@@ -64,7 +64,7 @@ set ::path_checks {
 
 # clock tree
 set ::cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set ::cts_max_skew 40
+set ::cts_max_skew 25
 set ::cts_max_slew 45
 set ::trunk_taps 8
 set ::trunk_buffer BUFx24_ASAP7_75t_L

@@ -24,9 +24,9 @@ Fix
 The core tree now has a trunk along the middle of the strip: a binary tree of BUFx24 from the root
 mux to eight taps, each serving one column with an eighth of the root's loads. The tree builder is
 run first on the tap nets and the nets of the clock gates on them, and then once more over every
-clock. The first run alone left the gated branches unbalanced, and the second alone buffered the
-trunk again. A branch of one buffer on the last tap's output is offered to the SRAM taps at the
-east end, and removed when no tap is given to it.
+clock, with a skew bound of 25 ps in place of 40. The first run alone left the gated branches
+unbalanced, and the second alone buffered the trunk again. A branch of one buffer on the last tap's
+output is offered to the SRAM taps at the east end, and removed when no tap is given to it.
 
 The SRAM taps are chosen by the lead that the specification defines (the mean clock arrival at the
 launching registers less the SRAM's own), and the clock report and the check read the same lead.
@@ -59,56 +59,74 @@ Results
 -------
 
 Routed and extracted, in the functional mode. *Before* is the flow of ``cts_01.rst`` on the same
-RTL (build ``build/flow/wsq`` of this morning), *after* is run clk_4 (``build/flow/clk``). Both were
-read by ``make check-clocks`` and ``make check-hold-buffers``, and clk_4 by sign-off's slack, clocks
-and electrical checks. The setup and hold figures before are those of the whole sign-off run.
+RTL (build ``build/flow/wsq`` of this morning), *after* is run clk_6 (``build/flow/clk``), the flow
+as committed. Both were read by ``make check-clocks`` and ``make check-hold-buffers``, and clk_6 by
+sign-off's slack, clocks and electrical checks. The setup and hold figures before are those of the
+whole sign-off run.
 
 ==========================================  =========================  =========================
-Figure, SS / TT / FF                        before                     after (clk_4)
+Figure, SS / TT / FF                        before                     after (clk_6)
 ==========================================  =========================  =========================
-core_clk skew, all sinks                    91.1 / 65.9 / 51.9 ps      52.8 / 46.0 / 43.3 ps
-core_clk skew, registers                    54.5 / 44.3 / 40.5 ps      48.1 / 44.3 / 43.0 ps
-core_clk insertion                          297.9 / 227.3 / 188.8 ps   351.3 / 272.8 / 229.7 ps
-fab_clk skew                                16.1 / 11.2 / 9.4 ps       12.6 / 10.6 / 9.6 ps
-fab_clk insertion                           235.2 / 178.2 / 147.3 ps   336.6 / 254.9 / 209.4 ps
-chan_clk skew                               12.8 / 8.8 / 7.8 ps        9.0 / 10.5 / 12.0 ps
-chan_clk insertion                          164.6 / 122.8 / 99.2 ps    178.7 / 135.7 / 111.5 ps
-reg_clk skew                                12.7 / 10.1 / 9.7 ps       10.1 / 10.2 / 9.9 ps
-reg_clk insertion                           189.0 / 145.4 / 122.0 ps   197.0 / 153.5 / 128.7 ps
-SRAM leads at SS                            -42.6 to 49.3 ps           -3.2 to 37.4 ps
-SRAM leads outside 20 to 40 ps              12 / 15 / 22 of 26         8 / 16 / 25 of 26
-bank 2 lanes 4 to 7, leads at SS            24.3, 24.6, -0.1, -42.6    25.9, 36.5, 19.1, 18.3 ps
-scan_clk in shift, skew                     91.1 / 65.9 / 51.9 ps      64.9 / 49.8 / 43.3 ps
-scan_clk in shift, insertion                452.9 / 345.5 / 286.2 ps   486.0 / 377.6 / 317.0 ps
-setup WNS, func, SS                         +4.96 ps                   +36.2 ps
-hold, worst of both modes and corners       +2.4 ps                    +0.3 ps
-hold buffers                                3.94% (5,506 cells)        4.46% (6,361 cells)
+core_clk skew, all sinks                    91.1 / 65.9 / 51.9 ps      50.2 / 37.3 / 32.7 ps
+core_clk skew, registers                    54.5 / 44.3 / 40.5 ps      41.0 / 27.8 / 22.2 ps
+core_clk insertion                          297.9 / 227.3 / 188.8 ps   347.4 / 264.1 / 218.4 ps
+fab_clk skew                                16.1 / 11.2 / 9.4 ps       15.6 / 12.3 / 11.0 ps
+fab_clk insertion                           235.2 / 178.2 / 147.3 ps   338.6 / 255.7 / 209.6 ps
+chan_clk skew                               12.8 / 8.8 / 7.8 ps        5.2 / 5.4 / 6.6 ps
+chan_clk insertion                          164.6 / 122.8 / 99.2 ps    175.5 / 133.4 / 110.3 ps
+reg_clk skew                                12.7 / 10.1 / 9.7 ps       6.4 / 5.2 / 5.2 ps
+reg_clk insertion                           189.0 / 145.4 / 122.0 ps   208.2 / 158.5 / 130.1 ps
+SRAM leads at SS                            -42.6 to 49.3 ps           6.8 to 38.9 ps
+SRAM leads outside 20 to 40 ps              12 / 15 / 22 of 26         7 / 18 / 25 of 26
+bank 2 lanes 4 to 7, leads at SS            24.3, 24.6, -0.1, -42.6    20.8, 21.3, 15.1, 21.6 ps
+scan_clk in shift, skew                     91.1 / 65.9 / 51.9 ps      50.2 / 37.3 / 32.7 ps
+scan_clk in shift, insertion                452.9 / 345.5 / 286.2 ps   488.6 / 372.3 / 307.7 ps
+setup WNS, func, SS                         +4.96 ps                   +50.7 ps
+hold, worst of both modes and corners       +2.4 ps                    +3.2 ps
+hold buffers                                3.94% (5,506 cells)        3.95% (5,596 cells)
 ==========================================  =========================  =========================
 
-The core_clk figures include the 26 SRAM clock pins. ``make check-clocks`` passes on clk_4, and so do
-sign-off's clocks check (16 of 16 items) and its slack check (45 of 45). At SS the earliest core
-sink is the clock pin of the release descriptor SRAM (298.5 ps) and the latest a slot_alloc register
-(351.3 ps). The fab tree follows the later core tree at the fill transfer
-registers with six delay buffers at its root, so its insertion grew with it. The scan_clk figures
-are reported, not judged.
+The core_clk figures include the 26 SRAM clock pins. ``make check-clocks`` passes on clk_6, and so
+do sign-off's clocks (16 of 16 items), slack (45 of 45) and electrical (13 of 13) checks. At SS the
+earliest core sink is the clock pin of bank 0 lane 1 (297.2 ps) and the latest a ``code_q`` register
+of bank 1 (347.4 ps). The fab tree follows the later core tree at the fill transfer registers with
+delay buffers at its root, so its insertion grew with it, and the two sides match within 5.1 ps on
+average. The scan_clk figures are reported, not judged.
 
-Three layouts came before clk_4. On clk_1, sign-off failed setup by 23.7 ps because repair had put a
-BUFx2 into a bank 0 feed net (``setup_01.rst``). On clk_2, with the feed nets kept from repair and a
-floor 50 ps under the latest register, ``make check-clocks`` read 60.3 ps of core_clk skew at SS: the
-bank 0 lane 5 SRAM at 291.9 ps against a register at 352.2 ps. clk_3 moved the floor to 45 ps, which
-leaves about 10 ps for what routing adds, and passed at 56.4 ps. Its east branch ran from the input
-of the last tap through two buffers, came too early for the floor and was given no SRAM tap. On
-clk_4 the branch is one buffer on the last tap's output. The tap choice again gave it no SRAM, and
-fed the east SRAMs from the last tap and a copy of it that the tree builder made, but their leads
-rose from -0.9 and -1.6 ps (clk_3) to 19.1 and 18.3 ps on lanes 6 and 7.
+Five layouts came before clk_6, all with a skew bound of 40 ps:
+
+=====  ======================================================  =================  =========
+Run    Change                                                  core_clk skew, SS  setup, SS
+=====  ======================================================  =================  =========
+clk_1  trunk, SRAM taps on the new lead                        not read           -23.7 ps
+clk_2  feed and tap nets kept from repair, floor 50 ps         60.3 ps            +5.9 ps
+clk_3  floor 45 ps, east branch of two buffers from the trunk  56.4 ps            +37.5 ps
+clk_4  east branch of one buffer on the last tap               52.8 ps            +36.2 ps
+clk_5  clk_4's flow after a change to the placement script     70.8 ps            not read
+=====  ======================================================  =================  =========
+
+On clk_1, repair had put a BUFx2 into a bank 0 feed net (``setup_01.rst``). On clk_2 the bank 0 lane
+5 SRAM came at 291.9 ps against a register at 352.2 ps. The floor keeps every SRAM clock at most
+that far before the latest register at placement, and 45 ps leaves about 10 ps for what routing
+adds. clk_5 showed that the margin did not hold: the registers alone spread over 59.7 ps at SS,
+because the ``data_q`` registers of reload, behind their gate and a leaf buffer 71 um away, came out
+about 30 ps later once routed than the placement estimate had put them. The skew bound of 25 ps,
+under which the tree builder keeps 40 ps back for routing, took the register skew at SS from 59.7
+to 41.0 ps with the same netlist and placement scripts (every stage was run again).
+
+The east branch was built on clk_3, clk_4 and clk_6, and on each the tap choice gave it no SRAM, so
+it was removed again. The east SRAMs were fed from the last tap and from a copy of it that the tree
+builder made.
 
 Not checked
 -----------
 
 The stage reports were not made for these runs, and the trunk was judged at placement with a
-script of its own. Sign-off's electrical check fails on every layout here on the buffers at the
-scan_out_o ports, which the clock tree does not touch. The 20 to 40 ps aim for the SRAM leads is met
-at SS by 18 of 26 SRAMs and at FF by one, because the floor binds and the lead is mostly cell delay.
-Bank 2 lane 2 leads least (-3.2 ps at SS), then bank 0 lanes 6 and 7 (2.8 and 3.1 ps). Hold into
-bank 2 lane 2 is the worst hold on clk_4, met by 0.3 ps at FF in both modes from ``code_q[81]``,
-where the flow's own repair had padded to 8 ps on its extraction.
+script of its own. Sign-off's electrical check failed on clk_1 to clk_4 on the buffers at the
+scan_out_o ports, which the clock tree does not touch, and passes on clk_6, whose placement script
+buffers those ports. Sign-off's clocks check was run on clk_1, clk_4 and clk_6 and passed each time.
+The worst hold on clk_6 is 3.2 ps at FF in both modes, into the bank 1 lane 0 SRAM from
+``code_q[38]``. The 20 to 40 ps aim for the SRAM leads is met at SS by 19 of 26 SRAMs and at FF
+by one, because the floor binds and the lead is mostly cell delay. Bank 2 lanes 3 and 2 lead least
+(6.8 and 8.4 ps at SS). clk_6 is one layout. clk_5 showed that a change of placement can move the
+routed register skew by 20 ps, and the 25 ps bound was not run on a second placement.
