@@ -114,6 +114,24 @@ about 30 ps later once routed than the placement estimate had put them. The skew
 under which the tree builder keeps 40 ps back for routing, took the register skew at SS from 59.7
 to 41.0 ps with the same netlist and placement scripts (every stage was run again).
 
+The stage reports of clk_6 (``make stage-reports``, registers alone, with the midpoint of the early
+and late arrivals) follow the core_clk tree through the flow:
+
+====================  ====================  ===========  ===================  ==============
+Stage                 core_clk registers    skew         setup, func, SS      hold buffers
+====================  ====================  ===========  ===================  ==============
+tree                  299.9 to 332.2 ps     32.3 ps      +31.0 ps             none
+hold repair           300.2 to 332.7 ps     32.5 ps      +32.5 ps             1.99%
+global route          302.1 to 335.1 ps     33.0 ps      +22.0 ps             2.09%
+routed, extracted     300.2 to 339.4 ps     39.2 ps      +31.8 ps             3.95%
+====================  ====================  ===========  ===================  ==============
+
+On the routed layout of clk_6 the SRAM leads of the flow's clock report and of ``make
+check-clocks`` agree within 0.2 to 2.7 ps for every SRAM at SS. The check reads arrivals without
+derates and the report the midpoint of the derated ones. The disagreement that ``signoff.rst``
+reports came from the check's use of the earliest and latest launching register in place of their
+mean.
+
 The east branch was built on clk_3, clk_4 and clk_6, and on each the tap choice gave it no SRAM, so
 it was removed again. The east SRAMs were fed from the last tap and from a copy of it that the tree
 builder made.
@@ -121,8 +139,8 @@ builder made.
 Not checked
 -----------
 
-The stage reports were not made for these runs, and the trunk was judged at placement with a
-script of its own. Sign-off's electrical check failed on clk_1 to clk_4 on the buffers at the
+The stage reports were made for clk_6 alone, and the placement trials were read with a script
+of their own. Sign-off's electrical check failed on clk_1 to clk_4 on the buffers at the
 scan_out_o ports, which the clock tree does not touch, and passes on clk_6, whose placement script
 buffers those ports. Sign-off's clocks check was run on clk_1, clk_4 and clk_6 and passed each time.
 The worst hold on clk_6 is 3.2 ps at FF in both modes, into the bank 1 lane 0 SRAM from
