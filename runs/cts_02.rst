@@ -46,7 +46,7 @@ Tree                                                       core registers    ske
 =========================================================  ================  ===========
 flow of cts_01                                             229.3 to 280.8    51.5 ps
 trunk, tree builder on the tap and gate nets only          232.1 to 476.7    244.6 ps
-the same, then repair_clock_tree                           no change         244.6 ps
+the same, then a repair pass over the standing tree        no change         244.6 ps
 trunk, tree builder over every clock only                  319.7 to 352.5    32.9 ps
 trunk, tap and gate nets first, then every clock           298.5 to 321.1    22.6 ps
 the same, gates moved by a script onto earlier nets        289.2 to 338.3    49.1 ps
