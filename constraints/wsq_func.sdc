@@ -67,13 +67,11 @@ set_input_delay {*}$scan_edge -max 5000 [get_ports scan_in_i*]
 set_input_delay {*}$scan_edge -min 0 [get_ports scan_in_i*]
 set_output_delay {*}$scan_edge -max 5000 [get_ports scan_out_o*]
 set_output_delay {*}$scan_edge -min 0 [get_ports scan_out_o*]
+# scan_out_o needs no exception here, because scan_mode_i = 0 holds its gates low
 
 # The kit's scan flops keep an unconditional check at SI that ignores scan_en_i = 0. It is
 # disabled so that chain hops between trees are not timed as functional crossings.
 set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-
-# scan_out_o is sampled by nothing in this mode, so only its twelve bits are false paths
-set_false_path -to [get_ports scan_out_o*]
 
 # resets
 # Assertion is asynchronous and release passes a wsq_rst_sync in every domain, so each port is
