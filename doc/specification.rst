@@ -479,11 +479,14 @@ pass select sit in one compact region, so the loop carries no wire across the en
 Power grid
 ==========
 
-Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2 rails, sparse M5 and M6
-straps, and M5 straps over the SRAMs that reach their M4 supply pins. A dense M8 and M9 mesh is sized
-for the static IR-drop target at the power of the sustained workload plus 3.5 mW for each 2048 x 39 SRAM
-and 0.5 mW for each 64 x 28 SRAM. The drop is computed from feed points that stand for the chip's bumps,
-not from every strap end.
+Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps
+every 10.8 um per net and M7 straps every 21.6 um over the logic strip, and M5 straps over the bank
+SRAMs that reach their M4 supply pins. Each descriptor SRAM has its own M5, M6 and M7 straps of both
+nets up to the mesh. The mesh has M8 straps every 5.4 um per net, so that every bump lies close to an
+M8 strap of its net, and M9 straps every 10.8 um per net under the bumps. The grid is sized for the
+static IR-drop target at the power of the sustained workload plus 3.5 mW for each 2048 x 39 SRAM and
+0.5 mW for each 64 x 28 SRAM, as derived under `Static IR drop`_. The drop is computed from feed points
+that stand for the chip's bumps, not from every strap end.
 
 
 Clock structure
