@@ -79,3 +79,7 @@ The SRAM clock pins lead their launching registers by -29 to +48 ps by the check
 the 20 to 40 ps window at every corner, while the flow's own report of the same taps (cts_01) put 24 of
 26 inside it. The two measures pick the launching registers differently, and the difference is open.
 The fab and core latencies at the fill transfer registers match within 19 ps in both modes.
+
+The difference was later settled in cts_02: the specification now names the registers that launch
+each SRAM's inputs, and the tap choice, the flow's report and the check all take the lead against
+their mean arrival.
