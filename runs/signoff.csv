@@ -1,0 +1,21 @@
+name,figure,value
+wsq,bench_longest_wait_cycles,21309.7
+wsq,bench_reload_cycles_per_word,2.775
+wsq,bench_reload_cycles_per_word_spaced,2.809
+wsq,bench_status_to_next_pass_cycles,22.2
+wsq,bench_strings4_cycles_per_word,3.83
+wsq,bench_workload_window_end_ns,32752.7
+wsq,bench_workload_window_start_ns,12931.1
+wsq,cell_area_um2,10916.7
+wsq,core_area_um2,48866.9
+wsq,die_area_um2,148331
+wsq,excepted_endpoints,974
+wsq,exceptions,20
+wsq,hold_slack_ns,0.003168
+wsq,max_delays_ns,0.9009
+wsq,period_ns,0.9009
+wsq,power_mw,180.862
+wsq,setup_slack_ns,0.050738
+wsq,synth_cells,51665
+wsq,timed_endpoints,35324
+wsq,wire_length_um,942776
