@@ -38,13 +38,18 @@ route_03    tree (placement)      +36.9 ps      0           -69.1 ps    not run 
 route_03    hold (placement)      +37.0 ps      0           +2.1 ps     not run   not run  10,276.8 um2     63.5%
 route_03    global route (routes) +22.8 ps      0           -3.9 ps     0         not run  10,509.8 um2     63.6%
 route_03    routed (extracted)    +26.8 ps      0           +8.1 ps     0         0        10,719.4 um2     63.8%
+ir_02       routed (sign-off)     +12.4 ps      0           not read    0         not run  not read         not read
+cts_02      routed (sign-off)     +50.7 ps      0           +3.2 ps     0         not run  not read         not read
+signoff_02  routed (sign-off)     +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
 ==========  ====================  ============  ==========  ==========  ========  =======  ===============  ===========
 
 The other clocks meet setup by over 450 ps. route_01 is the first routed layout, read by sign-off.
 Its hold buffers took 8% of the cell area. route_02 holds them to 2.2% but missed hold and slew
-at sign-off by a few picoseconds, and route_03 is the flow as it now stands, with 3.7%. Cell area
+at sign-off by a few picoseconds, and route_03 was the flow before the closure runs below, with 3.7%. Cell area
 counts standard cells without fill, decap and tap cells. The hold column of the tree stage is
-before hold repair.
+before hold repair. ir_02 is the supply grid sized from the current (sign-off slack run ir_2),
+cts_02 is run clk_6 of the core trunk, and signoff_02 is the whole sign-off run of commit ba3b8dd, which gave SIGNOFF PASS. Its DRC column is the router's count, and sign-off's own
+DRC also passed.
 
 Synthesis
 ---------
@@ -53,9 +58,13 @@ Synthesis
 Run     Cells    Registers  Cell area (LEF)      Estimate at 901 ps
 ======  =======  =========  ===================  ==================
 synth   51,777   15,894     8,075.9 um2          met by 2 ps
+eng24   51,691   15,897     not read             met by 2 ps
+eng12   48,871   14,979     not read             not read
 ======  =======  =========  ===================  ==================
 
-The netlist is proved equal to the RTL by ``make equiv``.
+The netlist is proved equal to the RTL by ``make equiv``. eng24 and eng12 are the syntheses at 24 and
+12 engines of the engine-count record, and the eng24 netlist is the one before the range was built,
+byte for byte.
 
 Records
 -------
@@ -63,6 +72,7 @@ Records
 - ``place_01.rst``: the first placement of the RTL, the outline and the timing of each stage.
 - ``place_02.rst``: the bank registers moved under their banks, and the SRAM read path that this
   broke and the wire-length cap that mended it.
+- ``ir_01.rst``: the first static drop figures and a trial grid for the descriptor SRAMs, withdrawn.
 - ``cts_01.rst``: the clock trees, the SRAM clock taps and their leads, and the fab match.
 - ``cts_02.rst``: the core trunk, the SRAM leads against the skew limit, and the clock check's
   shift-mode figures.
@@ -76,3 +86,6 @@ Records
 - ``ir_02.rst``: the supply grid sized from the workload's current, with the static drop, routing
   cost and slack against the old grid.
 - ``chains_se.rst``: the chain check's scan-enable trace through inverter pairs.
+- ``reset_01.rst``: the scan outputs held low outside scan mode, and the four-state reset check on
+  the final netlist.
+- ``signoff_02.rst``: the whole sign-off run of the closed layout, SIGNOFF PASS, with the own checks.
