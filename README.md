@@ -4,54 +4,63 @@ wsq is one write-sequencer slice of an SSD controller. It serves four NAND chann
 holds the pages being programmed in a 192 KiB page buffer (three banks of eight 2048x39 SRAMs, 48 slots
 of 4 KiB), and sends every page to its die once for each program pass (coarse, middle, fine) until the
 die reports the fine pass done. It is one flat ASAP7 block with a 1.11 GHz core clock, 26 SRAM macros and
-24 die engines (N_ENGINES = 24).
+24 die engines (N_ENGINES = 24, accepted from 12 to 24).
 
 ![routed layout](runs/wsq_routed.png)
 
-The specification, the interface and the review of the plan are in [doc/](doc/index.rst). The run
-records are in [runs/](runs/README.rst), and the tools that run each step, with their versions, in
-[tools/](tools/README.rst).
+**Release 1.0** is commit ba3b8dd. A whole sign-off run of a clean checkout of that commit
+(`make signoff`, run record runs/signoff_02.rst) gave **SIGNOFF PASS**, and every one of the project's
+own checks passed. doc/release.rst says what the release contains and what stays open.
+
+The specification, the interface, the integration notes and the review of the plan are in
+[doc/](doc/index.rst). The run records are in [runs/](runs/README.rst), and the tools that run each
+step, with their versions, in [tools/](tools/README.rst).
 
 ## Targets
 
-Figures come from the whole sign-off run of the layout of commit bb5b6ca (called *sign-off* below), the
-project's own checks on the same layout, the CI run of the same commit (*CI*), and the bench. Figures
-on SRAM paths and SRAM power rest on the typical-only SRAM views and are estimates.
+Every figure comes from the whole sign-off run of commit ba3b8dd (*signoff_02*) or from the project's
+own checks in the same `make signoff`, unless the source names another run. Figures on SRAM paths and
+SRAM power rest on the typical-only SRAM views and are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.11 GHz (0.9009 ns) | met at SS with 5% OCV: setup WNS +5.0 ps (sign-off), +26.8 ps (flow's extraction) | sign-off slack PASS, CI gate |
-| Setup, SS 0.63 V 100 C, both modes | no negative slack | no negative slack in func or shift | sign-off slack PASS (45 items) |
-| Hold, SS, TT and FF, both modes | no negative slack | worst +2.4 ps (sign-off) | sign-off slack PASS, CI gate |
-| Hold buffers | at most 5% of standard-cell area | 3.68% (5,254 cells, 394.9 um2) | `make check-hold-buffers` |
-| Skew per functional domain | at most 60 ps | core_clk 71.7 ps at SS (SRAM clock pins included), other domains 11 to 16 ps | `make check-clocks`, open |
-| Insertion delay per functional domain | at most 380 ps | func at most 281 ps; shift at SS 388 to 419 ps | `make check-clocks`, open in shift |
-| SLVT share | at most 35% of cells | 2.06% | `make check-vt` |
-| Static IR drop per rail | at most 3% | VDD 7.49%, VSS 8.19%, at a descriptor SRAM; a trial grid with their own stripes read 2.82% but is not in the flow | sign-off ir FAIL, open (runs/ir_01.rst) |
-| Scan chains | 12, lengths within 5% | 12 chains of 1,312 to 1,313 flops (0.08%), 3 lockup latches, every chain shifts | `make check-chains`, `make scan-sim` |
+| Core clock | 1.11 GHz (0.9009 ns) | met at SS with 5% OCV, setup WNS +50.7 ps on a bank read into reload | signoff_02 slack |
+| Setup, SS 0.63 V 100 C, both modes | no negative slack | none in func or shift | signoff_02 slack (45 items) |
+| Hold, SS, TT and FF, both modes | no negative slack | worst +3.2 ps (FF, into an SRAM write-data pin) | signoff_02 slack |
+| Hold buffers | at most 5% of standard-cell area | 3.95% (5,596 cells, 431.4 um2) | `make check-hold-buffers`, signoff_02 |
+| Skew per functional domain, SRAM pins included | at most 60 ps | core_clk 50.2 / 37.3 / 32.7 ps at SS / TT / FF, others at most 15.6 ps | `make check-clocks`, signoff_02 |
+| Insertion delay per functional domain | at most 380 ps | core_clk 347.4 / 264.1 / 218.4 ps, others at most 338.6 ps | `make check-clocks`, signoff_02 |
+| SLVT share | at most 35% of cells | 0.81% | `make check-vt`, signoff_02 |
+| Static IR drop per rail | at most 3% | VDD 2.08% (14.6 mV), VSS 1.74% (12.1 mV), estimate | signoff_02 ir |
+| Scan chains | 12, lengths within 5% | 12 chains of 1,312 to 1,313 flops (0.08%), 3 lockup latches, every chain shifts | `make check-chains`, `make scan-sim`, signoff_02 |
 | Grant to channel FIFO | at most 7 core cycles | 6 cycles | tests/unit/tb_reload_latency.sv |
-| Reload throughput | one word per 3 core cycles | 2.775 core cycles per word over 22,000 cycles | bench run workload |
-| Size | about 85,000 instances | 51,941 cells after synthesis, 68,426 standard cells placed and routed (fill, decap and taps aside), N_ENGINES = 24 | synthesis, `make check-vt` |
-| Utilization at RTL freeze | 62% | 61.9% at the floorplan, 63.8% routed, core 570.94 x 253.53 um | floorplan log, runs/README.rst |
-| Routing | M1 to M7 signals, M8/M9 power | no router violation, no overflow | sign-off routing PASS |
-| DRC and LVS | no error beyond a stock block's | DRC PASS (302 windows), LVS PASS | sign-off |
-| Equivalence | final netlist equal to the RTL | proved | sign-off equiv PASS, CI |
-| Mutants and coverage | 26 of 30, 14 of 20; 90% lines and branches | 26 of 30, 18 of 20; 98.1% lines, 97.6% branches | CI |
+| Reload throughput, peak-rate fills | one word per 3 core cycles | 2.775 core cycles per word | bench run workload, signoff_02 goals |
+| Reload throughput, fills one every four fab cycles | one word per 3 core cycles | 2.809 core cycles per word | bench run workload, signoff_02 goals |
+| Die area | at most 148,400 um2 | 148,330 um2 (575.262 x 257.85 um), outline fixed at RTL freeze | signoff_02 goals, `make check-floorplan` |
+| Size | first estimated at about 85,000 instances at 24 engines and 57,000 at 12, now planned at about 52,000 and 49,000 cells after synthesis (doc/specification.rst) | 51,599 cells after synthesis (buffers and ties aside) and 69,359 placed standard cells at 24; 48,871 and 64,843 at 12 | signoff_02 size and hold check, runs/engines.rst |
+| Routing | M1 to M7 signals, M8/M9 power | no open, short or router violation, no overflow | signoff_02 routing |
+| DRC and LVS | no error beyond a stock block's | DRC PASS (258 rules on 302 windows), LVS PASS | signoff_02 |
+| Equivalence | final netlist equal to the RTL | proved | signoff_02 equiv and rtl, CI |
+| Mutants and coverage | 26 of 30, 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 98.1% lines, 97.4% branches | signoff_02 |
+| Power at the workload | none | 180.9 mW at TT, estimate | signoff_02 power |
 
 ## Building and testing
 
 The test command is `make test` (what `.ci/run` calls). It runs the sign-off command's lock, design,
-bench and mutant checks, synthesis, the layout flow at full size through detailed routing, the early
-sign-off run on the placed design, the floorplan and scan checks with their own tests, the model's
-tests, the checks on the routed design (unrouted nets, router violations, negative slack not listed in
-`signoff/pending`), and the equivalence of the synthesized and the final netlists with the RTL.
+bench, coverage and mutant checks, the bench at 12 and 23 engines, synthesis, the layout flow at full
+size through detailed routing, the early sign-off run on the placed design, the floorplan and scan
+checks with their own tests, the model's tests, the checks on the routed design (unrouted nets,
+router violations, negative slack not listed in `signoff/pending`), and the equivalence of the
+synthesized and the final netlists with the RTL.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | one stage each, redone only when the content of its inputs changed |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes, pin order |
-| `make signoff` | rebuilds from an empty build folder to GDS, runs the whole sign-off and the project's own checks |
-| `make own-checks` | hold-buffer share, clock skew and insertion by domain, corner and mode, SLVT share, four-state reset simulation |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, stand-alone SDC for both modes, pin order, with their read-back check |
+| `make signoff` | rebuilds from an empty build folder to GDS and views, runs the whole sign-off with `--record` and the project's own checks |
+| `make own-checks` | hold-buffer share, clock skew and insertion by domain, corner and mode, SLVT share, four-state reset simulation of the RTL and both netlists |
+| `make bench-12`, `make bench-23` | the bench at a reduced engine count |
+| `make assert-mutants` | shows each bench assertion failing on a mutant that breaks it |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 
 `build/` must be a link to a folder outside the checkout (`.ci/run` makes one under /var/cache).
@@ -62,28 +71,32 @@ in tools/README.rst, OpenROAD, KLayout, Verilator, the ASAP7 platform of OpenROA
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run gave SIGNOFF FAIL on ir and record, and the misses stand in
-`signoff/pending` with their figures:
+The block is signed off at release 1.0: signoff_02 passed every check of the sign-off command that
+applies (27 passed, and lock, antenna, frozen, rebuilt, levels, faults and record had nothing to
+judge in that run), and `signoff/pending` is empty. The lock check was not applicable there only
+because the run's worktree had no lock folder beside it, and it passes in CI.
 
-- Static IR drop is 7.5% on VDD and 8.2% on VSS at the descriptor SRAMs. A trial grid with their own
-  M5 to M7 stripes read 2.82% (runs/ir_01.rst), but it broke the CI scan-enable check of the chains
-  and was taken out of the flow until that is understood.
-- The core_clk skew is 71.7 ps at SS, because the SRAM clock pins are placed ahead of the bank registers
-  by design and count among the sinks, and in shift mode the insertion delay at SS is 388 to 419 ps.
-- The four-state reset simulation of the final netlist leaves scan_out_o unknown after reset, because
-  every chain ends on a data register without reset. The RTL and the synthesized netlist pass.
+Weak points that no check fails on are stated here so that they are not lost:
 
-Every other check of that run passed: lock, design, bench, coverage, gatesim, size, equiv, structure,
-crossings, placement, macros, grid, routing, lvs, power, corners, parasitics, slack, clocks, electrical,
-sdc, constrained and exceptions. Antenna is not applicable (the kit has no rules). So did rtl, drc, mutants and goals
-(27 checks in all, runs/signoff.rst). The `record` check fails because runs/signoff.csv has not been
-written yet: the run was not made with --record. Power at the workload is 178 mW, an estimate
-that rests on the typical-only SRAM views.
+- Hold at FF closes by 3.2 ps into an SRAM write-data pin, and the core_clk insertion leaves 33 ps
+  to its limit at SS. Both rest on the typical-only SRAM views.
+- The SRAM clock pins lead their launching registers by 6.8 to 38.9 ps at SS, and 7 of 26 lie below
+  the 20 to 40 ps aim. The aim is not a limit, and setup and hold at every SRAM pin pass.
+- The 25 ps skew bound of the core tree was tried on two placements only (runs/cts_02.rst).
+- Mutant survivors 11, 13, 22 and 95 are argued as equivalent in the verification plan, not proved.
+- The engine-count range is built and benched at 12, 23 and 24 engines, but only 24 is signed off.
+  Channels with two pairs and two single engines (13, 16, 19 and 22 engines) are not run.
+- The one-bit delivery number can match a stale status after two channel resets (a stated limit of
+  the interface).
+- The GDS carries empty cells for the two SRAM kinds, because the kit has no layout for them.
 
-RTL freeze is declared at commit d141af3, the last change to rtl/. Later RTL changes need a reason
-from a report, a review or a failing test, recorded with the change. The outline is derived from the
-cell area at freeze in doc/specification.rst (Sizes and margins, Outline).
+RTL freeze was declared at commit d141af3. Three changes came after it, each with its reason: the
+gated scan outputs (the four-state reset check, runs/reset_01.rst), the bench assertions inside
+`ifndef SYNTHESIS` (the design review's double-grant finding), and the engine-count range (the size
+requirement, with the 24-engine netlist proved unchanged in runs/engines.rst). The outline is fixed
+at the numbers derived at freeze in doc/specification.rst (Sizes and margins, Outline).
 
 The design is flat, so the sign-off command's timing is already flat timing across the block.
-The project's own checks (`make own-checks`, `make check-chains`, `make scan-sim`) cover the targets
-that the sign-off command does not measure. The Murphi models cover the protocol (formal/README.rst).
+The project's own checks (`make own-checks`, `make check-chains`, `make scan-sim`, `make views`)
+cover the targets that the sign-off command does not measure. The Murphi models cover the protocol
+(formal/README.rst).
