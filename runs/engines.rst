@@ -157,3 +157,8 @@ deliverable. The wait bound is checked at 12, 23 and 24 engines only, so a chann
 and two engines of one die (13, 16, 19 and 22 engines) is not run. No run comes near the half of the
 bound that allows for words of younger passes sent first, which rests on the argument in the
 specification alone.
+
+``wsq_die_pair`` repeats the program-order, ring and pass logic of ``wsq_die_engine`` for each of its
+two dies instead of instantiating a shared unit. That keeps the one-die engines, and so the 24-engine
+netlist, exactly as they were, which the proof above relies on. Merging the two into one unit would
+need a new proof of the 24-engine netlist and a new bench run at 12.
