@@ -6,9 +6,10 @@ wsq is handed to chip integration as one flat hard block in ASAP7. Its outline i
 um, its signal pins are on the south and west edges, and its supply is taken from straps on M9. The
 block has no hierarchy of its own below the top level, and every view describes the whole block.
 
-Figures marked *views_dev* come from the view build of commit 5de79cc, which ran the flow from
-synthesis to the hand-off views and the read-back check. No whole sign-off run has been made on that
-layout yet, so these figures are not yet measured on the final layout.
+The figures in these notes come from signoff_02, the whole sign-off run of commit ba3b8dd in the run
+records. That run rebuilt the layout from an empty build folder, built the hand-off views from it and
+read them back, gave SIGNOFF PASS and passed the project's own checks. Figures that rest on the
+typical-only SRAM views are estimates, as set out in the last section.
 
 
 Views
@@ -57,18 +58,56 @@ unresolved value. The check then reads the LEF as a macro after the kit's techno
 Liberty with ``read_liberty``, in a fresh session per corner. It links the model into a top that
 connects every pin, and reports the pin counts and the delay of five arcs. It also times the
 delivered netlist with the delivered SPEF and each mode's SDC at SS and at FF, each in a session that
-has read nothing else, and fails on any error or on a constraint that names a missing object. A model whose arcs are
-not slower at SS than at TT, and at TT than at FF, fails as well. ``make views-selftest`` runs the
-same check on a copy of the views in which ``wsq_tt.lib`` is cut off after 200,000 bytes, and passes
-only if the check fails. On the views of views_dev it reported 25 failures, all on that file, among
-them::
+has read nothing else, and fails on any error or on a constraint that names a missing object. A
+model whose arcs are not slower at SS than at TT, and at TT than at FF, fails as well.
+
+``make views-selftest`` runs the same check on a copy of the views in which ``wsq_tt.lib`` is cut
+off after 200,000 bytes, and passes only if the check fails. It is not part of signoff_02, and it was
+run in the same way on a copy of that run's views. The check reported 25 failures, all on the cut
+file, among them::
 
     FAIL lib wsq_tt.lib: chan_data_o has no arc
     FAIL readback tt: the Liberty cell was not read
     FAIL readback tt: the model was not linked
     FAIL readback tt: no delay on the arc reg_clk reg_ack_o
 
-The timer itself stopped reading the cut file with a syntax error at its line 5740.
+The timer itself stopped reading the cut file with a syntax error at its line 5744.
+
+In signoff_02 every read-back session of the delivered netlist, SPEF and SDC timed all the clocks of
+its mode and found no negative slack:
+
+.. list-table:: Read-back of the netlist with the delivered SPEF and SDC (signoff_02)
+   :header-rows: 1
+   :widths: 16 14 16 27 27
+
+   * - Mode
+     - Corner
+     - Clocks
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+   * - func
+     - SS
+     - 5
+     - 31.75
+     - 26.09
+   * - func
+     - FF
+     - 5
+     - 284.41
+     - 7.07
+   * - shift
+     - SS
+     - 1
+     - 4098.12
+     - 20.46
+   * - shift
+     - FF
+     - 1
+     - 4369.00
+     - 8.07
+
+These sessions read only the delivered files, so their slacks differ from the sign-off timing of the
+same layout, which is given in the run records.
 
 
 Instantiating the block
@@ -79,9 +118,9 @@ BLOCK. Its pins are on the south and west edges, so the logic that talks to the 
 those edges. Every routing layer is obstructed over the outline, so the chip routes no signal across
 the block and reaches each pin from outside it. The chip grid connects to the VDD and VSS straps on
 M9. For timing, the chip reads the Liberty of each corner in a session of that corner. The read-back
-of views_dev gave:
+of the views in signoff_02 gave:
 
-.. list-table:: Read-back of the views, arcs at the model's pins with no outside load (views_dev)
+.. list-table:: Read-back of the views, arcs at the model's pins with no outside load (signoff_02)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -98,32 +137,33 @@ of views_dev gave:
      - 818
      - 818
    * - fab_clk to fill_ready_o, late and early (ps)
-     - 471.4, 356.4
-     - 349.5, 267.4
-     - 281.9, 216.0
+     - 531.6, 425.2
+     - 392.6, 317.9
+     - 314.2, 255.8
    * - fill_valid_i setup and hold to fab_clk (ps)
-     - 86.2, 188.4
-     - 58.3, 149.3
-     - 43.1, 126.5
+     - -24.7, 256.0
+     - -19.8, 198.6
+     - -15.4, 167.3
    * - chan_clk to chan_valid_o[0], late and early (ps)
-     - 427.9, 304.4
-     - 312.5, 224.1
-     - 248.5, 178.2
+     - 518.8, 281.2
+     - 379.9, 205.9
+     - 300.5, 162.8
    * - stat_valid_i[0] setup and hold to chan_clk (ps)
-     - 164.3, 82.3
-     - 103.1, 71.2
-     - 71.4, 63.9
+     - 195.7, 52.1
+     - 128.2, 44.5
+     - 91.4, 44.2
    * - reg_clk to reg_ack_o, late and early (ps)
-     - 449.3, 434.7
-     - 332.5, 321.4
-     - 265.8, 257.3
+     - 507.3, 491.5
+     - 364.1, 352.1
+     - 280.7, 271.6
 
 The arcs count from the clock pins of the block and include its clock insertion delay, which the
 models also give as minimum and maximum clock tree paths. The models carry the block's own derates
 (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs), so the chip must not derate the
 ``wsq`` cell again. The hold times at the inputs are large and positive because the insertion delay
-exceeds the input paths. The models describe the functional mode only. The scan ports have no arcs
-in them, because scan_mode_i and scan_en_i are held at 0.
+exceeds the input paths. The fab tree is the latest of the port trees, so the setup time of
+fill_valid_i is negative at every corner. The models describe the functional mode only. The scan
+ports have no arcs in them, because scan_mode_i and scan_en_i are held at 0.
 
 The register port inputs and the resets are bounded inside the block by a maximum delay of 900.9 ps,
 not by a clock, because the register handshake and the reset synchronizers make them asynchronous.
@@ -162,10 +202,49 @@ The chip must deliver core_clk and fab_clk with their rising edges aligned at th
 because the block matches its fab tree to the core tree at the fill transfer registers and times
 the paths between them as synchronous. Each functional clock enters a root mux inside the block,
 which selects scan_clk while scan_mode_i is high, so the chip needs no scan mux of its own for this
-block.
+block. In signoff_02 fab_clk reached the fill transfer registers 3.0 ps (SS), 3.9 ps (TT) and
+5.1 ps (FF) ahead of core_clk on average, and 10.3 ps apart at the worst pair.
 
-The insertion delay from each clock pin to the registers of its ports is given under
-`Port budgets`_.
+The clock trees of signoff_02 were measured by the clock check on the routed layout with extracted
+parasitics, in the functional mode and without the derates. Insertion is the latest arrival at a sink
+of the domain, and skew is the spread of the arrivals over all its sinks. The core_clk sinks include
+the 26 SRAM clock pins.
+
+.. list-table:: Clock insertion delay and skew in the functional mode (signoff_02)
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Sinks
+     - SS insertion, skew (ps)
+     - TT insertion, skew (ps)
+     - FF insertion, skew (ps)
+   * - core_clk
+     - 13978
+     - 347.4, 50.2
+     - 264.1, 37.3
+     - 218.4, 32.7
+   * - fab_clk
+     - 1268
+     - 338.6, 15.6
+     - 255.7, 12.3
+     - 209.6, 11.0
+   * - chan_clk
+     - 640
+     - 175.5, 5.2
+     - 133.4, 5.4
+     - 110.3, 6.6
+   * - reg_clk
+     - 40
+     - 208.2, 6.4
+     - 158.5, 5.2
+     - 130.1, 5.2
+
+Every domain is within the specification's skew and insertion limits at each corner. In the shift
+mode scan_clk reaches all 15,926 sinks through the root muxes, with an insertion delay of 488.6,
+372.3 and 307.7 ps and a skew of 50.2, 37.3 and 32.7 ps at SS, TT and FF. These shift figures are
+reported without a limit. The clock arrival at the register that each port budget counts from is
+given under `Port budgets`_.
 
 
 Resets
@@ -232,9 +311,16 @@ arrival over all the registers of the same clock, at SS, TT and FF together. The
 the clock tree, on the extracted routed layout with all three corners loaded, and wrote the
 constraints with the choice resolved. A budget of 810 ps on fill_data_i therefore means that the data
 must reach the pin 810 ps after fab_clk reaches that register, not 810 ps after the clock edge at the
-block's fab_clk pin. The arrivals at the reference registers are:
+block's fab_clk pin.
 
-.. list-table:: Reference registers and their clock arrival, early and late (views_dev)
+The reference pins of signoff_02 were read from the ``-reference_pin`` options of the delivered
+``wsq_func.sdc`` and ``wsq_shift.sdc``, in which every port delay of one clock names the same pin.
+Their arrivals were read from ``reports/views_func_reference.txt`` and
+``reports/views_shift_reference.txt`` of the build folder, which the session that writes each SDC
+fills with the rising-edge arrival at the chosen pin at each corner. core_clk has no ports, so the
+SDC names no register for it.
+
+.. list-table:: Reference registers and their clock arrival, early and late (signoff_02)
    :header-rows: 1
    :widths: 12 43 15 15 15
 
@@ -244,29 +330,30 @@ block's fab_clk pin. The arrivals at the reference registers are:
      - TT (ps)
      - FF (ps)
    * - fab_clk
-     - ``u_fill_xfer.fab_tag_q[11]$_DFF_P_/CLK``
-     - 242.3, 282.7
-     - 184.3, 214.6
-     - 151.7, 176.5
+     - ``u_fill_if.skid_data_q[80]$_DFF_P_/CLK``
+     - 302.1, 350.8
+     - 228.4, 264.5
+     - 187.1, 216.3
    * - chan_clk
-     - ``g_chan[2].u_chan_fifo.out_tag_q[5]$_DFF_P_/CLK``
-     - 170.3, 201.8
-     - 128.8, 151.5
-     - 105.4, 123.4
+     - ``g_chan[0].u_chan_fifo.beat_q[0]$_DFFE_PP_/CLK``
+     - 153.3, 180.9
+     - 115.6, 136.2
+     - 94.3, 111.1
    * - reg_clk
-     - ``u_reg_if.reg_rdata_o[9]$_DFF_P_/CLK``
-     - 178.8, 208.9
-     - 136.2, 158.7
-     - 112.2, 130.5
+     - ``u_reg_if.reg_rdata_o[20]$_DFF_P_/CLK``
+     - 184.4, 216.6
+     - 138.5, 162.6
+     - 113.0, 132.8
    * - scan_clk (shift)
-     - ``u_slot_alloc.owner_q[24][3]$_DFFE_PP_/CLK``
-     - 372.6, 435.3
-     - 283.1, 329.7
-     - 232.7, 270.4
+     - ``g_engine[16].u_engine.wordline_q[9]$_SDFFE_PP0P_/CLK``
+     - 428.5, 498.2
+     - 327.7, 379.7
+     - 270.6, 312.7
 
-The arrivals include the block's derates. In the functional mode scan_clk reaches no register, so
-the scan port delays of ``wsq_func.sdc`` count from the scan_clk edge at the pin. The reference
-registers are chosen again whenever the views are built, so a later layout may name others.
+The arrivals include the block's derates, so they spread wider than the clock figures under
+`Clocks`_. In the functional mode scan_clk reaches no register, so the scan port delays of
+``wsq_func.sdc`` count from the scan_clk edge at the pin. The reference registers are chosen again
+whenever the views are built, so a later layout may name others.
 
 
 Pin order and layers
@@ -332,7 +419,7 @@ span counts only the part below the SRAM row.
      - 83
      - register port
 
-The south pins are on M5 and the west pins on M4. In the LEF of views_dev each pin is a 24 nm by
+The south pins are on M5 and the west pins on M4. In the LEF of signoff_02 each pin is a 24 nm by
 84 nm shape at the edge. The south pins lie between x = 13.6 and 558.8 um, and the west pins between
 y = 3.9 and 85.4 um.
 
@@ -343,7 +430,8 @@ Power
 The block has one supply, VDD, and ground, VSS. Their pins are the M9 straps of the power mesh: 53
 straps of 1.6 um for each net, 10.8 um apart, running from y = 2.151 to 255.699 um. The VDD straps are
 centred at x = 10.26 + 10.8k um and the VSS straps at x = 4.86 + 10.8k um (k = 0 to 52). Signals use M1
-to M7, and M8 and M9 carry only power.
+to M7, and M8 and M9 carry only power. Below the M9 straps, M8 straps of 1.6 um run along x every
+5.4 um for each net. They lie under the LEF's obstruction and are not pins.
 
 The static IR drop is computed from feed points on the M9 straps that stand for the chip's bumps,
 not from every strap end. There are 78 points for each net, in six rows 43.2 um apart. Within a row
@@ -364,16 +452,34 @@ the points of one net are 43.2 um apart, and alternate rows are offset by half t
      - 15.66 + 43.2k
 
 The analysis assumes the chip's bumps, or its own grid's feeds, at these points. The drop in the
-chip's grid up to them adds to the block's, so the chip's share must stay outside the block's limit. In
-signoff_01, the whole sign-off run recorded in the run records, the block's own drop was 7.49% on VDD
-and 8.19% on VSS against the specification's limit of 3%, both at the descriptor SRAMs. That item is
-open.
+chip's grid up to them adds to the block's, so the chip's share must stay outside the block's limit.
 
-Power at the sustained workload of the testbench was 178.2 mW in signoff_01, on the layout of commit
-bb5b6ca. The figure is an estimate. It rests on the activity of the workload run, and the SRAM power
-in it is taken from the specification's figures of 3.5 mW for each 2048 x 39 SRAM and 0.5 mW for each
-64 x 28 SRAM, because the SRAM views carry no power data. Power has not yet been measured on the
-final layout.
+.. list-table:: Static IR drop of the block with ideal feed points (signoff_02, estimate)
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Net
+     - Drop
+     - Share of 0.7 V
+     - Worst point
+   * - VDD
+     - 14.6 mV
+     - 2.08%
+     - ``core_trunk_tap_4``, at (299.052, 41.31) um
+   * - VSS
+     - 12.1 mV
+     - 1.74%
+     - ``clkbuf_2_1_0_core_trunk_tap_5_out``, at (309.312, 45.9) um
+
+Both rails are within the limit of 3%. The worst points lie in the logic strip near the middle of the
+block, at BUFx24 buffers of the core clock trunk, not at the SRAMs.
+
+Power at the sustained workload of the testbench was 180.9 mW in signoff_02, in the functional mode at
+TT, with the activity counted from 12,931.1 to 32,752.7 ns of the workload run. The SRAMs account
+for 166.4 mW of it, their Liberty power (81.4 mW) plus the specification's figures of 3.5 mW for
+each 2048 x 39 SRAM and 0.5 mW for each 64 x 28 SRAM (85.0 mW), and the standard cells for 14.5 mW.
+The activity comes from a simulation without cell delays, so glitch power is left out. The figure is
+an estimate, and so is the IR drop, which is computed from the same power.
 
 
 Scan
@@ -381,9 +487,11 @@ Scan
 
 The block has twelve chains, from scan_in_i[n] to scan_out_o[n] (n = 0 to 11). All scan ports are on
 the west edge. Every flop is on a chain except the stages of the reset and data synchronizers. The
-chains pass between clock trees through DLLx1 lockup latches, so one scan_clk serves every chain.
+chains pass between clock trees through lockup latches, so one scan_clk serves every chain. In
+signoff_02 the two latches of chain 0 are DLLx1 and the one of chain 11 is DLLx2, which the clock-tree
+stage sized up.
 
-.. list-table:: Chains (views_dev)
+.. list-table:: Chains (signoff_02)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -403,9 +511,12 @@ chains pass between clock trees through DLLx1 lockup latches, so one scan_clk se
      - 1312
      - one, from the core tree to the channel tree
 
+In signoff_02 the shift simulation of the final netlist delivered the pattern at every scan_out_o
+after as many pulses as its chain has flops.
+
 The kit's scan flop has only an inverted output, so each flop inverts the data that it passes on. A
 chain with an even number of flops delivers the pattern as it was shifted in, and a chain with an odd
-number (chain 5 in views_dev) delivers it inverted. The lengths follow the stitching of each layout
+number (chain 5 in signoff_02) delivers it inverted. The lengths follow the stitching of each layout
 and are listed in ``reports/scan_chains.txt`` of the build folder.
 
 A shift runs as follows:
@@ -434,9 +545,9 @@ register, and scan_clk may be left low.
 What rests on typical-only SRAM views
 =====================================
 
-The kit gives the SRAMs typical timing only, and no power data. The same typical view serves SS, TT
-and FF, with its derate widened to 0.90 and 1.10. Every timing figure on a path into or out of an
-SRAM is therefore an estimate at every corner, and so are the SRAM share of the power and the IR
-drop at the SRAMs. The port arcs of the models start or end at registers of the port logic, so they
-rest on the cell views. The SRAMs enter them only as clock pins on the core tree, whose load the
-typical view gives.
+The kit gives the SRAMs typical timing and power only. The same typical view serves SS, TT and FF,
+with its derate widened to 0.90 and 1.10. Every timing figure on a path into or out of an SRAM is
+therefore an estimate at every corner. The SRAM power adds the specification's figures to the
+view's own, so the power and the IR drop are estimates as well. The port arcs of the models start or
+end at registers of the port logic, so they rest on the cell views. The SRAMs enter them only as
+clock pins on the core tree, whose load the typical view gives.
