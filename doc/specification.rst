@@ -550,7 +550,7 @@ Scan
 Every flop is a scan flop except the stages of ``wsq_rst_sync`` and ``wsq_sync_bit``. The twelve
 chains are stitched by location after the first global placement, in the order of the clock tree's leaf
 clusters. A DLLx1 lockup latch is placed wherever a chain passes
-from one tree to another, because the insertion delays of the trees differ by up to a few hundred
+from one tree to another (repair may size it up later, as it did to DLLx2 on chain 11 in signoff_02), because the insertion delays of the trees differ by up to a few hundred
 picoseconds under scan_clk. Chains start and end at the west edge. Each scan_out_o bit is driven by an AND
 gate in ``wsq_scan_out`` whose other input is scan_mode_i, so the port is low in the functional mode
 whatever the last flop of the chain holds. The RTL ties the gate's chain input low, and the stitch stage
