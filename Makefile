@@ -51,6 +51,7 @@ OWN_CHECKS ?=
 include tools/tools.mk
 -include scripts/checks.mk
 -include formal/model.mk
+-include formal/survivors.mk
 ifeq ($(wildcard formal/model.mk),)
 model:
 	@echo "make model: formal/model.mk is missing"; exit 1
@@ -60,7 +61,7 @@ STAMP := python3 scripts/stamp.py
 LOG = $(BUILD)/logs
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
-.PHONY: check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff equiv model clean versions FORCE
+.PHONY: check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff release equiv model clean versions FORCE
 all: place
 
 # synthesis
@@ -227,15 +228,22 @@ ci:
 	exit $$status
 
 # Sign-off rebuilds the layout from an empty build folder, then runs the whole sign-off and the
-# project's own checks, each to its end.
+# project's own checks, each to its end. By default the run writes its figures to runs/signoff.csv,
+# for a change that moves them. The release run (make release) applies the release bars instead:
+# nothing may be open, the lock check compares the limits with the locked copies beside the
+# checkout, and the record check compares the figures with the committed runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_MODE ?= --record
 signoff:
 	rm -rf $(BUILD)
 	@status=0; \
 	$(MAKE) gds views || status=1; \
-	signoff run signoff/wsq.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/wsq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_MODE=--release
 
 versions:
 	@$(TOOL_VERSIONS)
