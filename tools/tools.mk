@@ -71,3 +71,6 @@ equiv-netlists: $(NETLIST)
 		"budget_wall_s: 900" "report_json: report.json" > $(BUILD)/equiv_netlists/job.yaml
 	cd $$(readlink -f $(BUILD))/equiv_netlists && eqcheck --config job.yaml > $(CURDIR)/$(LOG)/equiv_netlists.log 2>&1 || (tail -3 $(CURDIR)/$(LOG)/equiv_netlists.log; exit 1)
 	@grep -h "Verdict" $(LOG)/equiv_netlists.log
+
+# proofs of surviving mutants, where present
+-include tools/proofs.mk
