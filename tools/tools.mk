@@ -6,6 +6,18 @@ LAYOUT_CMD = laypnr -exit -no_splash -threads $(NUM_THREADS)
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
+# procedures that stand in for laypnr's commands and options that OpenROAD lacks; every layout
+# script sources this file (see README.rst, Commands beyond OpenROAD)
+export ROUTER_PROCS := $(CURDIR)/tools/router_procs.tcl
+
+# messages that the makefile looks for in the logs
+# gatesyn's summary of cells, area and clock
+SYNTH_SUMMARY_MESSAGE := FLOW-040
+# laypnr's words for a constraint that matches nothing; STA-3526 only says that the fast and
+# typical cells are not the ones that instances link to
+LAYOUT_UNMATCHED_MESSAGES := not found|is dropped|names nothing|does nothing
+LAYOUT_IGNORED_MESSAGE := STA-3526
+
 # equivalence of the synthesized netlist with the RTL
 # eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
 # build folder with its inputs one level below. The reference holds x where the RTL leaves a value
