@@ -59,7 +59,7 @@ endif
 
 STAMP := python3 scripts/stamp.py
 LOG = $(BUILD)/logs
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(ROUTER_PROCS)
 
 .PHONY: check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff release equiv model clean versions FORCE
 all: place
@@ -71,7 +71,7 @@ $(BUILD)/synth.sum: FORCE
 $(NETLIST): $(BUILD)/synth.sum
 	@mkdir -p $(LOG)
 	$(SYNTH_CMD) $(BUILD)/synth $(SDC_FILE) $(RTL_FILES) > $(LOG)/1_synth.log 2>&1 || (tail -20 $(LOG)/1_synth.log; exit 1)
-	@grep -h "FLOW-040" $(LOG)/1_synth.log
+	@grep -h "$(SYNTH_SUMMARY_MESSAGE)" $(LOG)/1_synth.log
 
 # layout stages
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -151,13 +151,12 @@ $(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/$(DESIGN_NAME).def flow/gds.py
 		python3 flow/gds.py > $(LOG)/6_gds.log 2>&1 || (tail -5 $(LOG)/6_gds.log; exit 1)
 
 # gates on the routed design
-# STA-3526 only says that the fast and typical cells are not the ones that instances link to.
 gate: $(FINAL)/$(DESIGN_NAME).def flow/gate.tcl
 	GATE_DB=$(FINAL)/$(DESIGN_NAME).odb PENDING=signoff/pending $(LAYOUT_CMD) -log $(LOG)/gate.log flow/gate.tcl > /dev/null || \
 		(grep FAIL $(BUILD)/reports/gate.txt; tail -2 $(LOG)/gate.log; exit 1)
-	@if grep -E "not found|is dropped|names nothing|does nothing" $(LOG)/gate.log | grep -v STA-3526; then \
+	@if grep -E "$(LAYOUT_UNMATCHED_MESSAGES)" $(LOG)/gate.log | grep -v "$(LAYOUT_IGNORED_MESSAGE)"; then \
 		echo "gate: a constraint matches nothing"; exit 1; fi
-	@grep -q "check_wiring: 0 faults" $(LOG)/gate.log || (echo "gate: wiring faults"; exit 1)
+	@grep -q "^gate: 0 wiring faults" $(LOG)/gate.log || (echo "gate: wiring faults"; exit 1)
 	@cat $(BUILD)/reports/gate.txt
 
 include flow/views.mk
@@ -222,7 +221,7 @@ ci:
 	$(MAKE) bench-12 bench-23 || status=1; \
 	$(MAKE) report equiv || status=1; \
 	signoff run signoff/wsq.toml -j $(NUM_THREADS) --early $(BUILD)/3_place.def --out build/signoff/early || status=1; \
-	$(MAKE) test-scripts check-floorplan || status=1; \
+	$(MAKE) test-scripts check-floorplan check-openroad-commands selftest-openroad-commands || status=1; \
 	$(MAKE) final gate equiv-final || status=1; \
 	$(MAKE) check-chains scan-sim || status=1; \
 	exit $$status

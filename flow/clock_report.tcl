@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(STAGE)
 
 if {$::env(PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -101,7 +101,7 @@ foreach {centre members} $feet {
   lappend taps [list $buffer $members]
 }
 detailed_placement -max_displacement $::max_displacement
-set_cts_config -leaf_gates [get_cells [lmap tap $taps {[lindex $tap 0] getName}]]
+mark_tree_leaves [get_cells [lmap tap $taps {[lindex $tap 0] getName}]]
 
 # core trunk
 # A row of taps runs along the middle of the strip, one for each column with an equal share of the
@@ -181,10 +181,10 @@ foreach inst [$block getInsts] {
     lappend core_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -max_skew $::cts_max_skew -max_slew $::cts_max_slew -buf_list $::cts_buffers \
+build_clock_trees $::cts_max_skew $::cts_max_slew -buf_list $::cts_buffers \
   -clk_nets [get_nets $core_nets]
 set_cts_config -skip_nets [get_nets [$core_root getName]]
-clock_tree_synthesis -max_skew $::cts_max_skew -max_slew $::cts_max_slew -buf_list $::cts_buffers
+build_clock_trees $::cts_max_skew $::cts_max_slew -buf_list $::cts_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -267,7 +267,7 @@ foreach delay $delays {
 }
 
 # SRAM leads
-tune_sram_taps {estimate_parasitics -placement}
+tune_sram_taps
 
 # branch stages that no SRAM tap was given to
 for {set stage $::east_branch_stages} {$stage >= 1} {incr stage -1} {

@@ -19,14 +19,14 @@ foreach {layer adjustment} $::layer_adjustments {
 global_route -congestion_report_file $reports/congestion_5_2.rpt
 
 lassign [split $::signal_layers -] bottom top
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -droute_time_limit $::route_time_limit -verbose 1
+route_in_time $::route_time_limit -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom \
+  -top_routing_layer $top -verbose 1
 
 # hold and setup on extracted wires, in both modes at both corners
 unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
 # The margin is wider here, because sign-off read hold up to 7 ps worse, from its own extraction
 # and from the port budgets' reference registers, which it picks for each corner alone.
-repair_routed_timing -setup_margin 0 -hold_margin $::routed_hold_margin -hold_args {-hold_missed_only} \
+repair_routed_design -setup_margin 0 -hold_margin $::routed_hold_margin \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 check_placement -verbose
 

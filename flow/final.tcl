@@ -8,8 +8,8 @@ file mkdir $final
 # router and wiring checks
 set reports $::results/reports
 file mkdir $reports
-set markers [detailed_route -check_only -output_drc $reports/final_drc.rpt]
-set faults [check_wiring]
+set markers [check_routed_drc -output_drc $reports/final_drc.rpt]
+set faults [check_wiring_faults]
 puts "final: $faults wiring faults"
 
 write_db $final/$::env(DESIGN_NAME).odb

@@ -6,7 +6,7 @@ read_db $::env(GATE_DB)
 read_constraints
 rc_setup
 propagate_clocks
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -97,11 +97,12 @@ foreach net [$block getNets] {
 if {$unrouted} {
   fault "$unrouted signal nets without wires"
 }
-set wiring [check_wiring]
+set wiring [check_wiring_faults]
+puts "gate: $wiring wiring faults"
 if {$wiring} {
   fault "$wiring wiring faults"
 }
-detailed_route -check_only -output_drc $::results/reports/gate_drc.rpt
+check_routed_drc -output_drc $::results/reports/gate_drc.rpt
 set drc [open $::results/reports/gate_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $drc]]
 close $drc

@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 # repair on the routed estimates, then route again over the changes
 repair_design -max_wire_length $::max_wire_length -slew_margin $::slew_margin -cap_margin $::cap_margin
 unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
-repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin -hold_missed_only \
+repair_timing_missed_hold -setup_margin $::setup_margin -hold_margin $::hold_margin \
   -max_buffer_percent $::hold_buffer_percent
 repair_design -max_wire_length $::max_wire_length -slew_margin $::slew_margin -cap_margin $::cap_margin
 detailed_placement -max_displacement $::max_displacement

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # The kit's hold buffers are barred with the other weak cells elsewhere, but each gives several
 # times the delay of a BUFx2 for its area. Ends that already meet the margin get no padding.
 unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
-repair_timing -hold -hold_margin $::hold_margin -hold_missed_only -max_buffer_percent $::hold_buffer_percent
+repair_timing_missed_hold -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
 detailed_placement -max_displacement $::max_displacement
 check_placement -verbose
 

@@ -15,7 +15,7 @@ for {set chain 0} {$chain < 12} {incr chain} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $port] \
     -buffer_name scan_out_${chain}_buffer -net_name scan_out_${chain}_buffered
 }
-repair_design -case_ports -max_wire_length $::max_wire_length
+repair_design_case_ports -max_wire_length $::max_wire_length
 repair_tie_fanout -separation 1
 
 # legal placement

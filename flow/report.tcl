@@ -28,7 +28,7 @@ set worst_hold [lindex [find_timing_paths -path_delay min -group_path_count 1] 0
 puts $summary [format "hold  worst %.1f ps (ideal clocks)" [get_property $worst_hold slack]]
 
 # routability of the placement
-set routable [check_routability -allow_congestion -report_file $reports/congestion.rpt]
+set routable [estimate_routability -allow_congestion -report_file $reports/congestion.rpt]
 set hot_spots [llength [regexp -all -inline -line {^violation type} [read [set file [open $reports/congestion.rpt]]][close $file]]]
 puts $summary [format "route %s, %d congested places" [expr {$routable ? "clean" : "overflow"}] $hot_spots]
 
@@ -82,5 +82,5 @@ close $summary
 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 > $reports/hold_paths.txt
-report_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
+write_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt

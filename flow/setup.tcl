@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
+# procedures in place of the commands that OpenROAD lacks
+source $::env(ROUTER_PROCS)
 
 set ::results $::env(RESULTS_DIR)
 file mkdir $::results
@@ -69,7 +71,7 @@ proc rc_setup {} {
   set_wire_rc -clock -layer M5
   # With the extraction rules read, estimates foretell the extracted wires. The SRAM taps are chosen
   # on such estimates, and with set_wire_rc alone their leads came out up to 55 ps larger once routed.
-  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
   set_dont_use $::env(DONT_USE_CELLS)
   # Repairs aim under the kit's 320 ps slew limit, because sign-off's extraction reads the slew of
   # weak hold buffers up to 45 ps higher than the flow's.

@@ -80,7 +80,7 @@ proc nearest_pin {net x y skip} {
   return $best
 }
 
-proc tune_sram_taps {parasitics} {
+proc tune_sram_taps {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -120,7 +120,7 @@ proc tune_sram_taps {parasitics} {
       set feed_net [odb::dbNet_create $block ${name}_feed_out]
       [$feed findITerm Y] connect $feed_net
       # feeds run far, so they keep to the top signal layers
-      set_net_routing -layers $::sram_feed_layers [get_nets ${name}_feed_out]
+      keep_net_layers $::sram_feed_layers [get_nets ${name}_feed_out]
     } else {
       $feed setDoNotTouch 0
       set feed_net [[$feed findITerm Y] getNet]
@@ -162,7 +162,7 @@ proc tune_sram_taps {parasitics} {
         $feed swapMaster [$db findMaster $feed_size]
         foreach size $::sram_tap_sizes {
           $buffer swapMaster [$db findMaster $size]
-          {*}$parasitics
+          estimate_parasitics -placement
           set lead [expr {$launch_arrival - [mean_arrival [clock_pins $sram_cells]]}]
           set slew [tcl::mathfunc::max {*}[lmap pin [clock_pins $sram_cells] {get_property $pin slew_max_rise}]]
           set early [expr {max(0.0, $floor - [tcl::mathfunc::min {*}[lmap pin [clock_pins $sram_cells] {pin_arrival $pin}]])}]
@@ -201,5 +201,5 @@ proc tune_sram_taps {parasitics} {
     puts [format "sram lead: %s %s on %s%s, %.1f ps, slew %.1f ps" $name $size [$net getName] \
       [expr {$fed ? " by a feed" : ""}] $lead $slew]
   }
-  {*}$parasitics
+  estimate_parasitics -placement
 }

@@ -24,7 +24,7 @@ switch -- $::env(PARASITICS) {
     estimate_parasitics -global_routing
   }
   extracted {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
 }
 puts $summary "stage $stage, parasitics $::env(PARASITICS)"
@@ -38,11 +38,11 @@ proc markers {file} {
 }
 switch -- $::env(PARASITICS) {
   global_routing {
-    set routable [check_routability -allow_congestion -report_file $reports/${stage}_overflow.rpt]
+    set routable [estimate_routability -allow_congestion -report_file $reports/${stage}_overflow.rpt]
     puts $summary [format "overflow %s, %d congested places" [expr {$routable ? "none" : "left"}] [markers $reports/${stage}_overflow.rpt]]
   }
   extracted {
-    detailed_route -check_only -output_drc $reports/${stage}_drc.rpt
+    check_routed_drc -output_drc $reports/${stage}_drc.rpt
     puts $summary [format "router markers %d" [markers $reports/${stage}_drc.rpt]]
   }
 }

@@ -31,6 +31,7 @@ if {$mode eq "shift"} {
 }
 
 # parasitics
+source $::env(ROUTER_PROCS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -40,7 +41,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
   set parasitics extracted
 } else {
   # clock nets are routed on M5 and above

@@ -12,11 +12,18 @@ RESET_NETLISTS ?= synth=$(NETLIST) final=$(basename $(FINAL_DEF)).v
 XSIM_DIR = $(CHECKS_BUILD)/xsim
 XSIM_BENCH := wsq_reset_xsim_tb
 
-OWN_CHECKS := check-hold-buffers check-clocks check-vt check-reset-xsim
-SELFTESTS := selftest-hold-buffers selftest-clocks selftest-vt selftest-reset-xsim
+OWN_CHECKS := check-hold-buffers check-clocks check-vt check-reset-xsim check-openroad-commands
+SELFTESTS := selftest-hold-buffers selftest-clocks selftest-vt selftest-reset-xsim selftest-openroad-commands
+
+# The layout scripts and constraints keep to OpenROAD's commands and options. The list is taken from
+# the installed OpenROAD at each run; the procedures in ROUTER_PROCS stand in for the rest, and those
+# of the sign-off command's SDC helper are what the constraints source.
+OPENROAD_COMMANDS := $(CHECKS_BUILD)/openroad_commands.txt
+LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl scripts/*.tcl constraints/*.sdc))
+SDC_HELPER := /opt/signoff/sdc.tcl
 CASES := tests/cases/checks
 
-.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(SELFTESTS)
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(SELFTESTS) openroad-commands
 
 own-checks:
 	@status=0; \
@@ -30,6 +37,15 @@ check-hold-buffers:
 
 check-vt:
 	python3 scripts/check_vt.py --def $(FINAL_DEF) --lef $(CHECK_LEFS)
+
+openroad-commands:
+	@mkdir -p $(CHECKS_BUILD)
+	OPENROAD_COMMANDS=$(OPENROAD_COMMANDS) openroad -exit -no_splash scripts/openroad_commands.tcl \
+		> $(CHECKS_BUILD)/openroad_commands.log 2>&1 || (tail -5 $(CHECKS_BUILD)/openroad_commands.log; exit 1)
+
+check-openroad-commands: openroad-commands
+	python3 scripts/check_openroad_commands.py --commands $(OPENROAD_COMMANDS) --allowed-procs $(ROUTER_PROCS) \
+		--sourced $(SDC_HELPER) $(LAYOUT_SCRIPTS)
 
 # two sessions side by side, each with half of the threads
 check-clocks: NUM_THREADS = $(shell expr $(CHECK_THREADS) / 2)
@@ -62,6 +78,10 @@ expect_failure = mkdir -p $(CHECKS_BUILD)/selftest; if $(2) > $(CHECKS_BUILD)/se
 
 selftest-hold-buffers:
 	@$(call expect_failure,$@,python3 scripts/check_hold_buffers.py --def $(CASES)/hold_share.def --lef $(CHECK_LEFS),FAIL hold buffers: 3 cells)
+
+selftest-openroad-commands: openroad-commands
+	@$(call expect_failure,$@,python3 scripts/check_openroad_commands.py --commands $(OPENROAD_COMMANDS) \
+		--allowed-procs $(ROUTER_PROCS) --sourced $(SDC_HELPER) $(CASES)/openroad_commands_bad.tcl,FAIL openroad commands: 3 of)
 
 selftest-vt:
 	@$(call expect_failure,$@,python3 scripts/check_vt.py --def $(CASES)/slvt_share.def --lef $(CHECK_LEFS),FAIL slvt: 4 of 10)
