@@ -9,8 +9,9 @@ BENCH_ENGINES_TESTS ?=
 BENCH_ENGINES_ARGS ?=
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_PERIOD_NS := 0.9009
+BENCH_ENGINES_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
-.PHONY: bench-12 bench-23 bench-engines
+.PHONY: bench-12 bench-23 bench-engines bench-all-engines
 bench-12: bench-engines
 
 # 23 engines leave one channel with a two-die engine beside four engines of one die
@@ -19,6 +20,8 @@ bench-23:
 
 bench-engines:
 	@rm -rf $(BENCH_ENGINES_DIR) && mkdir -p $(BENCH_ENGINES_DIR)
+	@echo "$(or $(BENCH_ENGINES_COMMIT),unknown)$(if $(shell git status --porcelain -- $(BENCH_FILES) tb/cells tb/macros design.json 2>/dev/null), with local changes)" \
+		> $(BENCH_ENGINES_DIR)/commit.txt
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_ENGINES_DIR)/obj \
 		--cc --main --exe --prefix Vbench --top-module wsq_tb -o bench --x-initial unique --x-assign unique \
@@ -47,3 +50,16 @@ bench-engines:
 	done < $(BENCH_ENGINES_DIR)/runs.txt; \
 	test -s $(BENCH_ENGINES_DIR)/runs.txt || status=1; \
 	exit $$status
+
+# every engine count, each in its own folder beside BENCH_ENGINES_DIR, then a table of the counts
+# A count whose bench fails does not stop the others. The summary fails on it instead.
+BENCH_ENGINES_COUNTS ?= 12 13 14 15 16 17 18 19 20 21 22 23 24
+BENCH_ENGINES_ROOT = $(patsubst %/,%,$(dir $(BENCH_ENGINES_DIR)))
+
+bench-all-engines:
+	@for count in $(BENCH_ENGINES_COUNTS); do \
+		$(MAKE) --no-print-directory bench-engines BENCH_ENGINES=$$count \
+			BENCH_ENGINES_DIR=$(BENCH_ENGINES_ROOT)/bench_$$count || echo "bench at $$count engines failed"; \
+	done
+	python3 scripts/engines_summary.py --out $(BENCH_ENGINES_ROOT)/engines_summary.txt \
+		$(foreach count,$(BENCH_ENGINES_COUNTS),$(count)=$(BENCH_ENGINES_ROOT)/bench_$(count))
