@@ -138,7 +138,7 @@ def summarize(engines, folder, problems):
 
 
 def table(rows):
-    header = ["Engines", "Commit", "Runs passed", "Verdict", "Cycles per word", "Spaced"]
+    header = ["Engines", "Commit", "Runs passed", "Bench", "Cycles per word", "Spaced"]
     header += [title for _, title in KINDS]
     cells = [[str(row["engines"]), row["commit"], row["runs"], row["verdict"], row[FIGURES[0]],
               row[FIGURES[1]]] + [row[key] for key, _ in KINDS] for row in rows]
