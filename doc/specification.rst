@@ -668,8 +668,16 @@ scripts, give fewer cells and a smaller step between the two ends:
 The channel FIFOs, slot allocation, page banks and reload do not depend on N_ENGINES, and every die
 keeps its own program order and group ring on either kind of engine. Going from 24 to 12 engines
 removes twelve word pointers (324 registers) and shrinks the request and age registers of pass select
-from 1,071 to 489. The planned size is therefore about 52,000 cells after synthesis and 68,000 routed
-standard cells with 24 engines, and about 49,000 and 65,000 with 12. No logic is added or removed to
+from 1,071 to 489. Synthesis of commit cdaa492 at 16 and 20 engines, with the same scripts, gives
+49,778 cells (15,269 registers) and 51,139 cells (15,575 registers), and the counts above at 12 and
+24. Over these four points each engine above 12 adds 76.5 registers on average, 72.5 in the first
+step of four engines and 80.5 in the last, because pass select keeps one age register for each pair
+of engines (66 at 12 and 276 at 24). The cells grow by 235 an engine on average, but unevenly (227,
+340 and 138 an engine in the three steps), while the cell area grows evenly by 33 to 42 um2 an
+engine. A straight line between the two ends is within 400 cells (0.8%) of the synthesized count at
+16 and 20. The planned size is therefore about 48,900 + 235 x (N_ENGINES - 12) cells after
+synthesis, about 49,000 with 12 engines and 52,000 with 24, and about 65,000 and 68,000 routed
+standard cells at the two ends, where the flow was run. No logic is added or removed to
 reach the first estimates. Both ends meet the throughput target in the testbench's workload run
 (2.775 core cycles per word at 12 and at 24 engines).
 
