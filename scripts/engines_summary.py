@@ -42,6 +42,15 @@ def expected_waits(engines):
     return groups
 
 
+def group_dies(engines, group):
+    section, passes = group
+    dies = range(DIES)
+    if section == "mixed channel":
+        channel = mixed_channel(engines)
+        dies = range(channel * DIES_PER_CHANNEL, (channel + 1) * DIES_PER_CHANNEL)
+    return [die for die in dies if passes_ahead(die, engines) == passes]
+
+
 def kind(die, engines):
     return "pair" if shares_engine(die, engines) else "own"
 
@@ -82,7 +91,8 @@ def summarize(engines, folder, problems):
         texts.append(text)
         last = last_line(text)
         if last != "BENCH PASS" or "BENCH FAIL" in text or "%Error" in text:
-            failure = next((line for line in text.splitlines() if line.startswith(("BENCH FAIL", "%Error"))), last)
+            failure = next((line for line in text.splitlines()
+                            if line.startswith(("BENCH FAIL", "%Error"))), last)
             problem(f"run {name} did not end in BENCH PASS: {failure or 'empty log'}")
         else:
             passed += 1
@@ -121,16 +131,28 @@ def summarize(engines, folder, problems):
     for section, passes in sorted(expected - seen):
         problem(f"no wait line for {section}, dies with {passes} passes ahead")
 
+    # A wait line names the slowest die of its group of passes ahead. Where dies of both kinds have
+    # the same count and the line names the other kind, this kind's wait is only known to be no longer.
     for key, _ in KINDS:
-        mine = [wait for wait in waits if kind(int(wait["die"]), engines) == key]
-        if not any(kind(die, engines) == key for die in range(DIES)):
+        groups = {group for group in expected
+                  if any(kind(die, engines) == key for die in group_dies(engines, group))}
+        lines = [wait for wait in waits if (wait["section"], int(wait["passes"])) in groups]
+        exact = [wait for wait in lines if kind(int(wait["die"]), engines) == key]
+        if not groups:
             row[key] = "-"
-        elif not mine:
-            row[key] = "missing"
-        else:
-            worst = max(mine, key=lambda wait: float(wait["wait"]))
-            row[key] = (f"{float(worst['wait']):,.1f} of {float(worst['bound']):,.1f} "
-                        f"(die {worst['die']}, {worst['passes']} ahead, {worst['section']})")
+            continue
+        parts = []
+        if exact:
+            worst = max(exact, key=lambda wait: float(wait["wait"]))
+            parts.append(f"{float(worst['wait']):,.1f} of {float(worst['bound']):,.1f} "
+                         f"(die {worst['die']}, {worst['passes']} ahead, {worst['section']})")
+        longer = [wait for wait in lines if not exact or float(wait["wait"]) > float(worst["wait"])]
+        if longer:
+            cover = max(longer, key=lambda wait: float(wait["wait"]))
+            parts.append(f"at most {float(cover['wait']):,.1f} of {float(cover['bound']):,.1f} "
+                         f"({cover['passes']} ahead, {cover['section']}, "
+                         f"die {cover['die']} of the other kind)")
+        row[key] = "; ".join(parts) or "missing"
 
     if passed == len(runs) and runs:
         row["verdict"] = "PASS"

@@ -92,6 +92,19 @@ def test_missing_wait_line_fails():
     ], result.stdout
 
 
+def test_group_of_both_kinds_bounds_the_kind_not_named():
+    def fifteen_engines(folder):
+        with open(os.path.join(folder, "smoke.log"), "w") as handle:
+            handle.write("every die busy, dies with 5 passes ahead: longest wait 21309.7 core cycles (die 19), "
+                         "bound 42706.8\nBENCH PASS\n")
+    with tempfile.TemporaryDirectory() as workdir:
+        result = run_summary("15=" + edited_copy(workdir, fifteen_engines))
+    assert result.returncode == 0, result.stdout
+    row = next(line for line in result.stdout.splitlines() if line.startswith("15 "))
+    assert "at most 21,309.7 of 42,706.8 (5 ahead, every die busy, die 19 of the other kind)" in row, row
+    assert "  21,309.7 of 42,706.8 (die 19, 5 ahead, every die busy)" in row, row
+
+
 def test_logs_of_another_count_fail():
     result = run_summary("24=" + os.path.join(CASES, "pass_23"))
     assert result.returncode == 1, result.stdout
