@@ -1,0 +1,20 @@
+[tasks]
+prove
+bmc
+
+[options]
+multiclock on
+prove: mode prove
+bmc: mode bmc
+bmc: depth 20
+
+[engines]
+prove: abc pdr
+bmc: smtbmc yices
+
+[script]
+read_rtlil wrapper.il
+prep -top wrapper
+
+[files]
+wrapper.il
