@@ -98,6 +98,29 @@ check-vt``). Slack is the flow's own figure after the repair on extracted wires,
 The requirement's estimates were about 85,000 instances at 24 and 57,000 at 12. The specification
 now gives the planned size from these runs (Sizes and margins, Engine count and size).
 
+Synthesis alone was then run at 16 and 20 engines, and again at 12 and 24, from a clean export of
+cdaa492 with its own build folder for each count (``make synth N_ENGINES=16
+BUILD=build/engall/flow16 NUM_THREADS=4``). The engine count reaches synthesis from the environment
+and is part of the synthesis stamp. The layout was not run at 16 and 20. The 12 and 24 counts are
+the same as those of aad61ea:
+
+=========  ===========  =========  ==============  ===========================
+N_ENGINES  Synth cells  Registers  Cell area       Age registers in pass select
+=========  ===========  =========  ==============  ===========================
+12         48,871       14,979     6,809.7 um2     66
+16         49,778       15,269     6,958.5 um2     120
+20         51,139       15,575     7,125.8 um2     190
+24         51,691       15,897     7,259.6 um2     276
+=========  ===========  =========  ==============  ===========================
+
+Cell area is the synthesis area less the 81,463.0 um2 of the SRAMs. A two-die engine has 319
+registers against 173 for an engine of one die, so each pair saves one word pointer of 27. The rest
+of the growth is in pass select, whose age registers (``older_q``) number one for each pair of
+engines. The registers therefore grow by 72.5, 76.5 and 80.5 an engine in the three steps. The cells
+grow by 227, 340 and 138 an engine, an average of 235, while the cell area grows by 37.2, 41.8 and
+33.5 um2 an engine. A straight line between 12 and 24 engines is 33 cells above the count at 16 and
+388 below the count at 20.
+
 Wait with two-die engines
 -------------------------
 
@@ -144,6 +167,91 @@ of its own::
 
 Die 1 failed in the same way, and make stopped with exit status 2.
 
+Every engine count
+------------------
+
+``make bench-all-engines`` runs ``make bench-engines`` at each count of BENCH_ENGINES_COUNTS (12 to
+24 unless given), each in its own folder beside BENCH_ENGINES_DIR, and then tables the counts with
+``scripts/engines_summary.py``. Each folder records the commit that its bench was built from. From
+the count alone the summary derives which dies share an engine and how many passes can be ahead of
+each die, as the RTL and the testbench do, and it fails on a missing log, a run that did not end in
+BENCH PASS, a missing throughput figure, a missing or unexpected wait line, or a wait over its
+bound. It is not part of ``make ci``.
+
+All thirteen counts were run on a clean export of commit c44027a, whose RTL and testbench are those
+of main at the time of writing::
+
+    make bench-all-engines BENCH_ENGINES_DIR=build/engall/all/bench NUM_THREADS=4 BENCH_ENGINES_COMMIT=c44027a
+
+The run took 57 minutes, nearly all of it in the C++ compile of each count. The waits are the
+longest of each die kind in the smoke run, in core cycles, with the bound and the number of passes
+ahead that the testbench gives that die. Every run gave 2.775 core cycles per word in the workload
+window and 2.809 with spaced fills:
+
+=========  ==========  ========  ========  =====  ========  ========  ======
+N_ENGINES  Runs        Dies of a pair             Dies with their own engine
+---------  ----------  -------------------------  --------------------------
+\          passing     Wait      Bound     Ahead  Wait      Bound     Ahead
+=========  ==========  ========  ========  =====  ========  ========  ======
+12         12 of 12    21,309.7  42,706.8  5      \-        \-        \-
+13         11 of 12    29,833.5  59,754.5  7      12,785.8  25,659.1  3
+14         11 of 12    38,357.4  76,802.3  9      17,047.7  34,182.9  4
+15         12 of 12    21,309.7  42,706.8  5 *    21,309.7  42,706.8  5
+16         12 of 12    29,833.5  59,754.5  7      12,785.8  25,659.1  3 *
+17         12 of 12    38,357.4  76,802.3  9      17,047.7  34,182.9  4
+18         12 of 12    21,309.7  42,706.8  5 *    21,309.7  42,706.8  5
+19         12 of 12    29,833.5  59,754.5  7      21,065.5  42,706.8  5
+20         12 of 12    38,357.4  76,802.3  9      21,309.7  42,706.8  5
+21         12 of 12    21,309.7  42,706.8  5 *    21,309.7  42,706.8  5
+22         12 of 12    29,833.5  59,754.5  7      21,309.7  42,706.8  5
+23         12 of 12    38,357.4  76,802.3  9      21,309.7  42,706.8  5
+24         12 of 12    \-        \-        \-     21,309.7  42,706.8  5
+=========  ==========  ========  ========  =====  ========  ========  ======
+
+The bench prints one wait line for each count of passes ahead, naming the slowest die of that group.
+Where dies of both kinds have five passes ahead (marked \*), the line named a die with its own
+engine, so the dies of a pair are only known to have waited no longer. At 16 engines the dies with
+their own engine on channel 3 also have five passes ahead, and that group's line, 21,309.7 of
+42,706.8, named a die of a pair. The longest waits are whole passes of 384 words at 10 ns: seven
+passes (26,880 ns) for a pair on a channel of four engines, nine on a channel of five, three and
+four for a die with its own engine on those channels, and five elsewhere (the one exception is
+21,065.5 at 19 engines, a little under five). That is 2k - 1 and k - 1
+passes as the specification derives, and each wait is 49.3 to 49.9% of its bound.
+
+The table was taken from ``scripts/engines_summary.py`` of commit 1c2fcf1, read over the logs of
+this run. The summary of c44027a, which the run itself called, left the dies of a pair at 15, 18
+and 21 engines as missing. Both versions fail on the same two real failures::
+
+    FAIL 13 engines: run collide did not end in BENCH PASS: BENCH FAIL watchdog: run collide still going at 250 us
+    FAIL 14 engines: run collide did not end in BENCH PASS: BENCH FAIL watchdog: run collide still going at 250 us
+    engine counts: FAIL, 13 counts, 2 problems
+
+At 13 and 14 engines channel 3 has engines of both kinds, and that is the channel that the status
+flood of the collide run fills. The flood holds every fine status of channel 3 until all six are
+held. The testbench's channel hands the statuses of a channel over in order, so a held status also
+holds back every status queued behind it. With ``+verbose`` at 13 engines, dies 22 and 23, which
+have engines of their own, send their fine passes first (F2 at 95,919 and 99,759 ns), and the
+middle passes of dies 19 and 21 follow at 103,599 and 107,439 ns. Their statuses queue behind the
+two held ones and are never handed over, so dies 19 and 21 never reach their fine passes and only
+four statuses are ever held. The same binary with ``+watchdog_us=3000`` stopped at 3,000 us in the
+same state. The design has delivered every pass that the statuses allowed, so this is a wait in the
+testbench, not a hang of the design. At 12 engines, where every die of channel 3 shares an engine,
+the verbose run shows all six middle passes of the channel sent before its first fine pass, and the
+run passes. At 23 engines channel 0
+is the mixed one and the flood does not touch it. The collide run at 13 and 14 engines stays a
+listed miss until the flood lets statuses pass a held one or waits for the dies that can still
+send.
+
+The summary was seen to fail on the kept bad input ``tests/cases/engines/missing_figure_23``, whose
+workload log lacks the spaced figure::
+
+    FAIL 23 engines: FIGURE reload_cycles_per_word_spaced found 0 times, expected once
+    engine counts: FAIL, 1 counts, 1 problems
+
+``python3 -m pytest -q tests/test_engines_summary.py`` passes eight tests, among them that bad input,
+a missing log, a failed run, a wait over its bound, a missing wait line, a group shared by both kinds
+and the logs of 23 engines read as 24.
+
 Not checked
 -----------
 
@@ -151,12 +259,13 @@ Sign-off runs only at 24 engines, so the coverage, mutant and gate-level checks 
 ``wsq_die_pair``. On the export of 27df021 they still pass at 24 with the new file in the design's
 list (coverage 3 of 3 and mutants 2 of 2 items, with no mutant drawn in ``wsq_die_pair``), and the
 control survivor 95 in ``wsq_die_engine`` (reset of ``link_wait_q``) is the same as before the
-change. Its checks are the bench at 12, the control unit tests and the equivalence proofs
-at 12. The 12-engine layout was routed but not taken through sign-off, and the layout at 12 is not a
-deliverable. The wait bound is checked at 12, 23 and 24 engines only, so a channel with two pairs
-and two engines of one die (13, 16, 19 and 22 engines) is not run. No run comes near the half of the
-bound that allows for words of younger passes sent first, which rests on the argument in the
-specification alone.
+change. Its checks are the bench at 12 and at every count up to 24, the control unit tests and the
+equivalence proofs at 12. The 12-engine layout was routed but not taken through sign-off, and the
+layout at 12 is not a deliverable. The collide run fails at 13 and 14 engines on the status flood of
+the testbench described above, so status collisions on a channel with engines of both kinds are not
+checked. No run comes near the half of the bound that allows for words of younger passes sent
+first, which rests on the argument in the specification alone. Synthesis at 16 and 20 engines was
+not proved equal to the RTL, and the layout was not run at those counts.
 
 ``wsq_die_pair`` repeats the program-order, ring and pass logic of ``wsq_die_engine`` for each of its
 two dies instead of instantiating a shared unit. That keeps the one-die engines, and so the 24-engine
