@@ -35,6 +35,14 @@ d1_95_quiet_unsynced_CONTEXT_FILE := tests/cases/mutants/engine_link_unsynced.sv
 d1_95_quiet_unsynced_WRAPPER := engine_link_quiet
 d1_95_quiet_unsynced_TASK := prove
 d1_95_quiet_unsynced_EXPECT := fail
+SURVIVOR_PROOFS += d1_95_miter_unsynced
+d1_95_miter_unsynced_PATCH := formal/survivors/d1_95.patch
+d1_95_miter_unsynced_PARAMS := ENGINE=23
+d1_95_miter_unsynced_CONTEXT_FILE := tests/cases/mutants/engine_link_unsynced.sv
+d1_95_miter_unsynced_WRAPPER := engine_link_miter
+d1_95_miter_unsynced_TASK := bmc
+d1_95_miter_unsynced_DEPTH := 24
+d1_95_miter_unsynced_EXPECT := fail
 
 $(foreach proof,$(filter d1_95% d3_96%,$(SURVIVOR_PROOFS)), \
 	$(eval $(proof)_CONTEXT := engine_link_context) $(eval $(proof)_RTL := $(ENGINE_LINK_RTL)))
@@ -61,14 +69,24 @@ $(foreach proof,d1_11_ports d3_6_ports d2_19_ports d1_13_ports d2_20_ports d3_20
 	$(eval $(proof)_EXPECT := fail))
 
 # inverted second stage of a read-pointer synchronizer in a channel FIFO (seed 3, 20)
-SURVIVOR_PROOFS += d3_20_fifo_bmc d3_20_fifo
 CHAN_FIFO_RTL := rtl/wsq_clk_gate.sv rtl/wsq_sync_bit.sv rtl/wsq_rst_sync.sv rtl/wsq_chan_fifo.sv
-$(foreach proof,d3_20_fifo_bmc d3_20_fifo, \
-	$(eval $(proof)_PATCH := formal/survivors/d3_20_fifo.patch) $(eval $(proof)_CONTEXT := chan_fifo_context) \
-	$(eval $(proof)_RTL := $(CHAN_FIFO_RTL)) $(eval $(proof)_WRAPPER := chan_fifo_miter))
-d3_20_fifo_bmc_TASK := bmc
-d3_20_fifo_bmc_DEPTH := 60
+
+SURVIVOR_PROOFS += d3_20_fifo
+d3_20_fifo_PATCH := formal/survivors/d3_20_fifo.patch
+d3_20_fifo_CONTEXT := chan_fifo_context
+d3_20_fifo_RTL := $(CHAN_FIFO_RTL)
+d3_20_fifo_WRAPPER := chan_fifo_miter
 d3_20_fifo_TASK := prove
+
+# with every synchronizer of the FIFO inverted, the credits and the clear handshake change
+SURVIVOR_PROOFS += d3_20_fifo_all
+d3_20_fifo_all_PATCH := formal/survivors/d3_20.patch
+d3_20_fifo_all_CONTEXT := chan_fifo_context
+d3_20_fifo_all_RTL := $(CHAN_FIFO_RTL)
+d3_20_fifo_all_WRAPPER := chan_fifo_miter
+d3_20_fifo_all_TASK := bmc
+d3_20_fifo_all_DEPTH := 24
+d3_20_fifo_all_EXPECT := fail
 
 .PHONY: survivors $(addprefix survivor-,$(SURVIVOR_PROOFS))
 survivors: $(addprefix survivor-,$(SURVIVOR_PROOFS))
