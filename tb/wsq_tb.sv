@@ -720,6 +720,20 @@ module wsq_tb #(
                  count, u_chan.latency_max[die] / core_period, die, bound[die]);
       end
     end
+    for (int pair = 0; pair < 2; pair++) begin
+      int die = -1;
+      string kind_name;
+      kind_name = pair ? "of a pair" : "with an engine of their own";
+      for (int d = 0; d < DIES; d++) begin
+        if (changes[d] > 0 && shares_engine(d) == pair
+            && (die < 0 || u_chan.latency_max[d] > u_chan.latency_max[die])) die = d;
+      end
+      if (die >= 0) begin
+        $display("%s, dies %s: longest wait %0.1f core cycles (die %0d), bound %0.1f for %0d passes ahead",
+                 what, kind_name, u_chan.latency_max[die] / core_period,
+                 die, bound[die], passes[die]);
+      end
+    end
     $display("%s: longest wait from status to next pass %0.2f ns, die %0d", what, longest, slowest);
   endtask
 
@@ -1542,11 +1556,15 @@ module wsq_tb #(
     check_idle("collisions");
     expect_counters(0, 0, 0, 12 * offset, 0, "collisions");
 
-    // the six fine statuses of channel 3 are held and then sent back to back
+    // The six fine statuses of channel 3 are held and then sent back to back. Where a die has an
+    // engine of its own beside pairs on the channel, its fine status is held before the pairs'
+    // middle statuses are answered, and those must pass it.
     u_chan.hold_fine = 1;
+    u_chan.pass_held = 1;
     for (int l = 0; l < DIES_PER_CHANNEL; l++) plan(3 * DIES_PER_CHANNEL + l, 1);
     `UNTIL(u_chan.held_count() == DIES_PER_CHANNEL)
     u_chan.hold_fine = 0;
+    u_chan.pass_held = 0;
     flood_status(3, strays);
     wait_done(60000, "status flood");
     check_idle("status flood");

@@ -43,6 +43,10 @@ module wsq_tb_chan
   int burst_after_fine;
   int fail_at [DIES];
   bit keep_held;
+  // A status held back stops the statuses queued behind it, unless pass_held lets those that are
+  // due go first. A channel answers each die's status read on its own, so one withheld answer
+  // does not stop the others.
+  bit pass_held;
 
   // state of every die
   die_state_t state [DIES];
@@ -116,6 +120,7 @@ module wsq_tb_chan
     stray_after_reset = 0;
     burst_after_fine = 0;
     keep_held = 0;
+    pass_held = 0;
     stray_die_local = 5;
     for (int c = 0; c < CHANNELS; c++) begin
       ready_percent[c] = 100;
@@ -684,6 +689,20 @@ module wsq_tb_chan
         if (stray_due[c] && cycle - stray_cycle[c] >= 40) begin
           strays_safe++;
           stray_due[c] = 0;
+        end
+        if (pass_held && (!stat_valid[c] || stat_ready[c]) && pending[c].size() > 0
+            && pending[c][0].due == HELD) begin
+          foreach (pending[c][i]) begin
+            if (pending[c][i].due != HELD) begin
+              if (pending[c][i].due <= cycle) begin
+                status_t due_entry;
+                due_entry = pending[c][i];
+                pending[c].delete(i);
+                pending[c].push_front(due_entry);
+              end
+              break;
+            end
+          end
         end
         if ((!stat_valid[c] || stat_ready[c]) && pending[c].size() > 0
             && pending[c][0].due <= cycle) begin
