@@ -198,7 +198,7 @@ check-floorplan: $(BUILD)/3_place.def
 		--lef $(SC_LEF) $(ADDITIONAL_LEFS) --sync-wrappers $(SYNC_WRAPPERS)
 
 test-scripts:
-	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_chains.py model
+	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_chains.py tests/test_engines_summary.py model
 
 # scan chains of the final layout
 check-chains: $(BUILD)/final/$(DESIGN_NAME).def

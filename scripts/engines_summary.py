@@ -9,8 +9,12 @@ DIES_PER_CHANNEL = 6
 FIGURES = ("reload_cycles_per_word", "reload_cycles_per_word_spaced")
 WAIT = re.compile(r"^(?P<section>[^,]+), dies with (?P<passes>\d+) passes ahead: longest wait "
                   r"(?P<wait>[0-9.]+) core cycles \(die (?P<die>\d+)\), bound (?P<bound>[0-9.]+)$")
+KIND_WAIT = re.compile(r"^(?P<section>[^,]+), dies (?P<kind>of a pair|with an engine of their own): longest wait "
+                       r"(?P<wait>[0-9.]+) core cycles \(die (?P<die>\d+)\), bound (?P<bound>[0-9.]+) "
+                       r"for (?P<passes>\d+) passes ahead$")
 FIGURE = re.compile(r"^FIGURE (\S+) (\S+)$")
 KINDS = (("pair", "Dies of a pair"), ("own", "Dies with own engine"))
+KIND_WORDS = {"of a pair": "pair", "with an engine of their own": "own"}
 
 
 # engine layout, as the RTL builds it and the testbench derives its bounds
@@ -43,12 +47,13 @@ def expected_waits(engines):
 
 
 def group_dies(engines, group):
+    """The dies of a section, and of one count of passes ahead unless that is None."""
     section, passes = group
     dies = range(DIES)
     if section == "mixed channel":
         channel = mixed_channel(engines)
         dies = range(channel * DIES_PER_CHANNEL, (channel + 1) * DIES_PER_CHANNEL)
-    return [die for die in dies if passes_ahead(die, engines) == passes]
+    return [die for die in dies if passes is None or passes_ahead(die, engines) == passes]
 
 
 def kind(die, engines):
@@ -131,28 +136,35 @@ def summarize(engines, folder, problems):
     for section, passes in sorted(expected - seen):
         problem(f"no wait line for {section}, dies with {passes} passes ahead")
 
-    # A wait line names the slowest die of its group of passes ahead. Where dies of both kinds have
-    # the same count and the line names the other kind, this kind's wait is only known to be no longer.
+    # The bench names the slowest die of each kind in each section.
+    kind_waits = [match.groupdict() for match in map(KIND_WAIT.match, lines) if match]
+    sections = {section for section, _ in expected}
     for key, _ in KINDS:
-        groups = {group for group in expected
-                  if any(kind(die, engines) == key for die in group_dies(engines, group))}
-        lines = [wait for wait in waits if (wait["section"], int(wait["passes"])) in groups]
-        exact = [wait for wait in lines if kind(int(wait["die"]), engines) == key]
-        if not groups:
+        wanted = {section for section in sections
+                  if any(kind(die, engines) == key for die in group_dies(engines, (section, None)))}
+        found = [wait for wait in kind_waits if KIND_WORDS[wait["kind"]] == key]
+        for wait in found:
+            die = int(wait["die"])
+            if wait["section"] not in wanted:
+                problem(f"unexpected wait line for dies {wait['kind']} in {wait['section']}")
+            if kind(die, engines) != key:
+                problem(f"{wait['section']}: die {die} is not a die {wait['kind']}")
+            if passes_ahead(die, engines) != int(wait["passes"]):
+                problem(f"die {die} has {passes_ahead(die, engines)} passes ahead, "
+                        f"its wait line says {wait['passes']}")
+            if float(wait["wait"]) > float(wait["bound"]):
+                problem(f"{wait['section']}: die {die} {wait['kind']} waited {wait['wait']} core cycles, "
+                        f"over its bound of {wait['bound']} for {wait['passes']} passes ahead")
+        for section in sorted(wanted - {wait["section"] for wait in found}):
+            problem(f"no wait line for dies of kind {key} in {section}")
+        if not wanted:
             row[key] = "-"
-            continue
-        parts = []
-        if exact:
-            worst = max(exact, key=lambda wait: float(wait["wait"]))
-            parts.append(f"{float(worst['wait']):,.1f} of {float(worst['bound']):,.1f} "
-                         f"(die {worst['die']}, {worst['passes']} ahead, {worst['section']})")
-        longer = [wait for wait in lines if not exact or float(wait["wait"]) > float(worst["wait"])]
-        if longer:
-            cover = max(longer, key=lambda wait: float(wait["wait"]))
-            parts.append(f"at most {float(cover['wait']):,.1f} of {float(cover['bound']):,.1f} "
-                         f"({cover['passes']} ahead, {cover['section']}, "
-                         f"die {cover['die']} of the other kind)")
-        row[key] = "; ".join(parts) or "missing"
+        elif found:
+            worst = max(found, key=lambda wait: float(wait["wait"]))
+            row[key] = (f"{float(worst['wait']):,.1f} of {float(worst['bound']):,.1f} "
+                        f"(die {worst['die']}, {worst['passes']} ahead, {worst['section']})")
+        else:
+            row[key] = "missing"
 
     if passed == len(runs) and runs:
         row["verdict"] = "PASS"

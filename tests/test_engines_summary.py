@@ -76,7 +76,9 @@ def test_wait_over_bound_fails():
     assert result.returncode == 1, result.stdout
     assert failures(result) == [
         "FAIL 23 engines: mixed channel: die 0 waited 80000.0 core cycles, over its bound of 76802.3 "
-        "for 9 passes ahead"
+        "for 9 passes ahead",
+        "FAIL 23 engines: mixed channel: die 0 of a pair waited 80000.0 core cycles, over its bound of 76802.3 "
+        "for 9 passes ahead",
     ], result.stdout
 
 
@@ -92,17 +94,35 @@ def test_missing_wait_line_fails():
     ], result.stdout
 
 
-def test_group_of_both_kinds_bounds_the_kind_not_named():
+def test_each_kind_has_its_own_wait_line():
+    # At 15 engines dies of both kinds have five passes ahead, and the group's line names one die.
     def fifteen_engines(folder):
         with open(os.path.join(folder, "smoke.log"), "w") as handle:
             handle.write("every die busy, dies with 5 passes ahead: longest wait 21309.7 core cycles (die 19), "
-                         "bound 42706.8\nBENCH PASS\n")
+                         "bound 42706.8\n"
+                         "every die busy, dies with an engine of their own: longest wait 21309.7 core cycles "
+                         "(die 19), bound 42706.8 for 5 passes ahead\n"
+                         "every die busy, dies of a pair: longest wait 20000.0 core cycles (die 17), "
+                         "bound 42706.8 for 5 passes ahead\nBENCH PASS\n")
     with tempfile.TemporaryDirectory() as workdir:
         result = run_summary("15=" + edited_copy(workdir, fifteen_engines))
     assert result.returncode == 0, result.stdout
     row = next(line for line in result.stdout.splitlines() if line.startswith("15 "))
-    assert "at most 21,309.7 of 42,706.8 (5 ahead, every die busy, die 19 of the other kind)" in row, row
-    assert "  21,309.7 of 42,706.8 (die 19, 5 ahead, every die busy)" in row, row
+    assert "21,309.7 of 42,706.8 (die 19, 5 ahead, every die busy)" in row, row
+    assert "20,000.0 of 42,706.8 (die 17, 5 ahead, every die busy)" in row, row
+
+
+def test_missing_kind_line_fails():
+    def drop_kind(folder):
+        replace(os.path.join(folder, "smoke.log"),
+                "mixed channel, dies of a pair: longest wait 38357.4 core cycles (die 0), bound 76802.3 "
+                "for 9 passes ahead\n", "")
+    with tempfile.TemporaryDirectory() as workdir:
+        result = run_summary("23=" + edited_copy(workdir, drop_kind))
+    assert result.returncode == 1, result.stdout
+    assert failures(result) == [
+        "FAIL 23 engines: no wait line for dies of kind pair in mixed channel"
+    ], result.stdout
 
 
 def test_logs_of_another_count_fail():
