@@ -78,6 +78,26 @@ d3_20_fifo_RTL := $(CHAN_FIFO_RTL)
 d3_20_fifo_WRAPPER := chan_fifo_miter
 d3_20_fifo_TASK := prove
 
+# word 0 of a channel FIFO clocked by the inverted core clock (default draw, 13)
+SURVIVOR_PROOFS += d1_13_fifo
+d1_13_fifo_PATCH := formal/survivors/d1_13_fifo.patch
+d1_13_fifo_CONTEXT := chan_fifo_context
+d1_13_fifo_RTL := $(CHAN_FIFO_RTL)
+d1_13_fifo_WRAPPER := chan_fifo_credit_miter
+d1_13_fifo_TASK := prove
+d1_13_fifo_SBY := wrapper_zero
+d1_13_fifo_TIMEOUT := 1800
+
+# the same with chan_data_o and chan_tag_o compared only while chan_valid_o is high
+SURVIVOR_PROOFS += d1_13_fifo_valid
+d1_13_fifo_valid_PATCH := formal/survivors/d1_13_fifo.patch
+d1_13_fifo_valid_CONTEXT := chan_fifo_context
+d1_13_fifo_valid_RTL := $(CHAN_FIFO_RTL)
+d1_13_fifo_valid_WRAPPER := chan_fifo_valid_miter
+d1_13_fifo_valid_TASK := prove
+d1_13_fifo_valid_SBY := wrapper_zero
+d1_13_fifo_valid_TIMEOUT := 1800
+
 # with every synchronizer of the FIFO inverted, the credits and the clear handshake change
 SURVIVOR_PROOFS += d3_20_fifo_all
 d3_20_fifo_all_PATCH := formal/survivors/d3_20.patch
@@ -112,8 +132,9 @@ survivor-$(1):
 		read_verilog -formal -sv formal/survivors/$($(1)_WRAPPER).sv; \
 		hierarchy -top $($(1)_WRAPPER); proc; flatten; memory_map; opt_clean; setundef -init -zero; \
 		rename $($(1)_WRAPPER) wrapper; write_rtlil $(SURVIVOR_BUILD)/$(1)/wrapper.il"
-	@cp formal/survivors/wrapper.sby $(SURVIVOR_BUILD)/$(1)/
-	@sed -i 's/^bmc: depth .*/bmc: depth $(or $($(1)_DEPTH),20)/' $(SURVIVOR_BUILD)/$(1)/wrapper.sby
+	@cp formal/survivors/$(or $($(1)_SBY),wrapper).sby $(SURVIVOR_BUILD)/$(1)/wrapper.sby
+	@sed -i 's/^bmc: depth .*/bmc: depth $(or $($(1)_DEPTH),20)/; s/^timeout .*/timeout $(or $($(1)_TIMEOUT),7200)/' \
+		$(SURVIVOR_BUILD)/$(1)/wrapper.sby
 	@cd $(SURVIVOR_BUILD)/$(1) && sby -f wrapper.sby $($(1)_TASK) > sby.log 2>&1; \
 	status=$$$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' sby.log | tail -1); \
 	grep -h "summary:" sby.log | sed 's/^SBY [0-9:]* //'; \

@@ -4,6 +4,7 @@ bmc
 
 [options]
 multiclock on
+timeout 7200
 prove: mode prove
 bmc: mode bmc
 bmc: depth 20
