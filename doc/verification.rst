@@ -295,45 +295,224 @@ Two survivors of earlier runs are now caught by new cases.
      - a second channel reset before a credit returns, for every die
      - reset_chan
 
-Four mutants survive. None changes what the ports show from a reset on, for the reasons below. The
-sign-off command's own proof did not decide any of them.
+The mutant check was run again with seeds 2 and 3, which draw other mutants, to see whether the bench
+was fitted to the default draw. It was in part: both other draws fall below a bar. Each run had the
+command ``signoff run signoff/wsq.toml --only mutants -j 4`` with its own ``--out`` folder, and the
+seed given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 60
+   :widths: 12 24 20 44
 
-   * - #
+   * - Draw
+     - General
+     - Control
+     - Survivors (general; control)
+   * - default
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - 11, 13, 22; 95
+   * - ``--seed 2``
+     - 20 of 30 (66.7%), below the bar, with 2 more proved by the check and 1 set aside
+     - 16 of 20 (80%)
+     - 0, 4, 9, 15, 19, 20, 21, 22, 24, 25; 93, 102, 105, 106
+   * - ``--seed 3``
+     - 22 of 30 (73.3%), below the bar
+     - 13 of 20 (65%), below the bar
+     - 2, 6, 7, 13, 20, 21, 26, 27; 91, 93, 94, 95, 96, 97, 107
+
+Numbers are those of each draw's own list (mutants/mutants.csv of the run), so 22 of the default draw
+and 22 of seed 2 are different mutants. Below, a survivor is named by its draw and number (d1 for the
+default draw, d2 for seed 2, d3 for seed 3).
+
+Proofs of survivors
+-------------------
+
+Each proof applies the mutation as a patch in formal/survivors/ to a copy of rtl/ in the build folder
+and compares the copy with rtl/. ``make survivors`` runs the SymbiYosys proofs and ``make
+survivors-equiv`` the equivalence checker's. Every target names the result that it expects and fails
+on any other.
+
+A SymbiYosys proof reads a context twice, from rtl/ and from the patched copy, and a wrapper drives
+both with the same inputs and asserts that their outputs are equal in every step. Clocks are free
+inputs under ``multiclock``, so every clock waveform and every phase of an asynchronous reset is
+covered, and the cell models of tb/cells/ give the clock gates their latches. Registers and memories
+start at zero, so a register that no reset clears starts alike in both copies. Clock-gate latches
+start free, except in the d1 13 proofs, where they start at zero too. The engine and FIFO
+wrappers hold every reset low through their first steps, in which each clock rises at least twice, and
+the reset synchronizer wrapper holds rst_ni low for two steps. A context includes the logic that
+drives the mutated module where an argument depends on it, and inputs that come from other blocks are
+free. The engine context holds one die engine with the descriptor table and the reset synchronizers of
+rst_core_n and rst_chan_n. Its descriptor SRAM is replaced by a stand-in, and
+the link data is a free input shared by both copies. That loses nothing, because both copies read the
+same address until an output of the engine differs. A PDR result is a proof. A BMC result is bounded
+by its number of steps, and a clock cycle takes at least two steps.
+
+Four targets are kept to fail, one for each kind of proof. ``make survivor-d1_95_quiet_unsynced`` and
+``make survivor-d1_95_miter_unsynced`` take chan_rst straight from rst_chan_n
+(tests/cases/mutants/engine_link_unsynced.sv), and give counterexamples at steps 15 and 17. ``make
+survivor-d3_20_fifo_all`` inverts the second stage of every synchronizer of the FIFO, and BMC finds a
+difference at step 11. ``make survivor-equiv-scan_out_chain_high`` ties the chain input of the
+scan-output gate high (tests/cases/mutants/scan_out_chain_high.patch), and the equivalence checker
+finds scan_out_o differing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 44 18
+
+   * - Mutant
      - Change, as the mutant check lists it
-     - Reason
-   * - 11
-     - ``wsq_rst_sync`` line 11: core_clk inverted at the clock pin of the first stage of
-       ``u_rst_reg_core``
-     - The first stage samples on the falling edge, so the core's view of rst_reg_n is released
-       one core cycle earlier when the port rises in the high phase of core_clk, and in the same
-       cycle otherwise. That is the behaviour of the unchanged design for a port released up to
-       one cycle earlier, which an asynchronous reset allows. Only the settling time of the first
-       stage is shorter, and simulation does not model it.
-   * - 13
+     - Outcome
+     - Command
+   * - d1 22, d2 22, d3 21
+     - ``wsq_scan_out`` line 9: scan_mode_i stuck at 1 at pin B of the gate of scan_out_o[10], stuck
+       at 0 at that of scan_out_o[0], and inverted at that of scan_out_o[6]
+     - Proved equivalent at ``wsq_scan_out`` with chain_i held at 0, the value that every instance in
+       ``wsq`` ties it to. At the module's own ports each differs (first difference at scan_out_o, with
+       chain_i free). The inversion is written with an INVx1 cell, because the checker takes only cells
+       in the candidate.
+     - ``make survivor-equiv-d1_22`` (and ``-ports``), likewise d2_22 and d3_21
+   * - d1 95
+     - ``wsq_die_engine`` line 320: the value after ``if (rst) begin`` stuck at 0, in link_wait_q of
+       engine 23
+     - Proved equivalent in the engine context. PDR proves that link_wait_q is never 1 in the restart
+       state while chan_rst is low, which are the only places that read it, so an engine whose
+       link_wait_q stays 0 acts alike. The miter of the engine with its mutant finds no difference
+       in 60 steps (bounded, 68 min).
+     - ``make survivor-d1_95_quiet``, ``make survivor-d1_95_miter``
+   * - d3 96
+     - ``wsq_die_engine`` line 337: link_req_o stuck at 0 in the set of link_wait_q of engine 9
+     - Proved equivalent as d1 95, with engine 9 in the context. The miter finds no difference in
+       60 steps (bounded, 58 min).
+     - ``make survivor-d3_96_quiet``, ``make survivor-d3_96_miter``
+   * - d1 11, d3 6
+     - ``wsq_rst_sync`` line 11: the clock of the first stage inverted, in ``u_rst_reg_core`` and in
+       ``u_rst_reg``
+     - Not equivalent at the module's ports. BMC counterexample at step 4: rst_ni rises while clk_i
+       is high, and the mutant releases rst_o at the first rising edge instead of the second. In
+       ``wsq`` both synchronizers clear only the register handshake. A request raised at or after
+       the release reaches the core side after two synchronizer stages, when both versions are out
+       of reset. A request raised while rst_reg_n is low can see reg_ack_o one reg_clk cycle earlier
+       for some phases of the two clocks, but the interface gives the handshake no latency, so the
+       testbench cannot judge that from the specification. Listed, with no proof at the top.
+     - ``make survivor-d1_11_ports``, ``make survivor-d3_6_ports``
+   * - d2 19
+     - ``wsq_rst_sync`` line 19: the D pin of the second stage of ``u_rst_fab_core`` stuck at 1
+     - Not equivalent at the module's ports. BMC counterexample at step 3: rst_o falls at the first
+       rising edge after the release. The core leaves the fill reset one core cycle early, while
+       the fab side, released one to two fab cycles after the port, keeps fill_ready_o low until
+       both sides have seen each other. Not proved at the top. Listed.
+     - ``make survivor-d2_19_ports``
+   * - d1 13
      - ``wsq_clk_gate`` line 8: core_clk inverted at the clock pin of the gate of word 0 of the
        channel 3 FIFO
-     - The gate latches its enable in the high phase and clocks the word at the falling edge, so
-       the word takes the same data and enable half a cycle earlier. The channel side reads the
-       word only behind the write pointer, which still moves at the next rising edge, and the core
-       writes a word only after the synchronized read pointer has freed it. Only the timing of the
-       half-cycle path differs.
-   * - 22
-     - ``wsq_scan_out`` line 9: scan_mode_i stuck at 1 at the gate of scan_out_o[10]
-     - The RTL ties the gate's chain input low, so the output is 0 whatever the other input is.
-       After stitching the mutant would drive scan_out_o in func. The testbench's check of
-       scan_out_o covers that only in the gate-level runs of the final netlist.
-   * - 95
-     - ``wsq_die_engine`` line 320: the next value of link_wait_q of engine 23 stuck at 0
-     - link_wait_q is read only in the restart state together with a low chan_rst. It is 1 only in
-       the cycle after a link acknowledge, which needs the sending state. An engine leaves the
-       sending state for the restart state only because chan_rst rose during that cycle, and the
-       reset synchronizer then holds chan_rst for at least the following cycle, so link_wait_q is
-       0 again before chan_rst can be low. The register never changes the state, the delivery
-       number or the pointers.
+     - Not equivalent at the module's ports. BMC counterexample at step 0: with clk_i high, the
+       gated clock of the original is high and that of the mutant low. In the FIFO, word 0 takes its
+       data at the falling edge instead of the next rising edge. The FIFO proofs add assumptions
+       in the wrapper, each for a reason in the design: the write port changes only as core_clk
+       rises, because reload drives it from registers; at most four words are written beyond the
+       credits returned since the FIFO was last inactive, because pass select grants no more and
+       reload writes only granted words; every reset is held low for four rising edges of each
+       clock, far less than the 40 ns of the interface; and scan_en_i is 0, because in shift the
+       words are scan flops. PDR decided neither proof. With every output compared it was stopped
+       after 28 min, and with chan_data_o and chan_tag_o compared only while chan_valid_o is high
+       after 31 min at frame 41. The targets now stop at 30 min and fail. Before the reset length
+       was asked for, PDR found a counterexample in 34 steps: a reset pulse of one core cycle left
+       the channel side with a stale write pointer, and it read word 0 in the cycle that the
+       mutant rewrote it. Listed as undecided.
+     - ``make survivor-d1_13_ports``, ``make survivor-d1_13_fifo``, ``make survivor-d1_13_fifo_valid``
+   * - d2 20
+     - ``wsq_sync_bit`` line 9: the clock of the first stage of ``u_core_live_sync`` in the channel 1
+       status FIFO inverted
+     - Not equivalent at the module's ports. BMC counterexample at step 2: the output follows d_i
+       after one and a half cycles instead of two. stat_ready_o may then rise one chan_clk cycle
+       earlier after a core reset. The interface gives no cycle count for that, so no bench check
+       from the specification can see it. Not proved at the top. Listed.
+     - ``make survivor-d2_20_ports``
+   * - d3 20
+     - ``wsq_sync_bit`` line 16: meta_qn inverted at the D pin of the second stage of bit 0 of the
+       read pointer synchronizer of the channel 3 FIFO
+     - Not equivalent at the module's ports (the output is inverted, BMC counterexample at step 1).
+       In the FIFO the synchronized pointer is only compared with its own copy of one cycle before,
+       so a constant inversion of one bit returns the same credits. Proved equivalent at the ports of
+       ``wsq_chan_fifo``, with the four reset synchronizers that drive its clears and every other
+       input free (PDR, 8 min 45 s).
+     - ``make survivor-d3_20_ports``, ``make survivor-d3_20_fifo``
+   * - d2 15, d3 7
+     - ``wsq_sram_2048x39`` line 14: ``~scan_mode_i`` stuck at 1 in the chip enable of lane 2 and of
+       lane 7 of bank 0
+     - Not equivalent: the lane is read and written in scan mode. The assertion in ``wsq_page_bank``
+       checks the chip enable of every lane in scan mode, as ``make assert-mutants`` shows with case
+       scan_enable, but the mutant check removes assertions. No port check of the testbench sees the
+       lane, and no proof was run. Listed.
+     - none
+   * - d2 21
+     - ``wsq_sram_64x28`` line 14: the chip enable of the issue SRAM of the descriptor table stuck at
+       1
+     - The SRAM also reads while no engine asks. An engine takes the link data only in the cycle after
+       an acknowledge, and the read of that cycle is the same in both. No proof was run, because the
+       engine context replaces the SRAM. Listed.
+     - none
+
+The remaining survivors of seeds 2 and 3 change the logic of the die engines, pass select, slot
+allocation, release and a status FIFO. No proof was run on them and no bench case has been added, so
+they stay open. Most can change what the ports show, for example d2 4, which leaves die 1 halted after a
+resume.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Change, as the mutant check lists it
+   * - d2 0
+     - ``wsq_die_engine`` line 306: group_q[5] stuck at 0 in ``if (start)``, in the logic of group_q
+       of engine 19, which shows from the die's 32nd group on
+   * - d3 26
+     - ``wsq_die_engine`` line 308: bit 6 of ``head_q + {4'd0, offset}`` stuck at 0, in the logic of
+       group_q of engine 2, which shows from the die's 64th group on
+   * - d2 4
+     - ``wsq.sv`` line 450: ``command_die == 5'(DIE)`` stuck at 0 in resume_i of engine 1 (the halts
+       run resumes dies 0 and 15 only)
+   * - d2 102
+     - ``wsq.sv`` line 451: ``command_die == 5'(DIE)`` stuck at 1 in flush_i of engine 2
+   * - d2 93
+     - ``wsq_die_engine`` line 252: bit 0 of ``string_q + 3'd1`` inverted, in string_q of engine 19
+   * - d2 24
+     - ``wsq_die_engine`` line 256: the value after ``step_q <= PASS_FINE;`` stuck at 1 in ``step_q <=
+       PASS_MIDDLE;``, in tail_q of engine 22
+   * - d2 25
+     - ``wsq_slot_alloc`` line 300: bit 1 of the constant inverted in ``inject_a_i == 9'(i)``, in
+       flip_mask
+   * - d2 9
+     - ``wsq_pass_select`` line 151: bit 0 of a constant inverted in ``older_q[i]``, in older
+   * - d2 106
+     - ``wsq_pass_select`` line 182: ``new_pass[i] & new_pass[j]`` stuck at 1 in ``older_q[i][j] <=
+       1'b1;``
+   * - d3 95
+     - ``wsq_pass_select`` line 183: new_pass[6] stuck at 0 in ``new_pass[i] & new_pass[j]``, in
+       older_q
+   * - d3 97
+     - ``wsq_pass_select`` line 182: rst stuck at 1 as the condition of ``older_q[i][j] <= 1'b1;``
+   * - d3 107
+     - ``wsq_pass_select`` line 120: ``grant_chan_q == 2'(c)`` stuck at 0, in credit_q
+   * - d2 105
+     - ``wsq_stat_fifo`` line 129: core_clear stuck at 0 in ``~core_clear``, in rd_valid_o of the
+       channel 2 status FIFO
+   * - d3 2
+     - ``wsq_die_engine`` line 320: bit 3 of the reset value of ptr_word_q of engine 5 inverted
+   * - d3 13
+     - ``wsq_pkg`` line 71: ptr_slot_q[5] stuck at 0 in ``3'b001 << bank``, in reading_bank_o of
+       engine 4
+   * - d3 27
+     - ``wsq_die_engine`` line 181: ``(state_q == SEND) & ~restart & ~ptr_ok_q`` stuck at 0, in
+       take_link of engine 12
+   * - d3 94
+     - ``wsq_die_engine`` line 181: ``state_q == SEND`` stuck at 0, in take_link of engine 8
+   * - d3 91
+     - ``wsq_release`` line 169: ``die_q == 5'(d)`` stuck at 1, in done_o
+   * - d3 93
+     - ``wsq_slot_alloc`` line 404: rst stuck at 1 in the next value of reserve_q
 
 
 Unit tests
