@@ -298,7 +298,7 @@ Two survivors of earlier runs are now caught by new cases.
 The mutant check was run again with seeds 2 and 3, which draw other mutants, to see whether the bench
 was fitted to the default draw. It was in part: both other draws fall below a bar. Each run had the
 command ``signoff run signoff/wsq.toml --only mutants -j 4`` with its own ``--out`` folder, and the
-seed given below.
+seed given below, on the checkout at commit cdaa492. Later bench changes may move these figures.
 
 .. list-table::
    :header-rows: 1
