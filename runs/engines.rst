@@ -175,72 +175,75 @@ Every engine count
 ``scripts/engines_summary.py``. Each folder records the commit that its bench was built from. From
 the count alone the summary derives which dies share an engine and how many passes can be ahead of
 each die, as the RTL and the testbench do, and it fails on a missing log, a run that did not end in
-BENCH PASS, a missing throughput figure, a missing or unexpected wait line, or a wait over its
-bound. It is not part of ``make ci``.
+BENCH PASS, a missing throughput figure, a missing or unexpected wait line, a missing or wrong line
+for a die kind, or a wait over its bound. It is not part of ``make ci``.
 
-All thirteen counts were run on a clean export of commit c44027a, whose RTL and testbench are those
-of main at the time of writing::
+First run: the collide run hung at 13 and 14 engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-    make bench-all-engines BENCH_ENGINES_DIR=build/engall/all/bench NUM_THREADS=4 BENCH_ENGINES_COMMIT=c44027a
-
-The run took 57 minutes, nearly all of it in the C++ compile of each count. The waits are the
-longest of each die kind in the smoke run, in core cycles, with the bound and the number of passes
-ahead that the testbench gives that die. Every run gave 2.775 core cycles per word in the workload
-window and 2.809 with spaced fills:
-
-=========  ==========  ========  ========  =====  ========  ========  ======
-N_ENGINES  Runs        Dies of a pair             Dies with their own engine
----------  ----------  -------------------------  --------------------------
-\          passing     Wait      Bound     Ahead  Wait      Bound     Ahead
-=========  ==========  ========  ========  =====  ========  ========  ======
-12         12 of 12    21,309.7  42,706.8  5      \-        \-        \-
-13         11 of 12    29,833.5  59,754.5  7      12,785.8  25,659.1  3
-14         11 of 12    38,357.4  76,802.3  9      17,047.7  34,182.9  4
-15         12 of 12    21,309.7  42,706.8  5 *    21,309.7  42,706.8  5
-16         12 of 12    29,833.5  59,754.5  7      12,785.8  25,659.1  3 *
-17         12 of 12    38,357.4  76,802.3  9      17,047.7  34,182.9  4
-18         12 of 12    21,309.7  42,706.8  5 *    21,309.7  42,706.8  5
-19         12 of 12    29,833.5  59,754.5  7      21,065.5  42,706.8  5
-20         12 of 12    38,357.4  76,802.3  9      21,309.7  42,706.8  5
-21         12 of 12    21,309.7  42,706.8  5 *    21,309.7  42,706.8  5
-22         12 of 12    29,833.5  59,754.5  7      21,309.7  42,706.8  5
-23         12 of 12    38,357.4  76,802.3  9      21,309.7  42,706.8  5
-24         12 of 12    \-        \-        \-     21,309.7  42,706.8  5
-=========  ==========  ========  ========  =====  ========  ========  ======
-
-The bench prints one wait line for each count of passes ahead, naming the slowest die of that group.
-Where dies of both kinds have five passes ahead (marked \*), the line named a die with its own
-engine, so the dies of a pair are only known to have waited no longer. At 16 engines the dies with
-their own engine on channel 3 also have five passes ahead, and that group's line, 21,309.7 of
-42,706.8, named a die of a pair. The longest waits are whole passes of 384 words at 10 ns: seven
-passes (26,880 ns) for a pair on a channel of four engines, nine on a channel of five, three and
-four for a die with its own engine on those channels, and five elsewhere (the one exception is
-21,065.5 at 19 engines, a little under five). That is 2k - 1 and k - 1
-passes as the specification derives, and each wait is 49.3 to 49.9% of its bound.
-
-The table was taken from ``scripts/engines_summary.py`` of commit 1c2fcf1, read over the logs of
-this run. The summary of c44027a, which the run itself called, left the dies of a pair at 15, 18
-and 21 engines as missing. Both versions fail on the same two real failures::
+The first run of all thirteen counts, on a clean export of commit c44027a (57 minutes, nearly all of
+it in the C++ compile of each count), passed eleven counts and failed two::
 
     FAIL 13 engines: run collide did not end in BENCH PASS: BENCH FAIL watchdog: run collide still going at 250 us
     FAIL 14 engines: run collide did not end in BENCH PASS: BENCH FAIL watchdog: run collide still going at 250 us
-    engine counts: FAIL, 13 counts, 2 problems
 
 At 13 and 14 engines channel 3 has engines of both kinds, and that is the channel that the status
 flood of the collide run fills. The flood holds every fine status of channel 3 until all six are
-held. The testbench's channel hands the statuses of a channel over in order, so a held status also
-holds back every status queued behind it. With ``+verbose`` at 13 engines, dies 22 and 23, which
-have engines of their own, send their fine passes first (F2 at 95,919 and 99,759 ns), and the
-middle passes of dies 19 and 21 follow at 103,599 and 107,439 ns. Their statuses queue behind the
-two held ones and are never handed over, so dies 19 and 21 never reach their fine passes and only
-four statuses are ever held. The same binary with ``+watchdog_us=3000`` stopped at 3,000 us in the
-same state. The design has delivered every pass that the statuses allowed, so this is a wait in the
-testbench, not a hang of the design. At 12 engines, where every die of channel 3 shares an engine,
-the verbose run shows all six middle passes of the channel sent before its first fine pass, and the
-run passes. At 23 engines channel 0
-is the mixed one and the flood does not touch it. The collide run at 13 and 14 engines stays a
-listed miss until the flood lets statuses pass a held one or waits for the dies that can still
-send.
+held, and the testbench's channel handed the statuses of a channel over strictly in order, so a held
+status also held back every status queued behind it. With ``+verbose`` at 13 engines, dies 22 and
+23, which have engines of their own, send their fine passes first (F2 at 95,919 and 99,759 ns), and
+the middle passes of dies 19 and 21 follow at 103,599 and 107,439 ns. Their statuses queued behind
+the two held ones and were never handed over, so dies 19 and 21 never reached their fine passes and
+only four statuses were ever held. The design had delivered every pass that the statuses allowed, so
+this was a wait in the testbench, not a hang of the design. A channel answers each die's status read
+on its own, so commit 77b7901 lets statuses that are due pass a held one during the flood
+(``pass_held`` of the channel model), and the run then passes at 13 engines. The same commit makes
+the wait check print the longest wait of each die kind with its bound, where the summary had only
+the slowest die of each count of passes ahead and could give the other kind only an upper limit.
+
+Second run: every count passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All thirteen counts were run again on a clean worktree of commit d488523, in three groups side by
+side with three threads each (``make bench-all-engines BENCH_ENGINES_COUNTS="12 15 18 21 24"
+BENCH_ENGINES_DIR=build/engall/x NUM_THREADS=3``, and likewise for 13 16 19 22 and 14 17 20 23),
+and then tabled together. Every run of every count ended in BENCH PASS::
+
+    engine counts: PASS, 13 counts, 0 problems
+
+Every count gave 2.775 core cycles per word in the workload window and 2.809 with spaced fills. The
+waits are the longest of each die kind in the smoke run, in core cycles, each from the bench's line
+for that kind, with the die's bound, its passes ahead and the part of the run (B: every die busy,
+M: the channel with engines of both kinds planned alone):
+
+=========  ========  ==============================  ==============================
+N_ENGINES  Runs      Dies of a pair                  Dies with their own engine
+---------  --------  ------------------------------  ------------------------------
+\          passing   Wait / bound (ahead, part)      Wait / bound (ahead, part)
+=========  ========  ==============================  ==============================
+12         12 of 12  21,309.7 / 42,706.8 (5, B)      \-
+13         12 of 12  29,833.5 / 59,754.5 (7, B)      12,785.8 / 25,659.1 (3, B)
+14         12 of 12  38,357.4 / 76,802.3 (9, B)      17,047.7 / 34,182.9 (4, B)
+15         12 of 12  17,047.7 / 42,706.8 (5, B)      21,309.7 / 42,706.8 (5, B)
+16         12 of 12  29,833.5 / 59,754.5 (7, M)      21,309.7 / 42,706.8 (5, B)
+17         12 of 12  38,357.4 / 76,802.3 (9, M)      17,047.7 / 42,706.8 (5, B)
+18         12 of 12  17,047.7 / 42,706.8 (5, B)      21,309.7 / 42,706.8 (5, B)
+19         12 of 12  29,833.5 / 59,754.5 (7, M)      21,065.5 / 42,706.8 (5, B)
+20         12 of 12  38,357.4 / 76,802.3 (9, M)      21,309.7 / 42,706.8 (5, B)
+21         12 of 12  17,047.7 / 42,706.8 (5, B)      21,309.7 / 42,706.8 (5, B)
+22         12 of 12  29,833.5 / 59,754.5 (7, M)      21,309.7 / 42,706.8 (5, B)
+23         12 of 12  38,357.4 / 76,802.3 (9, M)      21,309.7 / 42,706.8 (5, B)
+24         12 of 12  \-                             21,309.7 / 42,706.8 (5, B)
+=========  ========  ==============================  ==============================
+
+The longest waits are whole passes of 384 words at 10 ns: seven passes (26,880 ns) for a die of a
+pair on a channel of four engines, nine on a channel of five, three and four for a die with its own
+engine on those channels, and five on a channel of six engines or of three pairs. Some longest waits
+are shorter than the passes that the bound allows: four passes (17,047.7) for the dies of a pair at
+15, 18 and 21 engines and for the dies with their own engine at 17, and 21,065.5 at 19. The run did
+not put the full count of passes ahead of those dies; why was not traced. No wait exceeds 2k - 1
+passes for a die of a pair or k - 1 for a die with its own engine, as the specification derives, and
+every wait is at most 49.9% of its bound.
 
 The summary was seen to fail on the kept bad input ``tests/cases/engines/missing_figure_23``, whose
 workload log lacks the spaced figure::
@@ -248,9 +251,10 @@ workload log lacks the spaced figure::
     FAIL 23 engines: FIGURE reload_cycles_per_word_spaced found 0 times, expected once
     engine counts: FAIL, 1 counts, 1 problems
 
-``python3 -m pytest -q tests/test_engines_summary.py`` passes eight tests, among them that bad input,
-a missing log, a failed run, a wait over its bound, a missing wait line, a group shared by both kinds
-and the logs of 23 engines read as 24.
+``python3 -m pytest -q tests/test_engines_summary.py`` (part of ``make test-scripts``) passes nine
+tests, among them that bad input, a missing log, a failed run, a wait over its bound, a missing
+wait line, a missing die-kind line, a count where both kinds have five passes ahead, and the logs of
+23 engines read as 24.
 
 Not checked
 -----------
