@@ -1528,7 +1528,10 @@ module wsq_tb #(
     configure(geometry(3, 1, 1, 1, 2));
     u_chan.delay_max = 4;
     u_chan.hold_fine = 1;
-    foreach (dies[i]) plan(dies[i], 2);
+    // Four groups a die fill more pages than the 48 slots, so that fill pages are still to come
+    // while fine statuses are held. With two, every page was filled before the first fine pass, and
+    // no status was ever released against a fill page.
+    foreach (dies[i]) plan(dies[i], 4);
     #100;
     while (!finished) begin
       longint seen;
@@ -1776,7 +1779,8 @@ module wsq_tb #(
     void'($value$plusargs("max_errors=%d", max_errors));
     verbose = $test$plusargs("verbose");
     case (test)
-      "reset_fill", "reset_all", "collide", "reset_chan", "geometry": watchdog_us = 250;
+      "reset_fill", "reset_all", "reset_chan", "geometry": watchdog_us = 250;
+      "collide": watchdog_us = 400;
       "smoke": watchdog_us = (mixed_channel() >= 0) ? 500 : 300;
       "registers": watchdog_us = 180;
       "scan": watchdog_us = 150;
