@@ -16,6 +16,11 @@ scan_enable_MESSAGE := enabled an SRAM in scan mode
 scan_clock_RUN := scan
 scan_clock_MESSAGE := scan mode after reset
 
+# mutants that the port checks of the testbench catch
+ASSERT_MUTANTS += d2_4_resume_die1
+d2_4_resume_die1_RUN := halts
+d2_4_resume_die1_MESSAGE := after the resume of die 1,
+
 .PHONY: assert-mutants $(addprefix assert-mutant-,clean $(ASSERT_MUTANTS))
 
 # The unchanged RTL must pass every run that a mutant is checked with, and show no message.

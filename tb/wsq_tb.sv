@@ -964,6 +964,8 @@ module wsq_tb #(
   task automatic run_halts();
     bit handled [DIES];
     int count = 0;
+    logic [31:0] halted_before;
+    logic [31:0] halted_after;
     check_reset_registers(0, "after power-on");
     configure(geometry(3, 1, 1, 1, 2));
     u_chan.delay_max = 10;
@@ -983,11 +985,24 @@ module wsq_tb #(
         continue;
       end
       #200;
-      expect_reg(ADDR_HALTED, 32'(1) << d, 32'(1) << d, $sformatf("HALTED for die %0d", d));
+      read_reg(ADDR_HALTED, halted_before);
+      compare(ADDR_HALTED, halted_before, 32'(1) << d, 32'(1) << d,
+              $sformatf("HALTED for die %0d", d));
       expect_reg(ADDR_DIE_STATE + 16'(4 * d), {15'd0, 8'd0, 2'(COARSE), 1'b1, 6'(held(d))},
                  DIE_STATE_MASK, $sformatf("DIE_STATE(%0d) after a failed coarse pass", d));
-      if (d == 0 || d == 15) resume(d);
+
+      // dies 0 and 1, which share an engine at 12 engines, and die 15 are resumed
+      if (d <= 1 || d == 15) resume(d);
       else flush(d);
+
+      // the command clears the die's own bit and no other
+      read_reg(ADDR_HALTED, halted_after);
+      halted_before &= 32'h00FF_FFFF;
+      halted_after &= 32'h00FF_FFFF;
+      if (halted_after[d] || (halted_before & ~halted_after & ~(32'(1) << d)) != 0) begin
+        fail($sformatf("HALTED %06h after the %s of die %0d, %06h before", halted_after,
+                       (d <= 1 || d == 15) ? "resume" : "flush", d, halted_before));
+      end
       handled[d] = 1;
       count++;
     end
