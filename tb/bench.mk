@@ -17,9 +17,15 @@ scan_clock_RUN := scan
 scan_clock_MESSAGE := scan mode after reset
 
 # mutants that the port checks of the testbench catch
-ASSERT_MUTANTS += d2_4_resume_die1
+ASSERT_MUTANTS += d2_4_resume_die1 d2_102_flush_die2 d2_93_string_wordline0 d2_24_tail_early
 d2_4_resume_die1_RUN := halts
 d2_4_resume_die1_MESSAGE := after the resume of die 1,
+d2_102_flush_die2_RUN := failure
+d2_102_flush_die2_MESSAGE := HALTED(2) after the flush of die 8
+d2_93_string_wordline0_RUN := failure
+d2_93_string_wordline0_MESSAGE := die 19 delivers C0 where C1 is due
+d2_24_tail_early_RUN := failure
+d2_24_tail_early_MESSAGE := die 22 delivers
 
 .PHONY: assert-mutants $(addprefix assert-mutant-,clean $(ASSERT_MUTANTS))
 

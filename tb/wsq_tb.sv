@@ -869,14 +869,17 @@ module wsq_tb #(
     logic [31:0] value;
     int corrected = 0;
     int uncorrectable = 0;
+    int deep [2] = '{19, 22};
     check_reset_registers(0, "after power-on");
     for (int i = 0; i < 16; i++) cases[i] = '1;
     $readmemh("tests/cases/secded.hex", cases);
     configure(geometry(3, 1, 1, 1, 2));
     u_chan.delay_max = 20;
     u_chan.fail_at[0] = 1;
+    u_chan.fail_at[2] = 0;
     u_chan.fail_at[8] = 0;
     plan(0, 1);
+    plan(2, 1);
     plan(8, 1);
     plan(14, 2);
     plan(21, 1);
@@ -897,12 +900,16 @@ module wsq_tb #(
     resume(0);
     u_chan.send_stray(0, stale);
 
-    // halt and flush
+    // halt and flush, with die 2 halted beside die 8 until the end of the run
     `UNTIL(u_chan.is_halted(8))
+    `UNTIL(u_chan.is_halted(2))
     #300;
     expect_reg(ADDR_DIE_STATE + 16'd32, {15'd0, 8'd0, 2'(COARSE), 1'b1, 6'(held(8))},
                DIE_STATE_MASK, "DIE_STATE(8) after a failed coarse pass");
     flush(8);
+    expect_reg(ADDR_HALTED, 32'h4, 32'h4, "HALTED(2) after the flush of die 8");
+    expect_reg(ADDR_DIE_STATE + 16'd8, {15'd0, 8'd0, 2'(COARSE), 1'b1, 6'(held(2))},
+               DIE_STATE_MASK, "DIE_STATE(2) after the flush of die 8");
     #300;
     expect_reg(ADDR_DIE_STATE + 16'd32, 32'd0, 32'h7F, "DIE_STATE(8) after the flush");
     expect_reg(ADDR_HALTED, 32'h0, 32'h100, "HALTED after the flush");
@@ -938,6 +945,8 @@ module wsq_tb #(
     flush(12);
     expect_status(32'h00, 32'h30, "flush of die 12 after its page");
     plan(12, 1);
+    expect_reg(ADDR_HALTED, 32'h4, 32'h4, "HALTED(2) after the commands for dies 7 and 12");
+    flush(2);
 
     wait_done(200000, "failures");
     check_idle("failures");
@@ -951,6 +960,28 @@ module wsq_tb #(
     if (corrected == 0 || uncorrectable == 0) fail("error injection: no word was read back");
     expect_counters(0, corrected, uncorrectable, 2, 0, "failures");
     expect_status(32'h30, 32'h00, "failures");
+
+    // Later in a block of two strings and two word lines, die 19 fails C1, the second string of
+    // word line 0, and die 22 fails C3, after the first middle and fine passes.
+    configure(geometry(3, 1, 2, 2, 3));
+    u_chan.fail_at[19] = 1;
+    u_chan.fail_at[22] = 5;
+    plan(19, 2);
+    plan(22, 4);
+    foreach (deep[i]) begin
+      int d = deep[i];
+      `UNTIL(u_chan.is_halted(d))
+      `UNTIL(!(u_bridge.active && u_bridge.die == d))
+      #300;
+      expect_reg(ADDR_DIE_STATE + 16'(4 * d), {15'd0, 8'(u_chan.order_group(u_chan.next[d])),
+                 u_chan.order_pass(u_chan.next[d]), 1'b1, 6'(held(d))}, DIE_STATE_MASK,
+                 $sformatf("DIE_STATE(%0d) after a failed %s", d, u_chan.expected_name(d)));
+      flush(d);
+    end
+    wait_done(100000, "failures later in a block");
+    check_idle("failures later in a block");
+    expect_counters(0, corrected, uncorrectable, 2, 0, "failures later in a block");
+    expect_status(32'h00, 32'h00, "failures later in a block");
   endtask
 
   function automatic int halted_die(bit handled [DIES]);
