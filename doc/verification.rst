@@ -77,10 +77,13 @@ routed netlists from random start states, and on mutants.
    * - failure
      - error injection from tests/cases/secded.hex with corrected and uncorrectable words, a failed
        middle pass resumed and a failed coarse pass flushed, stale status words after each, and
-       commands refused for a die not halted and for a flush during a fill of the die
+       commands refused for a die not halted and for a flush during a fill of the die. Die 2 stays
+       halted through these commands and is flushed last. Then, at two strings and two word lines,
+       die 19 fails C1 and die 22 fails C3, and DIE_STATE must show the pass and group
      - in the repository
    * - halts
-     - every die fails its first coarse pass during a channel reset and is resumed or flushed
+     - every die fails its first coarse pass during a channel reset and is resumed (dies 0, 1 and 15)
+       or flushed. After each command HALTED must have cleared the die's own bit and kept every other
      - in the repository
    * - registers
      - reset values at every address, GEOMETRY and WINDOW writes from tests/cases/config_writes.hex,
@@ -514,6 +517,82 @@ resume.
    * - d3 93
      - ``wsq_slot_alloc`` line 404: rst stuck at 1 in the next value of reserve_q
 
+
+Engine and command survivors
+----------------------------
+
+Four of the survivors above are now caught by cases in the failure and halts runs. Each patch in
+tests/cases/mutants/ makes the change by hand in a copy of rtl/, for the die whose engine the mutant
+check named, and ``make assert-mutants`` shows the run failing with the message given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 36 26
+
+   * - Mutant
+     - Change
+     - Case
+     - Patch and message
+   * - d2 4
+     - a resume never reaches the engine of die 1
+     - halts: dies 0, 1 and 15 are resumed, and after every command HALTED must have cleared the
+       die's own bit and kept every other
+     - d2_4_resume_die1, ``after the resume of die 1,``
+   * - d2 102
+     - the engine of die 2 takes the flush of every die
+     - failure: die 2 stays halted while die 8 is flushed and is flushed last
+     - d2_102_flush_die2, ``HALTED(2) after the flush of die 8``
+   * - d2 93
+     - the next string on word line 0 has bit 0 inverted in the engine of die 19
+     - failure: at two strings and two word lines die 19 must send C1 after C0
+     - d2_93_string_wordline0, ``die 19 delivers C0 where C1 is due``
+   * - d2 24
+     - the engine of die 22 enters the tail of its block after any middle or fine pass
+     - failure: at two strings and two word lines die 22 must send C3 after F0
+     - d2_24_tail_early, ``die 22 delivers``
+
+Dies 19 and 22 then fail C1 and C3 and are flushed, so the failure run sends eight more passes on
+channel 3. In ``make bench-engines BENCH_ENGINES=24`` it grew from 45 to 83 us of simulated time, and
+the halts run from 57 to 60 us.
+
+The mutant check was run again with each seed on commit 60df42d, with the command above and ``-D
+flow=`` naming the layout of the main build folder. With seed 2 it caught 22 of 30 in the general draw
+(73.3%, below the bar) and 18 of 20 in the control draw (90%), d2 4, 24, 93 and 102 among them. Seed
+3 gave 22 of 30 and 13 of 20 as before, because none of its survivors in this group has a case.
+
+The other six survivors of this group are left without a case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mutant
+     - Reason
+   * - d2 0, d3 26
+     - Group bits above bit 3 reach the ports only in DIE_STATE(d)[16:9] of a halted die, because the
+       channel tag and the status word carry four bits. The change shows from group 32 of die 19
+       and group 64 of die 2. The coarse pass of group g needs g - S fine statuses of the die, so at
+       eight strings and TLC on one plane die 19 must send about 80 passes (30,700 words) and die 2
+       about 176 (67,600 words). At one word every 10 ns of a channel that is about 310 us and
+       680 us of simulated time, against 1.35 ms for the twelve runs together in the same command
+       before these cases, and the gate-level runs repeat it. Not added.
+   * - d3 27, d3 94
+     - Both force take_link to 0 in engines 12 and 8. take_link is 1 only in SEND with ptr_ok_q low,
+       that is after a page ended before the link to the next page was read. The link is asked for at
+       the start of the page and served within a few tens of cycles, because each engine asks once a
+       page and a descriptor write takes one cycle a page, while a page takes at least 255 cycles at
+       one grant every second cycle. A copy of the engine in the build folder that prints every cycle
+       of SEND with ptr_ok_q low printed none in the twelve runs at 24 engines. Equivalent from reset by this
+       argument, not proved.
+   * - d3 2
+     - The reset value of ptr_word_q of engine 5 becomes 8. ARM sets it to 0 before any load that
+       pass select can grant, and the only earlier load, at a channel reset in ARM, is an empty
+       request. Equivalent from reset, not proved.
+   * - d3 13
+     - Engine 4 reports a read of bank 2 as one of bank 0, so a new page may be placed in the bank
+       that it reads. The fill claim then holds back some of its grants. Slot numbers do not reach the
+       ports, and the order and timing of words of different dies are free within the bounds that the
+       testbench checks, so no check from the specification sees it.
 
 Unit tests
 ==========
