@@ -144,6 +144,7 @@ SECDED_CASES = [
     (4 * 39 + 31, 311, False, True),
     (2, 13, True, True),
     (150, 77, True, True),
+    (6 * 39 + 30, 6 * 39 + 32, True, False),
 ]
 
 
