@@ -993,8 +993,66 @@ module wsq_tb #(
     end
     wait_done(100000, "halts");
     check_idle("halts");
+    answer_held_beside_others();
+    short_die_reservation();
     expect_counters(0, 0, 0, 0, 0, "halts");
     expect_reg(ADDR_STATUS, 32'd0, STATUS_MASK, "halts: STATUS");
+  endtask
+
+  // Die 21 fails its first coarse pass and the controller holds the answer while dies 1 and 17 go
+  // through all their passes with random ready on their channels. Die 21 must wait for its own
+  // answer, and is flushed once it has it.
+  task automatic answer_held_beside_others();
+    configure(geometry(3, 1, 1, 1, 2));
+    u_chan.delay_max = 10;
+    u_chan.fail_at[21] = u_chan.next[21];
+    u_chan.held_die = 21;
+    plan(21, 1);
+    `UNTIL(u_chan.pending_of(21) > 0)
+    u_chan.ready_percent[0] = 50;
+    u_chan.ready_percent[2] = 65;
+    plan(1, 1);
+    plan(17, 1);
+    `UNTIL(u_chan.next[1] == expected_passes(1) && u_chan.next[17] == expected_passes(17))
+    for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 100;
+    #300;
+    expect_reg(ADDR_HALTED, 32'd0, 32'(1) << 21, "HALTED with the answer of die 21 held");
+    u_chan.held_die = -1;
+    u_chan.release_held();
+    `UNTIL(u_chan.is_halted(21))
+    #300;
+    flush(21);
+    wait_done(60000, "answer held beside others");
+    check_idle("answer held beside others");
+  endtask
+
+  // Eight dies hold slots at a window of three, seven with two groups and die 10 with one, while
+  // every answer is held. The three free slots are all die 10's reservation, so none is left for
+  // a third group of the seven. The answers then fail and the dies are flushed.
+  task automatic short_die_reservation();
+    int dies [8] = '{1, 4, 7, 10, 13, 16, 19, 22};
+    longint checks;
+    configure(geometry(3, 1, 1, 1, 3));
+    u_chan.hold_all = 1;
+    foreach (dies[i]) begin
+      u_chan.fail_at[dies[i]] = u_chan.next[dies[i]];
+      plan(dies[i], dies[i] == 10 ? 1 : 2);
+    end
+    foreach (dies[i]) `UNTIL(u_chan.pending_of(dies[i]) > 0)
+    `UNTIL(u_bridge.remaining() == 0 && u_bridge.idle())
+    checks = admit_checks;
+    #2000;
+    if (admit_checks == checks) fail("reservation: no admission check while eight dies held slots");
+    expect_reg(ADDR_OCCUPANCY, 32'h0803, OCCUPANCY_MASK, "OCCUPANCY with eight dies holding");
+    u_chan.hold_all = 0;
+    u_chan.release_held();
+    foreach (dies[i]) begin
+      `UNTIL(u_chan.is_halted(dies[i]))
+      #300;
+      flush(dies[i]);
+    end
+    wait_done(60000, "short die reservation");
+    check_idle("short die reservation");
   endtask
 
   task automatic play_config_writes();
@@ -1180,6 +1238,7 @@ module wsq_tb #(
     reset_before_credit('{0, 1, 6, 7, 12, 13, 18, 19});
     reset_before_credit('{4, 5, 10, 11, 16, 17, 22, 23});
     reset_before_credit(dies);
+    reissue_order();
     lower = u_chan.strays_safe;
     expect_count(ADDR_UNMATCHED, lower, lower + u_chan.strays_unsafe + u_chan.answers_at_risk,
                  "UNMATCHED_STATUS after status words offered in reset");
@@ -1245,6 +1304,37 @@ module wsq_tb #(
     end
     wait_done(60000, "reset before a credit");
     check_idle("reset before a credit");
+  endtask
+
+  // Die 17 starts its coarse pass before die 16, so its pass is the older, and rst_chan_n comes while
+  // both are outstanding. Both passes are then issued again together, which makes die 16's the
+  // older, and its first word must lead on channel 2. Where the two dies share an engine, die 16
+  // takes the pointer first for the same reason, as the die that did not take it last. Both
+  // passes fail and the dies are flushed.
+  task automatic reissue_order();
+    int started [2];
+    u_chan.delay_max = 10;
+    plan(17, 1);
+    `UNTIL(u_chan.receiving(17))
+    plan(16, 1);
+    `UNTIL(u_bridge.planned[16] == 0 && !u_bridge.active && !u_bridge.tail_pending)
+    #200;
+    if (!u_chan.receiving(17)) fail("reissue order: die 17 finished its pass before the channel reset");
+    started[0] = u_chan.deliveries[16];
+    started[1] = u_chan.deliveries[17];
+    pulse(0, 0, 1, 0);
+    u_chan.fail_at[16] = u_chan.next[16];
+    u_chan.fail_at[17] = u_chan.next[17];
+    `UNTIL(u_chan.deliveries[16] != started[0] || u_chan.deliveries[17] != started[1])
+    if (u_chan.deliveries[16] == started[0]) begin
+      fail("reissue order: die 17 led channel 2 after the reset, ahead of the pass of die 16 issued with it");
+    end
+    `UNTIL(u_chan.is_halted(16) && u_chan.is_halted(17))
+    #300;
+    flush(16);
+    flush(17);
+    wait_done(60000, "reissue order");
+    check_idle("reissue order");
   endtask
 
   // Die 1 fails C(0,0) and the controller holds the answer while two channel resets bring the
