@@ -77,10 +77,14 @@ routed netlists from random start states, and on mutants.
    * - failure
      - error injection from tests/cases/secded.hex with corrected and uncorrectable words, a failed
        middle pass resumed and a failed coarse pass flushed, stale status words after each, and
-       commands refused for a die not halted and for a flush during a fill of the die
+       commands refused for a die not halted and for a flush during a fill of the die. One injection
+       names bit B without enabling it.
      - in the repository
    * - halts
-     - every die fails its first coarse pass during a channel reset and is resumed or flushed
+     - every die fails its first coarse pass during a channel reset and is resumed or flushed.
+       Then the failed answer of die 21 is held while dies 1 and 17 go through their passes with
+       random ready, and eight dies hold slots at a window of three with every answer held, die 10
+       below its reservation, while admission is checked.
      - in the repository
    * - registers
      - reset values at every address, GEOMETRY and WINDOW writes from tests/cases/config_writes.hex,
@@ -95,7 +99,8 @@ routed netlists from random start states, and on mutants.
        the new delivery with the same delivery number waits in the channel FIFO, and must be dropped.
        For every die, in three sets of eight, a second channel reset 5 ns after the first meets the
        re-issued pass before a credit can return, and the pass must keep the delivery number of the
-       first reset.
+       first reset. Last, die 17 starts its pass before die 16, a channel reset meets both, and the
+       pass of die 16 must lead when both are issued again.
      - in the repository
    * - reset_fill
      - rst_fab_n at chosen beats and phases of a page, rst_core_n alone and with rst_fab_n in
@@ -455,9 +460,9 @@ finds scan_out_o differing.
      - none
 
 The remaining survivors of seeds 2 and 3 change the logic of the die engines, pass select, slot
-allocation, release and a status FIFO. No proof was run on them and no bench case has been added, so
-they stay open. Most can change what the ports show, for example d2 4, which leaves die 1 halted after a
-resume.
+allocation, release and a status FIFO. No proof was run on them. Most can change what the ports show,
+for example d2 4, which leaves die 1 halted after a resume. Those that a bench case now catches are
+listed under `Bench cases for survivors`_, and the others stay open.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +518,72 @@ resume.
      - ``wsq_release`` line 169: ``die_q == 5'(d)`` stuck at 1, in done_o
    * - d3 93
      - ``wsq_slot_alloc`` line 404: rst stuck at 1 in the next value of reserve_q
+
+Bench cases for survivors
+-------------------------
+
+Five survivors of the list above are caught by cases added to the halts, reset_chan and failure
+runs. Each mutation was applied by hand, is kept as a patch in tests/cases/mutants/, and fails its
+run in ``make assert-mutants`` with the message given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 38 24
+
+   * - Mutant
+     - Change
+     - Case
+     - Patch and message
+   * - d2 9
+     - the age of engine 1 against engine 17 is read from the row of engine 0, so both can be granted
+       in one cycle, or neither
+     - halts: dies 1 and 17 run through all their passes with random ready on channels 0 and 2
+       while die 0 is idle
+     - d2_9_older_row, ``delivered where word``
+   * - d2 25
+     - an injection at encoded bit 264 (lane 6, data bit 30) also flips bit 266, and one at bit 266
+       flips nothing
+     - failure: bit A 264 flipped with bit B 266 named but not enabled, which must be corrected
+       (tests/cases/secded.hex)
+     - d2_25_inject_bit_a, ``uncorrectable flag 1, expected 0``
+   * - d3 91
+     - a matched good status of any of dies 16 to 23 also ends the awaited pass of die 21
+     - halts: the failed answer of die 21 is held while dies 1 and 17 go through their passes, and
+       die 21 may start no pass before its answer
+     - d3_91_done_die_21, ``die 21 starts M0 before the status of C0``
+   * - d3 93
+     - the reservation of die 10 stays 0
+     - halts: eight dies hold slots at a window of three with every answer held, seven with two
+       groups and die 10 with one. The three free slots are die 10's reservation, so the admission
+       check expects the seven not admitted.
+     - d3_93_reserve_die_10, ``expected 000400 from the held pages``
+   * - d3 97
+     - engines 16 and 17 that load a pass in the same cycle keep their earlier order
+     - reset_chan: die 17 starts its pass before die 16 and rst_chan_n meets both. The passes are
+       issued again together, so die 16's must lead channel 2.
+     - d3_97_same_cycle_age, ``die 17 led channel 2 after the reset``
+
+Four survivors stay open, because no check that follows from the specification can tell them from
+the design.
+
+d2 106 keeps older_q[5][9] at 1 in every cycle in which neither engine loads a pass, so engine 5 wins
+every contest with engine 9. d3 95 makes engine 6 the older when engines 2 and 6 load a pass in the
+same cycle. In both, the two engines are on different channels, which never share a credit, and the
+one that loses a contest can be granted in the next cycle, in which the winner is masked. The
+interface gives the grant no latency and leaves the order of words of different dies free, so the
+bench cannot judge the delay.
+
+d2 105 leaves the read valid of the channel 2 status FIFO ungated in the first core cycle of a clear,
+while active_q is still high. With rst_core_n, release is reset in that cycle and takes nothing. With
+rst_chan_n, release can take a status word that the FIFO would have dropped, and counts it in
+UNMATCHED_STATUS because the engine is restarting. The design gives the same count when the reset
+comes one core cycle later, and the interface gives no cycle count from a status handover to
+release, so as with d2 20 the bench cannot judge it.
+
+d3 107 drops the test of the previous grant from the credit reload of channel 2. It is equivalent
+from reset, though no proof was run. credit_init_q is set only by rst or chan_rst, which clear
+grant_valid_q in the same cycle. While credit_init_q is set no engine of channel 2 is legal, so
+grant_chan_q names another channel whenever grant_valid_q is high, and the dropped term is always 1.
 
 
 Unit tests
