@@ -999,16 +999,17 @@ module wsq_tb #(
     expect_reg(ADDR_STATUS, 32'd0, STATUS_MASK, "halts: STATUS");
   endtask
 
-  // Die 21 fails its first coarse pass and the controller holds the answer while dies 1 and 17 go
-  // through all their passes with random ready on their channels. Die 21 must wait for its own
-  // answer, and is flushed once it has it.
+  // Die 5 fails its first coarse pass and the controller holds the answer while dies 1 and 17 go
+  // through all their passes with random ready on their channels, the answers of die 1 passing the
+  // held one. Die 5 must wait for its own answer, and is flushed once it has it.
   task automatic answer_held_beside_others();
     configure(geometry(3, 1, 1, 1, 2));
     u_chan.delay_max = 10;
-    u_chan.fail_at[21] = u_chan.next[21];
-    u_chan.held_die = 21;
-    plan(21, 1);
-    `UNTIL(u_chan.pending_of(21) > 0)
+    u_chan.fail_at[5] = u_chan.next[5];
+    u_chan.held_die = 5;
+    u_chan.pass_held = 1;
+    plan(5, 1);
+    `UNTIL(u_chan.pending_of(5) > 0)
     u_chan.ready_percent[0] = 50;
     u_chan.ready_percent[2] = 65;
     plan(1, 1);
@@ -1016,12 +1017,13 @@ module wsq_tb #(
     `UNTIL(u_chan.next[1] == expected_passes(1) && u_chan.next[17] == expected_passes(17))
     for (int c = 0; c < CHANNELS; c++) u_chan.ready_percent[c] = 100;
     #300;
-    expect_reg(ADDR_HALTED, 32'd0, 32'(1) << 21, "HALTED with the answer of die 21 held");
+    expect_reg(ADDR_HALTED, 32'd0, 32'(1) << 5, "HALTED with the answer of die 5 held");
     u_chan.held_die = -1;
+    u_chan.pass_held = 0;
     u_chan.release_held();
-    `UNTIL(u_chan.is_halted(21))
+    `UNTIL(u_chan.is_halted(5))
     #300;
-    flush(21);
+    flush(5);
     wait_done(60000, "answer held beside others");
     check_idle("answer held beside others");
   endtask
