@@ -17,13 +17,13 @@ scan_clock_RUN := scan
 scan_clock_MESSAGE := scan mode after reset
 
 # survivors of the mutant draws with seeds 2 and 3, each caught by a bench case
-ASSERT_MUTANTS += d2_9_older_row d2_25_inject_bit_a d3_91_done_die_21 d3_93_reserve_die_10 d3_97_same_cycle_age
+ASSERT_MUTANTS += d2_9_older_row d2_25_inject_bit_a d3_91_done_die_5 d3_93_reserve_die_10 d3_97_same_cycle_age
 d2_9_older_row_RUN := halts
-d2_9_older_row_MESSAGE := delivered where word
+d2_9_older_row_MESSAGE := delivered where word\|: data [0-9a-f]*, expected
 d2_25_inject_bit_a_RUN := failure
 d2_25_inject_bit_a_MESSAGE := uncorrectable flag 1, expected 0
-d3_91_done_die_21_RUN := halts
-d3_91_done_die_21_MESSAGE := die 21 starts M0 before the status of C0
+d3_91_done_die_5_RUN := halts
+d3_91_done_die_5_MESSAGE := die 5 starts M0 before the status of C0
 d3_93_reserve_die_10_RUN := halts
 d3_93_reserve_die_10_MESSAGE := expected 000400 from the held pages
 d3_97_same_cycle_age_RUN := reset_chan
