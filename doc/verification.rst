@@ -465,7 +465,8 @@ finds scan_out_o differing.
 The remaining survivors of seeds 2 and 3 change the logic of the die engines, pass select, slot
 allocation, release and a status FIFO. No proof was run on them. Most can change what the ports show,
 for example d2 4, which leaves die 1 halted after a resume. Those that a bench case now catches are
-listed under `Bench cases for survivors`_, and the others stay open.
+listed under `Bench cases for survivors`_ and `Engine and command survivors`_, the others are listed
+there with their reasons, and `Both draws on the whole bench`_ gives the draws again with every case.
 
 .. list-table::
    :header-rows: 1
