@@ -30,7 +30,7 @@ d2_24_tail_early_MESSAGE := die 22 delivers
 # survivors of the mutant draws with seeds 2 and 3, each caught by a bench case
 ASSERT_MUTANTS += d2_9_older_row d2_25_inject_bit_a d3_91_done_die_5 d3_93_reserve_die_10 d3_97_same_cycle_age
 d2_9_older_row_RUN := halts
-d2_9_older_row_MESSAGE := delivered where word\|: data [0-9a-f]*, expected
+d2_9_older_row_MESSAGE := delivered where word\|: data [0-9a-f]*, expected\|without the first-beat flag
 d2_25_inject_bit_a_RUN := failure
 d2_25_inject_bit_a_MESSAGE := uncorrectable flag 1, expected 0
 d3_91_done_die_5_RUN := halts
