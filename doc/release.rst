@@ -1,3 +1,70 @@
+=============
+Release 1.0.1
+=============
+
+Release 1.0.1 of wsq is commit b6c342d. It changes no target, no limit and no function of the
+24-engine block: the routed layout is byte for byte that of release 1.0. It fixes what a reading of
+release 1.0 found.
+
+A clean clone of b6c342d, with the locked limits beside it, was given to ``make release``, which
+rebuilt the layout from an empty build folder, built the views, ran the whole sign-off with the
+release bars (``--release``, without ``--record``) and then the project's own checks. The result is
+SIGNOFF PASS, with 29 checks passed and every own check passing (run record signoff_03, 72
+minutes). With the release bars the lock check compared the limits
+with the locked copies, and the record check compared the run's figures with the committed
+``runs/signoff.csv``.
+
+Changes
+=======
+
+* The layout scripts keep to OpenROAD's commands. The router's own commands and options (13 of them,
+  in 27 calls) are called through stand-in procedures in ``tools/``, and ``make
+  check-openroad-commands`` reads every command and option of ``flow/``, ``scripts/`` and
+  ``constraints/`` against the installed OpenROAD's list, in CI and in ``make signoff``. The routed
+  DEF and the final netlist of a 24-engine build are the same files before and after the move
+  (runs/router_commands.rst).
+* ``make release`` runs the release bars. ``make signoff`` keeps ``--record`` for a run after a change
+  that moves the figures.
+* The surviving mutants of the default draw and of two other draws (seeds 2 and 3) are proved
+  equivalent, shown to differ, or listed with the proof's result, each with its make target, in the
+  verification plan (Coverage and mutants). The other draws caught fewer mutants than the default
+  one (general 66.7% and 73.3% against 90%), which showed that the bench had been improved against
+  the default draw.
+* The bench has run at every engine count from 12 to 24, and every run passes at every count
+  (``make bench-all-engines``, runs/engines.rst). The first such run hung the collide run at 13 and
+  14 engines, in the testbench's status queue, which is fixed; each die kind's longest wait is now
+  printed against its own bound. Synthesis at 16 and 20 engines joins 12 and 24, and the planned
+  size in the specification rests on the four counts.
+
+Commits after b6c342d change the testbench and records only, and no file of the RTL, the
+constraints or the layout flow. The collide run now plans four groups a die, so that fine statuses
+are released against fill pages: with two, every page was filled before the first fine pass and the
+run released none, at every engine count. Nine bench cases catch survivors of the seed 2 and seed 3
+draws. All twelve runs pass at 12, 23 and 24 engines on the merged bench, and CI runs it; the
+release run itself used the bench of b6c342d.
+
+Figures
+=======
+
+The figures of the release run equal those of release 1.0 (the table below), as the record check
+required.
+
+Open items
+==========
+
+``signoff/pending`` is empty. These points hold no check back, and are kept in view:
+
+* Every SRAM path, the SRAM power and the IR drop rest on typical-only SRAM views, so those figures
+  are estimates. The hold margin at FF into the SRAM write-data pins is 3.2 ps.
+* The GDS has empty cells for the two SRAM kinds, which the chip must fill with the SRAM layouts.
+* Engine counts from 12 to 23 are benched at every count, but only 24 is signed off; the layout was
+  run at 12 and 24 engines only.
+* Mutants of other draws are caught less often than those of the default draw: 24 and 22 of 30 with
+  seeds 2 and 3, against 27 of 30. The remaining survivors are listed with their outcomes in the
+  verification plan; several are argued without a proof, and the proof for d1 13 is undecided.
+* The one-bit delivery number can match a stale status after two channel resets, as the interface
+  states.
+
 ===========
 Release 1.0
 ===========

@@ -688,6 +688,43 @@ The other six survivors of this group are left without a case:
        ports, and the order and timing of words of different dies are free within the bounds that the
        testbench checks, so no check from the specification sees it.
 
+Both draws on the whole bench
+-----------------------------
+
+With both sets of cases merged (commit 2986582, all twelve runs passing at 12, 23 and 24 engines),
+the mutant check was run once more for each seed, ``signoff run signoff/wsq.toml --only mutants
+--seed N -j 3`` with ``-D flow=`` naming the layout of the release run and its own ``--out`` folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 20 44
+
+   * - Draw
+     - General
+     - Control
+     - Survivors (general; control)
+   * - ``--seed 2``
+     - 24 of 30 (80%), below the 85% bar, with 2 more proved by the check and 1 set aside
+     - 18 of 20 (90%)
+     - 0, 15, 19, 20, 21, 22; 105, 106
+   * - ``--seed 3``
+     - 22 of 30 (73.3%), below the 85% bar
+     - 16 of 20 (80%)
+     - 2, 6, 7, 13, 20, 21, 26, 27; 94, 95, 96, 107
+
+Every survivor left has its outcome above: proved equivalent (d2 22, d3 20, d3 21, d3 96), not
+equivalent at its module's ports with no port check that the specification allows (d2 19, d2 20,
+d3 6, d2 105, d2 106, d3 95, d3 13), argued equivalent from reset without a proof (d3 2, d3 27,
+d3 94, d3 107), a scan-mode SRAM enable that only an assertion sees (d2 15, d3 7), an SRAM read
+with no effect (d2 21), or too long a run to reach (d2 0, d3 26). The general draws of both seeds
+stay below the bar of the default draw, so the bench still catches fewer mutants of other draws
+than of the one it was improved against; this is listed as a weakness, not a failed check, since
+the sign-off command judges the default draw.
+
+In ``make assert-mutants`` the mutant d2_9_older_row fails the halts run on the merged bench with
+the double-grant assertion and a delivery without its first-beat flag, not the data message of the
+branch where it was added, so its expected message names all three.
+
 Unit tests
 ==========
 

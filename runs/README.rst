@@ -89,5 +89,7 @@ Records
 - ``reset_01.rst``: the scan outputs held low outside scan mode, and the four-state reset check on
   the final netlist.
 - ``signoff_02.rst``: the whole sign-off run of the closed layout, SIGNOFF PASS, with the own checks.
+- ``signoff_03.rst``: the release run of release 1.0.1 with the release bars, SIGNOFF PASS, with the
+  own checks.
 - ``router_commands.rst``: the layout scripts on OpenROAD's commands, with the router's own in
   stand-in procedures, and the routed DEF unchanged by the move.

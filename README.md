@@ -8,9 +8,11 @@ die reports the fine pass done. It is one flat ASAP7 block with a 1.11 GHz core 
 
 ![routed layout](runs/wsq_routed.png)
 
-**Release 1.0** is commit ba3b8dd. A whole sign-off run of a clean checkout of that commit
-(`make signoff`, run record runs/signoff_02.rst) gave **SIGNOFF PASS**, and every one of the project's
-own checks passed. doc/release.rst says what the release contains and what stays open.
+**Release 1.0.1** is commit b6c342d. A whole release run of a clean clone of that commit, with the
+locked limits beside it (`make release`, run record runs/signoff_03.rst), gave **SIGNOFF PASS** with
+the release bars, and every one of the project's own checks passed. Its layout and figures are those of
+release 1.0 (commit ba3b8dd, runs/signoff_02.rst). doc/release.rst says what each release contains and
+what stays open.
 
 The specification, the interface, the integration notes and the review of the plan are in
 [doc/](doc/index.rst). The run records are in [runs/](runs/README.rst), and the tools that run each
@@ -18,31 +20,32 @@ step, with their versions, in [tools/](tools/README.rst).
 
 ## Targets
 
-Every figure comes from the whole sign-off run of commit ba3b8dd (*signoff_02*) or from the project's
-own checks in the same `make signoff`, unless the source names another run. Figures on SRAM paths and
+Every figure comes from the release run of commit b6c342d (*signoff_03*) or from the project's own
+checks in the same `make release`, unless the source names another run. Each equals the figure of
+release 1.0's run (signoff_02), which the record check confirmed. Figures on SRAM paths and
 SRAM power rest on the typical-only SRAM views and are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.11 GHz (0.9009 ns) | met at SS with 5% OCV, setup WNS +50.7 ps on a bank read into reload | signoff_02 slack |
-| Setup, SS 0.63 V 100 C, both modes | no negative slack | none in func or shift | signoff_02 slack (45 items) |
-| Hold, SS, TT and FF, both modes | no negative slack | worst +3.2 ps (FF, into an SRAM write-data pin) | signoff_02 slack |
-| Hold buffers | at most 5% of standard-cell area | 3.95% (5,596 cells, 431.4 um2) | `make check-hold-buffers`, signoff_02 |
-| Skew per functional domain, SRAM pins included | at most 60 ps | core_clk 50.2 / 37.3 / 32.7 ps at SS / TT / FF, others at most 15.6 ps | `make check-clocks`, signoff_02 |
-| Insertion delay per functional domain | at most 380 ps | core_clk 347.4 / 264.1 / 218.4 ps, others at most 338.6 ps | `make check-clocks`, signoff_02 |
-| SLVT share | at most 35% of cells | 0.81% | `make check-vt`, signoff_02 |
-| Static IR drop per rail | at most 3% | VDD 2.08% (14.6 mV), VSS 1.74% (12.1 mV), estimate | signoff_02 ir |
-| Scan chains | 12, lengths within 5% | 12 chains of 1,312 to 1,313 flops (0.08%), 3 lockup latches, every chain shifts | `make check-chains`, `make scan-sim`, signoff_02 |
+| Core clock | 1.11 GHz (0.9009 ns) | met at SS with 5% OCV, setup WNS +50.7 ps on a bank read into reload | signoff_03 slack |
+| Setup, SS 0.63 V 100 C, both modes | no negative slack | none in func or shift | signoff_03 slack (45 items) |
+| Hold, SS, TT and FF, both modes | no negative slack | worst +3.2 ps (FF, into an SRAM write-data pin) | signoff_03 slack |
+| Hold buffers | at most 5% of standard-cell area | 3.95% (5,596 cells, 431.4 um2) | `make check-hold-buffers`, signoff_03 |
+| Skew per functional domain, SRAM pins included | at most 60 ps | core_clk 50.2 / 37.3 / 32.7 ps at SS / TT / FF, others at most 15.6 ps | `make check-clocks`, signoff_03 |
+| Insertion delay per functional domain | at most 380 ps | core_clk 347.4 / 264.1 / 218.4 ps, others at most 338.6 ps | `make check-clocks`, signoff_03 |
+| SLVT share | at most 35% of cells | 0.81% | `make check-vt`, signoff_03 |
+| Static IR drop per rail | at most 3% | VDD 2.08% (14.6 mV), VSS 1.74% (12.1 mV), estimate | signoff_03 ir |
+| Scan chains | 12, lengths within 5% | 12 chains of 1,312 to 1,313 flops (0.08%), 3 lockup latches, every chain shifts | `make check-chains`, `make scan-sim`, signoff_03 |
 | Grant to channel FIFO | at most 7 core cycles | 6 cycles | tests/unit/tb_reload_latency.sv |
-| Reload throughput, peak-rate fills | one word per 3 core cycles | 2.775 core cycles per word | bench run workload, signoff_02 goals |
-| Reload throughput, fills one every four fab cycles | one word per 3 core cycles | 2.809 core cycles per word | bench run workload, signoff_02 goals |
-| Die area | at most 148,400 um2 | 148,330 um2 (575.262 x 257.85 um), outline fixed at RTL freeze | signoff_02 goals, `make check-floorplan` |
-| Size | first estimated at about 85,000 instances at 24 engines and 57,000 at 12, now planned at about 52,000 and 49,000 cells after synthesis (doc/specification.rst) | 51,599 cells after synthesis (buffers and ties aside) and 69,359 placed standard cells at 24; 48,871 and 64,843 at 12 | signoff_02 size and hold check, runs/engines.rst |
-| Routing | M1 to M7 signals, M8/M9 power | no open, short or router violation, no overflow | signoff_02 routing |
-| DRC and LVS | no error beyond a stock block's | DRC PASS (258 rules on 302 windows), LVS PASS | signoff_02 |
-| Equivalence | final netlist equal to the RTL | proved | signoff_02 equiv and rtl, CI |
-| Mutants and coverage | 26 of 30, 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 98.1% lines, 97.4% branches | signoff_02 |
-| Power at the workload | none | 180.9 mW at TT, estimate | signoff_02 power |
+| Reload throughput, peak-rate fills | one word per 3 core cycles | 2.775 core cycles per word | bench run workload, signoff_03 goals |
+| Reload throughput, fills one every four fab cycles | one word per 3 core cycles | 2.809 core cycles per word | bench run workload, signoff_03 goals |
+| Die area | at most 148,400 um2 | 148,330 um2 (575.262 x 257.85 um), outline fixed at RTL freeze | signoff_03 goals, `make check-floorplan` |
+| Size | first estimated at about 85,000 instances at 24 engines and 57,000 at 12, now planned at about 52,000 and 49,000 cells after synthesis (doc/specification.rst) | 51,599 cells after synthesis (buffers and ties aside) and 69,359 placed standard cells at 24; 48,871 and 64,843 at 12 | signoff_03 size and hold check, runs/engines.rst |
+| Routing | M1 to M7 signals, M8/M9 power | no open, short or router violation, no overflow | signoff_03 routing |
+| DRC and LVS | no error beyond a stock block's | DRC PASS (258 rules on 302 windows), LVS PASS | signoff_03 |
+| Equivalence | final netlist equal to the RTL | proved | signoff_03 equiv and rtl, CI |
+| Mutants and coverage | 26 of 30, 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 98.1% lines, 97.4% branches | signoff_03 |
+| Power at the workload | none | 180.9 mW at TT, estimate | signoff_03 power |
 
 ## Building and testing
 
@@ -58,23 +61,27 @@ synthesized and the final netlists with the RTL.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | one stage each, redone only when the content of its inputs changed |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, stand-alone SDC for both modes, pin order, with their read-back check |
 | `make signoff` | rebuilds from an empty build folder to GDS and views, runs the whole sign-off with `--record` and the project's own checks |
+| `make release` | the same with the release bars (`--release`) in place of `--record`: nothing may be open, the lock check compares the limits with the locked copies beside the checkout, and the record check compares the figures with runs/signoff.csv |
+| `make check-openroad-commands` | reads every command and option of `flow/`, `scripts/` and `constraints/` against the installed OpenROAD's command list; the router's own commands are called only through the stand-in procedures of tools/router_procs.tcl |
 | `make own-checks` | hold-buffer share, clock skew and insertion by domain, corner and mode, SLVT share, four-state reset simulation of the RTL and both netlists |
 | `make bench-12`, `make bench-23` | the bench at a reduced engine count |
+| `make bench-all-engines` | the bench at every engine count from 12 to 24, with a table of each count's verdict, throughput and longest waits against their bounds (outside CI, about 25 minutes in three groups) |
+| `make survivors`, `make survivors-equiv` | the proofs and counterexamples of the surviving mutants (outside CI; some proofs take over an hour) |
 | `make assert-mutants` | shows each bench assertion failing on a mutant that breaks it |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 
 `build/` must be a link to a folder outside the checkout (`.ci/run` makes one under /var/cache).
 
 The project needs the installed `signoff` command (sign-off is its verdict alone), the four tools named
-in tools/README.rst, OpenROAD, KLayout, Verilator, the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, and Python 3 with pytest.
+in tools/README.rst, OpenROAD (pictures and the command check), KLayout, Verilator, the ASAP7 platform
+of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and for the mutant proofs Yosys and
+SymbiYosys.
 
 ## Status
 
-The block is signed off at release 1.0: signoff_02 passed every check of the sign-off command that
-applies (27 passed, and lock, antenna, frozen, rebuilt, levels, faults and record had nothing to
-judge in that run), and `signoff/pending` is empty. The lock check was not applicable there only
-because the run's worktree had no lock folder beside it, and it passes in CI.
+The block is signed off at release 1.0.1: signoff_03 passed every check of the sign-off command that
+applies, with the release bars (29 passed, lock and record among them; frozen, antenna, rebuilt,
+levels and faults had nothing to judge), and `signoff/pending` is empty.
 
 Weak points that no check fails on are stated here so that they are not lost:
 
@@ -83,9 +90,13 @@ Weak points that no check fails on are stated here so that they are not lost:
 - The SRAM clock pins lead their launching registers by 6.8 to 38.9 ps at SS, and 7 of 26 lie below
   the 20 to 40 ps aim. The aim is not a limit, and setup and hold at every SRAM pin pass.
 - The 25 ps skew bound of the core tree was tried on two placements only (runs/cts_02.rst).
-- Mutant survivors 11, 13, 22 and 95 are argued as equivalent in the verification plan, not proved.
-- The engine-count range is built and benched at 12, 23 and 24 engines, but only 24 is signed off.
-  Channels with two pairs and two single engines (13, 16, 19 and 22 engines) are not run.
+- Other draws of mutants catch fewer than the default draw (27 of 30): 24 of 30 with seed 2 and 22 of
+  30 with seed 3, below the 85% bar that the default draw meets. Each survivor of the three draws is
+  proved equivalent, shown to differ only where the interface leaves timing free, argued without a
+  proof, or too long to reach, as the verification plan lists (Coverage and mutants); d1 13's proof
+  is undecided.
+- The engine-count range is benched at every count from 12 to 24 (runs/engines.rst), and the layout
+  was run at 12 and 24 engines, but only 24 is signed off.
 - The one-bit delivery number can match a stale status after two channel resets (a stated limit of
   the interface).
 - The GDS carries empty cells for the two SRAM kinds, because the kit has no layout for them.
