@@ -46,7 +46,7 @@ release run itself used the bench of b6c342d.
 Figures
 =======
 
-The figures of the release run equal those of release 1.0 (the table below), as the record check
+The figures of the release run equal those of release 1.0 (its Figures table below), as the record check
 required.
 
 Open items

@@ -11,7 +11,8 @@ die reports the fine pass done. It is one flat ASAP7 block with a 1.11 GHz core 
 **Release 1.0.1** is commit b6c342d. A whole release run of a clean clone of that commit, with the
 locked limits beside it (`make release`, run record runs/signoff_03.rst), gave **SIGNOFF PASS** with
 the release bars, and every one of the project's own checks passed. Its layout and figures are those of
-release 1.0 (commit ba3b8dd, runs/signoff_02.rst). doc/release.rst says what each release contains and
+release 1.0 (commit ba3b8dd, runs/signoff_02.rst). Later commits add bench cases and records and
+change no RTL, constraint or layout file; the release run used the bench of b6c342d. doc/release.rst says what each release contains and
 what stays open.
 
 The specification, the interface, the integration notes and the review of the plan are in
@@ -93,8 +94,8 @@ Weak points that no check fails on are stated here so that they are not lost:
 - Other draws of mutants catch fewer than the default draw (27 of 30): 24 of 30 with seed 2 and 22 of
   30 with seed 3, below the 85% bar that the default draw meets. Each survivor of the three draws is
   proved equivalent, shown to differ only where the interface leaves timing free, argued without a
-  proof, or too long to reach, as the verification plan lists (Coverage and mutants); d1 13's proof
-  is undecided.
+  proof, seen only by an RTL assertion that the mutant check removes, or too long to reach, as the
+  verification plan lists (Coverage and mutants); the proof for d1 13 is undecided.
 - The engine-count range is benched at every count from 12 to 24 (runs/engines.rst), and the layout
   was run at 12 and 24 engines, but only 24 is signed off.
 - The one-bit delivery number can match a stale status after two channel resets (a stated limit of
