@@ -161,6 +161,7 @@ gate: $(FINAL)/$(DESIGN_NAME).def flow/gate.tcl
 
 include flow/views.mk
 include $(wildcard tb/*.mk)
+include eco/eco.mk
 
 # stage reports: slack per clock, mode and corner, clock trees per corner
 REPORT_STAGES := 4_1_cts:placement 4_2_hold:placement 5_1_grt:global_routing 5_2_route:extracted

@@ -7,7 +7,9 @@ BENCH_ENGINES_DIR ?= build/eng/bench_$(BENCH_ENGINES)
 BENCH_ENGINES_SEED ?= 1
 BENCH_ENGINES_TESTS ?=
 BENCH_ENGINES_ARGS ?=
-BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_DESIGN ?= design.json
+BENCH_INCLUDE ?= tb rtl
+BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(BENCH_DESIGN))
 BENCH_PERIOD_NS := 0.9009
 BENCH_ENGINES_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
@@ -20,18 +22,18 @@ bench-23:
 
 bench-engines:
 	@rm -rf $(BENCH_ENGINES_DIR) && mkdir -p $(BENCH_ENGINES_DIR)
-	@echo "$(or $(BENCH_ENGINES_COMMIT),unknown)$(if $(shell git status --porcelain -- $(BENCH_FILES) tb/cells tb/macros design.json 2>/dev/null), with local changes)" \
+	@echo "$(or $(BENCH_ENGINES_COMMIT),unknown)$(if $(shell git status --porcelain -- $(filter-out build/%,$(BENCH_FILES)) tb/cells tb/macros design.json eco 2>/dev/null), with local changes)" \
 		> $(BENCH_ENGINES_DIR)/commit.txt
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_ENGINES_DIR)/obj \
 		--cc --main --exe --prefix Vbench --top-module wsq_tb -o bench --x-initial unique --x-assign unique \
-		-GN_ENGINES=$(BENCH_ENGINES) -DBENCH_ENGINES -Itb -Irtl tb/cells/*.v tb/macros/*.v $(BENCH_FILES) \
+		-GN_ENGINES=$(BENCH_ENGINES) -DBENCH_ENGINES $(addprefix -I,$(BENCH_INCLUDE)) tb/cells/*.v tb/macros/*.v $(BENCH_FILES) \
 		> $(BENCH_ENGINES_DIR)/build.log 2>&1 || (tail -20 $(BENCH_ENGINES_DIR)/build.log; exit 1)
 	$(MAKE) -s -C $(BENCH_ENGINES_DIR)/obj -f Vbench.mk -j $(NUM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 		> $(BENCH_ENGINES_DIR)/compile.log 2>&1 || (tail -20 $(BENCH_ENGINES_DIR)/compile.log; exit 1)
-	@python3 -c 'import json, sys; wanted = sys.argv[1:]; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	@python3 -c 'import json, sys; wanted = sys.argv[2:]; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
 		print("\n".join(r for r in runs if not wanted or r.split()[0][len("+test="):] in wanted))' \
-		$(BENCH_ENGINES_TESTS) > $(BENCH_ENGINES_DIR)/runs.txt
+		$(BENCH_DESIGN) $(BENCH_ENGINES_TESTS) > $(BENCH_ENGINES_DIR)/runs.txt
 	@status=0; \
 	while read -r args; do \
 		name=$$(echo $$args | sed 's/^+test=//; s/ .*//'); \
