@@ -32,3 +32,79 @@ eco-bench: eco-sources
 eco-bench-12 eco-bench-23: eco-bench-%: eco-sources
 	$(MAKE) bench-engines BENCH_ENGINES=$* BENCH_DESIGN=$(ECO_DESIGN) BENCH_INCLUDE="$(ECO_SRC)/tb $(ECO_SRC)/rtl" \
 		BENCH_ENGINES_DIR=$(ECO_ROOT)/bench_$*
+
+# ---------------------------------------------------------------------------------------------
+# synthesis of the patched RTL, with the release's synthesis script
+ECO_FLOW := $(ECO_ROOT)/flow
+ECO_NETLIST := $(ECO_FLOW)/synth/$(DESIGN_NAME).v
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+
+.PHONY: eco-synth eco-diff eco-layout
+eco-synth: $(ECO_NETLIST)
+$(ECO_FLOW)/synth.sum: $(ECO_DESIGN) FORCE
+	@mkdir -p $(ECO_FLOW)/logs
+	@$(STAMP) $@ $(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tcl -- $(LIB_FILES) $(SYNTH_DONT_USE_CELLS) N_ENGINES=$(N_ENGINES)
+$(ECO_NETLIST): $(ECO_FLOW)/synth.sum
+	$(SYNTH_CMD) $(ECO_FLOW)/synth $(SDC_FILE) $(ECO_RTL_FILES) > $(ECO_FLOW)/logs/1_synth.log 2>&1 || \
+		(tail -20 $(ECO_FLOW)/logs/1_synth.log; exit 1)
+	@grep -h "$(SYNTH_SUMMARY_MESSAGE)" $(ECO_FLOW)/logs/1_synth.log
+
+# the gate-level difference between the release's synthesized netlist and the revision's
+ECO_DIFF := $(ECO_FLOW)/diff
+ECO_DIFF_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
+eco-diff: $(ECO_DIFF)/changes.txt
+$(ECO_DIFF)/diff.sum: $(ECO_NETLIST) $(NETLIST) $(FINAL)/$(DESIGN_NAME).v FORCE
+	@mkdir -p $(ECO_DIFF)
+	@$(STAMP) $@ $(NETLIST) $(ECO_NETLIST) $(FINAL)/$(DESIGN_NAME).v scripts/eco_diff.py $(wildcard eco/rebuild.txt)
+$(ECO_DIFF)/changes.txt: $(ECO_DIFF)/diff.sum
+	python3 scripts/eco_diff.py --start $(NETLIST) --revised $(ECO_NETLIST) --final $(FINAL)/$(DESIGN_NAME).v \
+		--lef $(ECO_DIFF_LEFS) --lib $(LIB_FILES) $(if $(wildcard eco/rebuild.txt),--rebuild eco/rebuild.txt) \
+		--out $(ECO_DIFF)/changes.tmp --summary $(ECO_DIFF)/summary.txt --patched $(ECO_DIFF)/patched.v \
+		> $(ECO_DIFF)/diff.log 2>&1 || (tail -5 $(ECO_DIFF)/diff.log; exit 1)
+	@tail -1 $(ECO_DIFF)/diff.log
+	mv $(ECO_DIFF)/changes.tmp $@
+
+# the difference made on the released routed database
+eco-layout: $(ECO_FLOW)/eco_2_routed.odb
+$(ECO_FLOW)/layout.sum: $(ECO_DIFF)/changes.txt $(FINAL)/$(DESIGN_NAME).odb FORCE
+	@$(STAMP) $@ $(ECO_DIFF)/changes.txt $(FINAL)/$(DESIGN_NAME).odb $(BUILD)/reports/scan_chains.txt $(FLOW_COMMON) eco/layout.tcl
+$(ECO_FLOW)/eco_2_routed.odb: $(ECO_FLOW)/layout.sum
+	ECO_START_DB=$(FINAL)/$(DESIGN_NAME).odb ECO_CHANGES=$(ECO_DIFF)/changes.txt ECO_CHAINS=$(BUILD)/reports/scan_chains.txt \
+		RESULTS_DIR=$(ECO_FLOW) $(LAYOUT_CMD) -log $(ECO_FLOW)/logs/eco_layout.log eco/layout.tcl > /dev/null || \
+		(tail -20 $(ECO_FLOW)/logs/eco_layout.log; exit 1)
+
+# timing repair of the new cells and nets on the routed database; the stage saves 5_2_route in
+# the revision's build folder, so that the release's final stage writes its views from there
+eco-repair: $(ECO_FLOW)/5_2_route.odb
+$(ECO_FLOW)/repair.sum: $(ECO_FLOW)/eco_2_routed.odb FORCE
+	@$(STAMP) $@ $(ECO_FLOW)/eco_2_routed.odb $(SDC_FILE_FUNC) $(SDC_FILE_SHIFT) $(FLOW_COMMON) eco/repair.tcl
+$(ECO_FLOW)/5_2_route.odb: $(ECO_FLOW)/repair.sum
+	RESULTS_DIR=$(ECO_FLOW) $(LAYOUT_CMD) -log $(ECO_FLOW)/logs/eco_repair.log eco/repair.tcl > /dev/null || \
+		(tail -20 $(ECO_FLOW)/logs/eco_repair.log; exit 1)
+
+# views of the revision, with the release's final stage and GDS merge
+ECO_FINAL := $(ECO_FLOW)/final
+.PHONY: eco-final eco-gds eco-gate
+eco-final: $(ECO_FINAL)/$(DESIGN_NAME).def
+$(ECO_FLOW)/final.sum: $(ECO_FLOW)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(ECO_FLOW)/5_2_route.odb $(SDC_FILE) $(FLOW_COMMON) flow/final.tcl
+$(ECO_FINAL)/$(DESIGN_NAME).def: $(ECO_FLOW)/final.sum
+	RESULTS_DIR=$(ECO_FLOW) $(LAYOUT_CMD) -log $(ECO_FLOW)/logs/6_final.log flow/final.tcl > /dev/null
+	cp $(ECO_FLOW)/reports/scan_chains.txt $(ECO_FINAL)/scan_chains.txt
+
+eco-gds: $(ECO_FINAL)/$(DESIGN_NAME).gds
+$(ECO_FINAL)/$(DESIGN_NAME).gds: $(ECO_FINAL)/$(DESIGN_NAME).def flow/gds.py
+	DEF_FILE=$< GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" GDS_ALLOW_EMPTY="fakeram" \
+		LEF_FILES="$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
+		python3 flow/gds.py > $(ECO_FLOW)/logs/6_gds.log 2>&1 || (tail -5 $(ECO_FLOW)/logs/6_gds.log; exit 1)
+
+# the routed checks of the release's gate on the revised layout: unrouted nets, router markers,
+# wiring faults, unconstrained ends and negative slack not on the pending list
+eco-gate: $(ECO_FINAL)/$(DESIGN_NAME).def flow/gate.tcl
+	GATE_DB=$(ECO_FINAL)/$(DESIGN_NAME).odb PENDING=signoff/pending RESULTS_DIR=$(ECO_FLOW) \
+		$(LAYOUT_CMD) -log $(ECO_FLOW)/logs/gate.log flow/gate.tcl > /dev/null || \
+		(grep FAIL $(ECO_FLOW)/reports/gate.txt; tail -2 $(ECO_FLOW)/logs/gate.log; exit 1)
+	@if grep -E "$(LAYOUT_UNMATCHED_MESSAGES)" $(ECO_FLOW)/logs/gate.log | grep -v "$(LAYOUT_IGNORED_MESSAGE)"; then \
+		echo "eco-gate: a constraint matches nothing"; exit 1; fi
+	@grep -q "^gate: 0 wiring faults" $(ECO_FLOW)/logs/gate.log || (echo "eco-gate: wiring faults"; exit 1)
+	@cat $(ECO_FLOW)/reports/gate.txt
