@@ -86,3 +86,18 @@ equiv-netlists: $(NETLIST)
 
 # proofs of surviving mutants, where present
 -include tools/proofs.mk
+
+# revision 1.1: the patched start netlist (the release's synthesized netlist with the gate-level
+# difference made) against the revision's synthesized netlist, register by register. The difference
+# is taken only with this proof.
+eco-diff-proof: eco-diff
+	rm -rf $(ECO_DIFF)/proof && mkdir -p $(ECO_DIFF)/proof/in
+	cp $(ECO_DIFF)/patched.v $(ECO_DIFF)/proof/in/reference.v
+	cp $(ECO_NETLIST) $(ECO_DIFF)/proof/in/net.v
+	printf '%s\n' "input_paths: [in/reference.v, in/net.v]" \
+		"verilog_design1_top: $(DESIGN_NAME)" "verilog_design2_top: $(DESIGN_NAME)" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(LIB_FILES)))]" \
+		"mode: strict" "registers: paired" "clock: [$(EQUIV_CLOCKS)]" "control_rule: off" \
+		"budget_wall_s: 900" "report_json: report.json" > $(ECO_DIFF)/proof/job.yaml
+	cd $$(readlink -f $(ECO_DIFF))/proof && eqcheck --config job.yaml > $(CURDIR)/$(ECO_DIFF)/proof.log 2>&1 || (tail -3 $(CURDIR)/$(ECO_DIFF)/proof.log; exit 1)
+	@grep -h "Verdict" $(ECO_DIFF)/proof.log
