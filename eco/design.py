@@ -4,8 +4,9 @@ taken from the patched copies, and the bench runs that the ECO's testbench adds.
 
     design.py DESIGN.json SOURCE_DIR RUNS.txt > REVISED.json
 
-SOURCE_DIR holds the patched rtl/ and tb/ folders; RUNS.txt lists the added runs, one plusarg line
-each (blank lines and lines starting with # are skipped).
+SOURCE_DIR holds the patched rtl/ and tb/ folders. RUNS.txt holds plusarg lines, one a run (blank
+lines and lines starting with # are skipped). A line whose +test= names several cases, separated by
+commas, takes the place of the release's run of its first case; any other line adds a run.
 """
 import json
 import sys
@@ -27,10 +28,19 @@ def main(argv):
     design["bench"]["files"] = [moved(p) for p in design["bench"]["files"]]
     runs = [line.strip() for line in open(runs_path)
             if line.strip() and not line.lstrip().startswith("#")]
+    plusargs = list(design["bench"]["plusargs"])
     for run in runs:
-        if run in design["bench"]["plusargs"]:
+        if run in plusargs:
             sys.exit(f"design.py: run {run} is already in {design_path}")
-    design["bench"]["plusargs"] = design["bench"]["plusargs"] + runs
+        cases = run.split()[0][len("+test="):].split(",") if run.startswith("+test=") else []
+        if len(cases) > 1:
+            first = [i for i, p in enumerate(plusargs) if p.split()[0] == f"+test={cases[0]}"]
+            if len(first) != 1:
+                sys.exit(f"design.py: {run} names no single run of {design_path} to replace")
+            plusargs[first[0]] = run
+        else:
+            plusargs.append(run)
+    design["bench"]["plusargs"] = plusargs
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
 

@@ -108,3 +108,36 @@ eco-gate: $(ECO_FINAL)/$(DESIGN_NAME).def flow/gate.tcl
 		echo "eco-gate: a constraint matches nothing"; exit 1; fi
 	@grep -q "^gate: 0 wiring faults" $(ECO_FLOW)/logs/gate.log || (echo "eco-gate: wiring faults"; exit 1)
 	@cat $(ECO_FLOW)/reports/gate.txt
+
+# the project's own checks on the revised layout, each as the release's check with the revision's
+# views; make eco-own-checks runs them all to their end
+ECO_CHECKS_BUILD := $(ECO_ROOT)/checks
+ECO_FINAL_DEF := $(ECO_FINAL)/$(DESIGN_NAME).def
+ECO_OWN_CHECKS := eco-check-hold-buffers eco-check-clocks eco-check-vt eco-check-reset-xsim eco-check-chains \
+	eco-scan-sim eco-check-floorplan
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS)
+eco-own-checks:
+	@status=0; \
+	for target in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
+
+eco-check-hold-buffers eco-check-vt eco-check-clocks: eco-%: eco-final
+	$(MAKE) --no-print-directory $* FINAL_DEF=$(ECO_FINAL_DEF) CLOCK_DB=$(ECO_FINAL_DEF) CHECKS_BUILD=$(ECO_CHECKS_BUILD)
+
+eco-check-reset-xsim: eco-final eco-sources
+	RESET_XSIM_DESIGN="$(ECO_RTL_FILES)" $(MAKE) --no-print-directory check-reset-xsim CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+		RESET_NETLISTS="synth=$(ECO_NETLIST) final=$(ECO_FINAL)/$(DESIGN_NAME).v"
+
+eco-check-chains: eco-final
+	python3 scripts/check_chains.py --def $(ECO_FINAL_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+		--sync-wrappers $(ECO_FLOW)/synth/sync_wrappers.txt
+
+eco-scan-sim: eco-final
+	python3 scripts/scan_shift_sim.py --netlist $(ECO_FINAL)/$(DESIGN_NAME).v --chains $(ECO_FINAL)/scan_chains.txt \
+		--macros $(SCAN_MODELS) --build $(ECO_ROOT)/scan_sim
+	python3 scripts/scan_shift_sim.py --netlist $(ECO_FINAL)/$(DESIGN_NAME).v --chains $(ECO_FINAL)/scan_chains.txt \
+		--macros $(SCAN_MODELS) --build $(ECO_ROOT)/scan_sim_cut --case tests/cases/scan/cut_hop.case
+
+eco-check-floorplan: eco-final
+	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --settings flow/settings.tcl --pins flow/pin_order.txt \
+		--lef $(SC_LEF) $(ADDITIONAL_LEFS) --sync-wrappers $(ECO_FLOW)/synth/sync_wrappers.txt

@@ -64,6 +64,8 @@ set connects {}
 set drives {}
 set rewires {}
 set removes {}
+set swapped_pins 0
+set rewired_iterms {}
 set changes [open $::env(ECO_CHANGES)]
 while {[gets $changes line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
@@ -74,13 +76,45 @@ while {[gets $changes line] >= 0} {
     add     {lappend adds [lrange $words 1 2]}
     connect {lappend connects [lrange $words 1 3]}
     drive   {lappend drives [lrange $words 1 3]}
-    rewire  {lappend rewires [lrange $words 1 3]}
+    rewire  {lappend rewires [lrange $words 1 4]}
     remove  {lappend removes [lrange $words 1 2]}
     default {error "eco: unread line in the change list: $line"}
   }
 }
 close $changes
 note "change list: [llength $adds] cells to add, [llength $rewires] pins to rewire, [llength $removes] cells to remove"
+
+proc buffer_tree_nets {net} {
+  # the nets of a driver's repeater tree that carry its value: after buffers, hold buffers and
+  # pairs of inverters
+  set nets [list [list $net 0]]
+  set seen [dict create [$net getName] 1]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    lassign [lindex $nets $index] current inverted
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set flip 0
+      } elseif {[string match INV* $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        set next [$out getNet]
+        if {[$out isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend nets [list $next [expr {$inverted ^ $flip}]]
+        }
+      }
+    }
+  }
+  return [lmap pair $nets {if {[lindex $pair 1]} continue; lindex $pair 0}]
+}
 
 # ---------------------------------------------------------------------------------------------
 # nets by reference
@@ -208,11 +242,34 @@ foreach drive $drives {
 }
 
 # rewired pins of existing cells
+# Layout may have swapped like pins of a gate since synthesis, so the pin is the one on the net that
+# the change list says it leaves, which is the named pin unless that pin now sits on another net.
+proc net_family {net} {
+  return [buffer_tree_nets $net]
+}
 foreach rewire $rewires {
-  lassign $rewire name pin reference
-  set iterm [[find_inst $name] findITerm $pin]
+  lassign $rewire name pin reference old_reference
+  set inst [find_inst $name]
+  set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco: $name has no pin $pin"
+  }
+  if {$old_reference ni {tie0 tie1}} {
+    set family [lmap net [net_family [reference_net $old_reference]] {$net getName}]
+    if {[lsearch -exact $family [[$iterm getNet] getName]] < 0} {
+      set swapped {}
+      foreach other [$inst getITerms] {
+        if {![$other isOutputSignal] && [$other getNet] ne "NULL" && [lsearch -exact $family [[$other getNet] getName]] >= 0} {
+          lappend swapped $other
+        }
+      }
+      if {[llength $swapped] != 1} {
+        error "eco: $name/$pin is not on the net of $old_reference, and [llength $swapped] other pins are"
+      }
+      note "rewire: $name/$pin sits on [[$iterm getMTerm] getName]'s place; [[[lindex $swapped 0] getMTerm] getName] is rewired"
+      set iterm [lindex $swapped 0]
+      incr swapped_pins
+    }
   }
   touch [$iterm getNet]
   $iterm disconnect
@@ -223,65 +280,64 @@ foreach rewire $rewires {
   set net [reference_net $reference]
   $iterm connect $net
   touch $net
+  if {[string match pin:* $reference] || [string match port:* $reference]} {
+    lappend rewired_iterms $iterm
+  }
 }
+note "rewired [llength $rewires] pins, $swapped_pins of them found on a swapped pin"
 
-# removed cells, and the buffers of the routed start that then drive nothing
-set removed_names {}
+# cells that the difference removes from the logic
+# The frozen placement keeps every start cell, so these stay where they are as unused gates: their
+# inputs keep their nets and their outputs drive nothing, or only other unused gates. Buffers of the
+# routed start left without loads stay the same way.
+set unused [open $reports/unused_cells.txt w]
 foreach remove $removes {
   lassign $remove name master_name
   set inst [find_inst $name]
+  set loads 0
+  set kept_loads {}
   foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          set other [string map {\\ {}} [[$load getInst] getName]]
+          # buffers of the routed start after a removed cell go unused with it
+          if {[lsearch -exact -index 0 $removes $other] < 0 && ![regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
+            incr loads
+            lappend kept_loads "$other/[[$load getMTerm] getName]"
+          }
+        }
+      }
+    }
   }
-  lappend removed_names $name
-  odb::dbInst_destroy $inst
-  dict unset inst_of $name
+  if {$loads > 0} {
+    error "eco: $name, which the difference removes, still drives $loads pins of kept cells: $kept_loads"
+  }
+  puts $unused "$name $master_name"
 }
-set swept 1
 set unloaded 0
-while {$swept} {
-  set swept 0
-  foreach net [dict values $touched_nets] {
-    set loads 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } elseif {[$iterm getSigType] ni {POWER GROUND}} {
-        incr loads
-      }
+foreach net [dict values $touched_nets] {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } elseif {[$iterm getSigType] ni {POWER GROUND}} {
+      incr loads
     }
-    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    foreach driver $drivers {
-      set master [[$driver getMaster] getName]
-      if {![regexp {^(BUF|INV|HB|TIE)} $master]} {
-        continue
-      }
-      foreach iterm [$driver getITerms] {
-        touch [$iterm getNet]
-      }
-      lappend removed_names [string map {\\ {}} [$driver getName]]
-      dict unset inst_of [string map {\\ {}} [$driver getName]]
-      odb::dbInst_destroy $driver
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach driver $drivers {
+    if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      puts $unused "[string map {\\ {}} [$driver getName]] [[$driver getMaster] getName]"
       incr unloaded
-      set swept 1
     }
   }
 }
-note "removed [llength $removes] cells of the difference and $unloaded buffers left without loads"
-
-# nets left without pins
-set emptied 0
-foreach {name net} $touched_nets {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    dict unset touched_nets $name
-    incr emptied
-  }
-}
-note "destroyed $emptied nets left without pins"
+close $unused
+note "[llength $removes] cells of the difference and $unloaded buffers left without loads stay as unused gates"
 
 # ---------------------------------------------------------------------------------------------
 # placement of the new cells
@@ -502,29 +558,6 @@ close $report_out
 # database that driver may feed a tree of buffers. Each new load is moved to the net of that tree
 # whose pins lie nearest to it, so that it neither loads the root nor runs a long wire.
 
-proc buffer_tree_nets {net} {
-  set nets [list $net]
-  set seen [dict create [$net getName] 1]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach out [$inst getITerms] {
-        set next [$out getNet]
-        if {[$out isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
-          dict set seen [$next getName] 1
-          lappend nets $next
-        }
-      }
-    }
-  }
-  return $nets
-}
 proc net_distance {net inst} {
   lassign [centre_of $inst] x y
   set best ""
@@ -550,11 +583,8 @@ foreach inst [concat [dict values $new_insts] [lmap pair $new_ties {lindex $pair
     }
   }
 }
-foreach rewire $rewires {
-  lassign $rewire name pin reference
-  if {[string match pin:* $reference]} {
-    lappend load_pins [[find_inst $name] findITerm $pin]
-  }
+foreach iterm $rewired_iterms {
+  lappend load_pins $iterm
 }
 foreach iterm $load_pins {
   set net [$iterm getNet]

@@ -936,6 +936,14 @@ def main():
             return f"port:{pin}" if cell == "<port>" else f"pin:{cell}/{pin}"
         return f"new:{net}"
 
+    def old_reference(net):
+        cell, pin = start.driver[net]
+        if cell == "<port>":
+            return f"port:{pin}"
+        if is_tie(start.cells[cell][0]):
+            return "tie1" if start.cells[cell][0].startswith("TIEHI") else "tie0"
+        return f"pin:{cell}/{pin}"
+
     added = sorted(n for n in cells if n not in start.cells and not n.startswith("eco_tie"))
     removed = sorted(n for n in start.cells if n not in cells)
     lines = ["# netlist difference, written by scripts/eco_diff.py",
@@ -965,7 +973,9 @@ def main():
             if start.cells[name][1].get(pin) != net:
                 ref = reference(net)
                 rewired.append(f"{name}/{pin}")
-                lines.append(f"rewire {name} {pin} {ref}")
+                # the net that the pin leaves, by its start driver: layout may have swapped the pins
+                # of a gate, and the stage finds the pin by this net
+                lines.append(f"rewire {name} {pin} {ref} {old_reference(start.cells[name][1][pin])}")
                 if not ref.startswith("new:"):
                     touched.add(ref)
                 before = reference(start.cells[name][1][pin])
