@@ -101,3 +101,21 @@ eco-diff-proof: eco-diff
 		"budget_wall_s: 900" "report_json: report.json" > $(ECO_DIFF)/proof/job.yaml
 	cd $$(readlink -f $(ECO_DIFF))/proof && eqcheck --config job.yaml > $(CURDIR)/$(ECO_DIFF)/proof.log 2>&1 || (tail -3 $(CURDIR)/$(ECO_DIFF)/proof.log; exit 1)
 	@grep -h "Verdict" $(ECO_DIFF)/proof.log
+
+# revision 1.1: the final netlist of the revised layout against the patched RTL, as equiv-final
+# does for the release (scan held off, scan_out_o taken off both designs)
+eco-equiv-final: eco-final
+	rm -rf $(ECO_FLOW)/equiv_final && mkdir -p $(ECO_FLOW)/equiv_final/in
+	python3 scripts/drop_ports.py scan_out_o < $(ECO_FINAL)/$(DESIGN_NAME).v > $(ECO_FLOW)/equiv_final/in/net.v
+	cp -r $(ECO_FLOW)/synth/stages $(ECO_FLOW)/equiv_final/in/stages
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --threads $(NUM_THREADS) $(REF_ENGINES) --remove-port scan_out_o \
+		--findings $(ECO_FLOW)/equiv_final/in/findings.txt -o $(ECO_FLOW)/equiv_final/in/ref.v $(ECO_RTL_FILES) \
+		> $(ECO_FLOW)/logs/equiv_final_ref.log 2>&1
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(DESIGN_NAME)" "verilog_design2_top: $(DESIGN_NAME)" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(LIB_FILES)))]" \
+		"mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: [$(EQUIV_CLOCKS)]" \
+		"constants: {scan_en_i: 0}" "control_rule: off" "hints: ['in/stages']" "budget_wall_s: 1800" \
+		"report_json: report.json" > $(ECO_FLOW)/equiv_final/job.yaml
+	cd $$(readlink -f $(ECO_FLOW))/equiv_final && eqcheck --config job.yaml > $(CURDIR)/$(ECO_FLOW)/logs/equiv_final.log 2>&1 || (tail -3 $(CURDIR)/$(ECO_FLOW)/logs/equiv_final.log; exit 1)
+	@grep -h "Verdict" $(ECO_FLOW)/logs/equiv_final.log
