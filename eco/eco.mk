@@ -49,15 +49,16 @@ $(ECO_NETLIST): $(ECO_FLOW)/synth.sum
 		(tail -20 $(ECO_FLOW)/logs/1_synth.log; exit 1)
 	@grep -h "$(SYNTH_SUMMARY_MESSAGE)" $(ECO_FLOW)/logs/1_synth.log
 
-# the gate-level difference between the release's synthesized netlist and the revision's
+# the gate-level difference between the released netlist (the final netlist of the routed database)
+# and the revision's synthesized netlist
 ECO_DIFF := $(ECO_FLOW)/diff
 ECO_DIFF_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
 eco-diff: $(ECO_DIFF)/changes.txt
 $(ECO_DIFF)/diff.sum: $(ECO_NETLIST) $(NETLIST) $(FINAL)/$(DESIGN_NAME).v FORCE
 	@mkdir -p $(ECO_DIFF)
-	@$(STAMP) $@ $(NETLIST) $(ECO_NETLIST) $(FINAL)/$(DESIGN_NAME).v scripts/eco_diff.py $(wildcard eco/rebuild.txt)
+	@$(STAMP) $@ $(ECO_NETLIST) $(FINAL)/$(DESIGN_NAME).v scripts/eco_diff.py $(wildcard eco/rebuild.txt)
 $(ECO_DIFF)/changes.txt: $(ECO_DIFF)/diff.sum
-	python3 scripts/eco_diff.py --start $(NETLIST) --revised $(ECO_NETLIST) --final $(FINAL)/$(DESIGN_NAME).v \
+	python3 scripts/eco_diff.py --start $(FINAL)/$(DESIGN_NAME).v --revised $(ECO_NETLIST) --final $(FINAL)/$(DESIGN_NAME).v \
 		--lef $(ECO_DIFF_LEFS) --lib $(LIB_FILES) $(if $(wildcard eco/rebuild.txt),--rebuild eco/rebuild.txt) \
 		--out $(ECO_DIFF)/changes.tmp --summary $(ECO_DIFF)/summary.txt --patched $(ECO_DIFF)/patched.v \
 		> $(ECO_DIFF)/diff.log 2>&1 || (tail -5 $(ECO_DIFF)/diff.log; exit 1)

@@ -462,7 +462,8 @@ while {[gets $report_in line] >= 0} {
 }
 close $report_in
 
-# a load pin that is the next scan element, or a buffer (of hold repair, say) on the way to it
+# the next scan element after a flop's output: a scan flop's SI, a lockup latch's D or a scan-out
+# gate's input, found through the buffers (of hold repair, say) that may lie on the way
 proc is_scan_element {iterm} {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
@@ -471,29 +472,41 @@ proc is_scan_element {iterm} {
     || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
     || ($pin eq "A" && [string match AND2* $master] && [string match *scan_out* [$inst getName]])}]
 }
-proc leads_to_scan_element {iterm} {
-  if {[is_scan_element $iterm]} {
-    return 1
-  }
-  set inst [$iterm getInst]
-  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  foreach out [$inst getITerms] {
-    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-      foreach load [[$out getNet] getITerms] {
-        if {![$load isOutputSignal] && [leads_to_scan_element $load]} {
-          return 1
-        }
+proc scan_elements {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_scan_element $iterm]} {
+      lappend found $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend found {*}[scan_elements [$out getNet]]
       }
     }
   }
-  return 0
+  return $found
 }
 
 foreach register $new_registers {
   set name [$register getName]
+  # the change list may name any net of the clock tree; the leaves are sought from the top of its
+  # buffer tree
   set root [dict get $clock_roots $name]
+  while {1} {
+    set drivers [lmap iterm [$root getITerms] {if {[$iterm isOutputSignal]} {$iterm getInst} else continue}]
+    if {[llength $drivers] != 1 || ![string match BUF* [[[lindex $drivers 0] getMaster] getName]]} {
+      break
+    }
+    set root [[[lindex $drivers 0] findITerm A] getNet]
+  }
   set leaves [tree_registers $root]
   if {[llength $leaves] == 0} {
     error "eco: the clock of $name reaches no scan flop from [$root getName]"
@@ -510,18 +523,16 @@ foreach register $new_registers {
     error "eco: $nearest_name is on no scan chain"
   }
   lassign [dict get $chain_of $nearest_name] chain tree
+  # only the next scan element's pin moves to the new register; buffers on the way stay on the
+  # nearest register's output, for the functional loads that they may also drive
   set source [[$nearest findITerm QN] getNet]
-  set followers {}
-  foreach iterm [$source getITerms] {
-    if {![$iterm isOutputSignal] && [leads_to_scan_element $iterm]} {
-      lappend followers $iterm
-    }
-  }
+  set followers [scan_elements $source]
   if {[llength $followers] != 1} {
     error "eco: $nearest_name leads to [llength $followers] scan elements, not one"
   }
   set follower [lindex $followers 0]
   set output [[$register findITerm QN] getNet]
+  touch [$follower getNet]
   $follower disconnect
   $follower connect $output
   [$register findITerm SI] connect $source

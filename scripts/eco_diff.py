@@ -463,6 +463,8 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--patched", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--inserted", nargs="*", default=["scan_out_o"],
+                        help="output ports that layout drives otherwise (scan), left out of the comparison")
     parser.add_argument("--rebuild", default=None,
                         help="a file of registers and clock gates whose inputs are rebuilt from the revised netlist")
     args = parser.parse_args()
@@ -687,6 +689,8 @@ def main():
                 if sim.value.get(mine[pin]) != revised_sim.value[net]:
                     found.append((name, pin, net))
         for port in revised.outputs:
+            if port.split("[")[0] in args.inserted:
+                continue
             if sim.value.get(port) != revised_sim.value[port]:
                 found.append(("<port>", port, port))
         return found
@@ -832,6 +836,8 @@ def main():
                 if not exact.equal(netlist, mine[pin], revised, net):
                     found.append((name, pin, net))
         for port in revised.outputs:
+            if port.split("[")[0] in args.inserted:
+                continue
             if sim.value.get(port) == revised_sim.value[port] and not exact.equal(netlist, port, revised, port):
                 found.append(("<port>", port, port))
         return found

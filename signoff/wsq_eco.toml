@@ -141,3 +141,20 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fab_n", "rst_chan_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in shift the tester drives the resets against scan_clk, and each still reaches only its wsq_rst_sync stages"
+
+# Revision 1.1 is a functional ECO on the released routed database.
+[frozen]
+start = "$flow/final/wsq.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+layers = ["M8", "V8", "M9"]
+reason = "the channel hold is made on the routed database of release 1.0.1; its ports, pins, pin order, outline, placement and top two metal layers stay as released"
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
