@@ -87,35 +87,32 @@ equiv-netlists: $(NETLIST)
 # proofs of surviving mutants, where present
 -include tools/proofs.mk
 
-# revision 1.1: the patched start netlist (the release's synthesized netlist with the gate-level
-# difference made) against the revision's synthesized netlist, register by register. The difference
-# is taken only with this proof.
-eco-diff-proof: eco-diff
-	rm -rf $(ECO_DIFF)/proof && mkdir -p $(ECO_DIFF)/proof/in
-	cp $(ECO_DIFF)/patched.v $(ECO_DIFF)/proof/in/reference.v
-	cp $(ECO_NETLIST) $(ECO_DIFF)/proof/in/net.v
+# revision 1.1: the revision's synthesized netlist against the patched RTL, as equiv does for the
+# release, in the revision's build folder
+eco-equiv: eco-synth
+	$(MAKE) --no-print-directory equiv BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_NETLIST) -o $(ECO_FLOW)/synth.sum
+
+# a netlist of the revision with scan (the patched start netlist, or the final netlist of the revised
+# layout) against the revision's synthesized netlist, register by register, with scan enable held
+# low, scan_out_o taken off both and the lockup latches, which feed only scan inputs, tied low.
+# With eco-equiv this proves the netlist against the patched RTL.
+define eco_equiv_netlist
+	rm -rf $(2) && mkdir -p $(2)/in
+	python3 scripts/drop_ports.py scan_out_o < $(1) | python3 scripts/tie_lockups.py > $(2)/in/net.v
+	python3 scripts/drop_ports.py scan_out_o < $(ECO_NETLIST) > $(2)/in/reference.v
 	printf '%s\n' "input_paths: [in/reference.v, in/net.v]" \
 		"verilog_design1_top: $(DESIGN_NAME)" "verilog_design2_top: $(DESIGN_NAME)" \
 		"liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(LIB_FILES)))]" \
-		"mode: strict" "registers: paired" "clock: [$(EQUIV_CLOCKS)]" "control_rule: off" \
-		"budget_wall_s: 900" "report_json: report.json" > $(ECO_DIFF)/proof/job.yaml
-	cd $$(readlink -f $(ECO_DIFF))/proof && eqcheck --config job.yaml > $(CURDIR)/$(ECO_DIFF)/proof.log 2>&1 || (tail -3 $(CURDIR)/$(ECO_DIFF)/proof.log; exit 1)
-	@grep -h "Verdict" $(ECO_DIFF)/proof.log
+		"mode: strict" "registers: paired" "clock: [$(EQUIV_CLOCKS)]" "constants: {scan_en_i: 0}" \
+		"control_rule: off" "budget_wall_s: 900" "report_json: report.json" > $(2)/job.yaml
+	dir=$$(readlink -f $(2)); cd $$dir && eqcheck --config job.yaml > $$dir.log 2>&1 || (tail -3 $$dir.log; exit 1)
+	@grep -h "Verdict" $(2).log
+endef
 
-# revision 1.1: the final netlist of the revised layout against the patched RTL, as equiv-final
-# does for the release (scan held off, scan_out_o taken off both designs)
-eco-equiv-final: eco-final
-	rm -rf $(ECO_FLOW)/equiv_final && mkdir -p $(ECO_FLOW)/equiv_final/in
-	python3 scripts/drop_ports.py scan_out_o < $(ECO_FINAL)/$(DESIGN_NAME).v > $(ECO_FLOW)/equiv_final/in/net.v
-	cp -r $(ECO_FLOW)/synth/stages $(ECO_FLOW)/equiv_final/in/stages
-	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --threads $(NUM_THREADS) $(REF_ENGINES) --remove-port scan_out_o \
-		--findings $(ECO_FLOW)/equiv_final/in/findings.txt -o $(ECO_FLOW)/equiv_final/in/ref.v $(ECO_RTL_FILES) \
-		> $(ECO_FLOW)/logs/equiv_final_ref.log 2>&1
-	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
-		"verilog_design1_top: $(DESIGN_NAME)" "verilog_design2_top: $(DESIGN_NAME)" \
-		"liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(LIB_FILES)))]" \
-		"mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: [$(EQUIV_CLOCKS)]" \
-		"constants: {scan_en_i: 0}" "control_rule: off" "hints: ['in/stages']" "budget_wall_s: 1800" \
-		"report_json: report.json" > $(ECO_FLOW)/equiv_final/job.yaml
-	cd $$(readlink -f $(ECO_FLOW))/equiv_final && eqcheck --config job.yaml > $(CURDIR)/$(ECO_FLOW)/logs/equiv_final.log 2>&1 || (tail -3 $(CURDIR)/$(ECO_FLOW)/logs/equiv_final.log; exit 1)
-	@grep -h "Verdict" $(ECO_FLOW)/logs/equiv_final.log
+# the patched start netlist: the difference is taken only with this proof
+eco-diff-proof: eco-diff
+	$(call eco_equiv_netlist,$(ECO_DIFF)/patched.v,$(ECO_DIFF)/proof)
+
+# the final netlist of the revised layout
+eco-equiv-final: eco-final eco-synth
+	$(call eco_equiv_netlist,$(ECO_FINAL)/$(DESIGN_NAME).v,$(ECO_FLOW)/equiv_final)
