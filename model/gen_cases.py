@@ -30,12 +30,16 @@ def config_op(kind, addr, data, refused=False):
 
 
 class ConfigScript:
-    def __init__(self):
-        self.state = m.RESET_GEOMETRY
+    def __init__(self, revision=m.RELEASE):
+        self.block = m.Block(revision)
         self.lines = []
 
+    @property
+    def state(self):
+        return self.block.geometry
+
     def write(self, addr, data):
-        self.state, refused = m.config_write(self.state, addr, data, dies_holding=0)
+        refused = self.block.write(addr, data)
         self.lines.append(config_op(KIND_WRITE, addr, data, refused))
         return refused
 
@@ -43,8 +47,8 @@ class ConfigScript:
         self.write(m.ADDR_GEOMETRY, replace(self.state, **fields).geometry_word())
 
     def read_back(self):
-        self.lines.append(config_op(KIND_READ, m.ADDR_GEOMETRY, self.state.geometry_word()))
-        self.lines.append(config_op(KIND_READ, m.ADDR_WINDOW, self.state.window_word()))
+        for addr in (m.ADDR_GEOMETRY, m.ADDR_WINDOW):
+            self.lines.append(config_op(KIND_READ, addr, self.block.read(addr)))
 
     def go_to(self, target):
         """Reach a legal target by a path that the rules accept."""
@@ -56,8 +60,8 @@ class ConfigScript:
         assert self.state == target
 
 
-def config_lines():
-    script = ConfigScript()
+def config_lines(revision=m.RELEASE):
+    script = ConfigScript(revision)
     script.read_back()
 
     # each field alone, legal and illegal values from the reset state
@@ -101,7 +105,8 @@ def config_lines():
     return [header] + script.lines
 
 
-def admission_lines(count=240, seed=5):
+def admission_lines(count=240, seed=5, revision=m.RELEASE):
+    block = m.Block(revision)
     rng = random.Random(seed)
     shapes = [m.Geometry(3, 1, 1, 64, 2), m.Geometry(3, 1, 4, 1, 5), m.Geometry(4, 2, 1, 1, 2),
               m.Geometry(3, 2, 1, 1, 3), m.Geometry(4, 1, 2, 1, 6), m.Geometry(3, 1, 2, 2, 16)]
@@ -125,7 +130,7 @@ def admission_lines(count=240, seed=5):
             held[die] = count_held
             budget -= max(count_held, geometry.reserve)
             halted[die] = rng.random() < 0.15
-        admit = m.admission(held, halted, geometry)
+        admit = block.admission(held, halted, geometry)
         value = sum(h << (6 * d) for d, h in enumerate(held))
         value |= sum(int(h) << (144 + d) for d, h in enumerate(halted))
         value |= geometry.geometry_word() << 168
@@ -167,10 +172,10 @@ def page_data_lines():
     return lines
 
 
-def cases():
+def cases(revision=m.RELEASE):
     files = {f"pass_order_s{s}_l{l}.hex": order_file(s, l) for s, l in ORDER_SHAPES}
-    files["config_writes.hex"] = config_lines()
-    files["admission.hex"] = admission_lines()
+    files["config_writes.hex"] = config_lines(revision)
+    files["admission.hex"] = admission_lines(revision=revision)
     files["secded.hex"] = secded_lines()
     files["page_data.hex"] = page_data_lines()
     return {name: HEADER + "".join(lines) for name, lines in files.items()}

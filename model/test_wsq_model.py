@@ -305,3 +305,281 @@ def test_one_die_engine_starts_each_pass_when_it_is_ready(seed):
     trace = m.engine_trace(orders, arrivals, send, answer)
     assert [(kind, group) for _, _, kind, group, _ in trace] == orders[0]
     assert all(start == ready for start, *_, ready in trace)
+
+
+REVISION = "1.1"
+ALL_READY = (True,) * m.CHANNELS
+
+
+def random_ready(rng, chance=0.6):
+    return tuple(rng.random() < chance for _ in range(m.CHANNELS))
+
+
+def run_until(block, done, ready=lambda: ALL_READY, limit=20_000):
+    for _ in range(limit):
+        if done():
+            return
+        block.step(ready())
+    raise AssertionError("the model did not reach the expected state")
+
+
+def beats_since(block, start, channel):
+    return [beat for beat in block.beats[start:] if beat[1] == channel]
+
+
+def grants_since(block, start, channel):
+    return [grant for grant in block.grants[start:] if grant[1] == channel]
+
+
+def check_deliveries(block):
+    """Every delivery runs from word 0 in order, and each die completes its passes in order."""
+    full = [(word, beat) for word in range(block.words) for beat in range(m.BEATS_PER_WORD)]
+    for die in range(m.DIES):
+        deliveries = []
+        for _, _, number, pass_index, delivery, word, beat in block.beats:
+            if number != die:
+                continue
+            if not deliveries or (word, beat) == (0, 0) or deliveries[-1][:2] != (pass_index, delivery):
+                deliveries.append((pass_index, delivery, []))
+            deliveries[-1][2].append((word, beat))
+        completed = []
+        for pass_index, _, sequence in deliveries:
+            assert sequence == full[:len(sequence)], f"die {die} pass {pass_index} out of order"
+            if sequence == full and completed[-1:] != [pass_index]:
+                completed.append(pass_index)
+        assert completed == list(range(block.passes)), f"die {die} completed {completed}"
+    assert block.finished()
+
+
+def test_id_by_revision():
+    assert m.ID_VALUE == 0x5753_0100
+    assert m.Block().read(m.ADDR_ID) == 0x5753_0100
+    assert m.Block(REVISION).read(m.ADDR_ID) == 0x5753_0101
+    with pytest.raises(ValueError):
+        m.Block("1.2")
+
+
+def test_chan_hold_is_unmapped_in_the_release():
+    block = m.Block(passes=1, words=4)
+    block.step()
+    assert not block.write(m.ADDR_CHAN_HOLD, 0xF)
+    assert block.read(m.ADDR_CHAN_HOLD) == 0
+    assert block.hold == 0
+    assert all(block.admission([0] * m.DIES, [False] * m.DIES))
+
+
+def test_chan_hold_fields():
+    block = m.Block(REVISION)
+    assert block.read(m.ADDR_CHAN_HOLD) == 0
+    block.step()
+    assert block.read(m.ADDR_CHAN_HOLD) == 0
+    block.write(m.ADDR_CHAN_HOLD, 0xFFFF_FFFF)
+    assert block.read(m.ADDR_CHAN_HOLD) == 0x0F0F
+    block.write(m.ADDR_CHAN_HOLD, 0x0000_0F06)
+    assert block.read(m.ADDR_CHAN_HOLD) == 0x0606
+    block.write(m.ADDR_CHAN_HOLD, 0)
+    assert block.read(m.ADDR_CHAN_HOLD) == 0
+
+
+def test_chan_hold_write_is_never_refused():
+    block = m.Block(REVISION)
+    block.dies_holding = 3
+    assert block.write(m.ADDR_WINDOW, 3)
+    assert block.read(m.ADDR_STATUS) == m.STATUS_CONFIG_REFUSED
+    block.write(m.ADDR_STATUS, m.STATUS_CONFIG_REFUSED)
+    assert not block.write(m.ADDR_CHAN_HOLD, 0x5)
+    assert block.read(m.ADDR_STATUS) == 0
+    assert block.hold == 0x5
+    assert block.read(m.ADDR_WINDOW) == 2
+
+
+@pytest.mark.parametrize("seed", range(30))
+def test_hold_in_mid_traffic(seed):
+    rng = random.Random(seed)
+    block = m.Block(REVISION, engines=rng.choice([12, 23, 24]), passes=3, words=6)
+    channel = rng.randrange(m.CHANNELS)
+    for _ in range(rng.randint(10, 150)):
+        block.step(random_ready(rng, 0.4))
+    start_beats, start_grants = len(block.beats), len(block.grants)
+    block.write(m.ADDR_CHAN_HOLD, 1 << channel)
+
+    run_until(block, lambda: block.drained() >> channel & 1, lambda: random_ready(rng))
+    for _ in range(200):
+        block.step(random_ready(rng))
+    assert block.read(m.ADDR_CHAN_HOLD) == (1 << channel) | (1 << (channel + 8))
+    assert not grants_since(block, start_grants, channel)
+
+    after = beats_since(block, start_beats, channel)
+    assert len(after) <= m.HOLD_BOUND_BEATS
+    words = list(dict.fromkeys(beat[2:6] for beat in after))
+    assert len(words) <= m.FIFO_DEPTH + 1
+    if len(words) == m.FIFO_DEPTH + 1:
+        assert [beat[6] for beat in after if beat[2:6] == words[0]] == [m.BEATS_PER_WORD - 1]
+
+    for other in set(range(m.CHANNELS)) - {channel}:
+        busy = any(block.dies[d].state != "idle" for d in range(6 * other, 6 * other + 6))
+        assert grants_since(block, start_grants, other) or not busy
+
+    block.write(m.ADDR_CHAN_HOLD, 0)
+    assert block.read(m.ADDR_CHAN_HOLD) == 0
+    run_until(block, block.finished, lambda: random_ready(rng))
+    check_deliveries(block)
+
+
+def test_hold_bound_with_the_last_beat_waiting():
+    block = m.Block(REVISION, passes=1, words=8)
+    port = block.channels[0]
+    idle = (False, True, True, True)
+    run_until(block, lambda: port.port is not None and port.port[1] == m.BEATS_PER_WORD - 1)
+    run_until(block, lambda: len(port.words) == m.FIFO_DEPTH, lambda: idle)
+    assert port.port[1] == m.BEATS_PER_WORD - 1
+
+    start = len(block.beats)
+    block.write(m.ADDR_CHAN_HOLD, 0x1)
+    for _ in range(10):
+        block.step(idle)
+    assert block.drained() == 0
+    run_until(block, lambda: not port.words)
+    assert block.read(m.ADDR_CHAN_HOLD) == 0x0101
+    assert port.port is not None
+    for _ in range(10):
+        block.step(idle)
+    assert block.read(m.ADDR_CHAN_HOLD) == 0x0101
+    block.step()
+    assert port.port is None
+    assert len(beats_since(block, start, 0)) == m.HOLD_BOUND_BEATS
+
+
+def test_admission_of_a_held_channel():
+    block = m.Block(REVISION)
+    block.write(m.ADDR_CHAN_HOLD, 0x1)
+    held = [0] * m.DIES
+    admit = block.admission(held, [False] * m.DIES)
+    assert admit == [False] * 6 + [True] * 18
+    held[0] = 2
+    admit = block.admission(held, [False] * m.DIES)
+    assert admit[0] and not any(admit[1:6])
+    block.write(m.ADDR_CHAN_HOLD, 0)
+    assert all(block.admission([0] * m.DIES, [False] * m.DIES))
+
+
+def admitted_channels(block, offers):
+    held = [0] * m.DIES
+    for die in offers:
+        if block.admission(held, [False] * m.DIES)[die]:
+            held[die] = 1
+    return {m.channel_of(die) for die in range(m.DIES) if held[die]}
+
+
+def test_long_hold_leaves_holder_places_to_the_other_channels():
+    offers = list(range(6)) + [6 * c + d for d in range(6) for c in (1, 2, 3)]
+    release = m.Block()
+    assert admitted_channels(release, offers) == {0, 1, 2}
+    held = m.Block(REVISION)
+    held.write(m.ADDR_CHAN_HOLD, 0x1)
+    assert admitted_channels(held, offers) == {1, 2, 3}
+
+
+def test_rst_core_n_clears_hold_and_drained():
+    block = m.Block(REVISION, passes=1, words=4)
+    block.write(m.ADDR_CHAN_HOLD, 0x5)
+    run_until(block, lambda: block.drained() == 0x5)
+    assert block.read(m.ADDR_CHAN_HOLD) == 0x0505
+    block.reset_core()
+    assert block.read(m.ADDR_CHAN_HOLD) == 0
+    block.step()
+    assert block.read(m.ADDR_CHAN_HOLD) == 0
+    run_until(block, block.finished)
+    check_deliveries(block)
+
+
+@pytest.mark.parametrize("seed", range(10))
+def test_rst_chan_n_during_a_hold(seed):
+    rng = random.Random(seed)
+    block = m.Block(REVISION, engines=rng.choice([12, 24]), passes=2, words=6)
+    for _ in range(rng.randint(30, 120)):
+        block.step(random_ready(rng))
+    block.write(m.ADDR_CHAN_HOLD, 0x2)
+    run_until(block, lambda: block.drained() & 0x2, lambda: random_ready(rng))
+    outstanding = {d: block.dies[d].delivery ^ (block.dies[d].granted > 0)
+                   for d in range(m.DIES) if block.dies[d].state in ("sending", "sent")}
+    start = len(block.grants)
+    block.reset_chan()
+    assert all(not port.words and port.port is None for port in block.channels)
+
+    for _ in range(400):
+        block.step(ALL_READY)
+    assert not grants_since(block, start, 1)
+    for die, delivery in outstanding.items():
+        if m.channel_of(die) == 1:
+            continue
+        first = next(grant for grant in block.grants[start:] if grant[2] == die)
+        assert first[4:] == (delivery, 0)
+
+    start = len(block.grants)
+    block.write(m.ADDR_CHAN_HOLD, 0)
+    run_until(block, block.finished)
+    for die, delivery in outstanding.items():
+        if m.channel_of(die) == 1:
+            first = next(grant for grant in block.grants[start:] if grant[2] == die)
+            assert first[4:] == (delivery, 0)
+    check_deliveries(block)
+
+
+def test_a_held_pass_keeps_the_word_pointer_of_its_pair():
+    block = m.Block(REVISION, engines=12, passes=2, words=8)
+    run_until(block, lambda: block.dies[0].granted == 3)
+    assert block.engines[0].sending == 0
+    assert block.dies[1].state == "ready"
+    start = len(block.grants)
+    block.write(m.ADDR_CHAN_HOLD, 0x1)
+    for _ in range(300):
+        block.step()
+    assert not grants_since(block, start, 0)
+    assert block.engines[0].sending == 0
+    assert block.dies[1].state == "ready"
+
+    start = len(block.grants)
+    block.write(m.ADDR_CHAN_HOLD, 0)
+    run_until(block, block.finished)
+    pair = [grant[2:] for grant in block.grants[start:] if grant[2] in (0, 1)]
+    assert pair[:5] == [(0, 0, 0, word) for word in range(3, 8)]
+    assert pair[5][0] == 1
+    check_deliveries(block)
+
+
+@pytest.mark.parametrize("offset", range(0, 60, 3))
+@pytest.mark.parametrize("length", [0, 1, 2])
+def test_hold_set_and_cleared_around_a_grant(offset, length):
+    block = m.Block(REVISION, engines=23, passes=2, words=6)
+    for _ in range(offset):
+        block.step()
+    start = len(block.grants)
+    block.write(m.ADDR_CHAN_HOLD, 0x8)
+    for _ in range(length):
+        block.step()
+    assert not grants_since(block, start, 3)
+    block.write(m.ADDR_CHAN_HOLD, 0)
+    run_until(block, block.finished)
+    check_deliveries(block)
+
+
+def traffic_trace(revision, engines, seed):
+    rng = random.Random(seed)
+    block = m.Block(revision, engines=engines, passes=3, words=5)
+    for step in range(3000):
+        if step in (150, 420):
+            block.reset_chan()
+        if step == 300:
+            block.write(m.ADDR_CHAN_HOLD, 0)
+        block.step(random_ready(rng))
+    assert block.finished()
+    return block.grants, block.beats
+
+
+@pytest.mark.parametrize("engines", [12, 23, 24])
+def test_revision_with_hold_clear_matches_the_release(engines):
+    assert gen_cases.cases(REVISION) == gen_cases.cases()
+    for name, text in gen_cases.cases(REVISION).items():
+        assert (CASES / name).read_text() == text
+    assert traffic_trace(REVISION, engines, 7) == traffic_trace(m.RELEASE, engines, 7)

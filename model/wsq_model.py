@@ -1,3 +1,4 @@
+from collections import deque
 from dataclasses import dataclass, replace
 
 DIES = 24
@@ -26,9 +27,12 @@ ADDR_ERR_INJECT = 0x0024
 ADDR_HALTED = 0x0028
 ADDR_DIE_CMD = 0x002C
 ADDR_OCCUPANCY = 0x0030
+ADDR_CHAN_HOLD = 0x0034
 ADDR_DIE_STATE = 0x0100
 
-ID_VALUE = 0x5753_0100
+RELEASE = "1.0.1"
+REVISION_IDS = {"1.0.1": 0x5753_0100, "1.1": 0x5753_0101}
+ID_VALUE = REVISION_IDS[RELEASE]
 GEOMETRY_MASK = 0x001F_FDFF
 WINDOW_MASK = 0x0000_001F
 
@@ -41,6 +45,11 @@ STATUS_UNCORRECTABLE = 1 << 5
 
 CMD_RESUME = 1
 CMD_FLUSH = 2
+
+FIFO_DEPTH = 4
+BEATS_PER_WORD = 4
+HOLD_MASK = (1 << CHANNELS) - 1
+HOLD_BOUND_BEATS = FIFO_DEPTH * BEATS_PER_WORD + 1
 
 CHECK_MASKS = (
     0x0000_3FFF,
@@ -149,19 +158,20 @@ def unreserved_free(held, reserve):
     return free - sum(max(0, reserve - h) for h in held if h > 0)
 
 
-def admission(held, halted, geometry):
-    """fill_admit_o for a quiet state: held pages and halted flags of the 24 dies."""
+def admission(held, halted, geometry, hold=0):
+    """fill_admit_o for a quiet state: held pages and halted flags of the 24 dies, and CHAN_HOLD."""
     reserve = geometry.reserve
     ppg = geometry.pages_per_group
     holding = sum(1 for h in held if h > 0)
     spare = unreserved_free(held, reserve)
     admit = []
-    for h, stopped in zip(held, halted):
+    for die, (h, stopped) in enumerate(zip(held, halted)):
         if h > 0:
             within_window = h // ppg + 1 <= geometry.window
             ok = not stopped and within_window and (h < reserve or spare > 0)
         else:
-            ok = holding < MAX_HOLDING and spare >= reserve
+            held_channel = hold >> channel_of(die) & 1
+            ok = not held_channel and holding < MAX_HOLDING and spare >= reserve
         admit.append(ok)
     return admit
 
@@ -274,6 +284,231 @@ def engine_trace(orders, arrivals, send_time, answer_time, limit=1_000_000):
         pointer_free_at = time + send_time
         status_at[taken] = time + send_time + answer_time
     raise RuntimeError("engine trace did not end")
+
+
+def id_value(revision=RELEASE):
+    if revision not in REVISION_IDS:
+        raise ValueError(f"no revision {revision}")
+    return REVISION_IDS[revision]
+
+
+class ChannelPort:
+    """Credits, FIFO and output register of one channel.
+
+    The read pointer, and with it the credit, advances when beat 3 of a word is loaded into the
+    output register, so that beat can still wait for chan_ready_i after its credit is back.
+    """
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.words = deque()
+        self.beat = 0
+        self.port = None
+        self.credits = 0
+        self.reloading = True
+
+    def reload(self):
+        self.credits = FIFO_DEPTH
+        self.reloading = False
+
+    def take(self, word):
+        if self.reloading or self.credits == 0:
+            raise RuntimeError("word granted to a channel without a credit")
+        self.credits -= 1
+        self.words.append(word)
+
+    def clock(self, ready):
+        """One chan_clk edge: returns the (word, beat) transferred at it, or None."""
+        sent = None
+        if self.port is not None and ready:
+            sent = self.port
+            self.port = None
+        if self.port is None and self.words:
+            self.port = (self.words[0], self.beat)
+            if self.beat == BEATS_PER_WORD - 1:
+                self.words.popleft()
+                self.credits += 1
+            self.beat = (self.beat + 1) % BEATS_PER_WORD
+        return sent
+
+
+@dataclass
+class DieTraffic:
+    passes: int
+    done: int = 0
+    state: str = "ready"
+    delivery: int = 0
+    granted: int = 0
+    beats: int = 0
+    answer_at: int = None
+
+
+@dataclass
+class EngineTraffic:
+    dies: tuple
+    sending: int = None
+    age: int = 0
+    turn: int = 0
+    masked: bool = False
+
+
+class Block:
+    """Registers, pass select, credits and channel ports of one revision, at word and beat level.
+
+    Every die sends `passes` passes of `words` words each. A step grants at most one word, to the
+    oldest legal request, and clocks every channel port once. Reload, credit return and the
+    crossings take no time, so the model bounds counts of words and beats, not cycles. A pass is
+    answered good `answer_delay` steps after its last beat.
+    """
+
+    def __init__(self, revision=RELEASE, engines=ENGINES_MAX, passes=0, words=8, answer_delay=3):
+        self.revision = revision
+        self.has_hold = id_value(revision) >= REVISION_IDS["1.1"]
+        self.engine_count = engines
+        self.passes = passes
+        self.words = words
+        self.answer_delay = answer_delay
+        self.reset_core()
+
+    def reset_core(self):
+        self.geometry = RESET_GEOMETRY
+        self.status = 0
+        self.hold = 0
+        self.dies_holding = 0
+        self.time = 0
+        self.loads = 0
+        self.channels = [ChannelPort() for _ in range(CHANNELS)]
+        self.dies = [DieTraffic(self.passes, state="ready" if self.passes else "idle")
+                     for _ in range(DIES)]
+        self.engines = [EngineTraffic(engine_dies(e, self.engine_count))
+                        for e in range(self.engine_count)]
+        self.grants = []
+        self.beats = []
+
+    def reset_chan(self):
+        """rst_chan_n: every channel is cleared, and every outstanding pass is issued again."""
+        for channel in self.channels:
+            channel.clear()
+        for engine in self.engines:
+            engine.sending = None
+            engine.masked = False
+        for die in self.dies:
+            if die.state in ("sending", "sent"):
+                if die.granted:
+                    die.delivery ^= 1
+                die.state = "ready"
+                die.granted = 0
+                die.beats = 0
+                die.answer_at = None
+
+    # register port
+    def write(self, addr, data):
+        """A completed register write. Returns True if it was refused."""
+        if addr in (ADDR_GEOMETRY, ADDR_WINDOW):
+            self.geometry, refused = config_write(self.geometry, addr, data, self.dies_holding)
+            if refused:
+                self.status |= STATUS_CONFIG_REFUSED
+            return refused
+        if addr == ADDR_STATUS:
+            self.status &= ~data
+        elif addr == ADDR_CHAN_HOLD and self.has_hold:
+            self.hold = data & HOLD_MASK
+        return False
+
+    def read(self, addr):
+        if addr == ADDR_ID:
+            return id_value(self.revision)
+        if addr == ADDR_GEOMETRY:
+            return self.geometry.geometry_word()
+        if addr == ADDR_WINDOW:
+            return self.geometry.window_word()
+        if addr == ADDR_STATUS:
+            return self.status
+        if addr == ADDR_CHAN_HOLD and self.has_hold:
+            return self.hold | self.drained() << 8
+        if ADDR_LOST_PAGES <= addr <= ADDR_OCCUPANCY or ADDR_DIE_STATE <= addr < ADDR_DIE_STATE + 4 * DIES:
+            raise ValueError(f"register {addr:#06x} is not modelled")
+        return 0
+
+    def drained(self):
+        bits = 0
+        for c, channel in enumerate(self.channels):
+            if self.hold >> c & 1 and not channel.reloading and channel.credits == FIFO_DEPTH:
+                bits |= 1 << c
+        return bits
+
+    def admission(self, held, halted, geometry=None):
+        return admission(held, halted, geometry or self.geometry, self.hold)
+
+    # traffic
+    def channel_ok(self, channel):
+        port = self.channels[channel]
+        return not port.reloading and port.credits > 0 and not self.hold >> channel & 1
+
+    def step(self, ready=(True,) * CHANNELS):
+        self.time += 1
+        for channel in self.channels:
+            if channel.reloading:
+                channel.reload()
+
+        # word pointers
+        for engine in self.engines:
+            if engine.sending is not None:
+                continue
+            want = [self.dies[d].state == "ready" for d in engine.dies]
+            if len(engine.dies) == 1:
+                taken = 0 if want[0] else None
+            else:
+                taken, engine.turn = take_pointer(want, engine.turn)
+            if taken is not None:
+                engine.sending = engine.dies[taken]
+                engine.age = self.loads
+                self.loads += 1
+                self.dies[engine.sending].state = "sending"
+
+        # pass select
+        legal = [engine for engine in self.engines if engine.sending is not None
+                 and not engine.masked and self.channel_ok(channel_of(engine.sending))]
+        for engine in self.engines:
+            engine.masked = False
+        if legal:
+            engine = min(legal, key=lambda e: e.age)
+            number = engine.sending
+            die = self.dies[number]
+            word = (number, die.done, die.delivery, die.granted)
+            self.channels[channel_of(number)].take(word)
+            self.grants.append((self.time, channel_of(number)) + word)
+            die.granted += 1
+            engine.masked = True
+            if die.granted == self.words:
+                die.state = "sent"
+                engine.sending = None
+
+        # channel ports
+        for c, channel in enumerate(self.channels):
+            sent = channel.clock(ready[c])
+            if sent is None:
+                continue
+            (number, pass_index, delivery, word), beat = sent
+            self.beats.append((self.time, c, number, pass_index, delivery, word, beat))
+            die = self.dies[number]
+            die.beats += 1
+            if die.beats == self.words * BEATS_PER_WORD:
+                die.answer_at = self.time + self.answer_delay
+
+        # status words
+        for die in self.dies:
+            if die.answer_at is not None and die.answer_at <= self.time:
+                die.done += 1
+                die.granted = 0
+                die.beats = 0
+                die.answer_at = None
+                die.state = "ready" if die.done < die.passes else "idle"
+
+    def finished(self):
+        return all(die.state == "idle" for die in self.dies)
 
 
 def parity(value):
