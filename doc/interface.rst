@@ -7,6 +7,10 @@ fabric bridge, four channel ports and four status ports to the channel controlle
 and the scan port. Every output of the fill, channel, status and register ports is driven by a
 register.
 
+The document describes release 1.0.1 and revision 1.1. Revision 1.1 adds the channel hold, one
+register with which firmware pauses the grants to one channel while the other three go on, and
+changes the identifier. Its ports, their widths and the pin order are those of release 1.0.1.
+
 
 Ports
 =====
@@ -431,8 +435,8 @@ addresses read as 0 and ignore writes.
    * - 0x0000
      - ID
      - RO
-     - 0x5753_0100
-     - block identifier
+     - 0x5753_0100 (1.0.1), 0x5753_0101 (1.1)
+     - block identifier and revision
    * - 0x0004
      - GEOMETRY
      - RW
@@ -493,14 +497,22 @@ addresses read as 0 and ignore writes.
      - RO
      - 0x0000_0030
      - [5:0] free slots, [11:8] dies that hold slots
+   * - 0x0034
+     - CHAN_HOLD (1.1 only)
+     - RW, RO
+     - 0
+     - [3:0] HOLD, one bit per channel, [11:8] DRAINED, see `Channel hold`_
    * - 0x0100 + 4d
      - DIE_STATE(d), d = 0 to 23
      - RO
      - 0
      - [5:0] slots held, [6] halted, [8:7] failed pass, [16:9] failed group sequence number
 
-The five counters are 16 bits wide in bits [15:0] and saturate at 0xFFFF. Configuration and counters
-live in the core clock domain and are reset only by rst_core_n.
+In release 1.0.1 address 0x0034 is unmapped, so it reads as 0 and ignores writes. Firmware tells the
+two apart by ID.
+
+The five counters are 16 bits wide in bits [15:0] and saturate at 0xFFFF. Configuration, CHAN_HOLD
+and the counters live in the core clock domain and are reset only by rst_core_n.
 
 .. list-table:: GEOMETRY
    :header-rows: 1
@@ -615,6 +627,67 @@ order at a block start with group 0. A command for a die that is not halted is r
 flush while a page of that die is being filled. A refused command changes nothing and sets STATUS[3].
 
 
+Channel hold
+============
+
+The channel hold exists in revision 1.1 only. It lets firmware pause one channel, for a thermal
+throttle of its NAND packages or a retrain of its interface that the channel controller makes without
+rst_chan_n, while the other three channels go on at full rate. Firmware sets HOLD[c], waits until
+DRAINED[c] reads 1, and clears HOLD[c] when the channel may go on. Back-pressure on chan_ready_i alone
+would leave up to four words of the channel waiting in the block.
+
+.. list-table:: CHAN_HOLD
+   :header-rows: 1
+   :widths: 15 12 73
+
+   * - Bits
+     - Access
+     - Field
+   * - [3:0]
+     - RW
+     - HOLD, bit c holds channel c
+   * - [11:8]
+     - RO
+     - DRAINED, bit c is 1 while channel c is held and empty
+   * - other
+     - RO
+     - read as 0
+
+A write to CHAN_HOLD is taken during traffic and is never refused. It is not checked against the
+geometry and never sets STATUS[0].
+
+While HOLD[c] is set, pass select takes every request of channel c as not legal, so no new word of
+the channel is granted. A word granted before the hold took effect is delivered whole, with its four
+beats. Fills, status words, die commands, register accesses and the other three channels go on as
+before. The hold takes effect before reg_ack_o rises for the write that sets it. After the host sees
+that reg_ack_o, channel c delivers at most four more words, one for each of its credits, and before
+them the last beat of one word.
+
+DRAINED[c] is 1 while HOLD[c] is set, the credit reload of channel c is done and its credit count is
+back at the FIFO depth of four. Every word granted to the channel has then been read out of the
+channel FIFO. The FIFO frees a word when its last beat is loaded into the output register, so the
+last beat of the last word can still wait at the port for chan_ready_i while DRAINED[c] reads 1.
+DRAINED[c] reads 0 while HOLD[c] is clear.
+
+A die of a held channel that holds no slot is not admitted, and its fill_admit_o bit is low. The held
+channel's dies therefore cannot take the eight holder places from the other channels during a long
+hold. A die of the held channel that already holds slots keeps them, and its pages are still accepted
+within its window.
+
+A pass of a held channel stays in pass select and keeps its place in the program order of its die.
+When HOLD[c] is cleared it goes on from its next word, so every pass reaches its die whole and in
+order. A die that shares its engine with a die whose pass is held waits with it, because the pass
+keeps the engine's word pointer.
+
+The wait bounds of the specification do not hold for the dies of a held channel, and the throughput
+target applies only while every HOLD bit is clear.
+
+rst_chan_n is one port for all four channels, so a hold of one channel never allows a reset of that
+channel alone. A channel reset during a hold clears every channel as it does without a hold. The
+outstanding passes of the other channels are issued again and sent at once, and those of the held
+channel wait until its HOLD bit is cleared. HOLD is reset by rst_core_n only.
+
+
 Resets
 ======
 
@@ -632,11 +705,11 @@ resets may be released in any order.
        page in progress, frees its slot, adds one to LOST_PAGES and sets STATUS[1]. Resident pages are
        kept. After the release, beats are accepted and dropped until a beat with fill_first_i.
    * - rst_core_n
-     - All core state is cleared, the configuration included, and every slot is freed, so resident
-       pages are lost. Both sides of every channel and status FIFO are cleared, and the core side of the
-       register handshake. The fab side drops the page in progress and then accepts and drops beats
-       until a beat with fill_first_i. Status words for passes issued before the reset are dropped and
-       counted while they match no pass in flight.
+     - All core state is cleared, the configuration and CHAN_HOLD included, and every slot is freed,
+       so resident pages are lost. Both sides of every channel and status FIFO are cleared, and the
+       core side of the register handshake. The fab side drops the page in progress and then accepts
+       and drops beats until a beat with fill_first_i. Status words for passes issued before the
+       reset are dropped and counted while they match no pass in flight.
    * - rst_chan_n
      - Both sides of every channel and status FIFO are cleared. In the core, the credits of every
        channel go to 0, reload drops the words in flight for the channels, and the outstanding pass of
@@ -644,7 +717,8 @@ resets may be released in any order.
        the delivery number toggled. A pass of which no word has been granted yet keeps its delivery
        number, because the controller has seen nothing of it. The credits of a channel return, four per channel, once the channel
        side is seen out of reset and the reload pipeline holds no word of that channel. A halted die
-       has no outstanding pass and stays halted.
+       has no outstanding pass and stays halted. In revision 1.1 HOLD is kept, and the passes of a
+       held channel that are issued again wait until its HOLD bit is cleared.
    * - rst_reg_n
      - Only the register handshake is cleared and reg_ack_o is low. The configuration is kept.
 
@@ -692,6 +766,13 @@ Concurrent requests
      - Dropped, counted in UNMATCHED_STATUS and flagged in STATUS[4].
    * - GEOMETRY or WINDOW write while a die holds a slot
      - Refused, STATUS[0] set.
+   * - CHAN_HOLD write while a die holds a slot or in traffic (1.1)
+     - Taken. A CHAN_HOLD write is never refused.
+   * - CHAN_HOLD write that sets HOLD[c] and a grant to channel c (1.1)
+     - A word granted before the hold takes effect is delivered whole. No word of the channel is
+       granted after reg_ack_o of the write.
+   * - CHAN_HOLD read and the last word of a held channel leaving its FIFO (1.1)
+     - The order is free. The read returns DRAINED before or after the change.
    * - counter read and an event that counts
      - The order is free. The read returns the count before or after the event.
    * - STATUS clear and an event that sets the same bit
