@@ -11,6 +11,10 @@ The block is implemented flat, as one level named ``wsq``. Its size (see `Engine
 fits one level, and the pass-select loop and the bank buses would cross any partition boundary within
 one core cycle.
 
+Revision 1.1 adds a channel hold to release 1.0.1, as described under `Channel hold`_. It is made as a
+functional change on the routed layout of release 1.0.1 and leaves the ports, the pin order and the
+outline as they are. The rest of this document applies to both unless a passage names a revision.
+
 
 Operation
 =========
@@ -114,6 +118,7 @@ either of these holds:
 * d holds slots, d is not halted, its complete groups and its open group stay within W groups with this
   page, and either d holds fewer than R slots or an unreserved free slot exists.
 * d holds no slot, fewer than eight dies hold slots, and the unreserved free slots number at least R.
+  In revision 1.1 the channel of d must also not be held.
 
 ``wsq_slot_alloc`` computes this for every die in the core domain, and the result is registered at the
 fill port as fill_admit_o. Admission is decided at the first beat of a page. A page is 128 beats long,
@@ -132,7 +137,7 @@ when all of these hold:
 
 * it is valid,
 * its bank is not claimed by a fill write in this cycle,
-* its channel has a credit and is not in reset,
+* its channel has a credit and is not in reset, and in revision 1.1 is not held,
 * its engine was not granted in the previous cycle.
 
 The oldest legal request is granted, and the grant is registered. Age is the order in which the
@@ -166,7 +171,8 @@ an empty request while its engine reads the link to its next page. This adds at 
 word ahead. With every die busy and m passes ahead, the time from the status word that ends a pass to
 the first beat of the die's next pass is therefore at most the latency of a quiet design (32 core
 cycles) plus (2 x m x ppg x 128 + 5) words at four chan_clk beats each. With 24 engines m is 5, and at
-TLC on one plane the bound is 42,712 core cycles.
+TLC on one plane the bound is 42,712 core cycles. In revision 1.1 the bounds of this section and of
+`Engines with two dies`_ hold only while the die's channel is not held.
 
 The descriptor table holds two 64 x 28 SRAMs that are written together, one read by issue and one by
 release. A descriptor write has priority over both reads in its cycle. A read that loses holds its
@@ -279,6 +285,54 @@ channel's credits are reloaded. No word is granted in that time, and the words a
 the FIFO while it is still cleared, because a reset lasts at least 40 ns.
 
 
+Channel hold
+------------
+
+Revision 1.1 lets firmware pause the grants to one channel while the other three go on at full rate,
+for example for a thermal throttle of that channel's NAND packages or a retrain of its interface that
+the channel controller makes without rst_chan_n. The register CHAN_HOLD holds one HOLD bit per channel
+and reads back one DRAINED bit per channel. Its fields and the rules that firmware sees are given in
+the interface document.
+
+HOLD is written and read in ``wsq_reg_if``, with the other configuration registers in the core clock
+domain. A CHAN_HOLD write takes the direct path of an ERR_INJECT write, so it never goes through the
+geometry check and is never refused. ``wsq_pass_select`` registers a four-bit copy of HOLD, and only
+this copy enters the channel enable, which it forms from registered state as before (credit count,
+credit reload and channel active). A request of a held channel is therefore not legal, and a pass
+that has been granted in part stays in its request register with its age until the hold is cleared.
+Because the pass keeps the engine's word pointer, the other die of an engine with two dies waits with
+it.
+
+The copy adds one core cycle. The write is taken at the end of the ACCESS cycle of the register
+handshake, and the copy follows at the next edge, the one at which the core raises its acknowledge.
+The acknowledge then passes the two synchronizer stages and the output register of reg_ack_o in the
+reg_clk domain, so reg_ack_o rises at least two reg_clk periods (20 ns) after the copy has taken the
+hold. No grant to the channel is made after that edge.
+
+A grant takes one of the channel's four credits, and the credit returns only when the word has been
+read out of the channel FIFO. When the hold takes effect, at most four granted words of the channel
+are therefore still in reload or in the FIFO. The FIFO's read pointer advances when beat 3 of a word
+is loaded into the output register, not when the beat is taken, so one more beat can wait at the
+port. After reg_ack_o the channel thus delivers at most four words and, ahead of them, the last beat
+of one word.
+
+``wsq_pass_select`` forms DRAINED[c] from the copy of HOLD[c], the finished credit reload of channel
+c and a credit count equal to the FIFO depth, and ``wsq_reg_if`` reads it back. The credit count
+reaches the depth once the read pointer of the last word has crossed into the core domain and
+returned its credit, a few core cycles after the word was read out of the FIFO, while its last beat
+may still wait for chan_ready_i. DRAINED uses core-domain state only, so the hold adds no crossing.
+
+Admission takes the HOLD bits in ``wsq_slot_alloc``. A die of a held channel that holds no slot is not
+admitted, so the dies of a channel held for long cannot take the eight holder places from the other
+channels. A die of the held channel that already holds slots keeps them and may fill its open groups
+within its window.
+
+HOLD is reset by rst_core_n only. rst_chan_n is one port for all four channels and resets them all,
+held or not. The outstanding passes of the other channels are issued again at once, and those of a
+held channel wait in pass select until its HOLD bit is cleared. The wait bounds of `Pass select`_
+and the throughput target hold only while every HOLD bit is clear.
+
+
 Units and pipeline
 ==================
 
@@ -313,7 +367,8 @@ Units and pipeline
      - program order and slot links of each of its two dies, one current page and word pointer
    * - ``wsq_pass_select``
      - core_clk
-     - request, age, credit and claim registers, age-matrix arbiter, registered grant
+     - request, age, credit and claim registers, age-matrix arbiter, registered grant, and in
+       revision 1.1 the copy of HOLD and DRAINED
    * - ``wsq_reload``
      - core_clk
      - bank read mux, SEC-DED correction, routing of each word to its channel FIFO
@@ -328,7 +383,8 @@ Units and pipeline
      - status decode and matching, pass done, failure handling, slot release by link walk
    * - ``wsq_reg_if``
      - reg_clk, core_clk
-     - four-phase request crossing, configuration, status and counter registers
+     - four-phase request crossing, configuration, status and counter registers, and in revision
+       1.1 CHAN_HOLD
 
 SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers ``wsq_sram_2048x39``,
 ``wsq_sram_64x28``, ``wsq_clk_gate``, ``wsq_clk_mux``, ``wsq_rst_sync`` and ``wsq_sync_bit``. All
@@ -475,6 +531,11 @@ The strip south of the row holds the logic, from west to east:
 The address and write registers of each bank are placed directly under that bank. All loop registers of
 pass select sit in one compact region, so the loop carries no wire across the engine array.
 
+In revision 1.1 the four flops of the HOLD copy are placed inside that region on a local core_clk
+leaf. ``wsq_reg_if`` sits about 250 um west of pass select, and a wire from its HOLD flops straight
+into the channel enable would lengthen the loop, which closed with 64.7 ps of slack at placement
+(run record place_01).
+
 
 Power grid
 ==========
@@ -551,7 +612,10 @@ Every flop is a scan flop except the stages of ``wsq_rst_sync`` and ``wsq_sync_b
 chains are stitched by location after the first global placement, in the order of the clock tree's leaf
 clusters. A DLLx1 lockup latch is placed wherever a chain passes
 from one tree to another (repair may size it up later, as it did to DLLx2 on chain 11 in signoff_02), because the insertion delays of the trees differ by up to a few hundred
-picoseconds under scan_clk. Chains start and end at the west edge. Each scan_out_o bit is driven by an AND
+picoseconds under scan_clk. In revision 1.1 each new flop is a scan flop, clock-gated like its
+neighbours, and joins a core_clk segment of the nearest chain, with a lockup latch where it joins
+another tree. The twelve chains stay within 5% of each other. Chains start and end at the west
+edge. Each scan_out_o bit is driven by an AND
 gate in ``wsq_scan_out`` whose other input is scan_mode_i, so the port is low in the functional mode
 whatever the last flop of the chain holds. The RTL ties the gate's chain input low, and the stitch stage
 connects the last flop of the chain there.
@@ -1066,4 +1130,5 @@ Targets
    * - grant to corrected word in a channel FIFO
      - at most 7 core cycles without contention
    * - sustained reload rate
-     - at most 3.0 core cycles per 256-bit word at the channel ports
+     - at most 3.0 core cycles per 256-bit word at the channel ports, in revision 1.1 with every HOLD
+       bit clear
