@@ -293,3 +293,87 @@ engines, where every engine serves one die and cases E1 and E2 cannot arise.
      - 42,712 at 0.9009 ns. 42,707 is the bound at the testbench's clock of 901 ps (42,706.8).
      - bench run smoke at 24 engines
      - bound unchanged at 24 engines
+
+
+Review of revision 1.1
+======================
+
+The change plan of revision 1.1 was reviewed against the requirements, the released specification,
+interface and RTL, with cases worked through them. Four faults were shown, and the plan was fixed for
+each. The change request that the specification and the interface document now describe carries
+these fixes. Two open points were settled in the plan and are listed in the second table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 24 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - H1
+     - Firmware sets HOLD[1], waits for DRAINED[1] and pulses rst_chan_n. The one synchronizer clears
+       all four FIFOs and the credits of every channel, so the outstanding passes of the 18 dies of
+       channels 0, 2 and 3 are issued again from word 0.
+     - high
+     - rst_chan_n is stated to be shared, and the hold serves a pause without it. A channel reset
+       during a hold issues the other channels' passes again at once and the held channel's after
+       the hold.
+     - bench run hold_reset_chan, rst_chan_n during a hold of one channel with traffic on the other
+       three
+     - pending run (reference model test passes at cb95264)
+   * - H2
+     - The FIFO's read pointer, and with it the credit, advances when beat 3 is loaded into the output
+       register, not when it is taken. With chan_ready_i low after beat 2, DRAINED reads 1 while a
+       beat is still on the port, and five words can leave after reg_ack_o.
+     - medium
+     - DRAINED means that every granted word has been read out of the FIFO, and the last beat may
+       still wait for chan_ready_i. The bound is four words and one beat. No crossing is added.
+     - bench run hold_ready_low, chan_ready_i of the held channel low across the write, reg_ack_o and
+       DRAINED
+     - pending run (reference model test passes at cb95264)
+   * - H3
+     - At the reset geometry (R = 6, W = 2), a long hold on channel 0 while pages of its dies are
+       offered first lets six dies of channel 0 take six of the eight holder places and 36 slots. At
+       least one other channel then has no die with pages and sends nothing.
+     - medium
+     - While HOLD[c] is set, a die of channel c that holds no slot is not admitted, and its
+       fill_admit_o bit is low.
+     - bench run hold_admit, a long hold with the held channel's pages offered first, checking that
+       the other channels keep sending
+     - pending run (reference model test passes at cb95264)
+   * - H4
+     - The configuration registers sit at the west end of the strip, about 250 um from pass select.
+       A HOLD flop there feeds chan_ok over 250 um into a loop that closed with +64.7 ps at placement
+       (place_01). A HOLD flop placed at pass select instead hangs 250 um from its clock-gate leaf,
+       on a tree that uses 50.2 ps of its 60 ps skew (signoff_02).
+     - medium
+     - HOLD is written and read in the register unit, and a four-bit copy registered inside pass
+       select on a local core_clk leaf feeds chan_ok. The extra core cycle lies within the reg_clk
+       synchronization ahead of reg_ack_o.
+     - routed slow-corner timing of the copy's paths into the grant register (timing section of run
+       record eco_01), and the clock check's skew with the new flops
+     - pending run
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 32 24 10
+
+   * - #
+     - Open point
+     - Decision
+     - Covered by
+     - Result
+   * - O1
+     - path of a CHAN_HOLD write
+     - The direct path, like an ERR_INJECT write, so the geometry check never refuses it.
+     - bench run hold_traffic, which writes CHAN_HOLD in mid-traffic
+     - pending run
+   * - O2
+     - scan of the new flops
+     - Each new flop joins a core_clk segment of its nearest chain, or gets a lockup latch where it
+       joins another tree.
+     - the chain check and the scan shift simulation of the revised layout
+     - pending run
