@@ -551,3 +551,55 @@ therefore an estimate at every corner. The SRAM power adds the specification's f
 view's own, so the power and the IR drop are estimates as well. The port arcs of the models start or
 end at registers of the port logic, so they rest on the cell views. The SRAMs enter them only as
 clock pins on the core tree, whose load the typical view gives.
+
+
+Revision 1.1
+============
+
+Revision 1.1 adds the channel hold, with which firmware pauses the grants to one channel while the
+other three go on, and changes the identifier. The change is made on the routed layout of release
+1.0.1, so the block keeps its frame, and the chip instantiates it as described under `Instantiating
+the block`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Revision 1.1 against release 1.0.1
+   * - ports
+     - none added, removed or widened
+   * - pin order, pin shapes, layers and positions
+     - unchanged
+   * - outline
+     - unchanged, 575.262 x 257.85 um
+   * - M8 and M9 straps, their vias, and the VDD and VSS pins
+     - unchanged
+   * - clocks, resets and port budgets
+     - unchanged
+   * - register map
+     - CHAN_HOLD added at 0x0034, ID 0x5753_0101 instead of 0x5753_0100
+   * - scan
+     - twelve chains as before, with the new flops added to them, so the chain lengths change
+   * - timing
+     - that of the revised layout, given in run record eco_01
+
+Firmware tells the two revisions apart by ID. In release 1.0.1 address 0x0034 is unmapped, so CHAN_HOLD
+reads as 0 there and a write has no effect. The register and the hold rules are given in the
+interface document under Channel hold. rst_chan_n stays one port for all four channels, so the chip
+cannot reset the interface of one held channel alone. A channel reset during a hold resets every
+channel, and the held channel's passes wait until its HOLD bit is cleared.
+
+``make views`` builds the views of revision 1.1 into ``build/eco/views``, beside those of release
+1.0.1 in ``views/`` of the release's build folder (``build/flow/wsq/views``). They are the files of
+`Views`_, with the same names (``wsq.gds``, ``wsq.lef``, ``wsq_ss.lib``, ``wsq_tt.lib``,
+``wsq_ff.lib``, ``wsq.v``, ``wsq_ss.spef``, ``wsq_tt.spef``, ``wsq_ff.spef``, ``wsq_func.sdc``,
+``wsq_shift.sdc`` and ``wsq_pin_order.txt``), and go through the same read-back check. The SDC files
+name their reference registers afresh for the revised layout, as under `Port budgets`_. The Liberty
+models and the SPEF files carry the timing of the revised layout.
+
+Because a chain with an odd number of flops inverts the pattern, the tester must take the chain
+lengths of revision 1.1 from the chain report of its own build, not from the figures under `Scan`_.
+
+The timing figures of revision 1.1 are given in run record eco_01. The figures in the other sections
+of these notes are those of release 1.0.1 (signoff_02).
