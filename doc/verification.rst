@@ -881,3 +881,102 @@ These targets are not measured by the sign-off command and have scripts of their
    * - reload latency and throughput
      - the reload latency unit test and the workload figure above
      - in the repository
+
+
+Revision 1.1
+============
+
+Revision 1.1 adds the channel hold. Its RTL and testbench changes are patches to the released files.
+``make eco-sources`` applies them to copies under ``build/eco/src``, and ``make eco-bench`` runs the
+patched bench at 24 engines in Verilator, as the bench check builds it, with ``make eco-bench-12``
+and ``make eco-bench-23`` at 12 and 23 engines. The revision has its own sign-off configuration,
+which adds the runs below to those of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 72 12
+
+   * - Run
+     - Cases
+     - Status
+   * - hold_traffic
+     - HOLD of one channel set in mid-traffic, with the write never refused. At most four words and
+       one beat after reg_ack_o, DRAINED rises, no grant while held, and the other channels go on as
+       before. The held passes resume whole when HOLD is cleared, and every page reaches its die in
+       order
+     - planned
+   * - hold_ready_low
+     - HOLD set while chan_ready_i of that channel is low, kept low past reg_ack_o and past DRAINED
+       (review fault H2)
+     - planned
+   * - hold_admit
+     - a long hold of one channel while pages of its dies are offered first at the fill port. No die
+       of the held channel without slots is admitted, and the other channels keep sending (H3)
+     - planned
+   * - hold_edges
+     - HOLD set and cleared in the cycle of a grant to the channel, and in the cycle of a fill claim
+       of the bank of the held pass
+     - planned
+   * - hold_reset_chan
+     - rst_chan_n during a hold of one channel with traffic on the other three. Their passes are
+       issued again at once, and those of the held channel wait until HOLD is cleared (H1)
+     - planned
+   * - hold_reset_core
+     - rst_core_n during a hold clears HOLD and DRAINED
+     - planned
+   * - hold_pair
+     - both dies of a pair on a held channel
+     - planned
+   * - registers
+     - extended with the ID of revision 1.1 and CHAN_HOLD
+     - planned
+   * - workload
+     - extended so that it runs with every HOLD bit clear and meets both throughput goals
+     - planned
+
+The results of these runs are recorded here once they pass. Review fault H4 is covered by timing,
+not by a run of the bench, as the design review gives.
+
+The reference model takes the revision as a parameter, 1.0.1 by default, so the existing tests and
+the generated expectation files are those of the release. With revision 1.1 it gives the new ID,
+CHAN_HOLD, admission under a hold, and a model of pass select, credits and channel ports at word and
+beat level in which a reset, a hold or a release can be applied between steps. It bounds counts of
+words and beats, not cycles, because reload and the crossings take no time in it. Its tests ran with
+``python3 -m pytest model`` on commit cb95264, and 284 passed, 112 of them for revision 1.1. Every new
+test was seen to fail on a copy of the model with one change, which was not kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Test
+     - Change that makes it fail
+   * - test_id_by_revision, test_chan_hold_is_unmapped_in_the_release
+     - ID of 1.1 left at 0x5753_0100, or CHAN_HOLD present in 1.0.1
+   * - test_chan_hold_fields
+     - DRAINED set without HOLD, or DRAINED read in bits [7:4]
+   * - test_chan_hold_write_is_never_refused
+     - a CHAN_HOLD write ignored while a die holds slots
+   * - test_hold_in_mid_traffic
+     - pass select ignores HOLD, or takes it one step late
+   * - test_hold_bound_with_the_last_beat_waiting
+     - DRAINED without the full credit count, or the credit returned when the last beat is taken
+       instead of loaded
+   * - test_admission_of_a_held_channel
+     - admission ignores HOLD, or also refuses a held die that holds slots
+   * - test_long_hold_leaves_holder_places_to_the_other_channels
+     - admission ignores HOLD
+   * - test_rst_core_n_clears_hold_and_drained
+     - rst_core_n keeps HOLD
+   * - test_rst_chan_n_during_a_hold
+     - rst_chan_n clears only the held channel
+   * - test_a_held_pass_keeps_the_word_pointer_of_its_pair
+     - a held pass gives the word pointer to its partner
+   * - test_hold_set_and_cleared_around_a_grant
+     - pass select takes HOLD one step late
+   * - test_revision_with_hold_clear_matches_the_release
+     - revision 1.1 with HOLD clear needs one more unreserved slot to admit a die, or one more credit
+       to grant a word
+
+The expectation file of admission has no case with exactly seven dies holding slots, so a change to
+the cap of eight holders in revision 1.1 alone was not seen by the comparison of the two revisions.
