@@ -225,6 +225,8 @@ ci:
 	$(MAKE) test-scripts check-floorplan check-openroad-commands selftest-openroad-commands || status=1; \
 	$(MAKE) final gate equiv-final || status=1; \
 	$(MAKE) check-chains scan-sim || status=1; \
+	$(MAKE) eco-final eco-gate eco-equiv eco-equiv-final || status=1; \
+	signoff run signoff/wsq_eco.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/eco_ci || status=1; \
 	exit $$status
 
 # Sign-off rebuilds the layout from an empty build folder, then runs the whole sign-off and the
@@ -234,12 +236,17 @@ ci:
 # checkout, and the record check compares the figures with the committed runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_MODE ?= --record
+# Revision 1.1 is rebuilt after the release's layout, as an ECO on its routed database, and signed
+# off with its own configuration and the same own checks on its layout.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_ROOT)
 	@status=0; \
 	$(MAKE) gds views || status=1; \
 	signoff run signoff/wsq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) eco-gds eco-gate eco-equiv eco-equiv-final || status=1; \
+	signoff run signoff/wsq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/wsq_eco || status=1; \
+	for check in $(ECO_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 release:

@@ -67,7 +67,7 @@ $(ECO_DIFF)/changes.txt: $(ECO_DIFF)/diff.sum
 
 # the difference made on the released routed database
 eco-layout: $(ECO_FLOW)/eco_2_routed.odb
-$(ECO_FLOW)/layout.sum: $(ECO_DIFF)/changes.txt $(FINAL)/$(DESIGN_NAME).odb FORCE
+$(ECO_FLOW)/layout.sum: $(ECO_DIFF)/changes.txt $(FINAL)/$(DESIGN_NAME).odb eco-diff-proof FORCE
 	@$(STAMP) $@ $(ECO_DIFF)/changes.txt $(FINAL)/$(DESIGN_NAME).odb $(BUILD)/reports/scan_chains.txt $(FLOW_COMMON) eco/layout.tcl
 $(ECO_FLOW)/eco_2_routed.odb: $(ECO_FLOW)/layout.sum
 	ECO_START_DB=$(FINAL)/$(DESIGN_NAME).odb ECO_CHANGES=$(ECO_DIFF)/changes.txt ECO_CHAINS=$(BUILD)/reports/scan_chains.txt \
@@ -142,3 +142,14 @@ eco-scan-sim: eco-final
 eco-check-floorplan: eco-final
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --settings flow/settings.tcl --pins flow/pin_order.txt \
 		--lef $(SC_LEF) $(ADDITIONAL_LEFS) --sync-wrappers $(ECO_FLOW)/synth/sync_wrappers.txt
+
+# hand-off views of the revision, made by the release's views target from the revision's layout;
+# make views builds them beside the release's
+ECO_VIEWS := $(ECO_ROOT)/views
+.PHONY: eco-views
+eco-views: eco-gds
+	$(MAKE) --no-print-directory views BUILD=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) ECO_VIEWS_INNER=1 \
+		-o $(ECO_FINAL)/$(DESIGN_NAME).gds -o $(ECO_FINAL)/$(DESIGN_NAME).def
+ifndef ECO_VIEWS_INNER
+views: eco-views
+endif

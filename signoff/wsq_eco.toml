@@ -149,8 +149,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "V8", "M9"]
 reason = "the channel hold is made on the routed database of release 1.0.1; its ports, pins, pin order, outline, placement and top two metal layers stay as released"
 
+# Bounds derived from the gate-level difference before the first sign-off run (runs/eco_01.rst):
+# 455 cells of the difference and at most one repair buffer for every four of them; 455 new and 774
+# changed nets, and up to 30% more for the router's detours around them.
 [[goal]]
 figure = "cells_added"
+max = 569
 
 [[goal]]
 figure = "cells_moved"
@@ -158,3 +162,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+max = 1598
