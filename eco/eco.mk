@@ -153,3 +153,13 @@ eco-views: eco-gds
 ifndef ECO_VIEWS_INNER
 views: eco-views
 endif
+
+# picture of the changed region, for the record: the new cells alone over the box of all of them
+ECO_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash eco/picture.tcl
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/$(DESIGN_NAME).def eco/picture.tcl scripts/def_subset.py
+	grep "^add " $(ECO_DIFF)/changes.txt | cut -d' ' -f2 > $(ECO_FLOW)/new_cells.txt
+	python3 scripts/def_subset.py $(ECO_FINAL_DEF) $(ECO_FLOW)/new_cells.txt > $(ECO_FLOW)/new_cells.def
+	NEW_CELLS=$(ECO_FLOW)/new_cells.txt DEF_FILE=$(ECO_FLOW)/new_cells.def PICTURE=runs/wsq_eco_new_cells.png PIXELS=1200 \
+		$(ECO_PICTURE) > $(ECO_FLOW)/logs/picture_new.log 2>&1 || (tail -5 $(ECO_FLOW)/logs/picture_new.log; exit 1)
+	@grep "^picture:" $(ECO_FLOW)/logs/picture_new.log

@@ -187,7 +187,9 @@ foreach add $adds {
   if {[dict exists $inst_of $name]} {
     error "eco: instance $name exists already"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  # the database escapes the brackets of names that synthesis wrote as escaped identifiers, as it
+  # does for the released registers
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   dict set new_insts $name $inst
   dict set inst_of $name $inst
   if {[string match SDFH* [$master getName]]} {
@@ -496,7 +498,7 @@ proc scan_elements {net} {
 }
 
 foreach register $new_registers {
-  set name [$register getName]
+  set name [string map {\\ {}} [$register getName]]
   # the change list may name any net of the clock tree; the leaves are sought from the top of its
   # buffer tree
   set root [dict get $clock_roots $name]
@@ -543,6 +545,39 @@ foreach register $new_registers {
   dict set chains $chain [linsert $elements [expr {$index + 1}] [list flop [string map {\\ {}} $name] $tree]]
   dict set chain_of [string map {\\ {}} $name] [list $chain $tree]
   note "register $name: clock leaf of $nearest_name ([format %.1f [expr {[distance $nearest $register] / double($dbu)}]] um), chain $chain after it"
+}
+
+# A new register hands the chain on to a start cell's scan input over a hop without the hold
+# buffers that the replaced hop had (they stay with the functional loads of the nearest register's
+# output), so each such hop takes a hold buffer of its own beside the scan input.
+set hold_master [$db findMaster [lindex $::hold_cells 1]]
+set scan_hold 0
+foreach register $new_registers {
+  set output [[$register findITerm QN] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal] || ![is_scan_element $iterm]} {
+      continue
+    }
+    set follower [$iterm getInst]
+    if {![dict exists $start_places [$follower getName]]} {
+      continue
+    }
+    set name eco_scan_hold_$scan_hold
+    set buffer [odb::dbInst_create $block $hold_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    dict set new_nets ${name}_net $net
+    $iterm disconnect
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$follower getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set new_insts $name $buffer
+    dict set placed_new $name 1
+    note "scan hop from [string map {\\ {}} [$register getName]] to [string map {\\ {}} [$follower getName]]: hold buffer $name"
+    incr scan_hold
+  }
 }
 
 set report_out [open $reports/scan_chains.txt w]

@@ -1,7 +1,7 @@
 # Revision 1.1: timing of the routed revision, repaired on the new cells and nets only
 #
 # Setup and hold are read on extracted wires in both modes at the slow and fast corners. Where
-# either is negative, the repair runs with every start cell and every net that the difference left
+# setup is negative or hold is under the release's routed hold margin, the repair runs with every start cell and every net that the difference left
 # alone held as it is (do-not-touch), so that it can only size the new cells and buffer the new and
 # changed nets; the router routes each round's changes. Where both are met, the database is saved
 # as it is.
@@ -36,7 +36,9 @@ set setup [worst max]
 set hold [worst min]
 puts $log "before repair: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
 
-if {$setup < 0 || $hold < 0} {
+# Hold is held to the routed margin of the release, since sign-off's extraction reads hold up to
+# 7 ps worse than this one.
+if {$setup < 0 || $hold < $::routed_hold_margin} {
   # the nets of the difference: those that the layout stage routed
   set free [dict create]
   set list [open $reports/rerouted_nets.txt]
