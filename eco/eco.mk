@@ -163,3 +163,12 @@ eco-picture: $(ECO_FINAL)/$(DESIGN_NAME).def eco/picture.tcl scripts/def_subset.
 	NEW_CELLS=$(ECO_FLOW)/new_cells.txt DEF_FILE=$(ECO_FLOW)/new_cells.def PICTURE=runs/wsq_eco_new_cells.png PIXELS=1200 \
 		$(ECO_PICTURE) > $(ECO_FLOW)/logs/picture_new.log 2>&1 || (tail -5 $(ECO_FLOW)/logs/picture_new.log; exit 1)
 	@grep "^picture:" $(ECO_FLOW)/logs/picture_new.log
+
+# slow-corner paths into the grant register and the register read data, before and after
+.PHONY: eco-paths
+eco-paths: eco-final
+	PATHS_DB=$(FINAL)/$(DESIGN_NAME).odb PATHS_OUT=$(ECO_FLOW)/reports/paths_release.txt RESULTS_DIR=$(ECO_FLOW) \
+		$(LAYOUT_CMD) -log $(ECO_FLOW)/logs/paths_release.log eco/paths.tcl > /dev/null
+	PATHS_DB=$(ECO_FINAL)/$(DESIGN_NAME).odb PATHS_OUT=$(ECO_FLOW)/reports/paths_eco.txt RESULTS_DIR=$(ECO_FLOW) \
+		$(LAYOUT_CMD) -log $(ECO_FLOW)/logs/paths_eco.log eco/paths.tcl > /dev/null
+	@cat $(ECO_FLOW)/reports/paths_release.txt $(ECO_FLOW)/reports/paths_eco.txt
