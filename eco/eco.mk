@@ -172,3 +172,12 @@ eco-paths: eco-final
 	PATHS_DB=$(ECO_FINAL)/$(DESIGN_NAME).odb PATHS_OUT=$(ECO_FLOW)/reports/paths_eco.txt RESULTS_DIR=$(ECO_FLOW) \
 		$(LAYOUT_CMD) -log $(ECO_FLOW)/logs/paths_eco.log eco/paths.tcl > /dev/null
 	@cat $(ECO_FLOW)/reports/paths_release.txt $(ECO_FLOW)/reports/paths_eco.txt
+
+# the RTL unit checks on the patched RTL: grant to channel FIFO write (latency limit as the release's),
+# the die engine and die pair cases; the hold input of pass select is left at 0 by the unit benches
+.PHONY: eco-unit-control
+eco-unit-control: eco-sources
+	rm -rf $(ECO_SRC)/tests && mkdir -p $(ECO_SRC)/tests
+	cp -r tests/unit $(ECO_SRC)/tests/unit
+	ln -s $(abspath tests/cases) $(ECO_SRC)/tests/cases
+	FLOW_HOME=$(FLOW_HOME) bash $(ECO_SRC)/tests/unit/run_control.sh $(abspath $(ECO_ROOT))/unit_control
