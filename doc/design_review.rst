@@ -355,7 +355,8 @@ these fixes. Two open points were settled in the plan and are listed in the seco
        synchronization ahead of reg_ack_o.
      - routed slow-corner timing of the copy's paths into the grant register (timing section of run
        record eco_01), and the clock check's skew with the new flops
-     - pending run
+     - passes: the copy feeds the grant register with +245.7 ps at SS from a local core_clk leaf
+       3.4 um away; core_clk skew 50.4 ps at SS with the new flops, against 50.2 ps released (eco_01)
 
 .. list-table::
    :header-rows: 1
@@ -376,4 +377,5 @@ these fixes. Two open points were settled in the plan and are listed in the seco
      - Each new flop joins a core_clk segment of its nearest chain, or gets a lockup latch where it
        joins another tree.
      - the chain check and the scan shift simulation of the revised layout
-     - pending run
+     - passes: the eight new flops join chain 6 on core_clk segments with no lockup latch; 12
+       chains 0.61% apart; all 12 chains shift (eco_01)
