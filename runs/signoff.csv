@@ -19,3 +19,15 @@ wsq,setup_slack_ns,0.050738
 wsq,synth_cells,51665
 wsq,timed_endpoints,35324
 wsq,wire_length_um,942776
+wsq_eco,cell_area_um2,10974.8
+wsq_eco,core_area_um2,48866.9
+wsq_eco,die_area_um2,148331
+wsq_eco,excepted_endpoints,974
+wsq_eco,exceptions,20
+wsq_eco,hold_slack_ns,0.003392
+wsq_eco,max_delays_ns,0.9009
+wsq_eco,period_ns,0.9009
+wsq_eco,setup_slack_ns,0.030154
+wsq_eco,synth_cells,52038
+wsq_eco,timed_endpoints,35340
+wsq_eco,wire_length_um,957355
