@@ -15,6 +15,15 @@ release 1.0 (commit ba3b8dd, runs/signoff_02.rst). Later commits add bench cases
 change no RTL, constraint or layout file; the release run used the bench of b6c342d. doc/release.rst says what each release contains and
 what stays open.
 
+**Revision 1.1** adds the channel hold (CHAN_HOLD at 0x0034, identifier 0x5753_0101): firmware
+pauses one channel while the other three go on. It is made as a functional ECO on the routed
+database of release 1.0.1, which stays the base and still rebuilds byte for byte. The released RTL,
+constraints and layout scripts are unchanged; `eco/` holds the RTL and testbench patches and the ECO
+stage, run record runs/eco_01.rst gives the netlist difference and the layout figures, and
+doc/release.rst says where the revision's sign-off stands.
+
+![new cells of revision 1.1](runs/wsq_eco_new_cells.png)
+
 The specification, the interface, the integration notes and the review of the plan are in
 [doc/](doc/index.rst). The run records are in [runs/](runs/README.rst), and the tools that run each
 step, with their versions, in [tools/](tools/README.rst).
@@ -55,7 +64,10 @@ bench, coverage and mutant checks, the bench at 12 and 23 engines, synthesis, th
 size through detailed routing, the early sign-off run on the placed design, the floorplan and scan
 checks with their own tests, the model's tests, the checks on the routed design (unrouted nets,
 router violations, negative slack not listed in `signoff/pending`), and the equivalence of the
-synthesized and the final netlists with the RTL.
+synthesized and the final netlists with the RTL. For revision 1.1 it then makes the ECO on the
+routed database, runs the same routed checks on it, proves its netlists against the patched RTL and
+runs the revision's lock, design and bench checks. The revision's difference adds about five
+minutes to CI, most of it the SAT proofs of its matches.
 
 | Target | What it does |
 |---|---|
@@ -65,6 +77,10 @@ synthesized and the final netlists with the RTL.
 | `make release` | the same with the release bars (`--release`) in place of `--record`: nothing may be open, the lock check compares the limits with the locked copies beside the checkout, and the record check compares the figures with runs/signoff.csv |
 | `make check-openroad-commands` | reads every command and option of `flow/`, `scripts/` and `constraints/` against the installed OpenROAD's command list; the router's own commands are called only through the stand-in procedures of tools/router_procs.tcl |
 | `make own-checks` | hold-buffer share, clock skew and insertion by domain, corner and mode, SLVT share, four-state reset simulation of the RTL and both netlists |
+| `make eco-final`, `make eco-gds` | revision 1.1: patches copies of the RTL and bench (`eco-sources`), synthesizes them with the release's script (`eco-synth`), derives and proves the gate-level difference from the released netlist (`eco-diff`, `eco-diff-proof`), makes it on the released routed database (`eco-layout`, `eco-repair`) and writes the revision's views |
+| `make eco-gate`, `eco-equiv`, `eco-equiv-final` | the routed checks on the revised layout, and the proofs of the revision's netlists against the patched RTL |
+| `make eco-own-checks`, `eco-paths`, `eco-picture`, `eco-unit-control` | the own checks on the revised layout, the paths and picture of run record eco_01, and the RTL unit checks on the patched RTL |
+| `make eco-bench`, `eco-bench-12`, `eco-bench-23`, `eco-assert-mutants` | the revision's bench at 24, 12 and 23 engines, and its hold checks failing on RTL mutants |
 | `make bench-12`, `make bench-23` | the bench at a reduced engine count |
 | `make bench-all-engines` | the bench at every engine count from 12 to 24, with a table of each count's verdict, throughput and longest waits against their bounds (outside CI, about 25 minutes in three groups) |
 | `make survivors`, `make survivors-equiv` | the proofs and counterexamples of the surviving mutants (outside CI; some proofs take over an hour) |
@@ -75,7 +91,7 @@ synthesized and the final netlists with the RTL.
 
 The project needs the installed `signoff` command (sign-off is its verdict alone), the four tools named
 in tools/README.rst, OpenROAD (pictures and the command check), KLayout, Verilator, the ASAP7 platform
-of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and for the mutant proofs Yosys and
+of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest and python-sat (the ECO difference's proofs), and for the mutant proofs Yosys and
 SymbiYosys.
 
 ## Status
