@@ -181,3 +181,100 @@ eco-unit-control: eco-sources
 	cp -r tests/unit $(ECO_SRC)/tests/unit
 	ln -s $(abspath tests/cases) $(ECO_SRC)/tests/cases
 	FLOW_HOME=$(FLOW_HOME) bash $(ECO_SRC)/tests/unit/run_control.sh $(abspath $(ECO_ROOT))/unit_control
+
+# mutants of the revision's RTL, each applied to a copy of the patched sources, with the run that must
+# catch it and its message
+ECO_MUTANT_BUILD ?= $(ECO_ROOT)/mutants
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
+ECO_MUTANTS := hold_ignored drained_no_credit drained_ungated admit_ungated admit_holders_held
+ECO_MUTANTS += id_unchanged hold_reset_lost hold_reg_reset hold_write_refused
+ECO_MUTANTS += drained_in_reload hold_lost_on_chan_reset
+hold_ignored_RUN := smoke,hold_traffic
+hold_ignored_MESSAGE := beats after reg_ack_o of the hold
+drained_no_credit_RUN := geometry,hold_ready_low
+drained_no_credit_MESSAGE := after CHAN_HOLD read DRAINED
+drained_ungated_RUN := registers
+drained_ungated_MESSAGE := CHAN_HOLD 00000f00, expected 00000000
+admit_ungated_RUN := strings4,hold_admit
+admit_ungated_MESSAGE := admitted while channel 0 is held and the die holds no slot
+admit_holders_held_RUN := strings4,hold_admit
+admit_holders_held_MESSAGE := expected [0-9a-f]* from the held pages
+id_unchanged_RUN := registers
+id_unchanged_MESSAGE := ID (0000): read 57530100, expected 57530101
+hold_reset_lost_RUN := reset_all,hold_reset_core
+hold_reset_lost_MESSAGE := CHAN_HOLD [0-9a-fx]*, expected 00000000
+hold_reg_reset_RUN := reset_all,hold_reset_core
+hold_reg_reset_MESSAGE := admitted while channel 0 is held\|after rst_reg_n: CHAN_HOLD
+drained_in_reload_RUN := reset_chan,hold_reset_chan
+drained_in_reload_MESSAGE := DRAINED\[0\] read 1 during the channel reset
+hold_lost_on_chan_reset_RUN := reset_chan,hold_reset_chan
+hold_lost_on_chan_reset_MESSAGE := after CHAN_HOLD read DRAINED\|delivered under the hold\|beats after reg_ack_o of the hold
+hold_write_refused_RUN := registers
+hold_write_refused_MESSAGE := admitted while channel 1 is held\|CHAN_HOLD written while dies hold slots
+
+# Mutants that no run catches, listed as misses with their reasons. Each is run, and one that a
+# run does fail is reported, so that it can move to the list above.
+ECO_MUTANTS_MISSED := hold_copy_removed
+hold_copy_removed_RUN := collide,hold_edges smoke,hold_traffic
+hold_copy_removed_REASON := the register unit's HOLD then gates the channel one core cycle earlier, and the register port sets no cycle by which a hold must act
+
+.PHONY: eco-assert-mutants eco-assert-mutant-clean $(addprefix eco-assert-mutant-,$(ECO_MUTANTS) $(ECO_MUTANTS_MISSED))
+
+eco-assert-mutants: eco-assert-mutant-clean $(addprefix eco-assert-mutant-,$(ECO_MUTANTS) $(ECO_MUTANTS_MISSED))
+	@echo "eco-assert-mutants: $(words $(ECO_MUTANTS)) mutants caught by their runs, $(words $(ECO_MUTANTS_MISSED)) listed as missed"
+
+# a copy of the patched sources with a mutant applied, and the file list of its bench
+define eco_mutant_copy
+	@rm -rf $(ECO_MUTANT_BUILD)/$(1) && mkdir -p $(ECO_MUTANT_BUILD)/$(1)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_MUTANT_BUILD)/$(1)/
+	$(if $(2),@patch -s -p1 -d $(ECO_MUTANT_BUILD)/$(1) < tests/cases/eco_mutants/$(1).patch || \
+		(echo "FAIL eco-assert-mutants: tests/cases/eco_mutants/$(1).patch does not apply"; exit 1))
+	@printf '%s\n' --timescale 1ns/1ps $(addprefix $(ECO_MUTANT_BUILD)/$(1)/,$(RTL_FILES)) $(ASSERT_MODELS) \
+		$(patsubst $(ECO_SRC)/%,$(ECO_MUTANT_BUILD)/$(1)/%,$(ECO_BENCH_FILES)) > $(ECO_MUTANT_BUILD)/$(1)/bench.f
+endef
+
+# the unchanged revision passes every run that a mutant is checked with, and shows none of the messages
+eco-assert-mutant-clean: eco-sources
+	$(call eco_mutant_copy,clean,)
+	@for run in $(sort $(foreach mutant,$(ECO_MUTANTS) $(ECO_MUTANTS_MISSED),$($(mutant)_RUN))); do \
+		log=$(ECO_MUTANT_BUILD)/clean/$$run.log; \
+		$(call XSIM,$(ASSERT_TOP),$(ECO_MUTANT_BUILD)/clean/bench.f) +test=$$run +period_ns=$(ASSERT_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log; then \
+			echo "FAIL eco-assert-mutants: run $$run fails on the revision (status $$status), see $$log"; exit 1; \
+		elif grep -q $(foreach mutant,$(ECO_MUTANTS),-e "$($(mutant)_MESSAGE)") $$log; then \
+			echo "FAIL eco-assert-mutants: a mutant's message shows on the revision in run $$run, see $$log"; exit 1; \
+		fi; \
+		echo "PASS eco-assert-mutants: run $$run passes on the revision"; \
+	done
+
+define eco_assert_mutant
+eco-assert-mutant-$(1): eco-sources
+	$(call eco_mutant_copy,$(1),patch)
+	@log=$(ECO_MUTANT_BUILD)/$(1)/$($(1)_RUN).log; \
+	$(call XSIM,$(ASSERT_TOP),$(ECO_MUTANT_BUILD)/$(1)/bench.f) +test=$($(1)_RUN) +period_ns=$(ASSERT_PERIOD_NS) > $$$$log 2>&1; \
+	status=$$$$?; \
+	if [ $$$$status -eq 0 ] && grep -q "^BENCH PASS" $$$$log; then \
+		echo "FAIL eco-assert-mutants: $(1) passes run $($(1)_RUN), see $$$$log"; exit 1; \
+	elif ! grep -q "$($(1)_MESSAGE)" $$$$log; then \
+		echo "FAIL eco-assert-mutants: $(1) fails run $($(1)_RUN) without '$($(1)_MESSAGE)', see $$$$log"; exit 1; \
+	else \
+		echo "PASS eco-assert-mutants: $(1) fails run $($(1)_RUN) with '$($(1)_MESSAGE)'"; \
+	fi
+endef
+$(foreach mutant,$(ECO_MUTANTS),$(eval $(call eco_assert_mutant,$(mutant))))
+
+define eco_missed_mutant
+eco-assert-mutant-$(1): eco-sources
+	$(call eco_mutant_copy,$(1),patch)
+	@for run in $($(1)_RUN); do \
+		log=$(ECO_MUTANT_BUILD)/$(1)/$$$$run.log; \
+		$(call XSIM,$(ASSERT_TOP),$(ECO_MUTANT_BUILD)/$(1)/bench.f) +test=$$$$run +period_ns=$(ASSERT_PERIOD_NS) > $$$$log 2>&1; \
+		if grep -q "^BENCH PASS" $$$$log; then \
+			echo "MISS eco-assert-mutants: $(1) passes run $$$$run, because $($(1)_REASON)"; \
+		else \
+			echo "NOTE eco-assert-mutants: $(1), listed as missed, fails run $$$$run: $$$$(grep -m1 'BENCH FAIL' $$$$log)"; \
+		fi; \
+	done
+endef
+$(foreach mutant,$(ECO_MUTANTS_MISSED),$(eval $(call eco_missed_mutant,$(mutant))))
