@@ -321,9 +321,9 @@ these fixes. Two open points were settled in the plan and are listed in the seco
      - rst_chan_n is stated to be shared, and the hold serves a pause without it. A channel reset
        during a hold issues the other channels' passes again at once and the held channel's after
        the hold.
-     - bench run hold_reset_chan, rst_chan_n during a hold of one channel with traffic on the other
-       three
-     - pending run (reference model test passes at cb95264)
+     - bench case hold_reset_chan (in run reset_chan), rst_chan_n during a hold of one channel with
+       traffic on the other three
+     - passes at 24 and 12 engines (make eco-bench); reference model test passes
    * - H2
      - The FIFO's read pointer, and with it the credit, advances when beat 3 is loaded into the output
        register, not when it is taken. With chan_ready_i low after beat 2, DRAINED reads 1 while a
@@ -331,9 +331,10 @@ these fixes. Two open points were settled in the plan and are listed in the seco
      - medium
      - DRAINED means that every granted word has been read out of the FIFO, and the last beat may
        still wait for chan_ready_i. The bound is four words and one beat. No crossing is added.
-     - bench run hold_ready_low, chan_ready_i of the held channel low across the write, reg_ack_o and
-       DRAINED
-     - pending run (reference model test passes at cb95264)
+     - bench case hold_ready_low (in run geometry), chan_ready_i of the held channel low across the
+       write, reg_ack_o and DRAINED
+     - passes at 24 and 12 engines, four words and one beat seen (make eco-bench); reference model
+       test passes
    * - H3
      - At the reset geometry (R = 6, W = 2), a long hold on channel 0 while pages of its dies are
        offered first lets six dies of channel 0 take six of the eight holder places and 36 slots. At
@@ -341,9 +342,9 @@ these fixes. Two open points were settled in the plan and are listed in the seco
      - medium
      - While HOLD[c] is set, a die of channel c that holds no slot is not admitted, and its
        fill_admit_o bit is low.
-     - bench run hold_admit, a long hold with the held channel's pages offered first, checking that
-       the other channels keep sending
-     - pending run (reference model test passes at cb95264)
+     - bench case hold_admit (in run strings4), a long hold with the held channel's pages offered
+       first, checking that the other channels keep sending
+     - passes at 24 and 12 engines (make eco-bench); reference model test passes
    * - H4
      - The configuration registers sit at the west end of the strip, about 250 um from pass select.
        A HOLD flop there feeds chan_ok over 250 um into a loop that closed with +64.7 ps at placement
@@ -370,8 +371,8 @@ these fixes. Two open points were settled in the plan and are listed in the seco
    * - O1
      - path of a CHAN_HOLD write
      - The direct path, like an ERR_INJECT write, so the geometry check never refuses it.
-     - bench run hold_traffic, which writes CHAN_HOLD in mid-traffic
-     - pending run
+     - bench case hold_traffic (in run smoke), which writes CHAN_HOLD in mid-traffic
+     - passes at 24 and 12 engines (make eco-bench)
    * - O2
      - scan of the new flops
      - Each new flop joins a core_clk segment of its nearest chain, or gets a lockup latch where it
