@@ -1,3 +1,76 @@
+============
+Revision 1.1
+============
+
+Revision 1.1 adds the channel hold: CHAN_HOLD at 0x0034, with HOLD[3:0] to pause a channel and
+DRAINED[11:8] to show that its FIFO is empty, and the identifier 0x5753_0101 (Interface, Channel
+hold). It is a functional ECO on the routed database of release 1.0.1, which stays the base. The
+released RTL, constraints, layout scripts and synthesis script are unchanged and locked, and
+``make`` still rebuilds the release's routed DEF byte for byte (run record eco_01).
+
+Revision 1.1 is not released. Its sign-off ran in two parts on the build of one commit, each with
+``--record``: the layout, timing, equivalence, DRC and LVS checks, then the bench, coverage,
+mutant, gate-level simulation, power and IR checks. The figures of both parts are in
+``runs/signoff.csv`` and in run record signoff_04. Neither part was a ``make release`` from a clean
+clone with the release bars for both configurations, which the release of 1.1 needs. That run is
+still to be made.
+
+What the revision changes
+=========================
+
+* ``eco/rtl.patch``:
+
+  * The register unit holds HOLD, written on the direct path and never refused.
+  * Pass select registers a four-bit copy of HOLD on a local core_clk leaf and gates the channel
+    enable with it. DRAINED is formed from the copy and the credit state.
+  * The slot allocator refuses dies of a held channel that hold no slot.
+
+* ``eco/tb.patch`` adds seven hold cases. Each runs inside the release run of its subject, so that
+  the bench keeps the twelve runs that the sign-off command allows.
+* ``scripts/eco_diff.py`` derives the gate-level difference between the released netlist and the
+  revision's synthesized netlist, and each step of it is proved.
+* ``eco/layout.tcl`` makes the difference on the routed database:
+
+  * 455 cells added;
+  * 196 removed cells left as unused gates, because the frozen placement keeps every start cell;
+  * 104 repair buffers on new and changed nets only;
+  * 733 filler and decap cells removed under new cells;
+  * no start cell moved;
+  * 1,061 nets routed.
+
+* ``make signoff``, ``make release`` and ``make views`` build and judge both configurations, and CI
+  runs the ECO with its routed checks and proofs.
+
+Figures of revision 1.1
+=======================
+
+From the sign-off parts of commit 7c40c86's layout (signoff_04) and run record eco_01:
+
+* Setup at SS +30.2 ps; hold +3.4 ps, the release's own FF path (release 1.0.1: +50.7 ps and
+  +3.2 ps).
+* core_clk skew 50.4 / 37.0 / 32.5 ps and insertion 347.9 / 264.3 / 218.6 ps at SS / TT / FF.
+* Frozen: cells_added 561 (bound 569), cells_moved 0, nets_rerouted 1,217 (bound 1,598).
+* DRC and LVS clean; ports, pins, pin order, outline, placement and M8, V8 and M9 unchanged.
+* The final netlist is equal to the patched RTL, through the revision's synthesized netlist.
+* 12 scan chains, 1,312 to 1,320 flops. Hold buffers 3.93%, SLVT 1.00%.
+* Grant to channel FIFO 6 cycles.
+
+The bench, coverage and mutant figures of the revision are in signoff_04.
+
+Open items of revision 1.1
+==========================
+
+* The release run of 1.1 (``make release`` from a clean clone, both configurations, release bars) has
+  not been made.
+* The setup margin of the grant and credit loop fell from +73.9 ps to +22.6 ps at SS. The register
+  read data fell from +135.5 ps to +23.1 ps, because the rebuilt read multiplexer bits are deeper
+  (eco_01).
+* 196 unused gates stay in the layout, with their inputs on live nets.
+* The pass-select copy of HOLD can be removed without any bench run failing, since the register
+  port sets no cycle by which a hold must act.
+* The hold cases were run at 23 engines and in the four-state simulator only in an earlier form of
+  the bench, in which each case was a run of its own.
+
 =============
 Release 1.0.1
 =============

@@ -93,3 +93,9 @@ Records
   own checks.
 - ``router_commands.rst``: the layout scripts on OpenROAD's commands, with the router's own in
   stand-in procedures, and the routed DEF unchanged by the move.
+- ``eco_01.rst``: revision 1.1 as an ECO on the routed database of release 1.0.1: the release's DEF
+  rebuilt byte for byte, the gate-level difference and its proofs, the goal bounds derived from it,
+  the layout stage, the new cells' picture (``wsq_eco_new_cells.png``), paths before and after, and
+  the own checks on the revised layout.
+- ``signoff_04.rst``: the sign-off of revision 1.1 in two parts with ``--record`` on the build of one
+  commit, with excerpts of each check; not a release run.
