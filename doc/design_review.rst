@@ -323,7 +323,7 @@ these fixes. Two open points were settled in the plan and are listed in the seco
        the hold.
      - bench case hold_reset_chan (in run reset_chan), rst_chan_n during a hold of one channel with
        traffic on the other three
-     - passes at 24 and 12 engines (make eco-bench); reference model test passes
+     - passes at 24, 12 and 23 engines (make eco-bench); reference model test passes
    * - H2
      - The FIFO's read pointer, and with it the credit, advances when beat 3 is loaded into the output
        register, not when it is taken. With chan_ready_i low after beat 2, DRAINED reads 1 while a
@@ -333,7 +333,7 @@ these fixes. Two open points were settled in the plan and are listed in the seco
        still wait for chan_ready_i. The bound is four words and one beat. No crossing is added.
      - bench case hold_ready_low (in run geometry), chan_ready_i of the held channel low across the
        write, reg_ack_o and DRAINED
-     - passes at 24 and 12 engines, four words and one beat seen (make eco-bench); reference model
+     - passes at 24, 12 and 23 engines, four words and one beat seen (make eco-bench); reference model
        test passes
    * - H3
      - At the reset geometry (R = 6, W = 2), a long hold on channel 0 while pages of its dies are
@@ -344,7 +344,7 @@ these fixes. Two open points were settled in the plan and are listed in the seco
        fill_admit_o bit is low.
      - bench case hold_admit (in run strings4), a long hold with the held channel's pages offered
        first, checking that the other channels keep sending
-     - passes at 24 and 12 engines (make eco-bench); reference model test passes
+     - passes at 24, 12 and 23 engines (make eco-bench); reference model test passes
    * - H4
      - The configuration registers sit at the west end of the strip, about 250 um from pass select.
        A HOLD flop there feeds chan_ok over 250 um into a loop that closed with +64.7 ps at placement
@@ -372,7 +372,7 @@ these fixes. Two open points were settled in the plan and are listed in the seco
      - path of a CHAN_HOLD write
      - The direct path, like an ERR_INJECT write, so the geometry check never refuses it.
      - bench case hold_traffic (in run smoke), which writes CHAN_HOLD in mid-traffic
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - O2
      - scan of the new flops
      - Each new flop joins a core_clk segment of its nearest chain, or gets a lockup latch where it

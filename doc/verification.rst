@@ -859,25 +859,25 @@ These targets are not measured by the sign-off command and have scripts of their
      - Status
    * - hold-buffer share
      - hold buffers inserted by the flow against standard-cell area, on the routed design in both modes
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - skew and insertion delay
      - per functional domain, at every corner, from the routed clock trees
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - SLVT share
      - SLVT cells against all cells of the routed netlist
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - chain balance
      - lengths of the twelve stitched chains
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - floorplan rules
      - utilization, keep-outs in the SRAM channels and gaps, pin sides and order, SRAM orientation,
        chains and routing layers, held against the placed design and the flow settings. It is seen to
        fail once on a copy of a placed design with one SRAM turned.
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - clock-pin slew
      - needed only if the constraints set a slew limit on clock paths, then measured at every pin of
        the clock trees at each corner and mode
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - reload latency and throughput
      - the reload latency unit test and the workload figure above
      - in the repository
@@ -907,40 +907,47 @@ unchanged.
        one beat after reg_ack_o, DRAINED rises, no grant while held, and the other channels go on as
        before. The held passes resume whole when HOLD is cleared, and every page reaches its die in
        order
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - hold_ready_low (in run geometry,hold_ready_low)
      - HOLD set while chan_ready_i of that channel is low, kept low past reg_ack_o and past DRAINED
        (review fault H2)
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - hold_admit (in run strings4,hold_admit)
      - a long hold of one channel while pages of its dies are offered first at the fill port. No die
        of the held channel without slots is admitted, and the other channels keep sending (H3)
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - hold_edges (in run collide,hold_edges)
      - HOLD set and cleared in the cycle of a grant to the channel, and in the cycle of a fill claim
        of the bank of the held pass
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - hold_reset_chan (in run reset_chan,hold_reset_chan)
      - rst_chan_n during a hold of one channel with traffic on the other three. Their passes are
        issued again at once, and those of the held channel wait until HOLD is cleared (H1)
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - hold_reset_core (in run reset_all,hold_reset_core)
      - rst_core_n during a hold clears HOLD and DRAINED
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - hold_pair (in run halts,hold_pair)
      - both dies of a pair on a held channel
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - registers
      - extended with the ID of revision 1.1 and CHAN_HOLD
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
    * - workload
      - extended so that it runs with every HOLD bit clear and meets both throughput goals
-     - passes at 24 and 12 engines (make eco-bench)
+     - passes at 24, 12 and 23 engines (make eco-bench)
 
-Every run of the revision passed in Verilator at 24 and 12 engines on the sources of commit 0331210 (make
-eco-bench, eco-bench-12). The run at 23 engines and the four-state runs of the simulator were run
-on an earlier form of the bench with the cases as runs of their own; they were not repeated on the
-folded runs. ``make eco-assert-mutants`` shows eleven RTL mutants of the revision (hold ignored in
+Every run of the revision passed in Verilator at 24, 12 and 23 engines on the sources of commit
+0331210 (make eco-bench, eco-bench-12, eco-bench-23). The four-state runs of the simulator were made
+on an earlier form of the bench, with each hold case as a run of its own, and were not repeated on
+the folded runs. hold_edges no longer sees inside pass select: it makes 31 holds of channel 1 at
+stepped offsets after words at the channel port and after fill beats, and prints their count. A
+probe that is not in the repository met all four edges of the change request in the simulator at
+12, 18, 23 and 24 engines with seeds 1 to 3, but the two claim edges fall in a window of about
+eight holds, and a change in how fills pick banks could lose them without any check failing. The
+twelve runs take 25.2 s in a row in Verilator; the sign-off bench check counted 44 s with the
+machine loaded, over the 40 s that the sign-off command asks for, which slows its gate-level and
+mutant runs but fails no check. ``make eco-assert-mutants`` shows eleven RTL mutants of the revision (hold ignored in
 pass select, DRAINED without the credit condition or without HOLD, admission not gated or also
 refused to holders, the old identifier, HOLD not reset or reset by rst_reg_n, a CHAN_HOLD write
 refused in traffic, DRAINED during credit reload, HOLD lost on a channel reset) each failing its run.
