@@ -19,6 +19,21 @@ wsq,setup_slack_ns,0.050738
 wsq,synth_cells,51665
 wsq,timed_endpoints,35324
 wsq,wire_length_um,942776
+wsq_eco,bench_hold_admit_other_cycles_per_word,11.1
+wsq_eco,bench_hold_beats_after_ack,8
+wsq_eco,bench_hold_drained_cycles,255.3
+wsq_eco,bench_hold_edges_holds,31
+wsq_eco,bench_hold_ready_low_last_beat_drained_cycles,155.4
+wsq_eco,bench_hold_ready_low_words,4
+wsq_eco,bench_hold_reset_reissue_cycles,35.5
+wsq_eco,bench_hold_words_after_ack,2
+wsq_eco,bench_longest_wait_cycles,21309.7
+wsq_eco,bench_reload_cycles_per_word,2.775
+wsq_eco,bench_reload_cycles_per_word_spaced,2.81
+wsq_eco,bench_status_to_next_pass_cycles,22.2
+wsq_eco,bench_strings4_cycles_per_word,3.84
+wsq_eco,bench_workload_window_end_ns,32842.8
+wsq_eco,bench_workload_window_start_ns,13021.1
 wsq_eco,cell_area_um2,10974.8
 wsq_eco,core_area_um2,48866.9
 wsq_eco,die_area_um2,148331
@@ -27,6 +42,7 @@ wsq_eco,exceptions,20
 wsq_eco,hold_slack_ns,0.003392
 wsq_eco,max_delays_ns,0.9009
 wsq_eco,period_ns,0.9009
+wsq_eco,power_mw,180.874
 wsq_eco,setup_slack_ns,0.030154
 wsq_eco,synth_cells,52038
 wsq_eco,timed_endpoints,35340
