@@ -8,10 +8,11 @@ hold). It is a functional ECO on the routed database of release 1.0.1, which sta
 released RTL, constraints, layout scripts and synthesis script are unchanged and locked, and
 ``make`` still rebuilds the release's routed DEF byte for byte (run record eco_01).
 
-Revision 1.1 is not released. Its sign-off ran in two parts on the build of one commit, each with
-``--record``: the layout, timing, equivalence, DRC and LVS checks, then the bench, coverage,
-mutant, gate-level simulation, power and IR checks. The figures of both parts are in
-``runs/signoff.csv`` and in run record signoff_04. Neither part was a ``make release`` from a clean
+Revision 1.1 is not released. Its sign-off ran in three parts on the build of one commit, each with
+``--record``: the layout, timing, equivalence, DRC and LVS checks; then the bench, coverage,
+mutant, gate-level simulation, power and IR checks; then the goals with the bench figures. Every
+check and goal passed in one of the parts. The figures are in ``runs/signoff.csv`` and in run
+record signoff_04. Neither part was a ``make release`` from a clean
 clone with the release bars for both configurations, which the release of 1.1 needs. That run is
 still to be made.
 
@@ -55,7 +56,9 @@ From the sign-off parts of commit 7c40c86's layout (signoff_04) and run record e
 * 12 scan chains, 1,312 to 1,320 flops. Hold buffers 3.93%, SLVT 1.00%.
 * Grant to channel FIFO 6 cycles.
 
-The bench, coverage and mutant figures of the revision are in signoff_04.
+* Bench, coverage and mutants: 12 runs pass; coverage 98.3% lines and 97.7% branches; mutants 27 of
+  30 and 19 of 20. Throughput with every HOLD bit clear is 2.775 and 2.81 core cycles per word.
+* Power 180.9 mW and IR drop 2.06%, both estimates (signoff_04).
 
 Open items of revision 1.1
 ==========================
