@@ -100,6 +100,18 @@ The block is signed off at release 1.0.1: signoff_03 passed every check of the s
 applies, with the release bars (29 passed, lock and record among them; frozen, antenna, rebuilt,
 levels and faults had nothing to judge), and `signoff/pending` is empty.
 
+Revision 1.1 is not signed off as a release. Its layout keeps the release's frozen placement, pins,
+outline and top metal (no start cell moved). Every check and goal of its configuration passed in one
+of three sign-off parts run with `--record` on one build (runs/signoff_04.rst):
+
+- setup +30.2 ps and hold +3.4 ps;
+- mutants 27 of 30 and 19 of 20;
+- 561 cells added and 1,217 nets rerouted.
+
+The release run of 1.1 (`make release` for both configurations from a clean clone) is still to be
+made. The setup margins of the grant and credit loop (+22.6 ps) and of the register read data
+(+23.1 ps) are smaller than the release's (runs/eco_01.rst).
+
 Weak points that no check fails on are stated here so that they are not lost:
 
 - Hold at FF closes by 3.2 ps into an SRAM write-data pin, and the core_clk insertion leaves 33 ps
