@@ -278,3 +278,27 @@ eco-assert-mutant-$(1): eco-sources
 	done
 endef
 $(foreach mutant,$(ECO_MUTANTS_MISSED),$(eval $(call eco_missed_mutant,$(mutant))))
+
+# ---------------------------------------------------------------------------------------------
+# every run of the revision's bench in the four-state simulator, at 24 engines, on a copy of the
+# patched sources; a run passes only with its BENCH PASS line and a zero exit
+ECO_XSIM_BUILD ?= $(ECO_ROOT)/bench_xsim
+ECO_XSIM_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(a.split()[0].replace("+test=", "") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN))
+.PHONY: eco-bench-xsim
+eco-bench-xsim: eco-sources
+	$(call eco_mutant_copy,bench_xsim_src,)
+	@rm -rf $(ECO_XSIM_BUILD) && mv $(ECO_MUTANT_BUILD)/bench_xsim_src $(ECO_XSIM_BUILD)
+	@sed -i 's#$(ECO_MUTANT_BUILD)/bench_xsim_src/#$(ECO_XSIM_BUILD)/#' $(ECO_XSIM_BUILD)/bench.f
+	@runs="$(ECO_XSIM_RUNS)"; [ -n "$$runs" ] || { echo "FAIL eco-bench-xsim: no runs in $(ECO_DESIGN)"; exit 1; }; \
+	status=0; \
+	for run in $$runs; do \
+		log=$(ECO_XSIM_BUILD)/$$run.log; start=$$(date +%s); \
+		$(call XSIM,$(ASSERT_TOP),$(ECO_XSIM_BUILD)/bench.f) +test=$$run +period_ns=$(ASSERT_PERIOD_NS) > $$log 2>&1; \
+		rc=$$?; seconds=$$(( $$(date +%s) - start )); \
+		if [ $$rc -eq 0 ] && grep -q "^BENCH PASS" $$log; then \
+			echo "PASS eco-bench-xsim: run $$run ($$seconds s)"; \
+		else \
+			echo "FAIL eco-bench-xsim: run $$run (exit $$rc, $$seconds s), see $$log"; status=1; \
+		fi; \
+	done; \
+	exit $$status

@@ -80,7 +80,7 @@ minutes to CI, most of it the SAT proofs of its matches.
 | `make eco-final`, `make eco-gds` | revision 1.1: patches copies of the RTL and bench (`eco-sources`), synthesizes them with the release's script (`eco-synth`), derives and proves the gate-level difference from the released netlist (`eco-diff`, `eco-diff-proof`), makes it on the released routed database (`eco-layout`, `eco-repair`) and writes the revision's views |
 | `make eco-gate`, `eco-equiv`, `eco-equiv-final` | the routed checks on the revised layout, and the proofs of the revision's netlists against the patched RTL |
 | `make eco-own-checks`, `eco-paths`, `eco-picture`, `eco-unit-control` | the own checks on the revised layout, the paths and picture of run record eco_01, and the RTL unit checks on the patched RTL |
-| `make eco-bench`, `eco-bench-12`, `eco-bench-23`, `eco-assert-mutants` | the revision's bench at 24, 12 and 23 engines, and its hold checks failing on RTL mutants |
+| `make eco-bench`, `eco-bench-12`, `eco-bench-23`, `eco-bench-xsim`, `eco-assert-mutants` | the revision's bench at 24, 12 and 23 engines, its twelve runs in the four-state simulator, and its hold checks failing on RTL mutants |
 | `make bench-12`, `make bench-23` | the bench at a reduced engine count |
 | `make bench-all-engines` | the bench at every engine count from 12 to 24, with a table of each count's verdict, throughput and longest waits against their bounds (outside CI, about 25 minutes in three groups) |
 | `make survivors`, `make survivors-equiv` | the proofs and counterexamples of the surviving mutants (outside CI; some proofs take over an hour) |
