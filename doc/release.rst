@@ -71,8 +71,7 @@ Open items of revision 1.1
 * 196 unused gates stay in the layout, with their inputs on live nets.
 * The pass-select copy of HOLD can be removed without any bench run failing, since the register
   port sets no cycle by which a hold must act.
-* The hold cases ran in the four-state simulator only in an earlier form of the bench, with each
-  case as a run of its own. hold_edges meets its internal edges by construction and no longer
+* hold_edges meets its internal edges by construction and no longer
   observes them. The bench's runs took 44 s in the sign-off check on a loaded machine, over the
   40 s that the sign-off command asks for.
 

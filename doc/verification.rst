@@ -938,9 +938,9 @@ unchanged.
      - passes at 24, 12 and 23 engines (make eco-bench)
 
 Every run of the revision passed in Verilator at 24, 12 and 23 engines on the sources of commit
-0331210 (make eco-bench, eco-bench-12, eco-bench-23). The four-state runs of the simulator were made
-on an earlier form of the bench, with each hold case as a run of its own, and were not repeated on
-the folded runs. hold_edges no longer sees inside pass select: it makes 31 holds of channel 1 at
+0331210 (make eco-bench, eco-bench-12, eco-bench-23). ``make eco-bench-xsim`` runs the same twelve
+runs, the folded hold cases with them, in the four-state simulator at 24 engines; all twelve passed on
+the sources of commit 928761c. hold_edges no longer sees inside pass select: it makes 31 holds of channel 1 at
 stepped offsets after words at the channel port and after fill beats, and prints their count. A
 probe that is not in the repository met all four edges of the change request in the simulator at
 12, 18, 23 and 24 engines with seeds 1 to 3, but the two claim edges fall in a window of about
