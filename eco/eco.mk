@@ -164,6 +164,13 @@ eco-picture: $(ECO_FINAL)/$(DESIGN_NAME).def eco/picture.tcl scripts/def_subset.
 		$(ECO_PICTURE) > $(ECO_FLOW)/logs/picture_new.log 2>&1 || (tail -5 $(ECO_FLOW)/logs/picture_new.log; exit 1)
 	@grep "^picture:" $(ECO_FLOW)/logs/picture_new.log
 
+# picture of the revision's whole routed layout, drawn as the release's routed picture
+.PHONY: eco-routed-picture
+eco-routed-picture: $(ECO_FINAL)/$(DESIGN_NAME).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen ROUTED=1 PIXELS=640 PICTURE=runs/wsq_eco_routed.png DEF_FILE=$(ECO_FINAL_DEF) \
+		openroad -exit -no_splash flow/picture.tcl > $(ECO_FLOW)/logs/routed_picture.log 2>&1 || \
+		(tail -5 $(ECO_FLOW)/logs/routed_picture.log; exit 1)
+
 # slow-corner paths into the grant register and the register read data, before and after
 .PHONY: eco-paths
 eco-paths: eco-final
