@@ -41,6 +41,11 @@ route_03    routed (extracted)    +26.8 ps      0           +8.1 ps     0       
 ir_02       routed (sign-off)     +12.4 ps      0           not read    0         not run  not read         not read
 cts_02      routed (sign-off)     +50.7 ps      0           +3.2 ps     0         not run  not read         not read
 signoff_02  routed (sign-off)     +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
+signoff_03  routed (sign-off)     +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
+eco_01      ECO (extracted)       +22.6 ps      0           +5.6 ps     7 (ECO)   0        10,974.8 um2     not read
+signoff_04  ECO (sign-off)        +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
+signoff_05  routed (sign-off)     +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
+signoff_05  ECO (sign-off)        +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
 ==========  ====================  ============  ==========  ==========  ========  =======  ===============  ===========
 
 The other clocks meet setup by over 450 ps. route_01 is the first routed layout, read by sign-off.
@@ -49,7 +54,15 @@ at sign-off by a few picoseconds, and route_03 was the flow before the closure r
 counts standard cells without fill, decap and tap cells. The hold column of the tree stage is
 before hold repair. ir_02 is the supply grid sized from the current (sign-off slack run ir_2),
 cts_02 is run clk_6 of the core trunk, and signoff_02 is the whole sign-off run of commit ba3b8dd, which gave SIGNOFF PASS. Its DRC column is the router's count, and sign-off's own
-DRC also passed.
+DRC also passed. signoff_03 is the release run of release 1.0.1. The ECO rows are revision 1.1 on
+the routed database of release 1.0.1: eco_01 read by the ECO stage's own extraction, signoff_04 and
+signoff_05 by the sign-off command, and signoff_05 is the release run of release 1.1, whose two rows
+are its two configurations. In the ECO rows the overflow is the router's report after the
+incremental global route of the 1,061 ECO nets, which it then rerouted with their neighbours in up
+to three passes and reported no figure after; detailed routing of those nets ended with 0
+violations, and sign-off's DRC passed. The repair stage of the ECO also warned that the global
+routes it held in memory overflowed their gcell edges by 43 tracks; its repair rounds were all
+undone, so it left the routing as the layout stage made it.
 
 Synthesis
 ---------
@@ -97,5 +110,9 @@ Records
   rebuilt byte for byte, the gate-level difference and its proofs, the goal bounds derived from it,
   the layout stage, the new cells' picture (``wsq_eco_new_cells.png``), paths before and after, and
   the own checks on the revised layout.
-- ``signoff_04.rst``: the sign-off of revision 1.1 in two parts with ``--record`` on the build of one
-  commit, with excerpts of each check; not a release run.
+- ``signoff_04.rst``: the sign-off of revision 1.1 in three parts with ``--record`` on the build of
+  one commit, with excerpts of each check; not a release run.
+- ``signoff_05.rst``: the release run of release 1.1 from a clean clone of 525f7bf: release 1.0.1
+  rebuilt byte for byte and signed off, then revision 1.1 made on its routed database and signed
+  off, both SIGNOFF PASS with the release bars, with the own checks of both; the routed picture of
+  revision 1.1 (``wsq_eco_routed.png``, ``make eco-routed-picture``).
