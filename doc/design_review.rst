@@ -323,7 +323,9 @@ these fixes. Two open points were settled in the plan and are listed in the seco
        the hold.
      - bench case hold_reset_chan (in run reset_chan), rst_chan_n during a hold of one channel with
        traffic on the other three
-     - passes at 24, 12 and 23 engines (make eco-bench); reference model test passes
+     - passes at 24, 12 and 23 engines (make eco-bench), in the four-state simulator (make
+       eco-bench-xsim) and in the bench check of the release run of 1.1 (signoff_05); reference
+       model test passes
    * - H2
      - The FIFO's read pointer, and with it the credit, advances when beat 3 is loaded into the output
        register, not when it is taken. With chan_ready_i low after beat 2, DRAINED reads 1 while a
@@ -333,8 +335,9 @@ these fixes. Two open points were settled in the plan and are listed in the seco
        still wait for chan_ready_i. The bound is four words and one beat. No crossing is added.
      - bench case hold_ready_low (in run geometry), chan_ready_i of the held channel low across the
        write, reg_ack_o and DRAINED
-     - passes at 24, 12 and 23 engines, four words and one beat seen (make eco-bench); reference model
-       test passes
+     - passes at 24, 12 and 23 engines, four words and one beat seen (make eco-bench), in the
+       four-state simulator (make eco-bench-xsim) and in the bench check of the release run of 1.1
+       (signoff_05); reference model test passes
    * - H3
      - At the reset geometry (R = 6, W = 2), a long hold on channel 0 while pages of its dies are
        offered first lets six dies of channel 0 take six of the eight holder places and 36 slots. At
@@ -344,7 +347,9 @@ these fixes. Two open points were settled in the plan and are listed in the seco
        fill_admit_o bit is low.
      - bench case hold_admit (in run strings4), a long hold with the held channel's pages offered
        first, checking that the other channels keep sending
-     - passes at 24, 12 and 23 engines (make eco-bench); reference model test passes
+     - passes at 24, 12 and 23 engines (make eco-bench), in the four-state simulator (make
+       eco-bench-xsim) and in the bench check of the release run of 1.1 (signoff_05); reference
+       model test passes
    * - H4
      - The configuration registers sit at the west end of the strip, about 250 um from pass select.
        A HOLD flop there feeds chan_ok over 250 um into a loop that closed with +64.7 ps at placement
@@ -357,7 +362,8 @@ these fixes. Two open points were settled in the plan and are listed in the seco
      - routed slow-corner timing of the copy's paths into the grant register (timing section of run
        record eco_01), and the clock check's skew with the new flops
      - passes: the copy feeds the grant register with +245.7 ps at SS from a local core_clk leaf
-       3.4 um away; core_clk skew 50.4 ps at SS with the new flops, against 50.2 ps released (eco_01)
+       3.4 um away; core_clk skew 50.4 ps at SS with the new flops, against 50.2 ps released (eco_01),
+       and the same skew in the release run of 1.1, whose slack check passed (signoff_05)
 
 .. list-table::
    :header-rows: 1

@@ -582,7 +582,8 @@ the block`_.
    * - scan
      - twelve chains as before, with the new flops added to them, so the chain lengths change
    * - timing
-     - that of the revised layout, given in run record eco_01
+     - that of the revised layout: setup +30.2 ps at SS and hold +3.4 ps at FF in the release run
+       of release 1.1 (signoff_05), with the paths through the new cells in run record eco_01
 
 Firmware tells the two revisions apart by ID. In release 1.0.1 address 0x0034 is unmapped, so CHAN_HOLD
 reads as 0 there and a write has no effect. The register and the hold rules are given in the
@@ -601,5 +602,7 @@ models and the SPEF files carry the timing of the revised layout.
 Because a chain with an odd number of flops inverts the pattern, the tester must take the chain
 lengths of revision 1.1 from the chain report of its own build, not from the figures under `Scan`_.
 
-The timing figures of revision 1.1 are given in run record eco_01. The figures in the other sections
-of these notes are those of release 1.0.1 (signoff_02).
+Revision 1.1 is release 1.1 (commit 525f7bf). Its timing, clock and chain figures are those of its
+release run (signoff_05) and of run record eco_01. The figures in the other sections of these notes
+are those of release 1.0.1 (signoff_02), which the release run of 1.1 rebuilt and signed off again
+with the same figures.

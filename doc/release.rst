@@ -1,22 +1,34 @@
-============
-Revision 1.1
-============
+===========
+Release 1.1
+===========
 
-Revision 1.1 adds the channel hold: CHAN_HOLD at 0x0034, with HOLD[3:0] to pause a channel and
-DRAINED[11:8] to show that its FIFO is empty, and the identifier 0x5753_0101 (Interface, Channel
-hold). It is a functional ECO on the routed database of release 1.0.1, which stays the base. The
-released RTL, constraints, layout scripts and synthesis script are unchanged and locked, and
-``make`` still rebuilds the release's routed DEF byte for byte (run record eco_01).
+Release 1.1 of wsq is commit 525f7bf. It is revision 1.1 of the block: release 1.0.1 with the
+channel hold, CHAN_HOLD at 0x0034, with HOLD[3:0] to pause a channel and DRAINED[11:8] to show that
+its FIFO is empty, and the identifier 0x5753_0101 (Interface, Channel hold). It is a functional ECO
+on the routed database of release 1.0.1, which stays the base. The released RTL, constraints,
+layout scripts and synthesis script are unchanged and locked. The revision's RTL and bench changes
+are patches in ``eco/``, and its layout stage is a script of its own there.
 
-Revision 1.1 is not released. Its sign-off ran in three parts on the build of one commit, each with
-``--record``: the layout, timing, equivalence, DRC and LVS checks; then the bench, coverage,
-mutant, gate-level simulation, power and IR checks; then the goals with the bench figures. Every
-check and goal passed in one of the parts. The figures are in ``runs/signoff.csv`` and in run
-record signoff_04. Neither part was a ``make release`` from a clean
-clone with the release bars for both configurations, which the release of 1.1 needs. That run is
-still to be made.
+A clean clone of 525f7bf, with the locked limits beside it, was given to ``make release``. In one run
+of 147 minutes (run record signoff_05) it:
 
-What the revision changes
+* emptied the build folder and rebuilt release 1.0.1 to the GDS, whose routed DEF is the release's
+  file byte for byte (MD5 9d3ff937b6c55b9e5cedbc98a103ad6c);
+* built the views of both configurations and checked them by reading them back;
+* signed off release 1.0.1 with the release bars, SIGNOFF PASS with 29 checks passed, and ran its own
+  checks;
+* made revision 1.1 on that routed database, ran its routed checks and proved its netlists equal to
+  the patched RTL;
+* signed off revision 1.1 with the release bars, SIGNOFF PASS with 30 checks passed, the frozen check
+  among them with no start cell moved, and ran every own check of the revision on the ECO'd layout.
+
+With the release bars the lock check compared the limits with the locked copies, and the record
+check compared each configuration's figures with the committed ``runs/signoff.csv``. Commits after
+525f7bf add a four-state run of the revision's bench (``make eco-bench-xsim``, all twelve runs
+pass), the routed picture of revision 1.1, run records and documents; they change no file that the
+layout or the sign-off of either configuration reads.
+
+What revision 1.1 changes
 =========================
 
 * ``eco/rtl.patch``:
@@ -42,38 +54,44 @@ What the revision changes
 * ``make signoff``, ``make release`` and ``make views`` build and judge both configurations, and CI
   runs the ECO with its routed checks and proofs.
 
-Figures of revision 1.1
-=======================
+Figures of release 1.1
+======================
 
-From the sign-off parts of commit 7c40c86's layout (signoff_04) and run record eco_01:
+From the release run (signoff_05) and run record eco_01. Every figure that signoff_04 recorded is
+equal, as the record check required.
 
-* Setup at SS +30.2 ps; hold +3.4 ps, the release's own FF path (release 1.0.1: +50.7 ps and
-  +3.2 ps).
+* Setup at SS +30.2 ps; hold +3.4 ps, the release's own FF path into an SRAM write-data pin (release
+  1.0.1: +50.7 ps and +3.2 ps).
 * core_clk skew 50.4 / 37.0 / 32.5 ps and insertion 347.9 / 264.3 / 218.6 ps at SS / TT / FF.
-* Frozen: cells_added 561 (bound 569), cells_moved 0, nets_rerouted 1,217 (bound 1,598).
-* DRC and LVS clean; ports, pins, pin order, outline, placement and M8, V8 and M9 unchanged.
+* Frozen: cells_added 561 (bound 569), cells_moved 0, nets_rerouted 1,217 (bound 1,598); ports,
+  pins, pin order, outline, placement and M8, V8 and M9 unchanged.
+* DRC and LVS clean.
 * The final netlist is equal to the patched RTL, through the revision's synthesized netlist.
-* 12 scan chains, 1,312 to 1,320 flops. Hold buffers 3.93%, SLVT 1.00%.
+* 12 scan chains of 1,312 to 1,320 flops, each shifting. Hold buffers 3.93%, SLVT 1.00%.
 * Grant to channel FIFO 6 cycles.
+* Bench, coverage and mutants: 12 runs pass in 33.2 s; coverage 98.3% lines and 97.7% branches;
+  mutants 27 of 30 and 19 of 20. Throughput with every HOLD bit clear is 2.775 and 2.81 core cycles
+  per word.
+* Power 180.9 mW and IR drop 2.06%, both estimates.
 
-* Bench, coverage and mutants: 12 runs pass; coverage 98.3% lines and 97.7% branches; mutants 27 of
-  30 and 19 of 20. Throughput with every HOLD bit clear is 2.775 and 2.81 core cycles per word.
-* Power 180.9 mW and IR drop 2.06%, both estimates (signoff_04).
+Open items of release 1.1
+=========================
 
-Open items of revision 1.1
-==========================
+``signoff/pending`` is empty. These points hold no check back, and are kept in view, beside those of
+release 1.0.1 below:
 
-* The release run of 1.1 (``make release`` from a clean clone, both configurations, release bars) has
-  not been made.
-* The setup margin of the grant and credit loop fell from +73.9 ps to +22.6 ps at SS. The register
-  read data fell from +135.5 ps to +23.1 ps, because the rebuilt read multiplexer bits are deeper
-  (eco_01).
+* The setup margin of the grant and credit loop fell from +73.9 ps to +22.6 ps at SS in the ECO
+  stage's extraction, and the register read data from +135.5 ps to +23.1 ps, because the rebuilt read
+  multiplexer bits are deeper (eco_01). Sign-off reads the worst setup path at +30.2 ps.
+* The ECO's incremental global route reported an overflow of 7 tracks before rerouting the nets
+  with their neighbours, and printed no figure after; detailed routing and sign-off's DRC are clean
+  (signoff_05).
 * 196 unused gates stay in the layout, with their inputs on live nets.
 * The pass-select copy of HOLD can be removed without any bench run failing, since the register
-  port sets no cycle by which a hold must act.
-* hold_edges meets its internal edges by construction and no longer
-  observes them. The bench's runs took 44 s in the sign-off check on a loaded machine, over the
-  40 s that the sign-off command asks for.
+  port sets no cycle by which a hold must act; it is listed as a missed mutant.
+* hold_edges meets its internal edges by construction and no longer observes them.
+* No mutant of the sign-off command's default draw falls in the new logic; ``make
+  eco-assert-mutants`` covers it with eleven mutants of its own.
 
 =============
 Release 1.0.1

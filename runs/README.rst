@@ -29,24 +29,24 @@ every stage, so that global placement and the trial route also keep signals off 
 Clock tree and routing
 ----------------------
 
-==========  ====================  ============  ==========  ==========  ========  =======  ===============  ===========
-Run         Stage (parasitics)    core_clk WNS  TNS         Hold        Overflow  DRC      Cell area        Utilization
-==========  ====================  ============  ==========  ==========  ========  =======  ===============  ===========
-route_01    routed (sign-off)     +67.6 ps      0           +0.1 ps     0         0        11,078 um2       not read
-route_02    routed (extracted)    +46.4 ps      0           +2.1 ps     0         0        10,449.0 um2     63.6%
-route_03    tree (placement)      +36.9 ps      0           -69.1 ps    not run   not run  10,099.6 um2     63.3%
-route_03    hold (placement)      +37.0 ps      0           +2.1 ps     not run   not run  10,276.8 um2     63.5%
-route_03    global route (routes) +22.8 ps      0           -3.9 ps     0         not run  10,509.8 um2     63.6%
-route_03    routed (extracted)    +26.8 ps      0           +8.1 ps     0         0        10,719.4 um2     63.8%
-ir_02       routed (sign-off)     +12.4 ps      0           not read    0         not run  not read         not read
-cts_02      routed (sign-off)     +50.7 ps      0           +3.2 ps     0         not run  not read         not read
-signoff_02  routed (sign-off)     +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
-signoff_03  routed (sign-off)     +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
-eco_01      ECO (extracted)       +22.6 ps      0           +5.6 ps     7 (ECO)   0        10,974.8 um2     not read
-signoff_04  ECO (sign-off)        +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
-signoff_05  routed (sign-off)     +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
-signoff_05  ECO (sign-off)        +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
-==========  ====================  ============  ==========  ==========  ========  =======  ===============  ===========
+==========  =====================  ============  ==========  ==========  ========  =======  ===============  ===========
+Run         Stage (parasitics)     core_clk WNS  TNS         Hold        Overflow  DRC      Cell area        Utilization
+==========  =====================  ============  ==========  ==========  ========  =======  ===============  ===========
+route_01    routed (sign-off)      +67.6 ps      0           +0.1 ps     0         0        11,078 um2       not read
+route_02    routed (extracted)     +46.4 ps      0           +2.1 ps     0         0        10,449.0 um2     63.6%
+route_03    tree (placement)       +36.9 ps      0           -69.1 ps    not run   not run  10,099.6 um2     63.3%
+route_03    hold (placement)       +37.0 ps      0           +2.1 ps     not run   not run  10,276.8 um2     63.5%
+route_03    global route (routes)  +22.8 ps      0           -3.9 ps     0         not run  10,509.8 um2     63.6%
+route_03    routed (extracted)     +26.8 ps      0           +8.1 ps     0         0        10,719.4 um2     63.8%
+ir_02       routed (sign-off)      +12.4 ps      0           not read    0         not run  not read         not read
+cts_02      routed (sign-off)      +50.7 ps      0           +3.2 ps     0         not run  not read         not read
+signoff_02  routed (sign-off)      +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
+signoff_03  routed (sign-off)      +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
+eco_01      ECO (extracted)        +22.6 ps      0           +5.6 ps     7 (ECO)   0        10,974.8 um2     not read
+signoff_04  ECO (sign-off)         +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
+signoff_05  routed (sign-off)      +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
+signoff_05  ECO (sign-off)         +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
+==========  =====================  ============  ==========  ==========  ========  =======  ===============  ===========
 
 The other clocks meet setup by over 450 ps. route_01 is the first routed layout, read by sign-off.
 Its hold buffers took 8% of the cell area. route_02 holds them to 2.2% but missed hold and slew

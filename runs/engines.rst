@@ -233,7 +233,7 @@ N_ENGINES  Runs      Dies of a pair                  Dies with their own engine
 21         12 of 12  17,047.7 / 42,706.8 (5, B)      21,309.7 / 42,706.8 (5, B)
 22         12 of 12  29,833.5 / 59,754.5 (7, M)      21,309.7 / 42,706.8 (5, B)
 23         12 of 12  38,357.4 / 76,802.3 (9, M)      21,309.7 / 42,706.8 (5, B)
-24         12 of 12  \-                             21,309.7 / 42,706.8 (5, B)
+24         12 of 12  \-                              21,309.7 / 42,706.8 (5, B)
 =========  ========  ==============================  ==============================
 
 The longest waits are whole passes of 384 words at 10 ns: seven passes (26,880 ns) for a die of a

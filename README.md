@@ -6,56 +6,68 @@ of 4 KiB), and sends every page to its die once for each program pass (coarse, m
 die reports the fine pass done. It is one flat ASAP7 block with a 1.11 GHz core clock, 26 SRAM macros and
 24 die engines (N_ENGINES = 24, accepted from 12 to 24).
 
-![routed layout](runs/wsq_routed.png)
+**Release 1.1** is commit 525f7bf, and the block that chip integration takes. It is revision 1.1:
+release 1.0.1 with the channel hold (CHAN_HOLD at 0x0034, identifier 0x5753_0101), with which
+firmware pauses one channel while the other three go on. It is made as a functional ECO on the
+routed database of release 1.0.1, which stays the base. The released RTL, constraints, layout
+scripts and synthesis script are unchanged and locked; `eco/` holds the RTL and testbench patches and
+the ECO stage, and run record runs/eco_01.rst gives the netlist difference and the layout figures.
 
-**Release 1.0.1** is commit b6c342d. A whole release run of a clean clone of that commit, with the
-locked limits beside it (`make release`, run record runs/signoff_03.rst), gave **SIGNOFF PASS** with
-the release bars, and every one of the project's own checks passed. Its layout and figures are those of
-release 1.0 (commit ba3b8dd, runs/signoff_02.rst). Later commits add bench cases and records and
-change no RTL, constraint or layout file; the release run used the bench of b6c342d. doc/release.rst says what each release contains and
-what stays open.
+A whole release run of a clean clone of 525f7bf, with the locked limits beside it (`make release`,
+run record runs/signoff_05.rst), rebuilt release 1.0.1 byte for byte and signed it off, then made
+revision 1.1 on its routed database and signed that off. Both gave **SIGNOFF PASS** with the release
+bars, and every one of the project's own checks of both passed. doc/release.rst says what each
+release contains and what stays open.
 
-**Revision 1.1** adds the channel hold (CHAN_HOLD at 0x0034, identifier 0x5753_0101): firmware
-pauses one channel while the other three go on. It is made as a functional ECO on the routed
-database of release 1.0.1, which stays the base and still rebuilds byte for byte. The released RTL,
-constraints and layout scripts are unchanged; `eco/` holds the RTL and testbench patches and the ECO
-stage, run record runs/eco_01.rst gives the netlist difference and the layout figures, and
-doc/release.rst says where the revision's sign-off stands.
+![routed layout of release 1.1](runs/wsq_eco_routed.png)
+
+The new cells of revision 1.1, alone over the box of all of them:
 
 ![new cells of revision 1.1](runs/wsq_eco_new_cells.png)
+
+**Release 1.0.1** (commit b6c342d, run record runs/signoff_03.rst) is the base: the same block
+without the channel hold, signed off with the release bars. Its routed layout is that of release 1.0
+(commit ba3b8dd, runs/signoff_02.rst), and the release run of 1.1 signed it off again with the same
+figures.
+
+![routed layout of release 1.0.1](runs/wsq_routed.png)
 
 The specification, the interface, the integration notes and the review of the plan are in
 [doc/](doc/index.rst). The run records are in [runs/](runs/README.rst), and the tools that run each
 step, with their versions, in [tools/](tools/README.rst).
 
-## Targets
+## Targets of release 1.1
 
-Every figure comes from the release run of commit b6c342d (*signoff_03*) or from the project's own
-checks in the same `make release`, unless the source names another run. Each equals the figure of
-release 1.0's run (signoff_02), which the record check confirmed. Figures on SRAM paths and
-SRAM power rest on the typical-only SRAM views and are estimates.
+Every figure comes from the release run of commit 525f7bf (*signoff_05*), configuration wsq_eco, or
+from the project's own checks on the revised layout in the same `make release`, unless the source
+names another run. The column for release 1.0.1 gives the base's figure from the same run
+(configuration wsq), equal to that of signoff_03. Figures on SRAM paths, SRAM power and IR drop rest
+on the typical-only SRAM views and are estimates. The wait bounds and the throughput targets apply
+with every HOLD bit clear.
 
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock | 1.11 GHz (0.9009 ns) | met at SS with 5% OCV, setup WNS +50.7 ps on a bank read into reload | signoff_03 slack |
-| Setup, SS 0.63 V 100 C, both modes | no negative slack | none in func or shift | signoff_03 slack (45 items) |
-| Hold, SS, TT and FF, both modes | no negative slack | worst +3.2 ps (FF, into an SRAM write-data pin) | signoff_03 slack |
-| Hold buffers | at most 5% of standard-cell area | 3.95% (5,596 cells, 431.4 um2) | `make check-hold-buffers`, signoff_03 |
-| Skew per functional domain, SRAM pins included | at most 60 ps | core_clk 50.2 / 37.3 / 32.7 ps at SS / TT / FF, others at most 15.6 ps | `make check-clocks`, signoff_03 |
-| Insertion delay per functional domain | at most 380 ps | core_clk 347.4 / 264.1 / 218.4 ps, others at most 338.6 ps | `make check-clocks`, signoff_03 |
-| SLVT share | at most 35% of cells | 0.81% | `make check-vt`, signoff_03 |
-| Static IR drop per rail | at most 3% | VDD 2.08% (14.6 mV), VSS 1.74% (12.1 mV), estimate | signoff_03 ir |
-| Scan chains | 12, lengths within 5% | 12 chains of 1,312 to 1,313 flops (0.08%), 3 lockup latches, every chain shifts | `make check-chains`, `make scan-sim`, signoff_03 |
-| Grant to channel FIFO | at most 7 core cycles | 6 cycles | tests/unit/tb_reload_latency.sv |
-| Reload throughput, peak-rate fills | one word per 3 core cycles | 2.775 core cycles per word | bench run workload, signoff_03 goals |
-| Reload throughput, fills one every four fab cycles | one word per 3 core cycles | 2.809 core cycles per word | bench run workload, signoff_03 goals |
-| Die area | at most 148,400 um2 | 148,330 um2 (575.262 x 257.85 um), outline fixed at RTL freeze | signoff_03 goals, `make check-floorplan` |
-| Size | first estimated at about 85,000 instances at 24 engines and 57,000 at 12, now planned at about 52,000 and 49,000 cells after synthesis (doc/specification.rst) | 51,599 cells after synthesis (buffers and ties aside) and 69,359 placed standard cells at 24; 48,871 and 64,843 at 12 | signoff_03 size and hold check, runs/engines.rst |
-| Routing | M1 to M7 signals, M8/M9 power | no open, short or router violation, no overflow | signoff_03 routing |
-| DRC and LVS | no error beyond a stock block's | DRC PASS (258 rules on 302 windows), LVS PASS | signoff_03 |
-| Equivalence | final netlist equal to the RTL | proved | signoff_03 equiv and rtl, CI |
-| Mutants and coverage | 26 of 30, 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 98.1% lines, 97.4% branches | signoff_03 |
-| Power at the workload | none | 180.9 mW at TT, estimate | signoff_03 power |
+| Target (specification) | Limit | Release 1.1 | Release 1.0.1 (base) | Source |
+|---|---|---|---|---|
+| Core clock | 1.11 GHz (0.9009 ns) | met at SS with 5% OCV, setup WNS +30.2 ps, reset synchronizer into the credit count of pass select | +50.7 ps, a bank read into reload | signoff_05 slack |
+| Setup, SS 0.63 V 100 C, both modes | no negative slack | none in func or shift | none | signoff_05 slack (45 items) |
+| Hold, SS, TT and FF, both modes | no negative slack | worst +3.4 ps (FF, into an SRAM write-data pin) | +3.2 ps, same pin | signoff_05 slack |
+| Hold buffers | at most 5% of standard-cell area | 3.93% (5,596 cells, 431.4 um2) | 3.95% | `make check-hold-buffers`, signoff_05 |
+| Skew per functional domain, SRAM pins included | at most 60 ps | core_clk 50.4 / 37.0 / 32.5 ps at SS / TT / FF, others at most 14.4 ps | 50.2 / 37.3 / 32.7 ps | `make check-clocks`, signoff_05 |
+| Insertion delay per functional domain | at most 380 ps | core_clk 347.9 / 264.3 / 218.6 ps, others at most 338.8 ps | 347.4 / 264.1 / 218.4 ps | `make check-clocks`, signoff_05 |
+| SLVT share | at most 35% of cells | 1.00% | 0.81% | `make check-vt`, signoff_05 |
+| Static IR drop per rail | at most 3% | VDD 2.06% (14.4 mV), VSS 1.75% (12.3 mV), estimate | VDD 2.08%, VSS 1.74% | signoff_05 ir |
+| Scan chains | 12, lengths within 5% | 12 chains of 1,312 to 1,320 flops (0.61%), 3 lockup latches, every chain shifts | 1,312 to 1,313 (0.08%) | `make check-chains`, `make scan-sim`, signoff_05 |
+| Grant to channel FIFO | at most 7 core cycles | 6 cycles | 6 cycles | tests/unit/tb_reload_latency.sv (`make eco-unit-control` on the patched RTL) |
+| Reload throughput, peak-rate fills | one word per 3 core cycles | 2.775 core cycles per word | 2.775 | bench run workload, signoff_05 goals |
+| Reload throughput, fills one every four fab cycles | one word per 3 core cycles | 2.81 core cycles per word | 2.809 | bench run workload, signoff_05 goals |
+| Channel hold: words after reg_ack_o of a hold | four words and one beat | at most 4 words (16 beats) across the hold runs, 2 words in traffic | none (no hold) | bench runs with hold cases, signoff_05 record |
+| Die area | at most 148,400 um2 | 148,331 um2 (575.262 x 257.85 um), outline as released | same | signoff_05 goals, frozen, `make check-floorplan` |
+| ECO frozen figures | cells moved 0; cells added at most 569; nets rerouted at most 1,598 (run record eco_01) | 0 moved, 561 added, 1,217 rerouted; ports, pins, pin order, outline, placement, M8/V8/M9 unchanged | not an ECO | signoff_05 frozen and goals |
+| Size | first estimated at about 85,000 instances at 24 engines and 57,000 at 12, now planned at about 52,000 and 49,000 cells after synthesis (doc/specification.rst) | 52,000 cells after synthesis (buffers and ties aside) and 69,920 placed standard cells at 24 | 51,599 and 69,359 | signoff_05 size and hold check |
+| Routing | M1 to M7 signals, M8/M9 power | no open, short or router violation | same | signoff_05 routing |
+| DRC and LVS | no error beyond a stock block's | DRC PASS (258 rules on 302 windows), LVS PASS | same | signoff_05 |
+| Equivalence | final netlist equal to the RTL | proved against the patched RTL | proved | signoff_05 equiv and rtl, `make eco-equiv eco-equiv-final`, CI |
+| Mutants and coverage | 26 of 30, 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 98.3% lines, 97.7% branches | same, on the release's bench | signoff_05 |
+| Power at the workload | none | 180.9 mW at TT, estimate | 180.9 mW | signoff_05 power |
 
 ## Building and testing
 
@@ -79,7 +91,7 @@ minutes to CI, most of it the SAT proofs of its matches.
 | `make own-checks` | hold-buffer share, clock skew and insertion by domain, corner and mode, SLVT share, four-state reset simulation of the RTL and both netlists |
 | `make eco-final`, `make eco-gds` | revision 1.1: patches copies of the RTL and bench (`eco-sources`), synthesizes them with the release's script (`eco-synth`), derives and proves the gate-level difference from the released netlist (`eco-diff`, `eco-diff-proof`), makes it on the released routed database (`eco-layout`, `eco-repair`) and writes the revision's views |
 | `make eco-gate`, `eco-equiv`, `eco-equiv-final` | the routed checks on the revised layout, and the proofs of the revision's netlists against the patched RTL |
-| `make eco-own-checks`, `eco-paths`, `eco-picture`, `eco-unit-control` | the own checks on the revised layout, the paths and picture of run record eco_01, and the RTL unit checks on the patched RTL |
+| `make eco-own-checks`, `eco-paths`, `eco-picture`, `eco-routed-picture`, `eco-unit-control` | the own checks on the revised layout, the paths and picture of run record eco_01, the routed picture of the revision, and the RTL unit checks on the patched RTL |
 | `make eco-bench`, `eco-bench-12`, `eco-bench-23`, `eco-bench-xsim`, `eco-assert-mutants` | the revision's bench at 24, 12 and 23 engines, its twelve runs in the four-state simulator, and its hold checks failing on RTL mutants |
 | `make bench-12`, `make bench-23` | the bench at a reduced engine count |
 | `make bench-all-engines` | the bench at every engine count from 12 to 24, with a table of each count's verdict, throughput and longest waits against their bounds (outside CI, about 25 minutes in three groups) |
@@ -96,28 +108,26 @@ SymbiYosys.
 
 ## Status
 
-The block is signed off at release 1.0.1: signoff_03 passed every check of the sign-off command that
-applies, with the release bars (29 passed, lock and record among them; frozen, antenna, rebuilt,
-levels and faults had nothing to judge), and `signoff/pending` is empty.
-
-Revision 1.1 is not signed off as a release. Its layout keeps the release's frozen placement, pins,
-outline and top metal (no start cell moved). Every check and goal of its configuration passed in one
-of three sign-off parts run with `--record` on one build (runs/signoff_04.rst):
-
-- setup +30.2 ps and hold +3.4 ps;
-- mutants 27 of 30 and 19 of 20;
-- 561 cells added and 1,217 nets rerouted.
-
-The release run of 1.1 (`make release` for both configurations from a clean clone) is still to be
-made. The setup margins of the grant and credit loop (+22.6 ps) and of the register read data
-(+23.1 ps) are smaller than the release's (runs/eco_01.rst).
+The block is signed off at release 1.1: in the release run signoff_05, wsq_eco passed every check
+of the sign-off command that applies, with the release bars (30 passed, lock, frozen and record
+among them; antenna, rebuilt, levels and faults had nothing to judge), and so did wsq, its base
+(29 passed). `signoff/pending` is empty.
 
 Weak points that no check fails on are stated here so that they are not lost:
 
-- Hold at FF closes by 3.2 ps into an SRAM write-data pin, and the core_clk insertion leaves 33 ps
-  to its limit at SS. Both rest on the typical-only SRAM views.
-- The SRAM clock pins lead their launching registers by 6.8 to 38.9 ps at SS, and 7 of 26 lie below
-  the 20 to 40 ps aim. The aim is not a limit, and setup and hold at every SRAM pin pass.
+- Hold at FF closes by 3.4 ps (3.2 ps in release 1.0.1) into an SRAM write-data pin, and the
+  core_clk insertion leaves 32 ps to its limit at SS. Both rest on the typical-only SRAM views.
+- Revision 1.1 narrows the setup margin: the grant and credit loop to +22.6 ps and the register read
+  data to +23.1 ps at SS in the ECO stage's extraction, from +73.9 and +135.5 ps (runs/eco_01.rst).
+- The ECO's incremental global route reported an overflow of 7 tracks before it rerouted those nets
+  with their neighbours, and printed no figure after; detailed routing and the sign-off DRC are clean
+  (runs/signoff_05.rst). 196 gates that the revision no longer uses stay in the layout, because the
+  frozen placement keeps every start cell.
+- The pass-select copy of HOLD can be removed without any bench run failing, since the register port
+  sets no cycle by which a hold must act; it is listed as a missed mutant of `make eco-assert-mutants`.
+- The SRAM clock pins lead their launching registers by 6.8 to 38.9 ps at SS, and 9 of 26 in
+  release 1.1 (7 in release 1.0.1) lie below the 20 to 40 ps aim. The aim is not a limit, and setup
+  and hold at every SRAM pin pass.
 - The 25 ps skew bound of the core tree was tried on two placements only (runs/cts_02.rst).
 - Other draws of mutants catch fewer than the default draw (27 of 30): 24 of 30 with seed 2 and 22 of
   30 with seed 3, below the 85% bar that the default draw meets. Each survivor of the three draws is
