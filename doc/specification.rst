@@ -12,8 +12,9 @@ fits one level, and the pass-select loop and the bank buses would cross any part
 one core cycle.
 
 Revision 1.1 adds a channel hold to release 1.0.1, as described under `Channel hold`_. It is made as a
-functional change on the routed layout of release 1.0.1 and leaves the ports, the pin order and the
-outline as they are. The rest of this document applies to both unless a passage names a revision.
+functional change on the routed layout of release 1.0.1 (see `Revision 1.1 layout`_) and leaves the
+ports, the pin order and the outline as they are. The rest of this document applies to both unless a
+passage names a revision.
 
 
 Operation
@@ -669,6 +670,132 @@ scan_mode_i high and scan_en_i low the gates follow their functional enables.
 
 Because the RTL ties the chain input of ``wsq_scan_out`` low, scan_out_o is 0 in every RTL
 simulation, in scan mode too.
+
+
+Revision 1.1 layout
+===================
+
+Revision 1.1 is made on the routed database of release 1.0.1, whose placement is frozen. The
+patched RTL is synthesized with the release's synthesis script, and the gate-level difference
+between the released netlist and the revised netlist is derived and proved. The layout stage makes
+that difference in the routed database, and a repair stage checks the timing of the routed
+revision. The release's final stage then writes the views.
+
+Netlist difference
+------------------
+
+Synthesis numbers its combinational cells afresh and maps the whole block again, so the released
+netlist (the final netlist of the routed database) and the revised netlist are compared by
+function, not by name. The anchors are the ports and the outputs of the registers, latches, clock
+gates and macros. Registers keep their names through synthesis, so anchors are matched by name. An
+anchor that only the revised netlist has belongs to a new register and is a free input of the
+comparison. The sinks are the input pins of anchor cells and the output ports, except scan_out_o,
+which the scan stitch drives.
+
+Both netlists are simulated bit-parallel from the Liberty function of each cell, on 16,384 patterns
+of the anchors drawn from a fixed seed. A quarter of the patterns are uniform. In the others each
+bus takes a small value or one near its full count, so that a decoder of one address sees its
+match. A simulated value identifies a net only if it holds at least 16 ones and 16 zeros. A released
+net stands for a revised net only if the anchors in its fan-in lie within those of the revised net
+and a SAT comparison proves the two equal.
+
+The difference is built in three steps:
+
+1. Substitution. A revised net that no net of the patched netlist carries, but that equals the
+   output net of one of its gates while the new registers hold 0, takes the place of that net at all
+   of its loads. Each round takes the cheapest cones whose inputs are already present, so that the next
+   round sees the nets that they changed. At most 40 rounds are made.
+2. Rebuild. For each sink that still differs, in the patterns or by proof, the revised cone is
+   walked back from the sink. A net that matches a net of the patched netlist is taken from it, and
+   any other net brings its revised driver in as a new cell. The registers and clock gates
+   listed in ``eco/rebuild.txt``, where that file exists, have their input cones copied whole.
+3. Removal. Released gates whose outputs then drive nothing are removed.
+
+The script stops if the ports differ or if an output port would need a new driver, because the
+layout stage rewires no port. Simulation only proposes the change. The script also writes the
+patched netlist, which is the released netlist with the difference made, and the equivalence
+checker must prove it equal to the revised netlist, register by register with scan enable held low
+(``make eco-diff-proof``), before the layout stage runs.
+
+The change list holds one record a line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Record
+     - Fields
+     - Meaning
+   * - add
+     - cell, master
+     - new cell
+   * - connect
+     - cell, pin, net
+     - input pin of a new cell
+   * - drive
+     - cell, pin, net
+     - output pin of a new cell
+   * - rewire
+     - cell, pin, net, old net
+     - input pin of a released cell moved from the old net to the new one
+   * - remove
+     - cell, master
+     - released cell taken out of the logic
+
+A released net is named by its driver in the released netlist (``pin:CELL/PIN`` or ``port:NAME``),
+a new net as ``new:NAME``, and a constant as ``tie0`` or ``tie1``. The layout stage finds a released
+net by its driver, whatever buffers follow that driver in the routed database. The old net of a
+rewire lets the stage find the pin where the router has swapped like pins of a gate.
+
+Layout stage
+------------
+
+The layout stage runs in the router and reads these variables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Content
+   * - ECO_START_DB
+     - routed database of release 1.0.1
+   * - ECO_CHANGES
+     - change list
+   * - ECO_CHAINS
+     - scan chain report of release 1.0.1
+   * - RESULTS_DIR
+     - build folder of the revision
+
+The stage takes these steps in order:
+
+1. The place of each released cell is recorded, and incremental global routing is started.
+2. The new cells are created and connected. A new register becomes the scan flop of the same size
+   (SDFH for DFFHQN), and each constant input gets a tie cell of its own. Cells that the difference
+   removes, and buffers left without loads, stay placed as unused gates with their inputs on their
+   nets, because the frozen placement keeps each released cell.
+3. Each new cell is placed at the mean position of the cells that share its nets, clock and scan
+   nets left out. A new cell that reaches only other new cells is placed after them.
+4. A new register takes its clock from the leaf of the nearest register on its clock tree and its
+   scan enable from the same register, and follows that register in its scan chain. Where the chain
+   then passes from a new register to a released scan input, a hold buffer is placed beside that
+   input, because the hold buffers of the replaced hop stay with the functional loads.
+5. A new load on a released net that drives a buffer tree is moved to the net of that tree whose
+   pins lie nearest to it.
+6. The new and changed nets are repaired on placement estimates, with the released cells and all
+   other nets held (do-not-touch).
+7. The filler and decap cells are lifted and the new cells are legalized around the released cells,
+   which are held firm. A lifted cell that no new cell overlaps goes back to its place under its own
+   name, and the gaps beside new cells take new fillers. The stage stops if a released cell has
+   moved.
+8. The wires of the changed nets are removed, incremental global routing is ended, and detailed
+   routing routes the new and changed nets.
+
+The repair stage reads the routed revision on extracted wires in both modes at SS and FF. Where
+setup is negative or hold is below the routed hold margin of the release, the routed design is
+repaired with the released cells and the nets that the layout stage did not route held as they are.
+The stage saves the database under the name of the release's routing stage, so that the release's
+final stage writes the views from it.
 
 
 Sizes and margins

@@ -1,20 +1,13 @@
 #!/usr/bin/env python3
-"""Design file of revision 1.1: the design file of the release with its RTL and testbench files
-taken from the patched copies, and the bench runs that the ECO's testbench adds.
-
-    design.py DESIGN.json SOURCE_DIR RUNS.txt > REVISED.json
-
-SOURCE_DIR holds the patched rtl/ and tb/ folders. RUNS.txt holds plusarg lines, one a run (blank
-lines and lines starting with # are skipped). A line whose +test= names several cases, separated by
-commas, takes the place of the release's run of its first case; any other line adds a run.
-"""
 import json
 import sys
+
+USAGE = "design.py DESIGN.json SOURCE_DIR RUNS.txt > REVISED.json"
 
 
 def main(argv):
     if len(argv) != 4:
-        sys.exit(__doc__.strip().split("\n\n")[1].strip())
+        sys.exit(USAGE)
     design_path, source, runs_path = argv[1:]
     design = json.load(open(design_path))
     source = source.rstrip("/")
@@ -28,6 +21,7 @@ def main(argv):
     design["bench"]["files"] = [moved(p) for p in design["bench"]["files"]]
     runs = [line.strip() for line in open(runs_path)
             if line.strip() and not line.lstrip().startswith("#")]
+    # a run of several cases replaces the release's run of its first case
     plusargs = list(design["bench"]["plusargs"])
     for run in runs:
         if run in plusargs:

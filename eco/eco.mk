@@ -1,8 +1,5 @@
-# Revision 1.1: the channel hold, as patches to copies of the released RTL and testbench
-#
-# The released rtl/ and tb/ stay as they are. eco-sources copies them under build/eco/src, applies
-# eco/rtl.patch and eco/tb.patch, and writes the design file of the revision. It is redone when the
-# content of the released sources, the patches or the run list changes.
+# patched sources of revision 1.1
+# The released rtl/ and tb/ are locked, so the patches are applied to copies under build/eco/src.
 ECO_ROOT ?= build/eco
 ECO_SRC := $(ECO_ROOT)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
@@ -33,7 +30,6 @@ eco-bench-12 eco-bench-23: eco-bench-%: eco-sources
 	$(MAKE) bench-engines BENCH_ENGINES=$* BENCH_DESIGN=$(ECO_DESIGN) BENCH_INCLUDE="$(ECO_SRC)/tb $(ECO_SRC)/rtl" \
 		BENCH_ENGINES_DIR=$(ECO_ROOT)/bench_$*
 
-# ---------------------------------------------------------------------------------------------
 # synthesis of the patched RTL, with the release's synthesis script
 ECO_FLOW := $(ECO_ROOT)/flow
 ECO_NETLIST := $(ECO_FLOW)/synth/$(DESIGN_NAME).v
@@ -286,9 +282,9 @@ eco-assert-mutant-$(1): eco-sources
 endef
 $(foreach mutant,$(ECO_MUTANTS_MISSED),$(eval $(call eco_missed_mutant,$(mutant))))
 
-# ---------------------------------------------------------------------------------------------
-# every run of the revision's bench in the four-state simulator, at 24 engines, on a copy of the
-# patched sources; a run passes only with its BENCH PASS line and a zero exit
+# revision bench in the four-state simulator
+# Every run is made at 24 engines on a copy of the patched sources, and passes only with its BENCH
+# PASS line and a zero exit.
 ECO_XSIM_BUILD ?= $(ECO_ROOT)/bench_xsim
 ECO_XSIM_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(a.split()[0].replace("+test=", "") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN))
 .PHONY: eco-bench-xsim

@@ -1,16 +1,3 @@
-# Revision 1.1: the netlist difference made on the released routed database
-#
-# The change list (written by scripts/eco_diff.py) names cells to add with their connections,
-# input pins of existing cells to rewire and cells to remove. Existing nets are named by their
-# driver in the synthesized netlist of the release; this stage finds them in the routed database by
-# query. New cells go into free sites next to the cells that they connect to; filler and decap cells
-# under them are removed and the rest of the start is kept where it is. New registers become scan
-# flops clocked from the nearest leaf of their clock tree and join the scan chain of their nearest
-# neighbour. Only new and changed nets are routed: incremental global route, then detailed route.
-#
-# Environment: ECO_START_DB (released routed database), ECO_CHANGES (change list), ECO_CHAINS
-# (released scan chain report), RESULTS_DIR (this stage's build folder).
-
 set ::corners ss
 set ::modes {func shift}
 set ::clock_tree_built 1
@@ -56,7 +43,6 @@ proc find_inst {name} {
   return [dict get $inst_of $name]
 }
 
-# ---------------------------------------------------------------------------------------------
 # change list
 
 set adds {}
@@ -116,7 +102,6 @@ proc buffer_tree_nets {net} {
   return [lmap pair $nets {if {[lindex $pair 1]} continue; lindex $pair 0}]
 }
 
-# ---------------------------------------------------------------------------------------------
 # nets by reference
 
 set new_nets [dict create]
@@ -159,7 +144,6 @@ proc reference_net {reference} {
   error "eco: reference $reference is not a net"
 }
 
-# ---------------------------------------------------------------------------------------------
 # netlist edits
 # Incremental global routing follows the edits from here on.
 
@@ -341,7 +325,6 @@ foreach net [dict values $touched_nets] {
 close $unused
 note "[llength $removes] cells of the difference and $unloaded buffers left without loads stay as unused gates"
 
-# ---------------------------------------------------------------------------------------------
 # placement of the new cells
 # Each new cell starts at the mean of the cells that share its nets, clock and scan nets left out;
 # cells that reach only other new cells take their place once those have one.
@@ -407,8 +390,7 @@ for {set pass 0} {$pass < 50 && [llength $unplaced] > 0} {incr pass} {
   set unplaced $left
 }
 
-# ---------------------------------------------------------------------------------------------
-# clock, scan enable and scan chain of the new registers
+# clock and chain of new registers
 
 # the registers that a clock net reaches through buffers and inverters, without passing a gate
 proc tree_registers {net} {
@@ -598,7 +580,6 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $report_out
 
-# ---------------------------------------------------------------------------------------------
 # loads on buffered nets
 # The change list names an existing net by its driver in the synthesized netlist; in the routed
 # database that driver may feed a tree of buffers. Each new load is moved to the net of that tree
@@ -660,8 +641,7 @@ foreach iterm $load_pins {
 }
 note "loads moved to a nearer net of their driver's buffer tree: $moved_loads"
 
-# ---------------------------------------------------------------------------------------------
-# repair of the new and changed nets, on placement estimates
+# repair on placement estimates
 # Every start cell and every net that the difference leaves alone is held as it is, so that sizing
 # and buffering act only on the new cells and on the nets that the difference made or changed.
 
@@ -712,7 +692,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ---------------------------------------------------------------------------------------------
 # legal places
 # The filler and decap cells make way for the new cells: all are lifted, the start cells are held
 # firm while the new cells are legalized, and every filler or decap cell that no new cell overlaps
@@ -798,8 +777,7 @@ if {$moved > 0} {
   error "eco: $moved start cells moved"
 }
 
-# ---------------------------------------------------------------------------------------------
-# routing of the new and changed nets
+# routing of new and changed nets
 
 foreach net [dict values $touched_nets] {
   set wire [$net getWire]

@@ -1,11 +1,3 @@
-# Revision 1.1: timing of the routed revision, repaired on the new cells and nets only
-#
-# Setup and hold are read on extracted wires in both modes at the slow and fast corners. Where
-# setup is negative or hold is under the release's routed hold margin, the repair runs with every start cell and every net that the difference left
-# alone held as it is (do-not-touch), so that it can only size the new cells and buffer the new and
-# changed nets; the router routes each round's changes. Where both are met, the database is saved
-# as it is.
-
 set ::corners {ss ff}
 set ::modes {func shift}
 set ::clock_tree_built 1
@@ -17,6 +9,7 @@ set block [ord::get_db_block]
 set reports $::results/reports
 set log [open $reports/eco_repair.txt w]
 
+# worst slack over modes and corners
 proc worst {delay} {
   set worst ""
   foreach mode $::modes {
@@ -52,6 +45,9 @@ if {$setup < 0 || $hold < $::routed_hold_margin} {
     dict set start $line 1
   }
   close $list
+
+  # freeze start cells and untouched nets
+  # The repair can then only size the new cells and buffer the new and changed nets.
   foreach inst [$block getInsts] {
     if {[dict exists $start [string map {\\ {}} [$inst getName]]]} {
       $inst setDoNotTouch 1
@@ -65,6 +61,7 @@ if {$setup < 0 || $hold < $::routed_hold_margin} {
   unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
   repair_routed_design -setup_margin 0 -hold_margin $::routed_hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }

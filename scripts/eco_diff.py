@@ -1,34 +1,4 @@
 #!/usr/bin/env python3
-"""Gate-level difference between two synthesized netlists of the same block, for a functional ECO.
-
-The start netlist is the synthesis of the released RTL, the revised netlist the synthesis of the
-patched RTL with the same script. Synthesis numbers its combinational cells afresh and maps the whole
-block again, so the two are compared by function, not by name:
-
-- Anchors are the ports and the outputs of every register, latch, clock gate and macro. Registers
-  keep their names through synthesis, so anchors match by name. An anchor of the revised netlist that
-  the start lacks (a new register) is a new free input.
-- Both netlists are simulated with the same random values on the anchors (the Liberty function of
-  every cell, bit-parallel). Multi-bit registers and ports also take small and near-full values, so
-  that decoders of one address see their match.
-- A sink (an input pin of an anchor cell, or an output port) whose net simulates alike in both is
-  left as it is. For every other sink, and for the inputs of new registers, the revised cone is
-  walked back from the sink: a net that simulates like a start net is taken from the start, and
-  every other net brings its revised driver in as a new cell.
-- Start cells whose outputs then drive nothing are removed.
-
-Simulation only proposes the change. The patched start netlist is written out as well, and its
-equivalence with the revised netlist, register by register, is proved by the equivalence checker
-(make eco-diff-equiv); the difference is taken only with that proof.
-
-The change list names every existing net by its start driver (a cell's output pin or an input port)
-or as a constant, so that the layout stage finds it by query in the routed database whatever buffers
-follow it there. Where a start driver is missing from the routed netlist (FINAL), another start net
-of the same simulated value is taken.
-
-Usage: eco_diff.py --start START.v --revised REVISED.v --final FINAL.v --lef LEF... --lib LIB...
-                   --out CHANGES.txt --summary SUMMARY.txt --patched PATCHED.v
-"""
 import argparse
 import collections
 import gzip
@@ -453,7 +423,8 @@ def is_tie(cell_type):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(
+        description="Gate-level difference between two synthesized netlists of the same block, for a functional ECO.")
     parser.add_argument("--start", required=True)
     parser.add_argument("--revised", required=True)
     parser.add_argument("--final", required=True, help="the routed netlist of the start")
