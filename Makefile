@@ -59,9 +59,12 @@ endif
 
 STAMP := python3 scripts/stamp.py
 LOG = $(BUILD)/logs
+# stages that a revision may replace
+CTS_SCRIPTS ?= flow/cts.tcl flow/sram_taps.tcl
+STITCH_SCRIPT ?= flow/scan_stitch.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(ROUTER_PROCS)
 
-.PHONY: check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff release equiv model clean versions FORCE
+.PHONY: ci-lp check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff release equiv model clean versions FORCE
 all: place
 
 # synthesis
@@ -100,9 +103,9 @@ $(BUILD)/3_1_global.odb: $(BUILD)/global_place.sum
 
 stitch: $(BUILD)/3_2_stitch.odb
 $(BUILD)/stitch.sum: $(BUILD)/3_1_global.odb FORCE
-	@$(STAMP) $@ $(BUILD)/3_1_global.odb $(SYNC_WRAPPERS) $(FLOW_COMMON) flow/scan_stitch.tcl
+	@$(STAMP) $@ $(BUILD)/3_1_global.odb $(SYNC_WRAPPERS) $(FLOW_COMMON) $(STITCH_SCRIPT)
 $(BUILD)/3_2_stitch.odb: $(BUILD)/stitch.sum
-	$(LAYOUT_CMD) -log $(LOG)/3_2_stitch.log flow/scan_stitch.tcl > /dev/null
+	$(LAYOUT_CMD) -log $(LOG)/3_2_stitch.log $(STITCH_SCRIPT) > /dev/null
 
 place: $(BUILD)/3_place.odb
 $(BUILD)/place.sum: $(BUILD)/3_2_stitch.odb FORCE
@@ -112,9 +115,9 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sum
 
 cts: $(BUILD)/4_1_cts.odb
 $(BUILD)/cts.sum: $(BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/3_place.odb $(SDC_FILE) $(FLOW_COMMON) flow/cts.tcl flow/sram_taps.tcl
+	@$(STAMP) $@ $(BUILD)/3_place.odb $(SDC_FILE) $(FLOW_COMMON) $(CTS_SCRIPTS)
 $(BUILD)/4_1_cts.odb: $(BUILD)/cts.sum
-	$(LAYOUT_CMD) -log $(LOG)/4_1_cts.log flow/cts.tcl > /dev/null
+	$(LAYOUT_CMD) -log $(LOG)/4_1_cts.log $(firstword $(CTS_SCRIPTS)) > /dev/null
 
 hold: $(BUILD)/4_2_hold.odb
 $(BUILD)/hold.sum: $(BUILD)/4_1_cts.odb FORCE
@@ -162,6 +165,7 @@ gate: $(FINAL)/$(DESIGN_NAME).def flow/gate.tcl
 include flow/views.mk
 include $(wildcard tb/*.mk)
 include eco/eco.mk
+include lp/lp.mk
 
 # stage reports: slack per clock, mode and corner, clock trees per corner
 REPORT_STAGES := 4_1_cts:placement 4_2_hold:placement 5_1_grt:global_routing 5_2_route:extracted
@@ -216,8 +220,13 @@ OWN_CHECKS += check-chains scan-sim
 
 test: ci
 # Every step runs even after one has failed, so that a failing bench still shows the flow's state.
+# Revision 1.2 runs beside the release and revision 1.1, in its own build folder and with its own
+# threads, once the sources that both take from revision 1.1 are in place.
+CI_LP_THREADS ?= 6
 ci:
 	@status=0; \
+	$(MAKE) --no-print-directory eco-sources lp-sources || status=1; \
+	$(MAKE) --no-print-directory ci-lp NUM_THREADS=$(CI_LP_THREADS) > $(LP_ROOT)/ci.log 2>&1 & lp_job=$$!; \
 	signoff run signoff/wsq.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) bench-12 bench-23 || status=1; \
 	$(MAKE) report equiv || status=1; \
@@ -227,6 +236,19 @@ ci:
 	$(MAKE) check-chains scan-sim || status=1; \
 	$(MAKE) eco-final eco-gate eco-equiv eco-equiv-final || status=1; \
 	signoff run signoff/wsq_eco.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/eco_ci || status=1; \
+	wait $$lp_job || status=1; \
+	echo "revision 1.2:"; cat $(LP_ROOT)/ci.log; \
+	exit $$status
+
+# revision 1.2 in CI: its bench checks, also at 12 and 23 engines, the layout through detailed routing with the routed checks,
+# the early sign-off on its placed layout and the proof of its final netlist
+ci-lp:
+	@status=0; \
+	signoff run signoff/wsq_lp.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/lp_ci || status=1; \
+	$(MAKE) lp-place || status=1; \
+	signoff run signoff/wsq_lp.toml -j $(NUM_THREADS) --early $(LP_FLOW)/3_place.def --out build/signoff/lp_early || status=1; \
+	$(MAKE) lp-final lp-gate lp-equiv-final || status=1; \
+	$(MAKE) lp-bench-12 lp-bench-23 lp-selftest-reset-xsim || status=1; \
 	exit $$status
 
 # Sign-off rebuilds the layout from an empty build folder, then runs the whole sign-off and the
@@ -237,9 +259,11 @@ ci:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_MODE ?= --record
 # Revision 1.1 is rebuilt after the release's layout, as an ECO on its routed database, and signed
-# off with its own configuration and the same own checks on its layout.
+# off with its own configuration and the same own checks on its layout. Revision 1.2 is laid out
+# afresh from its RTL and signed off last, because its configuration holds its pins to the final
+# database of revision 1.1.
 signoff:
-	rm -rf $(BUILD) $(ECO_ROOT)
+	rm -rf $(BUILD) $(ECO_ROOT) $(LP_ROOT)
 	@status=0; \
 	$(MAKE) gds views || status=1; \
 	signoff run signoff/wsq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) || status=1; \
@@ -247,10 +271,34 @@ signoff:
 	$(MAKE) eco-gds eco-gate eco-equiv eco-equiv-final || status=1; \
 	signoff run signoff/wsq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/wsq_eco || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) lp-gds lp-gate lp-equiv lp-equiv-final || status=1; \
+	signoff run signoff/wsq_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/wsq_lp || status=1; \
+	for check in $(LP_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) check-released-defs || status=1; \
 	exit $$status
 
 release:
 	$(MAKE) signoff SIGNOFF_MODE=--release
+
+# releases 1.0.1 and 1.1 rebuilt byte for byte
+RELEASED_DEFS ?= $(FINAL)/$(DESIGN_NAME).def=9d3ff937b6c55b9e5cedbc98a103ad6c \
+	$(ECO_FINAL)/$(DESIGN_NAME).def=f3b6c26ddb3f50ae15b47ab2972bbd29
+.PHONY: check-released-defs selftest-released-defs
+check-released-defs:
+	@status=0; \
+	for entry in $(RELEASED_DEFS); do \
+		file=$${entry%=*}; released=$${entry##*=}; \
+		if [ ! -f $$file ]; then echo "FAIL released DEF $$file: missing"; status=1; continue; fi; \
+		built=$$(md5sum < $$file | cut -d' ' -f1); \
+		if [ "$$built" = "$$released" ]; then echo "PASS released DEF $$file: MD5 $$built, as released"; \
+		else echo "FAIL released DEF $$file: MD5 $$built, released $$released"; status=1; fi; \
+	done; \
+	exit $$status
+
+selftest-released-defs:
+	@$(call expect_failure,$@,$(MAKE) --no-print-directory check-released-defs \
+		RELEASED_DEFS=$(CASES)/hold_share.def=9d3ff937b6c55b9e5cedbc98a103ad6c,FAIL released DEF)
+SELFTESTS += selftest-released-defs
 
 versions:
 	@$(TOOL_VERSIONS)

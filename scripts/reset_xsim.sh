@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # usage: scripts/reset_xsim.sh OUT_DIR [NAME=NETLIST ...]
 # RTL_SIM and NETLIST_SIM hold the simulator command for OUT_DIR/rtl.f and OUT_DIR/netlist.f.
+# RESET_XSIM_EXTRA names more bench files, such as a wrapper that is the top.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$(realpath -m "${1:?usage: reset_xsim.sh OUT_DIR [NAME=NETLIST ...]}")
 shift
-bench=tb/wsq_reset_xsim_tb.sv
+bench="tb/wsq_reset_xsim_tb.sv ${RESET_XSIM_EXTRA:-}"
 cd "$root"
 mkdir -p "$out"
 failed=0
