@@ -164,6 +164,7 @@ gate: $(FINAL)/$(DESIGN_NAME).def flow/gate.tcl
 
 include flow/views.mk
 include $(wildcard tb/*.mk)
+include lp/duty.mk
 include eco/eco.mk
 include lp/lp.mk
 
