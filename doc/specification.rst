@@ -334,6 +334,142 @@ held channel wait in pass select until its HOLD bit is cleared. The wait bounds 
 and the throughput target hold only while every HOLD bit is clear.
 
 
+Gated SRAM clocks (revision 1.2)
+================================
+
+Revision 1.2 stops the clock of each SRAM in the cycles in which the SRAM is not enabled. Every macro
+takes its full clock-pin energy at each edge whether its chip enable is high or not, so in release 1.1
+the 26 SRAM clock pins take about 78 mW at the workload, although the banks are enabled in few cycles.
+The ports, the pin order, the outline and the functional behaviour are those of revision 1.1.
+
+SRAM clock gates
+----------------
+
+``wsq_sram_2048x39`` and ``wsq_sram_64x28`` each contain one ``wsq_sram_clk_gate`` (``u_clk_gate``),
+which holds one ICGx8DC cell (``u_icg``) and drives the macro's clock pin. Its enable is the wrapper's
+chip-enable input ce_i and its test enable is scan_en_i. The 26 gates are placed next to their SRAMs'
+clock pins, as described under `Clock structure of revision 1.2`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - SRAM
+     - Gate enable
+     - Macro
+   * - bank b, lane m
+     - ``enable_q`` of bank b, shared by the eight lanes
+     - ``g_bank[b].u_bank.g_lane[m].u_sram.u_macro``
+   * - descriptor SRAM read by issue
+     - write_i | (\|issue_req_i)
+     - ``u_desc.u_issue_sram.u_macro``
+   * - descriptor SRAM read by release
+     - write_i | release_req_i
+     - ``u_desc.u_release_sram.u_macro``
+
+``enable_q`` is the register that drives a bank SRAM's chip enable, so the gate passes exactly the
+edges at which the SRAM samples its chip enable high. A descriptor SRAM's gate takes the same term as
+its chip enable. The chip enable itself still reaches the macro pin through the AND with the inverse of
+scan_mode_i, so scan mode holds it low as before. While its clock is stopped a macro holds its read
+data.
+
+In shift, scan_en_i opens every gate, and the SRAM clocks run on scan_clk through the core root mux
+while scan_mode_i holds the chip enables low. In capture, the gates follow their enables and the chip
+enables stay low. ``enable_q`` resets low, and the descriptor terms are low while no engine requests
+and no descriptor is written, so every SRAM clock stays low after reset.
+
+Clock structure of revision 1.2
+-------------------------------
+
+Each gate takes the place of the release's SRAM tap buffer, in the strip below its SRAM's pin
+channel. The clock-tree stage builds the core tree with the gate as a register leaf. It then moves the
+gate's clock input to the ungated core tree net that gives the lead aim of 30 ps over the SRAM's
+launching registers (see `Clock structure`_), with the gate's own delay counted, and sizes the gate
+among ICGx4, ICGx5, ICGx6p67DC and ICGx8DC. Where that net is more than 40 um from the gate, a feed
+buffer is added. The skew limit of 60 ps and the insertion-delay limit of 380 ps apply as before, with
+the SRAM clock pins among the sinks of core_clk.
+
+Power of revision 1.2
+---------------------
+
+The duties below are measured on the RTL of revision 1.2 by ``make lp-duty``, in the workload run of
+the bench at 24 engines. The sign-off window is the one in which sign-off measures power, 22000 core
+cycles of peak reload. A bank's duty is the share of core cycles with ``enable_q`` high, and a
+descriptor SRAM's duty is the share with its gate enable high. The run also counts the clock edges at
+every macro pin and fails unless they equal the enabled cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SRAM, sign-off window
+     - Enabled
+     - Read
+     - Write
+   * - bank 0
+     - 0.1444
+     - 0.1436
+     - 0.0007
+   * - bank 1
+     - 0.1238
+     - 0.1237
+     - 0.0001
+   * - bank 2
+     - 0.0931
+     - 0.0931
+     - 0.0000
+   * - descriptor SRAM read by issue
+     - 0.0018
+     - 0.0018
+     - 0.0000
+   * - descriptor SRAM read by release
+     - 0.0001
+     - 0.0001
+     - 0.0000
+
+The mean bank duty d is 0.120 and the mean descriptor duty d_desc is 0.0010. The reads of the three
+banks add up to 0.361 per cycle, one word per 2.775 core cycles. Few fills land in this window. In the
+spaced-fill window of the same run (66000 core cycles) d is 0.158 and d_desc is 0.0019.
+
+The SRAM views give 1.345 pJ at each clock edge, rising and falling, with no condition on the chip
+enable, that is 2.69 pJ per core cycle or 2.99 mW per macro at 1.11 GHz. The ICGx8DC view at TT,
+taken at 20 ps input slew and 28 fF load, gives 3.9 fJ per cycle with the enable high and 3.0 fJ with
+it low. With 3.0 fJ for its 6.2 fF clock input, a gate takes at most 7 fJ per cycle, and its leakage
+of 10 nW is negligible. The smaller gates take less. The rest of the block is taken from the release
+sign-off power of 180.9 mW at TT, less the SRAM clock pins. It includes the fixed macro power of
+3.5 mW per bank SRAM and 0.5 mW per descriptor SRAM (85 mW), and it still counts the release's SRAM
+tap buffers, which revision 1.2 no longer has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - Item
+     - Energy used
+     - 1.1 (mW)
+     - 1.2 (mW)
+   * - SRAM clock pins, 26 SRAMs
+     - 2.69 pJ per clock cycle at the pin
+     - 77.6
+     - 8.6
+   * - SRAM clock gates, 26 cells
+     - 7 fJ per core cycle
+     -
+     - 0.2
+   * - rest of the block
+     -
+     - 103.3
+     - 103.3
+   * - total
+     -
+     - 180.9
+     - 112.1
+
+The estimate of revision 1.2 is 112.1 mW against the target of 130 mW. All SRAM figures rest on the
+typical-only SRAM views and are estimates. In the form 103.2 + 71.7 d + 6.0 d_desc mW, the target is
+reached up to d = 0.29 with the descriptor SRAMs always enabled and up to d = 0.37 with them idle.
+
+
 Units and pipeline
 ==================
 
