@@ -47,3 +47,31 @@ wsq_eco,setup_slack_ns,0.030154
 wsq_eco,synth_cells,52038
 wsq_eco,timed_endpoints,35340
 wsq_eco,wire_length_um,957355
+wsq_lp,bench_hold_admit_other_cycles_per_word,11.1
+wsq_lp,bench_hold_beats_after_ack,8
+wsq_lp,bench_hold_drained_cycles,255.3
+wsq_lp,bench_hold_edges_holds,31
+wsq_lp,bench_hold_ready_low_last_beat_drained_cycles,155.4
+wsq_lp,bench_hold_ready_low_words,4
+wsq_lp,bench_hold_reset_reissue_cycles,35.5
+wsq_lp,bench_hold_words_after_ack,2
+wsq_lp,bench_longest_wait_cycles,21309.7
+wsq_lp,bench_reload_cycles_per_word,2.775
+wsq_lp,bench_reload_cycles_per_word_spaced,2.81
+wsq_lp,bench_status_to_next_pass_cycles,22.2
+wsq_lp,bench_strings4_cycles_per_word,3.84
+wsq_lp,bench_workload_window_end_ns,32842.8
+wsq_lp,bench_workload_window_start_ns,13021.1
+wsq_lp,cell_area_um2,10956.6
+wsq_lp,core_area_um2,48866.9
+wsq_lp,die_area_um2,148331
+wsq_lp,excepted_endpoints,974
+wsq_lp,exceptions,20
+wsq_lp,hold_slack_ns,0.00376
+wsq_lp,max_delays_ns,0.9009
+wsq_lp,period_ns,0.9009
+wsq_lp,power_mw,111.554
+wsq_lp,setup_slack_ns,0.02749
+wsq_lp,synth_cells,51901
+wsq_lp,timed_endpoints,35392
+wsq_lp,wire_length_um,942423
