@@ -386,3 +386,49 @@ these fixes. Two open points were settled in the plan and are listed in the seco
      - the chain check and the scan shift simulation of the revised layout
      - passes: the eight new flops join chain 6 on core_clk segments with no lockup latch; 12
        chains 0.61% apart; all 12 chains shift (eco_01)
+
+
+Review of revision 1.2
+======================
+
+The change plan of revision 1.2 was reviewed against the requirements, the released specification,
+RTL and run records, and the Liberty views of the SRAMs and clock gates, with cases worked through
+them. One serious fault and one error of arithmetic were shown, and the plan was fixed for both. The
+gated edges, read data held while a clock is stopped, four-state reset, scan shift and capture, the
+enable's setup path and building beside the releases were worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 24 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - The ICGx1 of ``wsq_clk_gate`` in place of each SRAM's tap buffer. At 25 fF it gives about
+       144 ps of delay and 290 ps of slew at SS, and 187 ps of slew at TT against the 60 ps
+       clock-pin limit. The SRAM clocks arrive about 109 ps later, insertion reaches 406 to 449 ps,
+       skew 105 to 150 ps, leads turn negative, read data misses setup by 60 to 85 ps and
+       write-data hold at FF falls to about -43 ps.
+     - high
+     - A strong gate behind ``wsq_sram_clk_gate``, sized among ICGx4, ICGx5, ICGx6p67DC and
+       ICGx8DC by the lead of its SRAM, with a cell model for the simulations. ICGx8DC at 25 fF gives
+       about 36 ps of delay and 41 ps of slew at SS.
+     - the clock check (skew, insertion and the lead of every SRAM at SS, TT and FF) and the sign-off
+       clocks, electrical and slack checks on the routed layout of 1.2
+     - passes: 16 ICGx8DC and 10 ICGx6p67DC, SRAM clock-pin slew 36 to 43 ps in the clock-tree
+       stage; core_clk skew 50.0/35.6/31.6 ps and insertion 357.6 ps at SS; setup +27.5 ps and
+       hold +3.8 ps in sign-off (lp_01)
+   * - G2
+     - 180.9 - 24 x 2.986 x 0.7 = 130.7 mW at a bank duty of 0.3, above the 130 mW bar that the plan
+       said would still hold there.
+     - low
+     - The power is about 103.2 + 71.7 d + 6.0 d_desc mW, with break-even duties of 0.29 with the
+       descriptor SRAMs always enabled and 0.37 with them idle.
+     - the bank and descriptor duties measured on the RTL workload before layout (make lp-duty), and
+       the sign-off power of 1.2
+     - passes: d = 0.120 and d_desc = 0.0010 in the sign-off window, 0.158 and 0.0019 in the
+       spaced-fill window (make lp-duty); 111.6 mW at the workload in sign-off (lp_01)

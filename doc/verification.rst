@@ -825,8 +825,9 @@ A short four-state simulation of the design starts from unknown state and assert
 reset, none of the control outputs fill_ready_o, fill_admit_o, chan_valid_o, stat_ready_o and reg_ack_o
 may be unknown.
 
-Status: both in the repository, as ``make scan-sim`` and ``make check-reset-xsim``. Neither was
-run for the figures of this document.
+Status: ``make scan-sim`` and ``make check-reset-xsim`` pass on the layouts of 1.0.1 and 1.1 in
+signoff_05, the reset simulation on the RTL, the synthesized and the final netlist of each. Revision
+1.2 has its own targets, described under `Revision 1.2`_.
 
 
 Sign-off checks
@@ -859,25 +860,25 @@ These targets are not measured by the sign-off command and have scripts of their
      - Status
    * - hold-buffer share
      - hold buffers inserted by the flow against standard-cell area, on the routed design in both modes
-     - passes at 24, 12 and 23 engines (make eco-bench)
+     - passes on the layouts of 1.0.1 and 1.1 (signoff_05) and of 1.2 (lp_01)
    * - skew and insertion delay
      - per functional domain, at every corner, from the routed clock trees
-     - passes at 24, 12 and 23 engines (make eco-bench)
+     - passes on the layouts of 1.0.1 and 1.1 (signoff_05) and of 1.2 (lp_01)
    * - SLVT share
      - SLVT cells against all cells of the routed netlist
-     - passes at 24, 12 and 23 engines (make eco-bench)
+     - passes on the layouts of 1.0.1 and 1.1 (signoff_05) and of 1.2 (lp_01)
    * - chain balance
      - lengths of the twelve stitched chains
-     - passes at 24, 12 and 23 engines (make eco-bench)
+     - passes on the layouts of 1.0.1 and 1.1 (signoff_05) and of 1.2 (lp_01)
    * - floorplan rules
      - utilization, keep-outs in the SRAM channels and gaps, pin sides and order, SRAM orientation,
        chains and routing layers, held against the placed design and the flow settings. It is seen to
        fail once on a copy of a placed design with one SRAM turned.
-     - passes at 24, 12 and 23 engines (make eco-bench)
+     - passes on the layouts of 1.0.1 and 1.1 (signoff_05) and of 1.2 (lp_01)
    * - clock-pin slew
      - needed only if the constraints set a slew limit on clock paths, then measured at every pin of
        the clock trees at each corner and mode
-     - passes at 24, 12 and 23 engines (make eco-bench)
+     - skipped on every layout, because the constraints set no clock-path slew limit
    * - reload latency and throughput
      - the reload latency unit test and the workload figure above
      - in the repository
@@ -999,3 +1000,58 @@ test was seen to fail on a copy of the model with one change, which was not kept
 
 The expectation file of admission has no case with exactly seven dies holding slots, so a change to
 the cap of eight holders in revision 1.1 alone was not seen by the comparison of the two revisions.
+
+
+Revision 1.2
+============
+
+Revision 1.2 gates the clock of every SRAM. Its RTL is that of revision 1.1 with the SRAM wrappers,
+the page bank, the descriptor table and the top changed and ``wsq_sram_clk_gate`` added.
+``make lp-sources`` assembles it under ``build/lp/src`` with the testbench of revision 1.1, which is
+not changed for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Target
+     - What it runs
+     - Status
+   * - ``make lp-bench``, ``lp-bench-12``, ``lp-bench-23``
+     - every run of the testbench of revision 1.1 on the RTL of 1.2, in Verilator as the bench check
+       builds it, at 24, 12 and 23 engines
+     - all twelve runs pass at each count
+   * - ``make lp-check-reset-xsim``
+     - the four-state reset simulation of the RTL, the synthesized and the final netlist, with the
+       release's reset testbench inside ``wsq_lp_reset_xsim_tb``. The wrapper binds a watcher to
+       every SRAM macro model. From 20 ns into the first reset on, each of the 26 clock pins must
+       stay 0, neither 1 nor unknown, because the testbench makes no SRAM access, and the wrapper
+       fails unless all 26 watchers reported.
+     - passes on all three (lp_01)
+   * - ``make lp-selftest-reset-xsim``
+     - the same wrapper on the RTL of revision 1.1, whose SRAM clocks run on. It must fail with an
+       SRAM clock high after reset.
+     - fails as expected
+   * - ``make lp-duty``, ``lp-duty-selftest``
+     - the workload run at 24 engines, twice with the same seed, with a probe bound into both SRAM
+       wrappers. The report gives the duty of every SRAM in the sign-off window and in the
+       spaced-fill window, and fails unless every clock edge at a macro pin falls in an enabled
+       cycle. The selftest shows the report failing on a log with one count line missing.
+     - passes (duties under Gated SRAM clocks in the specification)
+   * - ``make lp-scan-sim``
+     - the scan shift simulation of the final netlist of 1.2 through all twelve chains, with the
+       cut-hop case that must fail
+     - passes (lp_01)
+
+The sign-off mutant check of revision 1.2 (lp_01) caught 26 of 30 general mutants (86.7%, the bar
+is 85%) and 19 of 20 control mutants. The draw is that of the changed design, so its numbers are not
+those of the release's draw. Four survivors are the release's d1 11, d1 13, d1 22 and d1 95 under
+new numbers (11, 13, 23 and 95), with the same changes and the same outcomes as given under `Proofs
+of survivors`_. The fifth, number 21, is new to this draw: ``u_clk_mux_core.func_select`` stuck at
+1 at pin A2 of the core root mux. The mux output is then core_clk OR scan_clk while scan_mode_i is
+high. The scan procedure stops the functional clocks before scan mode is entered, and the
+testbench's scan run stops them low, so the mutant shifts and captures exactly as the design does
+there. It would differ only with core_clk stopped high or running in scan mode. The testbench is
+that of revision 1.1 and is not changed for it, and no proof was run. Listed. One mutant of the draw
+changes a gate enable (number 18, enable_q of bank 2 inverted at the gate of one lane). The lane
+then takes no clock edge in the cycles of its reads, and the run failure catches it.
