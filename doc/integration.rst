@@ -606,3 +606,43 @@ Revision 1.1 is release 1.1 (commit 525f7bf). Its timing, clock and chain figure
 release run (signoff_05) and of run record eco_01. The figures in the other sections of these notes
 are those of release 1.0.1 (signoff_02), which the release run of 1.1 rebuilt and signed off again
 with the same figures.
+
+
+Revision 1.2
+============
+
+Revision 1.2 stops the clock of every SRAM in the cycles in which the SRAM is not enabled, which
+lowers the power at the workload from 180.9 mW to 111.6 mW (TT, estimates on the typical-only SRAM
+views). It is laid out afresh from its RTL on the frame of revision 1.1, and it changes no port,
+register or timing at the boundary, so the chip takes it in place of revision 1.1 with the same
+instantiation, firmware and constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Revision 1.2 against revision 1.1
+   * - ports, pin order, pin shapes, layers and positions, outline
+     - unchanged, and held to the final database of 1.1 by the sign-off command's frozen check
+   * - M8 and M9 straps and the VDD and VSS pins
+     - drawn by the same power-grid stage as before
+   * - clocks, resets and port budgets
+     - unchanged
+   * - register map and ID
+     - unchanged, ID 0x5753_0101
+   * - scan
+     - twelve chains as before, stitched afresh, so the chain lengths and orders are those of the
+       chain report of the revision's own build
+   * - timing
+     - that of the new layout: setup +27.5 ps at SS and hold +3.8 ps at FF in sign-off (lp_01)
+   * - power at the workload
+     - 111.6 mW, against 180.9 mW for 1.1 (lp_01, estimates)
+
+Firmware cannot tell 1.2 from 1.1 by ID, and needs not to, because both behave alike at the ports.
+In shift mode scan_en_i opens every SRAM clock gate, so the SRAM clocks run on scan_clk with their
+chip enables held low, as before.
+
+``make views`` builds the views of revision 1.2 into ``build/lp/views``, with the same file names as
+those of `Views`_ and the same read-back check. The Liberty models and SPEF files carry the timing of
+the new layout, and the SDC files name their reference registers for it.

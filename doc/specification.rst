@@ -389,6 +389,33 @@ among ICGx4, ICGx5, ICGx6p67DC and ICGx8DC. Where that net is more than 40 um fr
 buffer is added. The skew limit of 60 ps and the insertion-delay limit of 380 ps apply as before, with
 the SRAM clock pins among the sinks of core_clk.
 
+The gate delays its SRAM's clock by about 36 ps at SS (ICGx8DC at 25 fF), within 2 ps of the
+release's tap buffer, and the choice of net takes that delay into the lead. The SRAM pins therefore
+keep the place in the tree that the release gives them, ahead of the latest registers, and the skew
+and insertion delay of core_clk are expected near those of 1.1 (50.4 ps and 347.9 ps at SS). The
+plan was checked on the first layout of 1.2 (run record lp_01), in func mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - core_clk, SRAM pins included
+     - SS
+     - TT
+     - FF
+   * - skew, limit 60 ps
+     - 50.0 ps
+     - 35.6 ps
+     - 31.6 ps
+   * - insertion delay, limit 380 ps
+     - 357.6 ps
+     - 273.7 ps
+     - 227.8 ps
+   * - SRAM leads, aim 20 to 40 ps at SS
+     - 22.1 to 45.0 ps
+     -
+     -
+
 Power of revision 1.2
 ---------------------
 
