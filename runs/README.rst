@@ -46,6 +46,8 @@ eco_01      ECO (extracted)        +22.6 ps      0           +5.6 ps     7 (ECO)
 signoff_04  ECO (sign-off)         +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
 signoff_05  routed (sign-off)      +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
 signoff_05  ECO (sign-off)         +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
+lp_01       routed (extracted)     +54.7 ps      0           +8.0 ps     0         0        10,956.6 um2     not read
+lp_01       routed (sign-off)      +27.5 ps      0           +3.8 ps     0         0        10,956.6 um2     not read
 ==========  =====================  ============  ==========  ==========  ========  =======  ===============  ===========
 
 The other clocks meet setup by over 450 ps. route_01 is the first routed layout, read by sign-off.
@@ -62,7 +64,8 @@ incremental global route of the 1,061 ECO nets, which it then rerouted with thei
 to three passes and reported no figure after; detailed routing of those nets ended with 0
 violations, and sign-off's DRC passed. The repair stage of the ECO also warned that the global
 routes it held in memory overflowed their gcell edges by 43 tracks; its repair rounds were all
-undone, so it left the routing as the layout stage made it.
+undone, so it left the routing as the layout stage made it. The lp rows are revision 1.2, laid out
+afresh with its SRAM clock gates, read by the flow's extraction and by the sign-off command.
 
 Synthesis
 ---------
@@ -116,3 +119,7 @@ Records
   rebuilt byte for byte and signed off, then revision 1.1 made on its routed database and signed
   off, both SIGNOFF PASS with the release bars, with the own checks of both; the routed picture of
   revision 1.1 (``wsq_eco_routed.png``, ``make eco-routed-picture``).
+- ``lp_01.rst``: revision 1.2, the gated SRAM clocks, laid out afresh: the scan stitch's end, the
+  gates in the clock tree with the SRAM leads of 1.1 and 1.2 side by side, its first sign-off
+  (SIGNOFF PASS, 111.6 mW), the power of 1.1 and 1.2 and the own checks; the routed picture of
+  revision 1.2 (``wsq_lp_routed.png``, ``make lp-routed-picture``).
