@@ -125,24 +125,31 @@ gates' sizes changed by the clock-tree stage.
 Power
 -----
 
-Sign-off power at the workload, TT, from the power check of the sign-off command:
+Sign-off power at the workload, TT, from the power check of the sign-off command. The figures of
+1.1 come from a power run on its released database (``signoff run signoff/wsq_eco.toml --only
+power``), which gave the released 180.9 mW again. The first three rows split the cells' power by
+kind, the next four by cell group, and the macro group holds the fixed 85 mW that the configuration
+adds for the 26 SRAMs beside what their views draw.
 
-==============  =========  =========
-mW              1.1        1.2
-==============  =========  =========
-internal                   18.1
-switching                  5.0
-leakage                    3.5
-clock                      6.4
-sequential                 5.3
-combinational              2.4
-macro                      97.4
-total           180.9      111.6
-==============  =========  =========
+===============================  =========  =========
+mW                               1.1        1.2
+===============================  =========  =========
+internal                         87.2       18.1
+switching                        5.2        5.0
+leakage                          3.5        3.5
+clock tree                       6.7        6.4
+sequential                       5.3        5.3
+combinational                    2.4        2.4
+macro                            166.4      97.4
+total                            180.9      111.6
+===============================  =========  =========
 
-The macro figure holds the fixed 85 mW that the configuration adds for the 26 SRAMs and what their
-views draw at the pins. The duties of ``make lp-duty`` (d = 0.120, d_desc = 0.0010) give 112.1 mW by
-the derivation of the specification, 0.5 mW from the sign-off figure.
+From power/instances.tsv of both runs, the SRAM views draw 81.4 mW in 1.1 and 12.4 mW in 1.2, and
+the SRAM tap buffers and feeds of 1.1 take 1.0 mW where the gates and feeds of 1.2 take 0.5 mW. The
+duties of ``make lp-duty`` (d = 0.120, d_desc = 0.0010) give 112.1 mW by the derivation of the
+specification, 0.5 mW above the sign-off figure. No other clock gate or flop enable was added. The
+standard cells other than the SRAM gates and feeds draw 13.7 mW in all, and the goal is met with
+18 mW to spare.
 
 Not checked
 -----------
