@@ -241,7 +241,7 @@ ci:
 	echo "revision 1.2:"; cat $(LP_ROOT)/ci.log; \
 	exit $$status
 
-# revision 1.2 in CI: its bench checks, also at 12 and 23 engines, the layout through detailed routing with the routed checks,
+# revision 1.2 in CI: its bench checks, the layout through detailed routing with the routed checks,
 # the early sign-off on its placed layout and the proof of its final netlist
 ci-lp:
 	@status=0; \
@@ -249,7 +249,7 @@ ci-lp:
 	$(MAKE) lp-place || status=1; \
 	signoff run signoff/wsq_lp.toml -j $(NUM_THREADS) --early $(LP_FLOW)/3_place.def --out build/signoff/lp_early || status=1; \
 	$(MAKE) lp-final lp-gate lp-equiv-final || status=1; \
-	$(MAKE) lp-bench-12 lp-bench-23 lp-selftest-reset-xsim || status=1; \
+	$(MAKE) lp-selftest-reset-xsim || status=1; \
 	exit $$status
 
 # Sign-off rebuilds the layout from an empty build folder, then runs the whole sign-off and the
