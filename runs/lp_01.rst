@@ -96,15 +96,16 @@ Check         Verdict  Figure or line
 ============  =======  ===============================================================
 frozen        PASS     ports, pins, pin order and outline: 0 changes against 1.1
 slack         PASS     45 of 45; setup +27.5 ps (func, SS), hold +3.8 ps (FF)
-power         PASS     111.6 mW at the workload, TT (estimate)
+power, ir     PASS     111.6 mW at the workload, TT; VDD 2.34% (16.4 mV), VSS 1.52%
+                       (estimates)
 goals         PASS     4 of 4: power 111.55 of 130 mW, 2.775 and 2.81 core cycles per
                        word, die 148,331 um2
 bench         PASS     19 of 19 items, 12 runs
-coverage      PASS     3 of 3
+coverage      PASS     lines 98.3%, branches 97.7%
 mutants       PASS     26 of 30 (86.7%, bar 85%), 19 of 20 (95%)
 others        PASS     lock, size, placement, structure, design, crossings, parasitics,
                        electrical, corners, grid, lvs, constrained, clocks, exceptions,
-                       sdc, macros, ir, routing, equiv, rtl, gatesim, drc
+                       sdc, macros, routing, equiv, rtl, gatesim, drc
 ============  =======  ===============================================================
 
 The mutant survivors are listed in the verification plan under Revision 1.2.
