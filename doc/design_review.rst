@@ -421,7 +421,7 @@ enable's setup path and building beside the releases were worked through without
        clocks, electrical and slack checks on the routed layout of 1.2
      - passes: 16 ICGx8DC and 10 ICGx6p67DC, SRAM clock-pin slew 36 to 43 ps in the clock-tree
        stage; core_clk skew 50.0/35.6/31.6 ps and insertion 357.6 ps at SS; setup +27.5 ps and
-       hold +3.8 ps in sign-off (lp_01)
+       hold +3.8 ps in sign-off (lp_01, and the same in the release run of 1.2, signoff_06)
    * - G2
      - 180.9 - 24 x 2.986 x 0.7 = 130.7 mW at a bank duty of 0.3, above the 130 mW bar that the plan
        said would still hold there.
@@ -431,4 +431,5 @@ enable's setup path and building beside the releases were worked through without
      - the bank and descriptor duties measured on the RTL workload before layout (make lp-duty), and
        the sign-off power of 1.2
      - passes: d = 0.120 and d_desc = 0.0010 in the sign-off window, 0.158 and 0.0019 in the
-       spaced-fill window (make lp-duty); 111.6 mW at the workload in sign-off (lp_01)
+       spaced-fill window (make lp-duty); 111.6 mW at the workload in sign-off (lp_01 and
+       signoff_06)

@@ -635,9 +635,10 @@ instantiation, firmware and constraints.
      - twelve chains as before, stitched afresh, so the chain lengths and orders are those of the
        chain report of the revision's own build
    * - timing
-     - that of the new layout: setup +27.5 ps at SS and hold +3.8 ps at FF in sign-off (lp_01)
+     - that of the new layout: setup +27.5 ps at SS and hold +3.8 ps at FF in sign-off (lp_01 and
+       the release run of 1.2, signoff_06)
    * - power at the workload
-     - 111.6 mW, against 180.9 mW for 1.1 (lp_01, estimates)
+     - 111.6 mW, against 180.9 mW for 1.1 (signoff_06, estimates)
 
 Firmware cannot tell 1.2 from 1.1 by ID, and needs not to, because both behave alike at the ports.
 In shift mode scan_en_i opens every SRAM clock gate, so the SRAM clocks run on scan_clk with their
@@ -646,3 +647,6 @@ chip enables held low, as before.
 ``make views`` builds the views of revision 1.2 into ``build/lp/views``, with the same file names as
 those of `Views`_ and the same read-back check. The Liberty models and SPEF files carry the timing of
 the new layout, and the SDC files name their reference registers for it.
+
+Revision 1.2 is release 1.2 (commit 8590041). Its timing, clock, chain and power figures are those of
+its release run (signoff_06) and of run record lp_01, which judged the same layout.

@@ -1,4 +1,79 @@
 ===========
+Release 1.2
+===========
+
+Release 1.2 of wsq is commit 8590041. It is revision 1.2 of the block: revision 1.1 with a clock
+gate at each of the 26 SRAMs, which clocks an SRAM only in the cycles in which its chip enable is
+high (Specification, Gated SRAM clocks). It keeps the function, register map, identifier
+(0x5753_0101), ports, pins, pin order, outline, constraints and testbench of revision 1.1, so the
+chip takes it in place of 1.1 (Integration notes, Revision 1.2). It is laid out afresh from its RTL.
+Releases 1.0.1 and 1.1 stay buildable and unchanged.
+
+A clean clone of 8590041, with the locked limits beside it, was given to ``make release``. In one run
+of 235 minutes (run record signoff_06) it:
+
+* emptied the build folder and rebuilt release 1.0.1 and revision 1.1, whose final DEFs are the
+  released files byte for byte (MD5 9d3ff937b6c55b9e5cedbc98a103ad6c and
+  f3b6c26ddb3f50ae15b47ab2972bbd29), as ``make check-released-defs`` confirmed at the end of the run;
+* built revision 1.2 from its RTL to the GDS, and the views of all three with their read-back checks;
+* signed off each configuration with the release bars, SIGNOFF PASS for wsq, wsq_eco and wsq_lp, and
+  ran every own check of each on its layout.
+
+Commits after 8590041 add run records, documents, the routed picture of revision 1.2 and a shorter
+CI (the bench of 1.2 at 12 and 23 engines left it); they change no file that a layout or a sign-off
+reads.
+
+What revision 1.2 changes
+=========================
+
+* ``lp/rtl``: ``wsq_sram_clk_gate`` holds one ICGx8DC cell. ``wsq_sram_2048x39`` and
+  ``wsq_sram_64x28`` each contain one, enabled by their chip-enable input (``enable_q`` of the bank,
+  or the descriptor table's chip-enable term) and opened by scan_en_i. The page bank, the
+  descriptor table and the top pass scan_en_i down. The chip enable still reaches the macro pin.
+* ``lp/flow/cts.tcl`` puts each SRAM's gate where the release puts its tap buffer, and
+  ``lp/flow/sram_taps.tcl`` moves its clock input to the tree net that gives the lead aim, with the
+  gate's delay counted, and sizes it among ICGx4, ICGx5, ICGx6p67DC and ICGx8DC. The layout has
+  16 ICGx8DC and 10 ICGx6p67DC.
+* ``lp/flow/scan_stitch.tcl`` never ends the last chain on a flop that launches a crossing.
+* ``lp/tb/wsq_lp_reset_xsim_tb.sv`` watches every SRAM clock pin in the four-state reset simulation,
+  and ``make lp-duty`` measures the SRAM duties of the workload.
+* ``signoff/wsq_lp.toml`` holds ports, pins, pin order and outline to the final database of 1.1, and
+  its locked limits add the power goal of 130 mW.
+
+Figures of release 1.2
+======================
+
+From the release run (signoff_06) and run record lp_01, whose layout is the same file.
+
+* Power at the workload 111.6 mW at TT (1.1: 180.9 mW), an estimate. The SRAM views draw 12.4 mW
+  (1.1: 81.4 mW); bank duty 0.120 and descriptor duty 0.0010 in the sign-off window.
+* Setup at SS +27.5 ps; hold at FF +3.8 ps.
+* core_clk skew 50.0 / 35.6 / 31.6 ps and insertion 357.6 / 273.7 / 227.8 ps at SS / TT / FF; SRAM
+  leads 22.1 to 45.0 ps at SS.
+* Frozen: ports, pins, pin order and outline with 0 changes against 1.1.
+* DRC and LVS clean; IR drop VDD 2.34% and VSS 1.52%, estimates.
+* The final netlist is equal to the RTL of 1.2.
+* 12 scan chains of 1,312 to 1,313 flops, each shifting. Hold buffers 3.99%, SLVT 0.59%.
+* Bench, coverage and mutants: the twelve runs of revision 1.1's testbench pass; coverage 98.3% lines
+  and 97.7% branches; mutants 26 of 30 and 19 of 20. Throughput 2.775 and 2.81 core cycles per word.
+
+Open items of release 1.2
+=========================
+
+``signoff/pending`` is empty. These points hold no check back:
+
+* Setup closes by 27.5 ps and hold by 3.8 ps in sign-off, and the core_clk insertion leaves 22 ps to
+  its limit at SS, all on the typical-only SRAM views.
+* The mutant draw of 1.2 has a new survivor, the core root mux's function select stuck at 1, which
+  acts alike while the functional clocks stand still low in scan mode. The testbench is that of 1.1
+  and was not changed for it.
+* Two SRAM leads lie 5 ps above the 20 to 40 ps aim.
+* The open items of release 1.1 below hold for 1.2 where they concern the RTL and testbench of 1.1.
+  Those of its ECO (the unused gates, the ECO's global-route overflow) do not apply, because 1.2 is
+  laid out afresh.
+
+
+===========
 Release 1.1
 ===========
 

@@ -860,21 +860,21 @@ These targets are not measured by the sign-off command and have scripts of their
      - Status
    * - hold-buffer share
      - hold buffers inserted by the flow against standard-cell area, on the routed design in both modes
-     - passes on the layouts of 1.0.1 and 1.1 (signoff_05) and of 1.2 (lp_01)
+     - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06)
    * - skew and insertion delay
      - per functional domain, at every corner, from the routed clock trees
-     - passes on the layouts of 1.0.1 and 1.1 (signoff_05) and of 1.2 (lp_01)
+     - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06)
    * - SLVT share
      - SLVT cells against all cells of the routed netlist
-     - passes on the layouts of 1.0.1 and 1.1 (signoff_05) and of 1.2 (lp_01)
+     - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06)
    * - chain balance
      - lengths of the twelve stitched chains
-     - passes on the layouts of 1.0.1 and 1.1 (signoff_05) and of 1.2 (lp_01)
+     - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06)
    * - floorplan rules
      - utilization, keep-outs in the SRAM channels and gaps, pin sides and order, SRAM orientation,
        chains and routing layers, held against the placed design and the flow settings. It is seen to
        fail once on a copy of a placed design with one SRAM turned.
-     - passes on the layouts of 1.0.1 and 1.1 (signoff_05) and of 1.2 (lp_01)
+     - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06)
    * - clock-pin slew
      - needed only if the constraints set a slew limit on clock paths, then measured at every pin of
        the clock trees at each corner and mode
@@ -1027,7 +1027,7 @@ not changed for it.
        every SRAM macro model. From 20 ns into the first reset on, each of the 26 clock pins must
        stay 0, neither 1 nor unknown, because the testbench makes no SRAM access, and the wrapper
        fails unless all 26 watchers reported.
-     - passes on all three (lp_01)
+     - passes on all three (lp_01, signoff_06)
    * - ``make lp-selftest-reset-xsim``
      - the same wrapper on the RTL of revision 1.1, whose SRAM clocks run on. It must fail with an
        SRAM clock high after reset.
@@ -1041,7 +1041,7 @@ not changed for it.
    * - ``make lp-scan-sim``
      - the scan shift simulation of the final netlist of 1.2 through all twelve chains, with the
        cut-hop case that must fail
-     - passes (lp_01)
+     - passes (lp_01, signoff_06)
 
 The sign-off mutant check of revision 1.2 (lp_01) caught 26 of 30 general mutants (86.7%, the bar
 is 85%) and 19 of 20 control mutants. The draw is that of the changed design, so its numbers are not

@@ -48,6 +48,9 @@ signoff_05  routed (sign-off)      +50.7 ps      0           +3.2 ps     0      
 signoff_05  ECO (sign-off)         +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
 lp_01       routed (extracted)     +54.7 ps      0           +8.0 ps     0         0        10,956.6 um2     not read
 lp_01       routed (sign-off)      +27.5 ps      0           +3.8 ps     0         0        10,956.6 um2     not read
+signoff_06  routed (sign-off)      +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
+signoff_06  ECO (sign-off)         +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
+signoff_06  1.2 routed (sign-off)  +27.5 ps      0           +3.8 ps     0         0        10,956.6 um2     not read
 ==========  =====================  ============  ==========  ==========  ========  =======  ===============  ===========
 
 The other clocks meet setup by over 450 ps. route_01 is the first routed layout, read by sign-off.
@@ -66,6 +69,7 @@ violations, and sign-off's DRC passed. The repair stage of the ECO also warned t
 routes it held in memory overflowed their gcell edges by 43 tracks; its repair rounds were all
 undone, so it left the routing as the layout stage made it. The lp rows are revision 1.2, laid out
 afresh with its SRAM clock gates, read by the flow's extraction and by the sign-off command.
+signoff_06 is the release run of release 1.2, whose three rows are its three configurations.
 
 Synthesis
 ---------
@@ -123,3 +127,6 @@ Records
   gates in the clock tree with the SRAM leads of 1.1 and 1.2 side by side, its first sign-off
   (SIGNOFF PASS, 111.6 mW), the power of 1.1 and 1.2 and the own checks; the routed picture of
   revision 1.2 (``wsq_lp_routed.png``, ``make lp-routed-picture``).
+- ``signoff_06.rst``: the release run of release 1.2 from a clean clone of 8590041: releases 1.0.1
+  and 1.1 rebuilt byte for byte and signed off again, revision 1.2 built from its RTL and signed
+  off, all three SIGNOFF PASS with the release bars, with the own checks of each.

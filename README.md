@@ -6,18 +6,29 @@ of 4 KiB), and sends every page to its die once for each program pass (coarse, m
 die reports the fine pass done. It is one flat ASAP7 block with a 1.11 GHz core clock, 26 SRAM macros and
 24 die engines (N_ENGINES = 24, accepted from 12 to 24).
 
-**Release 1.1** is commit 525f7bf, and the block that chip integration takes. It is revision 1.1:
-release 1.0.1 with the channel hold (CHAN_HOLD at 0x0034, identifier 0x5753_0101), with which
-firmware pauses one channel while the other three go on. It is made as a functional ECO on the
-routed database of release 1.0.1, which stays the base. The released RTL, constraints, layout
-scripts and synthesis script are unchanged and locked; `eco/` holds the RTL and testbench patches and
-the ECO stage, and run record runs/eco_01.rst gives the netlist difference and the layout figures.
+**Release 1.2** is commit 8590041, and the block that chip integration takes. It is revision 1.2:
+revision 1.1 with a clock gate at every SRAM, so that each of the 26 SRAMs is clocked only in the
+cycles in which it is enabled. That lowers the power at the workload from 180.9 mW to 111.6 mW (TT,
+estimates on the typical-only SRAM views). It has the function, register map, identifier
+(0x5753_0101), ports, pins, pin order, outline, constraints and testbench of revision 1.1, so the chip
+takes it in place of 1.1. It is laid out afresh from its RTL with the released flow. `lp/` holds its
+changed modules, the two layout stages that differ (clock trees and scan stitch), and its bench
+wrapper and duty probe. Run records runs/lp_01.rst and runs/signoff_06.rst give its layout and its
+release run.
 
-A whole release run of a clean clone of 525f7bf, with the locked limits beside it (`make release`,
-run record runs/signoff_05.rst), rebuilt release 1.0.1 byte for byte and signed it off, then made
-revision 1.1 on its routed database and signed that off. Both gave **SIGNOFF PASS** with the release
-bars, and every one of the project's own checks of both passed. doc/release.rst says what each
-release contains and what stays open.
+A whole release run of a clean clone of 8590041, with the locked limits beside it (`make release`,
+run record runs/signoff_06.rst), rebuilt release 1.0.1 and revision 1.1 byte for byte and signed
+both off again, then built revision 1.2 from its RTL and signed it off. All three gave **SIGNOFF
+PASS** with the release bars, and every one of the project's own checks of each passed.
+doc/release.rst says what each release contains and what stays open.
+
+![routed layout of release 1.2](runs/wsq_lp_routed.png)
+
+**Release 1.1** (commit 525f7bf, run record runs/signoff_05.rst) is release 1.0.1 with the channel
+hold (CHAN_HOLD at 0x0034, identifier 0x5753_0101), with which firmware pauses one channel while the
+other three go on. It is made as a functional ECO on the routed database of release 1.0.1, which
+stays the base. `eco/` holds its RTL and testbench patches and the ECO stage, and run record
+runs/eco_01.rst gives the netlist difference and the layout figures.
 
 ![routed layout of release 1.1](runs/wsq_eco_routed.png)
 
@@ -26,9 +37,9 @@ The new cells of revision 1.1, alone over the box of all of them:
 ![new cells of revision 1.1](runs/wsq_eco_new_cells.png)
 
 **Release 1.0.1** (commit b6c342d, run record runs/signoff_03.rst) is the base: the same block
-without the channel hold, signed off with the release bars. Its routed layout is that of release 1.0
-(commit ba3b8dd, runs/signoff_02.rst), and the release run of 1.1 signed it off again with the same
-figures.
+without the channel hold and the SRAM clock gates, signed off with the release bars. Its routed
+layout is that of release 1.0 (commit ba3b8dd, runs/signoff_02.rst), and the release runs of 1.1
+and 1.2 signed it off again with the same figures.
 
 ![routed layout of release 1.0.1](runs/wsq_routed.png)
 
@@ -36,38 +47,37 @@ The specification, the interface, the integration notes and the review of the pl
 [doc/](doc/index.rst). The run records are in [runs/](runs/README.rst), and the tools that run each
 step, with their versions, in [tools/](tools/README.rst).
 
-## Targets of release 1.1
+## Targets of release 1.2
 
-Every figure comes from the release run of commit 525f7bf (*signoff_05*), configuration wsq_eco, or
-from the project's own checks on the revised layout in the same `make release`, unless the source
-names another run. The column for release 1.0.1 gives the base's figure from the same run
-(configuration wsq), equal to that of signoff_03. Figures on SRAM paths, SRAM power and IR drop rest
-on the typical-only SRAM views and are estimates. The wait bounds and the throughput targets apply
-with every HOLD bit clear.
+Every figure comes from the release run of commit 8590041 (*signoff_06*), configuration wsq_lp, or
+from the project's own checks on the layout of 1.2 in the same `make release`, unless the source
+names another run. The column for release 1.1 gives its figure from the same run (configuration
+wsq_eco), equal to that of signoff_05. Figures on SRAM paths, SRAM power and IR drop rest on the
+typical-only SRAM views and are estimates. The wait bounds and the throughput targets apply with
+every HOLD bit clear.
 
-| Target (specification) | Limit | Release 1.1 | Release 1.0.1 (base) | Source |
+| Target (specification) | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Core clock | 1.11 GHz (0.9009 ns) | met at SS with 5% OCV, setup WNS +30.2 ps, reset synchronizer into the credit count of pass select | +50.7 ps, a bank read into reload | signoff_05 slack |
-| Setup, SS 0.63 V 100 C, both modes | no negative slack | none in func or shift | none | signoff_05 slack (45 items) |
-| Hold, SS, TT and FF, both modes | no negative slack | worst +3.4 ps (FF, into an SRAM write-data pin) | +3.2 ps, same pin | signoff_05 slack |
-| Hold buffers | at most 5% of standard-cell area | 3.93% (5,596 cells, 431.4 um2) | 3.95% | `make check-hold-buffers`, signoff_05 |
-| Skew per functional domain, SRAM pins included | at most 60 ps | core_clk 50.4 / 37.0 / 32.5 ps at SS / TT / FF, others at most 14.4 ps | 50.2 / 37.3 / 32.7 ps | `make check-clocks`, signoff_05 |
-| Insertion delay per functional domain | at most 380 ps | core_clk 347.9 / 264.3 / 218.6 ps, others at most 338.8 ps | 347.4 / 264.1 / 218.4 ps | `make check-clocks`, signoff_05 |
-| SLVT share | at most 35% of cells | 1.00% | 0.81% | `make check-vt`, signoff_05 |
-| Static IR drop per rail | at most 3% | VDD 2.06% (14.4 mV), VSS 1.75% (12.3 mV), estimate | VDD 2.08%, VSS 1.74% | signoff_05 ir |
-| Scan chains | 12, lengths within 5% | 12 chains of 1,312 to 1,320 flops (0.61%), 3 lockup latches, every chain shifts | 1,312 to 1,313 (0.08%) | `make check-chains`, `make scan-sim`, signoff_05 |
-| Grant to channel FIFO | at most 7 core cycles | 6 cycles | 6 cycles | tests/unit/tb_reload_latency.sv (`make eco-unit-control` on the patched RTL) |
-| Reload throughput, peak-rate fills | one word per 3 core cycles | 2.775 core cycles per word | 2.775 | bench run workload, signoff_05 goals |
-| Reload throughput, fills one every four fab cycles | one word per 3 core cycles | 2.81 core cycles per word | 2.809 | bench run workload, signoff_05 goals |
-| Channel hold: words after reg_ack_o of a hold | four words and one beat | at most 4 words (16 beats) across the hold runs, 2 words in traffic | none (no hold) | bench runs with hold cases, signoff_05 record |
-| Die area | at most 148,400 um2 | 148,331 um2 (575.262 x 257.85 um), outline as released | same | signoff_05 goals, frozen, `make check-floorplan` |
-| ECO frozen figures | cells moved 0; cells added at most 569; nets rerouted at most 1,598 (run record eco_01) | 0 moved, 561 added, 1,217 rerouted; ports, pins, pin order, outline, placement, M8/V8/M9 unchanged | not an ECO | signoff_05 frozen and goals |
-| Size | first estimated at about 85,000 instances at 24 engines and 57,000 at 12, now planned at about 52,000 and 49,000 cells after synthesis (doc/specification.rst) | 52,000 cells after synthesis (buffers and ties aside) and 69,920 placed standard cells at 24 | 51,599 and 69,359 | signoff_05 size and hold check |
-| Routing | M1 to M7 signals, M8/M9 power | no open, short or router violation | same | signoff_05 routing |
-| DRC and LVS | no error beyond a stock block's | DRC PASS (258 rules on 302 windows), LVS PASS | same | signoff_05 |
-| Equivalence | final netlist equal to the RTL | proved against the patched RTL | proved | signoff_05 equiv and rtl, `make eco-equiv eco-equiv-final`, CI |
-| Mutants and coverage | 26 of 30, 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 98.3% lines, 97.7% branches | same, on the release's bench | signoff_05 |
-| Power at the workload | none | 180.9 mW at TT, estimate | 180.9 mW | signoff_05 power |
+| Power at the workload | at most 130 mW | 111.6 mW at TT, estimate | 180.9 mW | signoff_06 power and goals |
+| Core clock | 1.11 GHz (0.9009 ns) | met at SS with 5% OCV, setup WNS +27.5 ps | +30.2 ps | signoff_06 slack |
+| Setup, SS 0.63 V 100 C, both modes | no negative slack | none in func or shift | none | signoff_06 slack (45 items) |
+| Hold, SS, TT and FF, both modes | no negative slack | worst +3.8 ps (FF) | +3.4 ps | signoff_06 slack |
+| Hold buffers | at most 5% of standard-cell area | 3.99% (5,696 cells, 437.0 um2) | 3.93% | `make lp-check-hold-buffers`, signoff_06 |
+| Skew per functional domain, SRAM pins included | at most 60 ps | core_clk 50.0 / 35.6 / 31.6 ps at SS / TT / FF, others at most 15.2 ps | 50.4 / 37.0 / 32.5 ps | `make lp-check-clocks`, signoff_06 |
+| Insertion delay per functional domain | at most 380 ps | core_clk 357.6 / 273.7 / 227.8 ps, others at most 344.1 ps | 347.9 / 264.3 / 218.6 ps | `make lp-check-clocks`, signoff_06 |
+| SRAM clock gates | one strong gate per SRAM (design review G1) | 16 ICGx8DC and 10 ICGx6p67DC; leads 22.1 to 45.0 ps at SS, 2 of 26 outside the 20 to 40 ps aim | taps, 9 of 26 outside | runs/lp_01.rst |
+| SLVT share | at most 35% of cells | 0.59% | 1.00% | `make lp-check-vt`, signoff_06 |
+| Static IR drop per rail | at most 3% | VDD 2.34% (16.4 mV), VSS 1.52% (10.6 mV), estimate | VDD 2.06%, VSS 1.75% | signoff_06 ir |
+| Scan chains | 12, lengths within 5% | 12 chains of 1,312 to 1,313 flops (0.08%), 3 lockup latches, every chain shifts | 1,312 to 1,320 | `make lp-check-chains`, `make lp-scan-sim`, signoff_06 |
+| Four-state reset | no control output unknown; every SRAM clock low | passes on RTL, synthesized and final netlists, 26 SRAM clock pins watched | passes (control outputs) | `make lp-check-reset-xsim`, signoff_06 |
+| Grant to channel FIFO | at most 7 core cycles | 6 cycles, on the units of 1.1, which 1.2 does not change | 6 cycles | tests/unit/tb_reload_latency.sv (`make eco-unit-control`) |
+| Reload throughput, peak-rate fills | one word per 3 core cycles | 2.775 core cycles per word | 2.775 | bench run workload, signoff_06 goals |
+| Reload throughput, fills one every four fab cycles | one word per 3 core cycles | 2.81 core cycles per word | 2.81 | bench run workload, signoff_06 goals |
+| Die area | at most 148,400 um2 | 148,331 um2 (575.262 x 257.85 um), outline, ports, pins and pin order frozen to 1.1 | same | signoff_06 goals, frozen, `make lp-check-floorplan` |
+| Routing | M1 to M7 signals, M8/M9 power | no open, short or router violation, no global-route overflow | same | signoff_06 routing, runs/lp_01.rst |
+| DRC and LVS | no error beyond a stock block's | DRC PASS, LVS PASS | same | signoff_06 |
+| Equivalence | final netlist equal to the RTL | proved against the RTL of 1.2 | proved against the patched RTL | signoff_06 equiv and rtl, `make lp-equiv lp-equiv-final`, CI |
+| Mutants and coverage | bars of the sign-off command | 26 of 30, 19 of 20; 98.3% lines, 97.7% branches | 27 of 30, 19 of 20; 98.3% lines, 97.7% branches | signoff_06 |
 
 ## Building and testing
 
@@ -79,13 +89,18 @@ router violations, negative slack not listed in `signoff/pending`), and the equi
 synthesized and the final netlists with the RTL. For revision 1.1 it then makes the ECO on the
 routed database, runs the same routed checks on it, proves its netlists against the patched RTL and
 runs the revision's lock, design and bench checks. The revision's difference adds about five
-minutes to CI, most of it the SAT proofs of its matches.
+minutes to CI, most of it the SAT proofs of its matches. Beside all that, with threads of its own,
+CI runs revision 1.2: its lock, design, bench, coverage and mutant checks, its layout through
+detailed routing with the same routed checks, the early sign-off run on its placed layout, the proof
+of its final netlist against its RTL, and the reset check's failing case. Its bench at 12 and 23
+engines (`make lp-bench-12 lp-bench-23`) left CI for time, because each is a bench build of its own
+of over ten minutes; both pass, as the verification plan records.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | one stage each, redone only when the content of its inputs changed |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, stand-alone SDC for both modes, pin order, with their read-back check |
-| `make signoff` | rebuilds from an empty build folder to GDS and views, runs the whole sign-off with `--record` and the project's own checks |
+| `make signoff` | rebuilds 1.0.1, 1.1 and 1.2 from an empty build folder to GDS and views, and runs the whole sign-off of each configuration with `--record` and the project's own checks of each |
 | `make release` | the same with the release bars (`--release`) in place of `--record`: nothing may be open, the lock check compares the limits with the locked copies beside the checkout, and the record check compares the figures with runs/signoff.csv |
 | `make check-openroad-commands` | reads every command and option of `flow/`, `scripts/` and `constraints/` against the installed OpenROAD's command list; the router's own commands are called only through the stand-in procedures of tools/router_procs.tcl |
 | `make own-checks` | hold-buffer share, clock skew and insertion by domain, corner and mode, SLVT share, four-state reset simulation of the RTL and both netlists |
@@ -93,6 +108,10 @@ minutes to CI, most of it the SAT proofs of its matches.
 | `make eco-gate`, `eco-equiv`, `eco-equiv-final` | the routed checks on the revised layout, and the proofs of the revision's netlists against the patched RTL |
 | `make eco-own-checks`, `eco-paths`, `eco-picture`, `eco-routed-picture`, `eco-unit-control` | the own checks on the revised layout, the paths and picture of run record eco_01, the routed picture of the revision, and the RTL unit checks on the patched RTL |
 | `make eco-bench`, `eco-bench-12`, `eco-bench-23`, `eco-bench-xsim`, `eco-assert-mutants` | the revision's bench at 24, 12 and 23 engines, its twelve runs in the four-state simulator, and its hold checks failing on RTL mutants |
+| `make lp-final`, `lp-gds`, `lp-views` | revision 1.2: assembles its sources (`lp-sources`), then synthesizes and lays it out with the released stages in `build/lp/flow`, with the clock-tree stage and scan stitch of `lp/flow`, and writes its views |
+| `make lp-gate`, `lp-equiv`, `lp-equiv-final`, `lp-own-checks`, `lp-routed-picture` | the routed checks, the proofs of its netlists against its RTL, the own checks on its layout (the reset check watching every SRAM clock), and its routed picture |
+| `make lp-bench`, `lp-bench-12`, `lp-bench-23`, `lp-duty` | the bench of revision 1.1 on the RTL of 1.2 at 24, 12 and 23 engines, and the SRAM duties of the workload run |
+| `make check-released-defs` | the final DEFs of 1.0.1 and 1.1 against their released MD5s; `make release` ends with it |
 | `make bench-12`, `make bench-23` | the bench at a reduced engine count |
 | `make bench-all-engines` | the bench at every engine count from 12 to 24, with a table of each count's verdict, throughput and longest waits against their bounds (outside CI, about 25 minutes in three groups) |
 | `make survivors`, `make survivors-equiv` | the proofs and counterexamples of the surviving mutants (outside CI; some proofs take over an hour) |
@@ -108,13 +127,22 @@ SymbiYosys.
 
 ## Status
 
-The block is signed off at release 1.1: in the release run signoff_05, wsq_eco passed every check
-of the sign-off command that applies, with the release bars (30 passed, lock, frozen and record
-among them; antenna, rebuilt, levels and faults had nothing to judge), and so did wsq, its base
-(29 passed). `signoff/pending` is empty.
+The block is signed off at release 1.2: in the release run signoff_06, wsq_lp passed every check
+of the sign-off command that applies, with the release bars (lock, frozen, goals and record among
+them), and so did wsq_eco (release 1.1) and wsq (release 1.0.1), each rebuilt byte for byte.
+`signoff/pending` is empty.
 
 Weak points that no check fails on are stated here so that they are not lost:
 
+- Revision 1.2 closes setup by +27.5 ps and hold by +3.8 ps in sign-off, and its core_clk insertion
+  leaves 22 ps to its limit at SS. Its power, 111.6 mW, and every SRAM path rest on the typical-only
+  SRAM views.
+- The mutant draw of revision 1.2 catches 26 of 30 general mutants, above the 85% bar but one fewer
+  than the release's draw. Its new survivor, the core root mux's function select stuck at 1, shifts
+  and captures alike while the functional clocks stand still low, as the scan procedure asks; the
+  testbench is that of 1.1 and is not changed for it (verification plan, Revision 1.2).
+- Two SRAM clock leads of revision 1.2 lie 5 ps above the 20 to 40 ps aim (lanes 6 and 7 of bank 2).
+  The aim is not a limit, and setup and hold at every SRAM pin pass.
 - Hold at FF closes by 3.4 ps (3.2 ps in release 1.0.1) into an SRAM write-data pin, and the
   core_clk insertion leaves 32 ps to its limit at SS. Both rest on the typical-only SRAM views.
 - Revision 1.1 narrows the setup margin: the grant and credit loop to +22.6 ps and the register read
