@@ -776,9 +776,9 @@ Every flop is a scan flop except the stages of ``wsq_rst_sync`` and ``wsq_sync_b
 chains are stitched by location after the first global placement, in the order of the clock tree's leaf
 clusters. A DLLx1 lockup latch is placed wherever a chain passes
 from one tree to another (repair may size it up later, as it did to DLLx2 on chain 11 in signoff_02), because the insertion delays of the trees differ by up to a few hundred
-picoseconds under scan_clk. In revision 1.1 each new flop is a scan flop, clock-gated like its
-neighbours, and joins a core_clk segment of the nearest chain, with a lockup latch where it joins
-another tree. The twelve chains stay within 5% of each other. Chains start and end at the west
+picoseconds under scan_clk. In revision 1.1 each new flop is a scan flop clocked from the leaf of the
+nearest flop of its clock tree, and follows that flop in its chain. It therefore joins no other
+tree and needs no lockup latch. The twelve chains stay within 5% of each other. Chains start and end at the west
 edge. Each scan_out_o bit is driven by an AND
 gate in ``wsq_scan_out`` whose other input is scan_mode_i, so the port is low in the functional mode
 whatever the last flop of the chain holds. The RTL ties the gate's chain input low, and the stitch stage
