@@ -94,7 +94,8 @@ CI runs revision 1.2: its lock, design, bench, coverage and mutant checks, its l
 detailed routing with the same routed checks, the early sign-off run on its placed layout, the proof
 of its final netlist against its RTL, and the reset check's failing case. Its bench at 12 and 23
 engines (`make lp-bench-12 lp-bench-23`) left CI for time, because each is a bench build of its own
-of over ten minutes; both pass, as the verification plan records.
+of over ten minutes; both pass, as the verification plan records. CI took 29 minutes (1,756 s) on
+a clean clone of d64511b with an empty HOME.
 
 | Target | What it does |
 |---|---|
