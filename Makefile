@@ -62,9 +62,11 @@ LOG = $(BUILD)/logs
 # stages that a revision may replace
 CTS_SCRIPTS ?= flow/cts.tcl flow/sram_taps.tcl
 STITCH_SCRIPT ?= flow/scan_stitch.tcl
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+SCAN_SCRIPTS ?= flow/scan_swap.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(ROUTER_PROCS)
 
-.PHONY: ci-lp check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff release equiv model clean versions FORCE
+.PHONY: ci-spare check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff release equiv model clean versions FORCE
 all: place
 
 # synthesis
@@ -79,9 +81,9 @@ $(NETLIST): $(BUILD)/synth.sum
 # layout stages
 floorplan: $(BUILD)/2_1_floorplan.odb
 $(BUILD)/floorplan.sum: $(NETLIST) FORCE
-	@$(STAMP) $@ $(NETLIST) $(SDC_FILE) $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt -- $(LIB_FILES) $(DONT_USE_CELLS)
+	@$(STAMP) $@ $(NETLIST) $(SDC_FILE) $(FLOW_COMMON) $(FLOORPLAN_SCRIPT) flow/pins.tcl flow/pin_order.txt -- $(LIB_FILES) $(DONT_USE_CELLS)
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.sum
-	$(LAYOUT_CMD) -log $(LOG)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
+	$(LAYOUT_CMD) -log $(LOG)/2_1_floorplan.log $(FLOORPLAN_SCRIPT) > /dev/null
 
 pdn: $(BUILD)/2_2_pdn.odb
 $(BUILD)/pdn.sum: $(BUILD)/2_1_floorplan.odb FORCE
@@ -91,9 +93,9 @@ $(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.sum
 
 scan: $(BUILD)/2_3_scan.odb
 $(BUILD)/scan.sum: $(BUILD)/2_2_pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/2_2_pdn.odb $(SYNC_WRAPPERS) $(FLOW_COMMON) flow/scan_swap.tcl
+	@$(STAMP) $@ $(BUILD)/2_2_pdn.odb $(SYNC_WRAPPERS) $(FLOW_COMMON) $(SCAN_SCRIPTS)
 $(BUILD)/2_3_scan.odb: $(BUILD)/scan.sum
-	$(LAYOUT_CMD) -log $(LOG)/2_3_scan.log flow/scan_swap.tcl > /dev/null
+	$(LAYOUT_CMD) -log $(LOG)/2_3_scan.log $(firstword $(SCAN_SCRIPTS)) > /dev/null
 
 global-place: $(BUILD)/3_1_global.odb
 $(BUILD)/global_place.sum: $(BUILD)/2_3_scan.odb FORCE
@@ -167,6 +169,7 @@ include $(wildcard tb/*.mk)
 include lp/duty.mk
 include eco/eco.mk
 include lp/lp.mk
+include spare/spare.mk
 
 # stage reports: slack per clock, mode and corner, clock trees per corner
 REPORT_STAGES := 4_1_cts:placement 4_2_hold:placement 5_1_grt:global_routing 5_2_route:extracted
@@ -220,36 +223,35 @@ scan-sim: $(BUILD)/final/$(DESIGN_NAME).v
 OWN_CHECKS += check-chains scan-sim
 
 test: ci
-# Every step runs even after one has failed, so that a failing bench still shows the flow's state.
-# Revision 1.2 runs beside the release and revision 1.1, in its own build folder and with its own
-# threads, once the sources that both take from revision 1.1 are in place.
-CI_LP_THREADS ?= 6
+# Releases 1.0.1, 1.1 and 1.2 are laid out only by make release, which rebuilds their DEFs byte for
+# byte. CI fails if a file or setting that builds them differs from the release, and runs their lock,
+# design and bench checks. Revision 1.3 runs beside them, in its own build folder and with its own
+# threads. Every step runs even after one has failed.
+CI_SPARE_THREADS ?= 6
 ci:
 	@status=0; \
-	$(MAKE) --no-print-directory eco-sources lp-sources || status=1; \
-	$(MAKE) --no-print-directory ci-lp NUM_THREADS=$(CI_LP_THREADS) > $(LP_ROOT)/ci.log 2>&1 & lp_job=$$!; \
-	signoff run signoff/wsq.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants || status=1; \
-	$(MAKE) bench-12 bench-23 || status=1; \
-	$(MAKE) report equiv || status=1; \
-	signoff run signoff/wsq.toml -j $(NUM_THREADS) --early $(BUILD)/3_place.def --out build/signoff/early || status=1; \
-	$(MAKE) test-scripts check-floorplan check-openroad-commands selftest-openroad-commands || status=1; \
-	$(MAKE) final gate equiv-final || status=1; \
-	$(MAKE) check-chains scan-sim || status=1; \
-	$(MAKE) eco-final eco-gate eco-equiv eco-equiv-final || status=1; \
+	$(MAKE) --no-print-directory eco-sources lp-sources spare-sources || status=1; \
+	$(MAKE) --no-print-directory ci-spare NUM_THREADS=$(CI_SPARE_THREADS) > $(SPARE_ROOT)/ci.log 2>&1 & spare_job=$$!; \
+	$(MAKE) --no-print-directory check-released-sources || status=1; \
+	signoff run signoff/wsq.toml -j $(NUM_THREADS) --only lock,design,bench || status=1; \
 	signoff run signoff/wsq_eco.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/eco_ci || status=1; \
-	wait $$lp_job || status=1; \
-	echo "revision 1.2:"; cat $(LP_ROOT)/ci.log; \
+	signoff run signoff/wsq_lp.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/lp_ci || status=1; \
+	$(MAKE) test-scripts check-openroad-commands || status=1; \
+	$(MAKE) --no-print-directory own-checks-selftest || status=1; \
+	wait $$spare_job || status=1; \
+	echo "revision 1.3:"; cat $(SPARE_ROOT)/ci.log; \
 	exit $$status
 
-# revision 1.2 in CI: its bench checks, the layout through detailed routing with the routed checks,
-# the early sign-off on its placed layout and the proof of its final netlist
-ci-lp:
+# revision 1.3 in CI: its bench checks with coverage and mutants, the layout through detailed routing
+# with the routed checks and the spare checks, the early sign-off on its placed layout and the proof
+# of its final netlist
+ci-spare:
 	@status=0; \
-	signoff run signoff/wsq_lp.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/lp_ci || status=1; \
-	$(MAKE) lp-place || status=1; \
-	signoff run signoff/wsq_lp.toml -j $(NUM_THREADS) --early $(LP_FLOW)/3_place.def --out build/signoff/lp_early || status=1; \
-	$(MAKE) lp-final lp-gate lp-equiv-final || status=1; \
-	$(MAKE) lp-selftest-reset-xsim || status=1; \
+	signoff run signoff/wsq_spare.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/spare_ci || status=1; \
+	$(MAKE) spare-place || status=1; \
+	signoff run signoff/wsq_spare.toml -j $(NUM_THREADS) --early $(SPARE_FLOW)/3_place.def --out build/signoff/spare_early || status=1; \
+	$(MAKE) spare-final spare-gate spare-equiv-final || status=1; \
+	$(MAKE) spare-check-netlist spare-check-layout spare-check-stages spare-check-chains spare-scan-sim || status=1; \
 	exit $$status
 
 # Sign-off rebuilds the layout from an empty build folder, then runs the whole sign-off and the
@@ -260,11 +262,11 @@ ci-lp:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_MODE ?= --record
 # Revision 1.1 is rebuilt after the release's layout, as an ECO on its routed database, and signed
-# off with its own configuration and the same own checks on its layout. Revision 1.2 is laid out
-# afresh from its RTL and signed off last, because its configuration holds its pins to the final
-# database of revision 1.1.
+# off with its own configuration and the same own checks on its layout. Revisions 1.2 and 1.3 are
+# laid out afresh from their RTL and signed off in that order, because each configuration holds its
+# pins to the final database of the revision before it.
 signoff:
-	rm -rf $(BUILD) $(ECO_ROOT) $(LP_ROOT)
+	rm -rf $(BUILD) $(ECO_ROOT) $(LP_ROOT) $(SPARE_ROOT)
 	@status=0; \
 	$(MAKE) gds views || status=1; \
 	signoff run signoff/wsq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) || status=1; \
@@ -275,15 +277,19 @@ signoff:
 	$(MAKE) lp-gds lp-gate lp-equiv lp-equiv-final || status=1; \
 	signoff run signoff/wsq_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/wsq_lp || status=1; \
 	for check in $(LP_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	$(MAKE) check-released-defs || status=1; \
+	$(MAKE) spare-gds spare-gate spare-equiv spare-equiv-final || status=1; \
+	signoff run signoff/wsq_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/wsq_spare || status=1; \
+	for check in $(SPARE_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) check-released-defs check-released-sources || status=1; \
 	exit $$status
 
 release:
 	$(MAKE) signoff SIGNOFF_MODE=--release
 
-# releases 1.0.1 and 1.1 rebuilt byte for byte
+# releases 1.0.1, 1.1 and 1.2 rebuilt byte for byte
 RELEASED_DEFS ?= $(FINAL)/$(DESIGN_NAME).def=9d3ff937b6c55b9e5cedbc98a103ad6c \
-	$(ECO_FINAL)/$(DESIGN_NAME).def=f3b6c26ddb3f50ae15b47ab2972bbd29
+	$(ECO_FINAL)/$(DESIGN_NAME).def=f3b6c26ddb3f50ae15b47ab2972bbd29 \
+	$(LP_FINAL_DEF)=645e6adbe1ae05aefa003d57f78e7c5f
 .PHONY: check-released-defs selftest-released-defs
 check-released-defs:
 	@status=0; \

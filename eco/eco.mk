@@ -144,7 +144,7 @@ eco-check-floorplan: eco-final
 ECO_VIEWS := $(ECO_ROOT)/views
 .PHONY: eco-views
 eco-views: eco-gds
-	$(MAKE) --no-print-directory views BUILD=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) ECO_VIEWS_INNER=1 LP_INNER=1 \
+	$(MAKE) --no-print-directory views BUILD=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) ECO_VIEWS_INNER=1 LP_INNER=1 SPARE_INNER=1 \
 		-o $(ECO_FINAL)/$(DESIGN_NAME).gds -o $(ECO_FINAL)/$(DESIGN_NAME).def
 ifndef ECO_VIEWS_INNER
 views: eco-views

@@ -34,7 +34,7 @@ LP_FINAL := $(LP_FLOW)/final
 LP_FINAL_DEF := $(LP_FINAL)/$(DESIGN_NAME).def
 LP_CTS_SCRIPTS := lp/flow/cts.tcl lp/flow/sram_taps.tcl
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_FLOW) RTL_FILES="$(LP_RTL_FILES)" CTS_SCRIPTS="$(LP_CTS_SCRIPTS)" \
-	STITCH_SCRIPT=lp/flow/scan_stitch.tcl CHECKS_BUILD=$(LP_ROOT)/checks LP_INNER=1 ECO_VIEWS_INNER=1
+	STITCH_SCRIPT=lp/flow/scan_stitch.tcl CHECKS_BUILD=$(LP_ROOT)/checks LP_INNER=1 SPARE_INNER=1 ECO_VIEWS_INNER=1
 
 LP_STAGES := synth floorplan place cts hold global-route route final gds gate report stage-reports congestion \
 	equiv equiv-final check-floorplan check-chains scan-sim check-hold-buffers check-vt check-clocks

@@ -32,11 +32,13 @@ own-checks:
 	done; \
 	exit $$status
 
+# LEAVE_OUT names cells that the shares are judged without, such as a revision's spare cells
+LEAVE_OUT ?=
 check-hold-buffers:
-	python3 scripts/check_hold_buffers.py --def $(FINAL_DEF) --lef $(CHECK_LEFS)
+	python3 scripts/check_hold_buffers.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) $(foreach pattern,$(LEAVE_OUT),--leave-out '$(pattern)')
 
 check-vt:
-	python3 scripts/check_vt.py --def $(FINAL_DEF) --lef $(CHECK_LEFS)
+	python3 scripts/check_vt.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) $(foreach pattern,$(LEAVE_OUT),--leave-out '$(pattern)')
 
 openroad-commands:
 	@mkdir -p $(CHECKS_BUILD)
