@@ -128,11 +128,30 @@ def hold_modes(hold, components, masters, nets):
     return modes
 
 
+def leave_out(area, patterns):
+    """Standard cells whose names match any of the patterns, or an error for a pattern that matches none."""
+    matched = set()
+    for pattern in patterns:
+        try:
+            regex = re.compile(pattern)
+        except re.error as error:
+            return set(), f"bad --leave-out pattern '{pattern}': {error}"
+        found = {inst for inst in area if regex.search(inst)}
+        if not found:
+            return set(), f"--leave-out '{pattern}' matches no standard cell"
+        matched |= found
+    if matched and len(matched) == len(area):
+        return set(), "--leave-out matches every standard cell"
+    return matched, None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="percent of standard-cell area")
+    parser.add_argument("--leave-out", action="append", default=[], metavar="PATTERN",
+                        help="regex on instance names; the share is judged without the matching cells")
     args = parser.parse_args()
 
     try:
@@ -152,11 +171,20 @@ def main():
         print("FAIL hold buffers: the layout has no standard cells")
         return 1
 
-    hold = {inst for inst in area if HOLD_NAME.match(inst)}
+    left_out, error = leave_out(area, args.leave_out)
+    if error:
+        print(f"FAIL hold buffers: {error}")
+        return 1
+    hold = {inst for inst in area if HOLD_NAME.match(inst) and inst not in left_out}
     hold_area = sum(area[inst] for inst in hold)
+    total_with = total
+    total -= sum(area[inst] for inst in left_out)
     share = 100.0 * hold_area / total
     print(f"layout {args.def_file}, {'routed' if routed else 'not routed, so this is not the sign-off figure'}")
-    print(f"standard cells {len(area)}, area {total:.1f} um2")
+    print(f"standard cells {len(area)}, area {total_with:.1f} um2")
+    if args.leave_out:
+        print(f"left out {len(left_out):,} cells, {total_with - total:.1f} um2, matching "
+              f"{' or '.join(args.leave_out)}")
 
     modes = hold_modes(hold, components, masters, nets)
     for mode in ("func", "shift"):
@@ -166,6 +194,11 @@ def main():
     print("(shift counts the hold cells whose chain ends only at scan inputs SI or at scan_out_o)")
 
     verdict = "PASS" if share <= args.limit else "FAIL"
+    if args.leave_out:
+        print(f"{verdict} hold buffers: {len(hold)} cells, {hold_area:.1f} um2, {share:.2f} % of standard-cell area "
+              f"without {len(left_out):,} left-out cells ({100.0 * hold_area / total_with:.2f} % with them) "
+              f"(limit {args.limit:.1f} %)")
+        return 0 if verdict == "PASS" else 1
     print(f"{verdict} hold buffers: {len(hold)} cells, {hold_area:.1f} um2, {share:.2f} % of standard-cell area "
           f"(limit {args.limit:.1f} %)")
     return 0 if verdict == "PASS" else 1
