@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Spare cell groups and revision tie pairs of revision 1.3, in the synthesized netlist, in a layout
-and across the stages of a layout."""
 import argparse
 import bisect
 import re
