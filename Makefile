@@ -170,6 +170,7 @@ include lp/duty.mk
 include eco/eco.mk
 include lp/lp.mk
 include spare/spare.mk
+include spare/checks.mk
 
 # stage reports: slack per clock, mode and corner, clock trees per corner
 REPORT_STAGES := 4_1_cts:placement 4_2_hold:placement 5_1_grt:global_routing 5_2_route:extracted

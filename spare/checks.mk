@@ -1,7 +1,8 @@
 SPARE_FLOW ?= build/spare/flow
 SPARE_GROUPS ?= 112
-SPARE_BOUND ?= 25
-SPARE_STAGES ?= $(wildcard $(addprefix $(SPARE_FLOW)/,2_3_scan.def 3_1_global.def 3_2_stitch.def 3_place.def \
+# the specification's reach of a spare group, from its BUFx4 at SS (Spare cells, Grid and reach)
+SPARE_BOUND ?= 26.4
+SPARE_STAGE_DEFS ?= $(wildcard $(addprefix $(SPARE_FLOW)/,2_3_scan.def 3_1_global.def 3_2_stitch.def 3_place.def \
 	4_1_cts.def 4_2_hold.def 5_1_grt.def 5_2_route.def final/$(DESIGN_NAME).def))
 SPARE_CASES := tests/cases/spare
 
@@ -15,7 +16,7 @@ spare-check-layout:
 		--groups $(SPARE_GROUPS) --bound $(SPARE_BOUND)
 
 spare-check-stages:
-	python3 scripts/check_spares.py --stages $(if $(SPARE_STAGES),$(SPARE_STAGES),$(SPARE_FLOW)/2_3_scan.def) \
+	python3 scripts/check_spares.py --stages $(if $(SPARE_STAGE_DEFS),$(SPARE_STAGE_DEFS),$(SPARE_FLOW)/2_3_scan.def) \
 		--lef $(CHECK_LEFS) --groups $(SPARE_GROUPS)
 
 # the good case first, so that the bad one is seen to fail for its own fault

@@ -70,9 +70,9 @@ ifndef SPARE_INNER
 views: spare-views
 endif
 
-# the routed layout with the spare groups marked
+# the routed layout with the spare groups marked, drawn from the GDS with the layout viewer's Python
+# module
 spare-routed-picture: spare-sources
-	$(SPARE_MAKE) final
-	QT_QPA_PLATFORM=offscreen PIXELS=900 PICTURE=runs/wsq_spare_routed.png DEF_FILE=$(SPARE_FINAL_DEF) \
-		openroad -exit -no_splash spare/flow/picture.tcl > $(SPARE_ROOT)/routed_picture.log 2>&1 || \
-		(tail -5 $(SPARE_ROOT)/routed_picture.log; exit 1)
+	$(SPARE_MAKE) gds
+	$${PYTHON_EXE:-python3} spare/flow/picture.py $(SPARE_FINAL)/$(DESIGN_NAME).gds $(SPARE_FINAL_DEF) $(CHECK_LEFS) \
+		--out runs/wsq_spare_routed.png
