@@ -13,7 +13,8 @@ XSIM_DIR = $(CHECKS_BUILD)/xsim
 XSIM_BENCH := wsq_reset_xsim_tb
 
 OWN_CHECKS := check-hold-buffers check-clocks check-vt check-reset-xsim check-openroad-commands
-SELFTESTS := selftest-hold-buffers selftest-clocks selftest-vt selftest-reset-xsim selftest-openroad-commands
+SELFTESTS := selftest-hold-buffers selftest-clocks selftest-vt selftest-reset-xsim selftest-openroad-commands \
+	selftest-spare-reach
 
 # The layout scripts and constraints keep to OpenROAD's commands and options. The list is taken from
 # the installed OpenROAD at each run; the procedures in ROUTER_PROCS stand in for the rest, and those
@@ -84,6 +85,10 @@ selftest-hold-buffers:
 selftest-openroad-commands: openroad-commands
 	@$(call expect_failure,$@,python3 scripts/check_openroad_commands.py --commands $(OPENROAD_COMMANDS) \
 		--allowed-procs $(ROUTER_PROCS) --sourced $(SDC_HELPER) $(CASES)/openroad_commands_bad.tcl,FAIL openroad commands: 3 of)
+
+# the wire table of the specification's spare cells, on a wire RC without the signal setting
+selftest-spare-reach:
+	@$(call expect_failure,$@,python3 doc/spare_reach.py --platform $(CASES)/spare_reach,FAIL spare reach: no signal wire RC)
 
 selftest-vt:
 	@$(call expect_failure,$@,python3 scripts/check_vt.py --def $(CASES)/slvt_share.def --lef $(CHECK_LEFS),FAIL slvt: 4 of 10)
