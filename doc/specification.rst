@@ -497,6 +497,397 @@ typical-only SRAM views and are estimates. In the form 103.2 + 71.7 d + 6.0 d_de
 reached up to d = 0.29 with the descriptor SRAMs always enabled and up to d = 0.37 with them idle.
 
 
+Spare cells (revision 1.3)
+==========================
+
+Revision 1.3 is revision 1.2 with spare cells for later changes in the via and metal layers, and
+with the revision byte of the identifier driven by tie cells, so that such a change can also mark
+itself. The ports, the pin order, the outline, the function and the register map are those of
+revision 1.2, and ID still reads 0x5753_0101. A spare cell serves no function until a change takes
+it into use.
+
+Spare group
+-----------
+
+``wsq`` holds 112 instances of ``wsq_spare_group`` (``g_spare[g].u_group``, g = 0 to 111), each of
+14 LVT kit cells. Every input of a group is held by the group's own TIELOx1 or TIEHIx1, and no output
+is connected, so a change that uses one cell lifts only that cell's input pins off the tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2xp5
+     - 2
+     - decodes and enables
+   * - NOR2xp33
+     - 2
+     - decodes and enables
+   * - AOI22xp5, OAI22xp5
+     - 1 each
+     - a two-input multiplexer, with one INVx2 for the select
+   * - XOR2xp5
+     - 1
+     - parity, compare
+   * - INVx2
+     - 2
+     - polarity
+   * - BUFx4
+     - 1
+     - a longer wire or a larger fan-out
+   * - DFFHQNx1, SDFHx1 after the scan swap
+     - 2
+     - register bits
+   * - ICGx1
+     - 1
+     - a gated register group
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the group's constant inputs
+
+NAND, NOR and the inverters make any small function, so the group can patch a missed decode or
+enable. The AOI22 and OAI22 pair covers a two-input multiplexer in either polarity, and the XOR a
+parity or compare bit, which would otherwise take three or four gates. The BUFx4 drives the wire
+back from a group when the path has no slack for a weak gate (see `Grid and reach`_). The two flops
+add register bits, and the clock gate lets a change gate a few registers as the RTL does elsewhere.
+
+NAND2xp5, NOR2xp33, AOI22xp5, OAI22xp5 and XOR2xp5 are on the flow's dont-use list, which keeps
+them out of synthesis and repair, so the RTL instantiates every spare cell directly. The cells stand side by side in one placement row, 6.804 um wide, in
+the order TIELOx1, NAND2xp5 x2, NOR2xp33 x2, AOI22xp5, OAI22xp5, XOR2xp5, INVx2 x2, BUFx4, ICGx1,
+SDFHx1 x2 and TIEHIx1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Cells
+     - Area (um2)
+     - Share of 1.2
+   * - one group, with scan flops
+     - 14
+     - 1.837
+     -
+   * - 112 groups
+     - 1,568
+     - 205.8
+     - about 2%
+   * - identifier tie pairs
+     - 16
+     - 0.700
+     -
+
+The group's area is the sum of the Liberty areas: 0.05832 um2 for NAND2xp5, NOR2xp33 and INVx2,
+0.08748 for AOI22xp5 and OAI22xp5, 0.13122 for XOR2xp5, 0.10206 for BUFx4, 0.3645 for SDFHx1,
+0.26244 for ICGx1 and 0.04374 for each tie cell. The share is taken against the placed cells and
+standard-cell area of revision 1.2 (lp_01).
+
+Grid and reach
+--------------
+
+The groups stand on a grid over the logic strip, which reaches from the core's south edge up to the
+halo of the bank SRAM row. The scan stage measures the strip (570.94 x 85.83 um on the first layout
+of 1.3) and takes as many columns and rows as a nominal pitch of 20.0 x 21.0 um fits, 28 columns and
+4 rows, spread evenly at a pitch of 20.39 x 21.46 um. Group g stands at column g / 4 and row g % 4,
+on the legal position in one placement row nearest to its grid point. Groups keep out of macro
+halos, placement blockages (the SRAM pin channels) and the pass-select loop region, which is the
+descriptor SRAMs grown by 10 um on every side. On the first layout 8 groups moved 2.1 to 3.0 um off
+their grid points. The grid is filled after the scan swap and before global placement, and the
+groups are placed FIRM, a status that no later placement moves.
+
+A change that puts a spare cell into a path adds a wire to the group and back, 2L long, where L is
+the Manhattan distance from the path to the cell. The flow estimates signal wires with the
+platform's signal RC, 32.3 ohm and 0.1733 fF per um. The wire's own delay is its Elmore delay,
+0.5 R C plus R times one input pin (INVx1, 0.599 fF). The delay it adds to its driver is the
+driver's slope dDelay/dC, from the SS Liberty tables at 20 ps input slew over loads of 1 to 12 fF,
+times the wire's C. The connection costs the sum of both. NOR2xp33 is the weakest spare driver
+(14.52 ps/fF, rising) and BUFx4 the strongest (1.48 ps/fF). The two tables below and the
+regular-grid distances further on are printed by ``python3 doc/spare_reach.py`` from the platform's
+RC settings, LEF and SS Liberty views. In the first table the driver columns give the slope term
+alone, and the connection's delay is that term plus the wire column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 10 10 10 10 10
+
+   * - L (um)
+     - R (ohm)
+     - C (fF)
+     - wire, L (ps)
+     - NOR2xp33, L (ps)
+     - BUFx4, L (ps)
+     - wire, 2L (ps)
+     - NOR2xp33, 2L (ps)
+     - BUFx4, 2L (ps)
+   * - 5
+     - 162
+     - 0.87
+     - 0.2
+     - 12.6
+     - 1.3
+     - 0.5
+     - 25.2
+     - 2.6
+   * - 10
+     - 323
+     - 1.73
+     - 0.5
+     - 25.2
+     - 2.6
+     - 1.5
+     - 50.3
+     - 5.1
+   * - 15
+     - 485
+     - 2.60
+     - 0.9
+     - 37.8
+     - 3.8
+     - 3.1
+     - 75.5
+     - 7.7
+   * - 20
+     - 646
+     - 3.47
+     - 1.5
+     - 50.3
+     - 5.1
+     - 5.3
+     - 100.7
+     - 10.2
+   * - 21
+     - 679
+     - 3.64
+     - 1.6
+     - 52.9
+     - 5.4
+     - 5.8
+     - 105.7
+     - 10.8
+   * - 25
+     - 808
+     - 4.33
+     - 2.2
+     - 62.9
+     - 6.4
+     - 8.0
+     - 125.9
+     - 12.8
+   * - 30
+     - 969
+     - 5.20
+     - 3.1
+     - 75.5
+     - 7.7
+     - 11.2
+     - 151.0
+     - 15.4
+   * - 40
+     - 1293
+     - 6.93
+     - 5.3
+     - 100.7
+     - 10.2
+     - 19.5
+     - 201.4
+     - 20.5
+
+
+The wire's own delay stays below 6 ps up to 2L = 42 um, so the distance costs mainly the load on
+the driver. A grid is accepted if a connection to the nearest group and back, driven by the group's
+BUFx4, adds no more than one FO4 inverter delay at SS. That delay is 22.4 ps (INVx1 at four of its
+own input pins, 2.40 fF, at the slew it gives itself), so L may be up to 26.4 um. The same bound
+for the weak gates would be 4 to 8 um, which would take 7 to 23 times as many groups, so a weak
+gate either drives the wire where the path has its delay in slack, or feeds the BUFx4 of its own
+group a few micrometres away. The 10 ps setup margin of the flow is no budget for a change, because
+a change is timed again on its own layout.
+
+On the regular grid a site of the strip is at most the half-pitch sum, 20.9 um, from the nearest
+grid point. Each kind is a copy of the grid shifted by its place in the group, so only the ends of
+the strip add that cell's offset from the group's centre, up to 2.9 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Spare driver
+     - dDelay/dC (ps/fF)
+     - L for one FO4 (um)
+     - L for 10 ps (um)
+     - largest L on the grid (um)
+     - 2L at that L (ps)
+   * - NOR2xp33
+     - 14.52 (A rise)
+     - 4.4
+     - 2.0
+     - 23.4
+     - 124.9
+   * - NAND2xp5
+     - 7.61 (B rise)
+     - 8.1
+     - 3.7
+     - 23.8
+     - 70.2
+   * - XOR2xp5
+     - 9.75 (A rise)
+     - 6.4
+     - 2.9
+     - 22.4
+     - 82.2
+   * - AOI22xp5
+     - 9.71 (A2 rise)
+     - 6.4
+     - 2.9
+     - 23.1
+     - 84.8
+   * - OAI22xp5
+     - 9.71 (A1 rise)
+     - 6.4
+     - 2.9
+     - 22.8
+     - 83.5
+   * - INVx2
+     - 2.61 (A rise)
+     - 19.3
+     - 9.5
+     - 21.8
+     - 26.0
+   * - BUFx4
+     - 1.48 (A rise)
+     - 26.4
+     - 14.1
+     - 21.5
+     - 17.1
+
+BUFx4 meets the bound with 17.1 ps at its largest distance on the regular grid, and with up to
+4.9 um left for groups moved off their grid points and for the keep-out regions. The regular-grid
+column below is printed by the same script. The measured column gives the largest distance on the
+routed layout from any standard cell in the strip to the nearest spare cell of each kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - Regular grid (um)
+     - Measured (um)
+   * - NAND2xp5
+     - 23.8
+     - @@MEASURED@@
+   * - NOR2xp33
+     - 23.4
+     - @@MEASURED@@
+   * - AOI22xp5
+     - 23.1
+     - @@MEASURED@@
+   * - OAI22xp5
+     - 22.8
+     - @@MEASURED@@
+   * - XOR2xp5
+     - 22.4
+     - @@MEASURED@@
+   * - INVx2
+     - 21.8
+     - @@MEASURED@@
+   * - BUFx4
+     - 21.5
+     - @@MEASURED@@
+   * - ICGx1
+     - 21.0
+     - @@MEASURED@@
+   * - SDFHx1
+     - 22.1
+     - @@MEASURED@@
+
+Spare flops and clock gate
+--------------------------
+
+The scan swap makes each spare DFFHQNx1 an SDFHx1 of the same name, like every other flop. The RTL
+clocks the spare flops from the core_clk root, and the clock-tree stage puts each on its nearest
+leaf, so the 224 spare flops are balanced core_clk sinks. Their D is tied low, and QN drives only
+the next scan input. The scan stitch places them in the twelve chains by location like every other
+flop. The chains stay within 5% of each other, and the scan shift simulation passes through every
+spare flop. A flop
+that a change takes into use is therefore already clocked, balanced and scannable, and the change
+moves only its D and takes its QN.
+
+The spare clock gate has its clock, enable and test enable tied low, so it draws no clock power
+until used. A change that uses it connects its clock to a core_clk leaf net and its test enable to
+scan_en_i, as every other clock gate has.
+
+Identifier tie pairs
+--------------------
+
+The revision byte of ID (bits 7 to 0, 0x01) comes from ``u_reg_if.u_rev_ties``, which holds one
+TIEHIx1 and one TIELOx1 for each bit. Each bit's net is on the cell of its value, and the other cell
+of the pair has no load. The upper three bytes of ID stay constants in the read logic. The placer
+puts the 16 cells beside the register read path in ``wsq_reg_if``, and they are not fixed.
+
+A metal-only change flips a bit by moving its net from the output of one cell of its pair to the
+output of the other. Bit 0, for example, reads 0 when its net moves from ``u_bit0_hi`` to
+``u_bit0_lo``.
+
+Keeping the spare cells
+-----------------------
+
+Synthesis would remove every spare cell, whose outputs nothing reads, and half of each tie pair, and
+it would fold the revision byte into the read logic. Every cell instance in ``wsq_spare_group`` and
+``wsq_rev_ties`` therefore carries the RTL attribute ``dont_touch``. The synthesized netlist must
+hold 112 groups of 14 cells and the 16 tie cells, with each revision bit read from its pair.
+
+From the floorplan stage on, every spare and tie-pair cell is marked dont_touch in the database,
+so no repair resizes, buffers, rewires or removes it. This covers the placement stage's tie repair
+(``repair_tie_fanout -separation 1``), which on the first layout kept every spare tie with its
+loads, and the scan stitch's removal of unloaded ties. Three stages must connect the spare flops and
+lift the mark on those flops alone for that edit, then set it again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Stage
+     - Edit of a spare flop
+   * - scan swap
+     - DFFHQNx1 replaced by SDFHx1 of the same name, scan enable connected, mark passed to the new
+       cell
+   * - scan stitch
+     - scan input connected to the chain
+   * - clock tree
+     - clock pin moved to a trunk tap and a leaf by the tree builder
+
+The scan swap and the stitch stop at a dont_touch flop that is no spare flop, and all three stages
+stop unless every spare cell is marked at their start and at their end. Every stage's database must keep the spare cells, the
+groups on their places and the tie pairs as they were.
+
+Checks and size figures
+-----------------------
+
+Every target of revision 1.2 stands for revision 1.3 unchanged: power, setup, hold, skew and
+insertion delay with the spare flops among the core_clk sinks, the SRAM leads, IR drop, scan and
+the rest of `Targets`_. Spare and tie-pair cells are counted as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Spare and tie-pair cells
+   * - hold-buffer share, SLVT share
+     - judged without them, and reported both with and without them
+   * - sizes against the planned size (`Engine count and size`_)
+     - left out
+   * - scan chain lengths
+     - counted, the spare flops are chain members
+   * - four-state reset check
+     - its list of watched outputs is unchanged
+
+A spare flop has no reset and may be unknown until its first clock edge, after which it holds 0. It
+drives nothing that the reset check watches.
+
+
 Units and pipeline
 ==================
 
