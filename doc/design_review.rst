@@ -433,3 +433,61 @@ enable's setup path and building beside the releases were worked through without
      - passes: d = 0.120 and d_desc = 0.0010 in the sign-off window, 0.158 and 0.0019 in the
        spaced-fill window (make lp-duty); 111.6 mW at the workload in sign-off (lp_01 and
        signoff_06)
+
+
+Review of revision 1.3
+======================
+
+The change plan of revision 1.3 was reviewed, and four faults were shown: one serious, one of medium
+weight and two minor. The plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 24 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - Synthesis removes every spare cell, because no output of a group is read, and one cell of
+       each identifier tie pair, because it has no load. It may also fold the revision byte into
+       the read logic, so that no pair is left to rewire.
+     - high
+     - The RTL attribute dont_touch on every cell instance of ``wsq_spare_group`` and
+       ``wsq_rev_ties``. The synthesized netlist is checked for 14 cells in each group and 16 tie
+       cells, with each revision bit read from its pair.
+     - make spare-check-netlist on the synthesized netlist
+     - passes: 112 groups of 14 cells and 16 tie cells, each revision bit read from its pair
+       (@@RUN@@)
+   * - S2
+     - The placement stage's tie repair (``repair_tie_fanout -separation 1``) and the scan stitch's
+       removal of unloaded ties can rewire or delete spare and identifier ties. The scan swap
+       replaces every flop, so groups placed before it would lose the places of their flops.
+     - medium
+     - Every spare and tie-pair cell dont_touch in the database from the floorplan on, lifted only on
+       the spare flops for the edits of the scan swap, stitch and clock-tree stages. The groups are
+       placed after the swap and before global placement. On the first layout the tie repair left
+       every tie with dont_touch loads as it was, and reported 112 ties that keep several loads for
+       that reason.
+     - make spare-check-stages, comparing the DEF of every stage, and make spare-check-layout on the
+       routed layout
+     - @@RUN@@
+   * - S3
+     - Spare cells serve no present function, so they add cells, area and clock load that no target
+       of the design asks for.
+     - low
+     - None to the design. Their purpose, count and cost are stated in the specification, and the
+       size figures against the planned size leave them out.
+     - Specification, Spare cells (revision 1.3)
+     - stated
+   * - S4
+     - The testbench and the four-state reset check have no models of nine kit cells that the
+       revision instantiates: NAND2xp5, NOR2xp33, AOI22xp5, OAI22xp5, XOR2xp5, INVx2, BUFx4,
+       TIEHIx1 and TIELOx1.
+     - low
+     - Models of the nine cells beside the testbench's other cell models.
+     - the testbench and the four-state reset check on the RTL of 1.3
+     - @@RUN@@
