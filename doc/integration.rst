@@ -650,3 +650,47 @@ the new layout, and the SDC files name their reference registers for it.
 
 Revision 1.2 is release 1.2 (commit 8590041). Its timing, clock, chain and power figures are those of
 its release run (signoff_06) and of run record lp_01, which judged the same layout.
+
+
+Revision 1.3
+============
+
+Revision 1.3 is revision 1.2 with 112 groups of spare cells spread over the logic strip, for later
+changes in the via and metal layers only, and with the revision byte of ID driven by tie cells. It
+is laid out afresh from its RTL on the frame of revision 1.2. It changes no port, register or timing
+at the boundary, and ID still reads 0x5753_0101, so the chip takes it in place of revision 1.2 with
+the same instantiation, firmware and constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Revision 1.3 against revision 1.2
+   * - ports, pin order, pin shapes, layers and positions, outline
+     - unchanged
+   * - clocks, resets and port budgets
+     - unchanged
+   * - register map and ID
+     - unchanged, ID 0x5753_0101
+   * - scan
+     - twelve chains, stitched afresh with the 224 spare flops among their members, so the chain
+       lengths and orders are those of the chain report of the revision's own build
+   * - cells
+     - 1,568 spare cells (205.8 um2) and 16 tie cells for the revision byte added
+   * - timing and power
+     - those of the new layout and its sign-off, against the targets of 1.2
+
+``make views`` builds the views of revision 1.3 with the same file names as those of `Views`_ and
+the same read-back check.
+
+A metal-only change on revision 1.3 alters the via and metal layers only. It may:
+
+- move spare cell pins off their ties and connect them to the logic,
+- take spare flops into use, which are already on the core clock tree and in the scan chains,
+- flip a bit of the revision byte by moving its net to the other cell of its tie pair.
+
+No cell is moved, added or removed. The ports, the outline and the power grid stay as they are, but
+such a change comes with new hand-off views, because the netlist, the timing models, the parasitics
+and the GDS change with it. A spare flop taken into use stays in its chain, so the chain lengths
+stay as well.
