@@ -169,6 +169,7 @@ include $(wildcard tb/*.mk)
 include lp/duty.mk
 include eco/eco.mk
 include lp/lp.mk
+include scripts/released.mk
 include spare/spare.mk
 include spare/checks.mk
 
