@@ -43,7 +43,7 @@ SPARE_STAGES := synth floorplan pdn scan global-place stitch place cts hold glob
 	stage-reports congestion equiv equiv-final check-floorplan check-chains scan-sim check-hold-buffers check-vt check-clocks
 .PHONY: $(addprefix spare-,$(SPARE_STAGES))
 $(addprefix spare-,$(SPARE_STAGES)): spare-%: spare-sources
-	$(SPARE_MAKE) $*
+	@$(SPARE_MAKE) $*
 
 # the four-state reset simulation of the revision's RTL, synthesized and final netlists, under the
 # wrapper of revision 1.2 that also watches every SRAM clock pin
