@@ -23,6 +23,11 @@ Commits after 8590041 add run records, documents, the routed picture of revision
 CI (the bench of 1.2 at 12 and 23 engines left it); they change no file that a layout or a sign-off
 reads.
 
+.. figure:: ../runs/wsq_lp_routed.png
+   :alt: routed layout of release 1.2
+
+   Routed layout of release 1.2.
+
 What revision 1.2 changes
 =========================
 
@@ -43,19 +48,126 @@ What revision 1.2 changes
 Figures of release 1.2
 ======================
 
-From the release run (signoff_06) and run record lp_01, whose layout is the same file.
+Every figure comes from the release run (signoff_06), configuration wsq_lp, or from the project's
+own checks on the layout of 1.2 in the same ``make release``, unless the source names another run.
+Run record lp_01 has the same layout file. The column for release 1.1 gives its figure from the same
+run (configuration wsq_eco), equal to that of signoff_05. Figures on SRAM paths, SRAM power and IR
+drop rest on the typical-only SRAM views and are estimates. The wait bounds and the throughput
+targets apply with every HOLD bit clear.
 
-* Power at the workload 111.6 mW at TT (1.1: 180.9 mW), an estimate. The SRAM views draw 12.4 mW
-  (1.1: 81.4 mW); bank duty 0.120 and descriptor duty 0.0010 in the sign-off window.
-* Setup at SS +27.5 ps; hold at FF +3.8 ps.
-* core_clk skew 50.0 / 35.6 / 31.6 ps and insertion 357.6 / 273.7 / 227.8 ps at SS / TT / FF; SRAM
-  leads 22.1 to 45.0 ps at SS.
-* Frozen: ports, pins, pin order and outline with 0 changes against 1.1.
-* DRC and LVS clean; IR drop VDD 2.34% and VSS 1.52%, estimates.
-* The final netlist is equal to the RTL of 1.2.
-* 12 scan chains of 1,312 to 1,313 flops, each shifting. Hold buffers 3.99%, SLVT 0.59%.
-* Bench, coverage and mutants: the twelve runs of revision 1.1's testbench pass; coverage 98.3% lines
-  and 97.7% branches; mutants 26 of 30 and 19 of 20. Throughput 2.775 and 2.81 core cycles per word.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 25 20 20
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - Release 1.1
+     - Source
+   * - Power at the workload
+     - at most 130 mW
+     - 111.6 mW at TT, estimate
+     - 180.9 mW
+     - signoff_06 power and goals
+   * - Core clock
+     - 1.11 GHz (0.9009 ns)
+     - met at SS with 5% OCV, setup WNS +27.5 ps
+     - +30.2 ps
+     - signoff_06 slack
+   * - Setup, SS 0.63 V 100 C, both modes
+     - no negative slack
+     - none in func or shift
+     - none
+     - signoff_06 slack (45 items)
+   * - Hold, SS, TT and FF, both modes
+     - no negative slack
+     - worst +3.8 ps (FF)
+     - +3.4 ps
+     - signoff_06 slack
+   * - Hold buffers
+     - at most 5% of standard-cell area
+     - 3.99% (5,696 cells, 437.0 um2)
+     - 3.93%
+     - ``make lp-check-hold-buffers``, signoff_06
+   * - Skew per functional domain, SRAM pins included
+     - at most 60 ps
+     - core_clk 50.0 / 35.6 / 31.6 ps at SS / TT / FF, others at most 15.2 ps
+     - 50.4 / 37.0 / 32.5 ps
+     - ``make lp-check-clocks``, signoff_06
+   * - Insertion delay per functional domain
+     - at most 380 ps
+     - core_clk 357.6 / 273.7 / 227.8 ps, others at most 344.1 ps
+     - 347.9 / 264.3 / 218.6 ps
+     - ``make lp-check-clocks``, signoff_06
+   * - SRAM clock gates
+     - one strong gate per SRAM (design review G1)
+     - 16 ICGx8DC and 10 ICGx6p67DC; leads 22.1 to 45.0 ps at SS, 2 of 26 outside the 20 to 40 ps aim
+     - taps, 9 of 26 outside
+     - lp_01
+   * - SLVT share
+     - at most 35% of cells
+     - 0.59%
+     - 1.00%
+     - ``make lp-check-vt``, signoff_06
+   * - Static IR drop per rail
+     - at most 3%
+     - VDD 2.34% (16.4 mV), VSS 1.52% (10.6 mV), estimate
+     - VDD 2.06%, VSS 1.75%
+     - signoff_06 ir
+   * - Scan chains
+     - 12, lengths within 5%
+     - 12 chains of 1,312 to 1,313 flops (0.08%), 3 lockup latches, every chain shifts
+     - 1,312 to 1,320
+     - ``make lp-check-chains``, ``make lp-scan-sim``, signoff_06
+   * - Four-state reset
+     - no control output unknown; every SRAM clock low
+     - passes on RTL, synthesized and final netlists, 26 SRAM clock pins watched
+     - passes (control outputs)
+     - ``make lp-check-reset-xsim``, signoff_06
+   * - Grant to channel FIFO
+     - at most 7 core cycles
+     - 6 cycles, on the units of 1.1, which 1.2 does not change
+     - 6 cycles
+     - tests/unit/tb_reload_latency.sv (``make eco-unit-control``)
+   * - Reload throughput, peak-rate fills
+     - one word per 3 core cycles
+     - 2.775 core cycles per word
+     - 2.775
+     - bench run workload, signoff_06 goals
+   * - Reload throughput, fills one every four fab cycles
+     - one word per 3 core cycles
+     - 2.81 core cycles per word
+     - 2.81
+     - bench run workload, signoff_06 goals
+   * - Die area
+     - at most 148,400 um2
+     - 148,331 um2 (575.262 x 257.85 um), outline, ports, pins and pin order frozen to 1.1
+     - same
+     - signoff_06 goals, frozen, ``make lp-check-floorplan``
+   * - Routing
+     - M1 to M7 signals, M8/M9 power
+     - no open, short or router violation, no global-route overflow
+     - same
+     - signoff_06 routing, lp_01
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - DRC PASS, LVS PASS
+     - same
+     - signoff_06
+   * - Equivalence
+     - final netlist equal to the RTL
+     - proved against the RTL of 1.2
+     - proved against the patched RTL
+     - signoff_06 equiv and rtl, ``make lp-equiv lp-equiv-final``, CI
+   * - Mutants and coverage
+     - bars of the sign-off command
+     - 26 of 30, 19 of 20; 98.3% lines, 97.7% branches
+     - 27 of 30, 19 of 20; 98.3% lines, 97.7% branches
+     - signoff_06
+
+Of the power, the SRAM views draw 12.4 mW (1.1: 81.4 mW), at a bank duty of 0.120 and a descriptor
+duty of 0.0010 in the sign-off window. The twelve runs of the testbench of revision 1.1 pass on the
+RTL of 1.2.
 
 Open items of release 1.2
 =========================
@@ -67,7 +179,8 @@ Open items of release 1.2
 * The mutant draw of 1.2 has a new survivor, the core root mux's function select stuck at 1, which
   acts alike while the functional clocks stand still low in scan mode. The testbench is that of 1.1
   and was not changed for it.
-* Two SRAM leads lie 5 ps above the 20 to 40 ps aim.
+* Two SRAM leads, lanes 6 and 7 of bank 2, lie 5 ps above the 20 to 40 ps aim. The aim is not a
+  limit, and setup and hold at every SRAM pin pass.
 * The open items of release 1.1 below hold for 1.2 where they concern the RTL and testbench of 1.1.
   Those of its ECO (the unused gates, the ECO's global-route overflow) do not apply, because 1.2 is
   laid out afresh.
@@ -102,6 +215,16 @@ check compared each configuration's figures with the committed ``runs/signoff.cs
 525f7bf add a four-state run of the revision's bench (``make eco-bench-xsim``, all twelve runs
 pass), the routed picture of revision 1.1, run records and documents; they change no file that the
 layout or the sign-off of either configuration reads.
+
+.. figure:: ../runs/wsq_eco_routed.png
+   :alt: routed layout of release 1.1
+
+   Routed layout of release 1.1.
+
+.. figure:: ../runs/wsq_eco_new_cells.png
+   :alt: new cells of revision 1.1
+
+   The new cells of revision 1.1, alone over the box of all of them.
 
 What revision 1.1 changes
 =========================
@@ -167,6 +290,9 @@ release 1.0.1 below:
 * hold_edges meets its internal edges by construction and no longer observes them.
 * No mutant of the sign-off command's default draw falls in the new logic; ``make
   eco-assert-mutants`` covers it with eleven mutants of its own.
+* At SS the SRAM clock pins are 6.8 to 38.9 ps ahead of their launching registers, and 9 of 26
+  (7 in release 1.0.1) lie below the 20 to 40 ps aim. The aim is not a limit, and setup and hold at
+  every SRAM pin pass.
 
 =============
 Release 1.0.1
@@ -182,7 +308,13 @@ release bars (``--release``, without ``--record``) and then the project's own ch
 SIGNOFF PASS, with 29 checks passed and every own check passing (run record signoff_03, 72
 minutes). With the release bars the lock check compared the limits
 with the locked copies, and the record check compared the run's figures with the committed
-``runs/signoff.csv``.
+``runs/signoff.csv``. The release runs of 1.1 and 1.2 (signoff_05 and signoff_06) rebuilt it byte
+for byte and signed it off again with the same figures.
+
+.. figure:: ../runs/wsq_routed.png
+   :alt: routed layout of release 1.0.1
+
+   Routed layout of release 1.0.1, which is that of release 1.0.
 
 Changes
 =======
@@ -229,6 +361,7 @@ Open items
 * The GDS has empty cells for the two SRAM kinds, which the chip must fill with the SRAM layouts.
 * Engine counts from 12 to 23 are benched at every count, but only 24 is signed off; the layout was
   run at 12 and 24 engines only.
+* The 25 ps skew bound of the core tree was tried on two placements only (cts_02).
 * Mutants of other draws are caught less often than those of the default draw: 24 and 22 of 30 with
   seeds 2 and 3, against 27 of 30. The remaining survivors are listed with their outcomes in the
   verification plan; several are argued without a proof, and the proof for d1 13 is undecided.
@@ -248,6 +381,12 @@ empty build folder, built the views, ran the whole sign-off with ``--record`` an
 own checks. The result is SIGNOFF PASS with every own check passing (run record signoff_02). The
 commits after ba3b8dd add run records, the recorded figures and documents, and change no file that
 the build reads.
+
+RTL freeze was declared at commit d141af3. Three changes came after it, each with its reason: the
+gated scan outputs (the four-state reset check, run record reset_01), the bench assertions inside
+```ifndef SYNTHESIS`` (the design review's double-grant finding), and the engine-count range (the
+size requirement, with the 24-engine netlist proved unchanged in run record engines). The outline is
+fixed at the numbers derived at freeze (Specification, Sizes and margins).
 
 Contents
 ========
