@@ -64,9 +64,13 @@ CTS_SCRIPTS ?= flow/cts.tcl flow/sram_taps.tcl
 STITCH_SCRIPT ?= flow/scan_stitch.tcl
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 SCAN_SCRIPTS ?= flow/scan_swap.tcl
+# a revision may repair its routed database in a stage of its own ahead of the final views
+FINAL_INPUT ?= 5_2_route
+FINAL_SCRIPT ?= flow/final.tcl
+ROUTE_ECO_SCRIPT ?= route-eco-script-not-set
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(ROUTER_PROCS)
 
-.PHONY: ci-spare check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff release equiv model clean versions FORCE
+.PHONY: route-eco ci-spare check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff release equiv model clean versions FORCE
 all: place
 
 # synthesis
@@ -139,15 +143,21 @@ $(BUILD)/route.sum: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_2_route.odb: $(BUILD)/route.sum
 	$(LAYOUT_CMD) -log $(LOG)/5_2_route.log flow/detail_route.tcl > /dev/null
 
+route-eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/route_eco.sum: $(BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_2_route.odb $(SDC_FILE_FUNC) $(SDC_FILE_SHIFT) $(SYNC_WRAPPERS) $(FLOW_COMMON) $(ROUTE_ECO_SCRIPT)
+$(BUILD)/5_3_eco.odb: $(BUILD)/route_eco.sum
+	$(LAYOUT_CMD) -log $(LOG)/5_3_eco.log $(firstword $(ROUTE_ECO_SCRIPT)) > /dev/null
+
 # final views
 FINAL := $(BUILD)/final
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
 final: $(FINAL)/$(DESIGN_NAME).def
-$(BUILD)/final.sum: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_2_route.odb $(SDC_FILE) $(FLOW_COMMON) flow/final.tcl
+$(BUILD)/final.sum: $(BUILD)/$(FINAL_INPUT).odb FORCE
+	@$(STAMP) $@ $(BUILD)/$(FINAL_INPUT).odb $(SDC_FILE) $(FLOW_COMMON) $(FINAL_SCRIPT)
 $(FINAL)/$(DESIGN_NAME).def: $(BUILD)/final.sum
-	$(LAYOUT_CMD) -log $(LOG)/6_final.log flow/final.tcl > /dev/null
+	$(LAYOUT_CMD) -log $(LOG)/6_final.log $(FINAL_SCRIPT) > /dev/null
 
 gds: $(FINAL)/$(DESIGN_NAME).gds
 $(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/$(DESIGN_NAME).def flow/gds.py

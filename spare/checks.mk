@@ -3,7 +3,7 @@ SPARE_GROUPS ?= 112
 # the specification's reach of a spare group, from its BUFx4 at SS (Spare cells, Grid and reach)
 SPARE_BOUND ?= 26.4
 SPARE_STAGE_DEFS ?= $(wildcard $(addprefix $(SPARE_FLOW)/,2_3_scan.def 3_1_global.def 3_2_stitch.def 3_place.def \
-	4_1_cts.def 4_2_hold.def 5_1_grt.def 5_2_route.def final/$(DESIGN_NAME).def))
+	4_1_cts.def 4_2_hold.def 5_1_grt.def 5_2_route.def 5_3_eco.def final/$(DESIGN_NAME).def))
 SPARE_CASES := tests/cases/spare
 
 .PHONY: spare-check-netlist spare-check-layout spare-check-stages selftest-spares

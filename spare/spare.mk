@@ -30,16 +30,19 @@ spare-bench-12 spare-bench-23: spare-bench-%: spare-sources
 # Every stage is that of revision 1.2, run on the revision's RTL in the revision's build folder,
 # except the stages that must keep the spare cells: the floorplan marks them dont_touch, the scan
 # stage places the groups after the swap, and the stitch and clock-tree stages take the spare flops.
+# A repair of the routed database pads the removal of the reset synchronisers before the final views.
 SPARE_FLOW := $(SPARE_ROOT)/flow
 SPARE_FINAL := $(SPARE_FLOW)/final
 SPARE_FINAL_DEF := $(SPARE_FINAL)/$(DESIGN_NAME).def
 SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE_FLOW) RTL_FILES="$(SPARE_RTL_FILES)" \
 	FLOORPLAN_SCRIPT=spare/flow/floorplan.tcl SCAN_SCRIPTS="spare/flow/scan_swap.tcl spare/flow/spare_place.tcl" \
 	CTS_SCRIPTS="spare/flow/cts.tcl lp/flow/sram_taps.tcl" STITCH_SCRIPT=spare/flow/scan_stitch.tcl \
+	ROUTE_ECO_SCRIPT=spare/flow/route_eco.tcl FINAL_INPUT=5_3_eco FINAL_SCRIPT=spare/flow/final.tcl \
+	REPORT_STAGES="4_1_cts:placement 4_2_hold:placement 5_1_grt:global_routing 5_2_route:extracted 5_3_eco:extracted" \
 	CHECKS_BUILD=$(SPARE_ROOT)/checks LP_INNER=1 SPARE_INNER=1 ECO_VIEWS_INNER=1 \
 	LEAVE_OUT="^g_spare.*u_group ^u_reg_if.u_rev_ties"
 
-SPARE_STAGES := synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate report \
+SPARE_STAGES := synth floorplan pdn scan global-place stitch place cts hold global-route route route-eco final gds gate report \
 	stage-reports congestion equiv equiv-final check-floorplan check-chains scan-sim check-hold-buffers check-vt check-clocks
 .PHONY: $(addprefix spare-,$(SPARE_STAGES))
 $(addprefix spare-,$(SPARE_STAGES)): spare-%: spare-sources

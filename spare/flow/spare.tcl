@@ -59,3 +59,7 @@ proc check_spares_marked {stage} {
 # around them, where pass select closes its loop
 set ::spare_pitch {20.0 21.0}
 set ::spare_pass_select_reach 10.0
+
+# removal margin of the reset synchronisers on the routed database, against sign-off reading 10 ps
+# worse than the flow's extraction
+set ::routed_removal_margin 20
