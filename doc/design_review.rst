@@ -457,10 +457,11 @@ weight and two minor. The plan was fixed for each.
        the read logic, so that no pair is left to rewire.
      - high
      - The RTL attribute dont_touch on every cell instance of ``wsq_spare_group`` and
-       ``wsq_rev_ties``. The synthesized netlist is checked for 14 cells in each group and 16 tie
-       cells, with each revision bit read from its pair.
+       ``wsq_rev_ties``. The synthesized netlist is checked for the 15 cells of each group (13
+       spare cells and the group's two ties) and 16 tie-pair cells, with each revision bit read
+       from its pair.
      - make spare-check-netlist on the synthesized netlist
-     - passes: 112 groups of 14 cells and 16 tie cells, each revision bit read from its pair
+     - passes: 112 groups of 15 cells and 16 tie-pair cells, each revision bit read from its pair
        (@@RUN@@)
    * - S2
      - The placement stage's tie repair (``repair_tie_fanout -separation 1``) and the scan stitch's

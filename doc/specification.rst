@@ -510,8 +510,9 @@ Spare group
 -----------
 
 ``wsq`` holds 112 instances of ``wsq_spare_group`` (``g_spare[g].u_group``, g = 0 to 111), each of
-14 LVT kit cells. Every input of a group is held by the group's own TIELOx1 or TIEHIx1, and no output
-is connected, so a change that uses one cell lifts only that cell's input pins off the tie.
+15 LVT kit cells: 13 spare gates, flops and a clock gate, and the two tie cells that hold their
+inputs. Every input of a group is held by the group's own TIELOx1 or TIEHIx1, and no output is
+connected, so a change that uses one cell lifts only that cell's input pins off the tie.
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +556,8 @@ back from a group when the path has no slack for a weak gate (see `Grid and reac
 add register bits, and the clock gate lets a change gate a few registers as the RTL does elsewhere.
 
 NAND2xp5, NOR2xp33, AOI22xp5, OAI22xp5 and XOR2xp5 are on the flow's dont-use list, which keeps
-them out of synthesis and repair, so the RTL instantiates every spare cell directly. The cells stand side by side in one placement row, 6.804 um wide, in
-the order TIELOx1, NAND2xp5 x2, NOR2xp33 x2, AOI22xp5, OAI22xp5, XOR2xp5, INVx2 x2, BUFx4, ICGx1,
+them out of synthesis and repair, so the RTL instantiates every spare cell directly. The cells
+stand side by side in one placement row, 6.804 um wide, in the order TIELOx1, NAND2xp5 x2, NOR2xp33 x2, AOI22xp5, OAI22xp5, XOR2xp5, INVx2 x2, BUFx4, ICGx1,
 SDFHx1 x2 and TIEHIx1.
 
 .. list-table::
@@ -566,15 +567,15 @@ SDFHx1 x2 and TIEHIx1.
    * - Item
      - Cells
      - Area (um2)
-     - Share of 1.2
+     - Share of the layout
    * - one group, with scan flops
-     - 14
+     - 15
      - 1.837
      -
    * - 112 groups
-     - 1,568
+     - 1,680
      - 205.8
-     - about 2%
+     - 2.4% of the cells, 1.8% of the standard-cell area
    * - identifier tie pairs
      - 16
      - 0.700
@@ -582,8 +583,9 @@ SDFHx1 x2 and TIEHIx1.
 
 The group's area is the sum of the Liberty areas: 0.05832 um2 for NAND2xp5, NOR2xp33 and INVx2,
 0.08748 for AOI22xp5 and OAI22xp5, 0.13122 for XOR2xp5, 0.10206 for BUFx4, 0.3645 for SDFHx1,
-0.26244 for ICGx1 and 0.04374 for each tie cell. The share is taken against the placed cells and
-standard-cell area of revision 1.2 (lp_01).
+0.26244 for ICGx1 and 0.04374 for each tie cell. The share is taken against the 70,731 standard
+cells and 11,187 um2 of standard-cell area of the routed layout of 1.3 (spare_01), fill and taps
+left out.
 
 Grid and reach
 --------------
@@ -765,7 +767,10 @@ the strip add that cell's offset from the group's centre, up to 2.9 um.
 BUFx4 meets the bound with 17.1 ps at its largest distance on the regular grid, and with up to
 4.9 um left for groups moved off their grid points and for the keep-out regions. The regular-grid
 column below is printed by the same script. The measured column gives the largest distance on the
-routed layout from any standard cell in the strip to the nearest spare cell of each kind.
+routed layout of run spare_01 from any placement site of the strip to the nearest spare cell of each
+kind, as ``make spare-check-layout`` measures it over all 3,327,802 sites. The largest of all is
+24.3 um, to a TIELOx1 at the east end of the strip, within the bound of 26.4 um that the check
+applies.
 
 .. list-table::
    :header-rows: 1
@@ -776,31 +781,31 @@ routed layout from any standard cell in the strip to the nearest spare cell of e
      - Measured (um)
    * - NAND2xp5
      - 23.8
-     - @@MEASURED@@
+     - 23.9
    * - NOR2xp33
      - 23.4
-     - @@MEASURED@@
+     - 23.5
    * - AOI22xp5
      - 23.1
-     - @@MEASURED@@
+     - 23.2
    * - OAI22xp5
      - 22.8
-     - @@MEASURED@@
+     - 23.1
    * - XOR2xp5
      - 22.4
-     - @@MEASURED@@
+     - 23.2
    * - INVx2
      - 21.8
-     - @@MEASURED@@
+     - 23.0
    * - BUFx4
      - 21.5
-     - @@MEASURED@@
+     - 23.2
    * - ICGx1
      - 21.0
-     - @@MEASURED@@
+     - 22.8
    * - SDFHx1
      - 22.1
-     - @@MEASURED@@
+     - 22.5
 
 Spare flops and clock gate
 --------------------------
@@ -836,7 +841,7 @@ Keeping the spare cells
 Synthesis would remove every spare cell, whose outputs nothing reads, and half of each tie pair, and
 it would fold the revision byte into the read logic. Every cell instance in ``wsq_spare_group`` and
 ``wsq_rev_ties`` therefore carries the RTL attribute ``dont_touch``. The synthesized netlist must
-hold 112 groups of 14 cells and the 16 tie cells, with each revision bit read from its pair.
+hold 112 groups of 15 cells and the 16 tie cells, with each revision bit read from its pair.
 
 From the floorplan stage on, every spare and tie-pair cell is marked dont_touch in the database,
 so no repair resizes, buffers, rewires or removes it. This covers the placement stage's tie repair
@@ -859,8 +864,8 @@ lift the mark on those flops alone for that edit, then set it again:
      - clock pin moved to a trunk tap and a leaf by the tree builder
 
 The scan swap and the stitch stop at a dont_touch flop that is no spare flop, and all three stages
-stop unless every spare cell is marked at their start and at their end. Every stage's database must keep the spare cells, the
-groups on their places and the tie pairs as they were.
+stop unless every spare cell is marked at their start and at their end. Every stage's database must
+keep the spare cells, the groups on their places and the tie pairs as they were.
 
 Checks and size figures
 -----------------------
