@@ -462,7 +462,7 @@ weight and two minor. The plan was fixed for each.
        from its pair.
      - make spare-check-netlist on the synthesized netlist
      - passes: 112 groups of 15 cells and 16 tie-pair cells, each revision bit read from its pair
-       (@@RUN@@)
+       (spare_01)
    * - S2
      - The placement stage's tie repair (``repair_tie_fanout -separation 1``) and the scan stitch's
        removal of unloaded ties can rewire or delete spare and identifier ties. The scan swap
@@ -475,7 +475,8 @@ weight and two minor. The plan was fixed for each.
        that reason.
      - make spare-check-stages, comparing the DEF of every stage, and make spare-check-layout on the
        routed layout
-     - @@RUN@@
+     - passes: 1,696 spare and tie-pair cells as placed after the scan swap in all ten stage
+       databases, every spare input on its group's tie (spare_01)
    * - S3
      - Spare cells serve no present function, so they add cells, area and clock load that no target
        of the design asks for.
@@ -491,4 +492,5 @@ weight and two minor. The plan was fixed for each.
      - low
      - Models of the nine cells beside the testbench's other cell models.
      - the testbench and the four-state reset check on the RTL of 1.3
-     - @@RUN@@
+     - passes: all twelve runs at 24 engines (make spare-bench), the reset check on the RTL and both
+       netlists (spare_01)

@@ -677,12 +677,13 @@ the same instantiation, firmware and constraints.
      - twelve chains, stitched afresh with the 224 spare flops among their members, so the chain
        lengths and orders are those of the chain report of the revision's own build
    * - cells
-     - 1,568 spare cells (205.8 um2) and 16 tie cells for the revision byte added
+     - 1,680 spare-group cells (112 groups of 13 spare cells and two ties, 205.8 um2) and 16 tie cells
+       for the revision byte added
    * - timing and power
      - those of the new layout and its sign-off, against the targets of 1.2
 
-``make views`` builds the views of revision 1.3 with the same file names as those of `Views`_ and
-the same read-back check.
+``make views`` builds the views of revision 1.3 in ``build/spare/views``, with the same file names
+as those of `Views`_ and the same read-back check.
 
 A metal-only change on revision 1.3 alters the via and metal layers only. It may:
 

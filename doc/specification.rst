@@ -867,6 +867,19 @@ The scan swap and the stitch stop at a dont_touch flop that is no spare flop, an
 stop unless every spare cell is marked at their start and at their end. Every stage's database must
 keep the spare cells, the groups on their places and the tie pairs as they were.
 
+Reset removal on the routed layout
+----------------------------------
+
+Revision 1.3 adds one stage to the flow of 1.2, a repair of the routed database ahead of the final
+views (``spare/flow/route_eco.tcl``). On the first layout of 1.3 the sign-off timing read the
+removal check of ``u_rst_chan.u_sync`` from ``rst_chan_n`` at FF in shift mode 10 ps worse than the
+flow's extraction, and missed it by 1 ps. The port budgets of the reset inputs refer to a register
+that sign-off picks for each corner alone, and the flow's repairs pad hold but not removal. The
+stage therefore reads the removal slack of every reset synchroniser on the extracted routed
+database and puts one HB4xp67 ahead of both reset pins of each synchroniser below 20 ps. The
+touched nets are routed again, and no other cell moves. The recovery paths of these pins have
+hundreds of picoseconds to spare.
+
 Checks and size figures
 -----------------------
 
