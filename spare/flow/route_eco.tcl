@@ -84,7 +84,8 @@ foreach path $short {
   }
   lappend touched $net
   lassign [$sync_pin getAvgXY] found x y
-  set cell_name [string map {. _} $path]_removal
+  # named like the cells of hold repair, which the hold-buffer check counts
+  set cell_name [string map {. _} $path]_removal_hold
   insert_buffer -load_pins [get_pins $loads] -buffer_cell $hold_master -buffer_name $cell_name \
     -net_name ${cell_name}_out -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   lappend touched [$sync_pin getNet]
