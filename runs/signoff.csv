@@ -75,3 +75,31 @@ wsq_lp,setup_slack_ns,0.02749
 wsq_lp,synth_cells,51901
 wsq_lp,timed_endpoints,35392
 wsq_lp,wire_length_um,942423
+wsq_spare,bench_hold_admit_other_cycles_per_word,11.1
+wsq_spare,bench_hold_beats_after_ack,8
+wsq_spare,bench_hold_drained_cycles,255.3
+wsq_spare,bench_hold_edges_holds,31
+wsq_spare,bench_hold_ready_low_last_beat_drained_cycles,155.4
+wsq_spare,bench_hold_ready_low_words,4
+wsq_spare,bench_hold_reset_reissue_cycles,35.5
+wsq_spare,bench_hold_words_after_ack,2
+wsq_spare,bench_longest_wait_cycles,21309.7
+wsq_spare,bench_reload_cycles_per_word,2.775
+wsq_spare,bench_reload_cycles_per_word_spaced,2.81
+wsq_spare,bench_status_to_next_pass_cycles,22.2
+wsq_spare,bench_strings4_cycles_per_word,3.84
+wsq_spare,bench_workload_window_end_ns,32842.8
+wsq_spare,bench_workload_window_start_ns,13021.1
+wsq_spare,cell_area_um2,11187.7
+wsq_spare,core_area_um2,48866.9
+wsq_spare,die_area_um2,148331
+wsq_spare,excepted_endpoints,974
+wsq_spare,exceptions,20
+wsq_spare,hold_slack_ns,0.002164
+wsq_spare,max_delays_ns,0.9009
+wsq_spare,period_ns,0.9009
+wsq_spare,power_mw,112.421
+wsq_spare,setup_slack_ns,0.018529
+wsq_spare,synth_cells,53499
+wsq_spare,timed_endpoints,35616
+wsq_spare,wire_length_um,951658
