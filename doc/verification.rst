@@ -1055,3 +1055,64 @@ there. It would differ only with core_clk stopped high or running in scan mode. 
 that of revision 1.1 and is not changed for it, and no proof was run. Listed. One mutant of the draw
 changes a gate enable (number 18, enable_q of bank 2 inverted at the gate of one lane). The lane
 then takes no clock edge in the cycles of its reads, and the run failure catches it.
+
+Revision 1.3
+============
+
+Revision 1.3 adds spare cells and the tie pairs of the revision byte. Its RTL is that of revision
+1.2 with the top and the register interface changed and ``wsq_spare_group`` and ``wsq_rev_ties``
+added. ``make spare-sources`` assembles it under ``build/spare/src`` with the testbench of revision
+1.2, which is not changed for it. The spare cells drive nothing that the testbench can observe, and
+the testbench reads ID, whose revision byte now comes from the tie pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Target
+     - What it runs
+     - Status
+   * - ``make spare-bench``, ``spare-bench-12``, ``spare-bench-23``
+     - every run of the testbench on the RTL of 1.3, in Verilator as the bench check builds it, with
+       the models of the nine new kit cells in ``tb/cells``, at 24, 12 and 23 engines
+     - all twelve runs pass at each count (spare_01)
+   * - ``make spare-check-netlist``
+     - the synthesized netlist holds 112 groups of 15 cells and the 16 tie-pair cells, every spare
+       input is on its own group's tie, and each revision bit is read from its pair: the check
+       traces the bit's net forward through logic to ``u_reg_if.rdata_q[i]``
+     - passes (spare_01)
+   * - ``make spare-check-layout``
+     - on the routed layout: the count of each kind, every group cell fixed, every spare input on
+       its own group's tie, each revision bit on its pair, and the largest distance from any
+       placement site of the strip to a cell of each kind against the reach of 26.4 um
+     - passes, 24.3 um at most (spare_01)
+   * - ``make spare-check-stages``
+     - every spare and tie-pair cell with its cell, place and tie connections, the same in the
+       database of every stage from the scan swap to the final views; the scan input, scan enable
+       and clock of the spare flops are left out, because the stitch and the clock tree connect them
+     - passes on all ten (spare_01)
+   * - ``make selftest-spares``
+     - the check on two hand-written groups that pass, then with one input moved to the other
+       group's tie (layout and stages) and on a netlist that lost a buffer, each of which must fail
+     - fails as expected
+   * - ``make spare-check-reset-xsim``
+     - the four-state reset simulation of the RTL, the synthesized and the final netlist of 1.3
+       under the wrapper of revision 1.2 that watches every SRAM clock pin
+     - passes on all three (spare_01)
+   * - ``make spare-scan-sim``
+     - the scan shift simulation of the final netlist through all twelve chains, spare flops
+       included, with the cut-hop case that must fail
+     - passes (spare_01)
+   * - ``make check-released-sources``, ``selftest-released-sources``
+     - the files and make settings that build the layouts of 1.0.1, 1.1 and 1.2 against their
+       content at 8590041, from ``signoff/released_sources.txt``; the selftest gives it a manifest
+       with one wrong sum
+     - passes; fails as expected
+
+The sign-off mutant check of revision 1.3 (spare_01) caught 26 of 30 general mutants (86.7%, the bar
+is 85%) and 19 of 20 control mutants. The survivors are numbers 11, 13, 21 and 23 of the general
+draw and 95 of the control draw, with the same changes as in the draw of revision 1.2 and the same
+outcomes as listed there. No mutant of the draw falls inside ``wsq_spare_group`` or
+``wsq_rev_ties``. A change of a spare input's tie would show in no output, because no spare output
+is read, and ``make spare-check-layout`` catches it on the layout instead. A wrong tie of a revision
+bit is caught by the testbench's read of ID.

@@ -51,6 +51,8 @@ lp_01       routed (sign-off)      +27.5 ps      0           +3.8 ps     0      
 signoff_06  routed (sign-off)      +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
 signoff_06  ECO (sign-off)         +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
 signoff_06  1.2 routed (sign-off)  +27.5 ps      0           +3.8 ps     0         0        10,956.6 um2     not read
+spare_01    routed (extracted)     +32.5 ps      0           +8.1 ps     0         0        11,187.7 um2     not read
+spare_01    routed (sign-off)      +18.5 ps      0           +2.2 ps     0         0        11,187.7 um2     not read
 ==========  =====================  ============  ==========  ==========  ========  =======  ===============  ===========
 
 The other clocks meet setup by over 450 ps. route_01 is the first routed layout, read by sign-off.
@@ -130,3 +132,9 @@ Records
 - ``signoff_06.rst``: the release run of release 1.2 from a clean clone of 8590041: releases 1.0.1
   and 1.1 rebuilt byte for byte and signed off again, revision 1.2 built from its RTL and signed
   off, all three SIGNOFF PASS with the release bars, with the own checks of each.
+- ``spare_01.rst``: revision 1.3, the spare cells and the revision byte on tie cells, laid out
+  afresh: the synthesized spare cells, the grid of groups, the checks that every stage keeps them,
+  the clock tree with the SRAM leads of 1.2 and 1.3 side by side, the repair of reset removal on the
+  routed database, its sign-off with ``--record`` (SIGNOFF PASS, 112.4 mW) and the own checks; the
+  routed picture with the spare groups marked (``wsq_spare_routed.png``, ``make
+  spare-routed-picture``).
