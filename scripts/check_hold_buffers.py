@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Area of the hold-repair cells over the standard-cell area of a layout.
 
-Hold repair names every cell that it inserts 'hold' followed by a number, and nothing else in the
-flow uses that name. Fill, tap and decap cells (LEF classes CORE SPACER and CORE WELLTAP) and the
+Hold repair names every cell that it inserts 'hold' followed by a number, a repair stage of a
+revision ends the names of its hold cells in '_hold' and a number, and nothing else in the flow uses
+such names. Fill, tap and decap cells (LEF classes CORE SPACER and CORE WELLTAP) and the
 macros (CLASS BLOCK) are not standard-cell area.
 """
 import argparse
@@ -10,7 +11,7 @@ import re
 import sys
 
 LIMIT_PCT = 5.0
-HOLD_NAME = re.compile(r"hold\d+$")
+HOLD_NAME = re.compile(r"(^|_)hold\d+$")
 NOT_STANDARD = ("BLOCK", "PAD", "CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
 
@@ -175,7 +176,7 @@ def main():
     if error:
         print(f"FAIL hold buffers: {error}")
         return 1
-    hold = {inst for inst in area if HOLD_NAME.match(inst) and inst not in left_out}
+    hold = {inst for inst in area if HOLD_NAME.search(inst) and inst not in left_out}
     hold_area = sum(area[inst] for inst in hold)
     total_with = total
     total -= sum(area[inst] for inst in left_out)
