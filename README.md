@@ -19,31 +19,32 @@ those of 1.2.
 
 ## Targets
 
-The limits are those of the specification and hold for both releases. The figures of 1.2 come from
-its release run (signoff_06), with their sources in the release notes. SRAM paths, SRAM power and
+The limits are those of the specification and hold for both releases. The figures of 1.3 come from
+its sign-off and own checks in spare_01, those of 1.2 from its release run (signoff_06), with their
+sources in the release notes. SRAM paths, SRAM power and
 IR drop rest on typical-only SRAM views and are estimates. Throughput applies with every HOLD bit
 clear.
 
 | Target | Limit | Release 1.3 | Release 1.2 |
 |---|---|---|---|
-| Power at the workload, TT | at most 130 mW | @@1.3@@ | 111.6 mW |
-| Setup, SS, both modes, 5% OCV | no negative slack at 1.11 GHz | @@1.3@@ | WNS +27.5 ps |
-| Hold, SS, TT and FF, both modes | no negative slack | @@1.3@@ | +3.8 ps (FF) |
-| Hold buffers | at most 5% of cell area | @@1.3@@ | 3.99% |
-| Skew per domain, SS / TT / FF | at most 60 ps | @@1.3@@ | core_clk 50.0 / 35.6 / 31.6 ps |
-| Insertion per domain, SS / TT / FF | at most 380 ps | @@1.3@@ | core_clk 357.6 / 273.7 / 227.8 ps |
-| SRAM clock gates | one strong gate per SRAM | @@1.3@@ | 16 ICGx8DC, 10 ICGx6p67DC |
-| SLVT share | at most 35% of cells | @@1.3@@ | 0.59% |
-| Static IR drop, VDD / VSS | at most 3% | @@1.3@@ | 2.34% / 1.52% |
-| Scan chains | 12, lengths within 5% | @@1.3@@ | 1,312 to 1,313 flops |
-| Four-state reset | no control output unknown, SRAM clocks low | @@1.3@@ | pass |
-| Grant to channel FIFO | at most 7 core cycles | @@1.3@@ | 6 cycles |
-| Reload, peak / spaced fills | one word per 3 core cycles | @@1.3@@ | 2.775 / 2.81 cycles |
-| Die area | at most 148,400 um2 | @@1.3@@ | 148,331 um2 |
-| Routing, DRC, LVS | clean | @@1.3@@ | clean |
-| Final netlist | equal to the RTL | @@1.3@@ | proved |
-| Mutants, general / control | sign-off bars | @@1.3@@ | 26 of 30 / 19 of 20 |
-| Coverage, lines / branches | sign-off bars | @@1.3@@ | 98.3% / 97.7% |
+| Power at the workload, TT | at most 130 mW | 112.4 mW | 111.6 mW |
+| Setup, SS, both modes, 5% OCV | no negative slack at 1.11 GHz | WNS +18.5 ps | WNS +27.5 ps |
+| Hold, SS, TT and FF, both modes | no negative slack | +2.2 ps (FF) | +3.8 ps (FF) |
+| Hold buffers | at most 5% of cell area | 4.07% without spare cells (3.99% with them) | 3.99% |
+| Skew per domain, SS / TT / FF | at most 60 ps | core_clk 52.7 / 40.0 / 37.1 ps | core_clk 50.0 / 35.6 / 31.6 ps |
+| Insertion per domain, SS / TT / FF | at most 380 ps | core_clk 367.6 / 279.8 / 234.7 ps | core_clk 357.6 / 273.7 / 227.8 ps |
+| SRAM clock gates | one strong gate per SRAM | 21 ICGx8DC, 5 ICGx6p67DC | 16 ICGx8DC, 10 ICGx6p67DC |
+| SLVT share | at most 35% of cells | 1.44% without spare cells (1.40% with them) | 0.59% |
+| Static IR drop, VDD / VSS | at most 3% | 1.44% / 1.37% | 2.34% / 1.52% |
+| Scan chains | 12, lengths within 5% | 1,329 to 1,334 flops, spare flops included | 1,312 to 1,313 flops |
+| Four-state reset | no control output unknown, SRAM clocks low | pass | pass |
+| Grant to channel FIFO | at most 7 core cycles | 6 cycles, on the units of 1.1, which 1.2 and 1.3 keep | 6 cycles |
+| Reload, peak / spaced fills | one word per 3 core cycles | 2.775 / 2.81 cycles | 2.775 / 2.81 cycles |
+| Die area | at most 148,400 um2 | 148,331 um2 | 148,331 um2 |
+| Routing, DRC, LVS | clean | clean | clean |
+| Final netlist | equal to the RTL | proved | proved |
+| Mutants, general / control | sign-off bars | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 |
+| Coverage, lines / branches | sign-off bars | 98.3% / 97.7% | 98.3% / 97.7% |
 
 ## Testing
 
@@ -78,9 +79,12 @@ and python-sat. The mutant proofs also need Yosys and SymbiYosys.
 
 ## Status
 
-Release 1.3 is commit @@COMMIT@@, signed off with the release bars in run @@RUN@@. What stays open
-comes from revision 1.2: the SRAM figures rest on typical-only views, the GDS holds empty cells for
-the SRAMs, and only 24 engines are signed off. The open items of every release are listed in
+Revision 1.3 is commit 5337a49, signed off with `--record` in spare_01 (SIGNOFF PASS). Its release
+run, `make release` on a clean clone of that commit with the lock beside it, is recorded as
+signoff_07 in the release notes once it has ended. Setup and hold close with less margin than in
+1.2 (+18.5 and +2.2 ps), and 13 of 26 SRAM clock leads at SS are below their aim. What stays open
+from revision 1.2: the SRAM figures rest on typical-only views, the GDS holds empty cells for the
+SRAMs, and only 24 engines are signed off. The open items of every release are listed in
 [doc/release.rst](doc/release.rst).
 
 The specification, interface and integration notes are in [doc/](doc/index.rst), and the run
