@@ -859,14 +859,18 @@ These targets are not measured by the sign-off command and have scripts of their
      - Script
      - Status
    * - hold-buffer share
-     - hold buffers inserted by the flow against standard-cell area, on the routed design in both modes
-     - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06)
+     - hold buffers inserted by the flow against standard-cell area, on the routed design in both
+       modes; on revision 1.3 judged without the spare and tie-pair cells and reported with them
+     - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06), and on
+       1.3 (spare_01)
    * - skew and insertion delay
      - per functional domain, at every corner, from the routed clock trees
      - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06)
    * - SLVT share
-     - SLVT cells against all cells of the routed netlist
-     - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06)
+     - SLVT cells against all cells of the routed netlist; on revision 1.3 judged without the spare
+       and tie-pair cells and reported with them
+     - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06), and on
+       1.3 (spare_01)
    * - chain balance
      - lengths of the twelve stitched chains
      - passes on the layouts of 1.0.1, 1.1 and 1.2 in the release run of 1.2 (signoff_06)
@@ -881,6 +885,18 @@ These targets are not measured by the sign-off command and have scripts of their
      - skipped on every layout, because the constraints set no clock-path slew limit
    * - reload latency and throughput
      - the reload latency unit test and the workload figure above
+     - in the repository
+   * - spare cells (revision 1.3)
+     - ``scripts/check_spares.py`` on the synthesized netlist, the routed layout and the database of
+       every stage, with ``make selftest-spares``; see Revision 1.3 below
+     - passes (spare_01)
+   * - released sources
+     - ``scripts/released_sources.py`` against ``signoff/released_sources.txt``, with ``make
+       selftest-released-sources``
+     - passes
+   * - spare reach
+     - ``doc/spare_reach.py`` prints the specification's tables of the wire to a spare cell, and
+       ``make selftest-spare-reach`` gives it a wire RC without the signal setting
      - in the repository
 
 
