@@ -598,7 +598,8 @@ on the legal position in one placement row nearest to its grid point. Groups kee
 halos, placement blockages (the SRAM pin channels) and the pass-select loop region, which is the
 descriptor SRAMs grown by 10 um on every side. On the first layout 8 groups moved 2.1 to 3.0 um off
 their grid points. The grid is filled after the scan swap and before global placement, and the
-groups are placed FIRM, a status that no later placement moves.
+groups are placed fixed (FIRM in the database, FIXED in the DEF), a status that no later placement
+moves.
 
 A change that puts a spare cell into a path adds a wire to the group and back, 2L long, where L is
 the Manhattan distance from the path to the cell. The flow estimates signal wires with the
