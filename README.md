@@ -8,14 +8,15 @@ middle, fine) until the die reports the fine pass done. It is one flat block in 
 The core clock runs at 1.11 GHz, the fill port at 555 MHz, the channel port at 400 MHz and the
 register port at 100 MHz. Scan shifts at 100 MHz.
 
-Release 1.3 is the shipping release. It is revision 1.2 (a clock gate at every SRAM) with 112 groups
+Revision 1.3 is the release candidate, and release 1.2 ships until the release run of 1.3 has
+passed. Revision 1.3 is revision 1.2 (a clock gate at every SRAM) with 112 groups
 of spare cells over the logic strip for later via-and-metal-only changes, and with the revision byte
 of the identifier driven by tie cells. Ports, pins, outline, registers and ID (0x5753_0101) are
 those of 1.2.
 
-<img src="runs/wsq_spare_routed.png" width="540" alt="routed layout of release 1.3">
+<img src="runs/wsq_spare_routed.png" width="540" alt="routed layout of revision 1.3">
 
-*Routed layout of release 1.3, spare groups in red.*
+*Routed layout of revision 1.3, spare groups in red.*
 
 ## Targets
 
@@ -25,7 +26,7 @@ sources in the release notes. SRAM paths, SRAM power and
 IR drop rest on typical-only SRAM views and are estimates. Throughput applies with every HOLD bit
 clear.
 
-| Target | Limit | Release 1.3 | Release 1.2 |
+| Target | Limit | Revision 1.3 | Release 1.2 |
 |---|---|---|---|
 | Power at the workload, TT | at most 130 mW | 112.4 mW | 111.6 mW |
 | Setup, SS, both modes, 5% OCV | no negative slack at 1.11 GHz | WNS +18.5 ps | WNS +27.5 ps |
@@ -80,10 +81,13 @@ and python-sat. The mutant proofs also need Yosys and SymbiYosys.
 ## Status
 
 Revision 1.3 is commit 5337a49, signed off with `--record` in spare_01 (SIGNOFF PASS). Its release
-run, `make release` on a clean clone of that commit with the lock beside it, is recorded as
-signoff_07 in the release notes once it has ended. Setup and hold close with less margin than in
-1.2 (+18.5 and +2.2 ps), and 13 of 26 SRAM clock leads at SS are below their aim. What stays open
-from revision 1.2: the SRAM figures rest on typical-only views, the GDS holds empty cells for the
+run, `make release` on a clean clone of that commit with the lock beside it, has not been completed:
+one run rebuilt all four revisions from an empty build folder, with the final DEFs of 1.0.1, 1.1
+and 1.2 byte for byte as released and that of 1.3 as in spare_01 (MD5 ab950861…, read in the run's
+build folder), and signed off 1.0.1 and 1.1 with the release bars (SIGNOFF PASS for both) before it
+was stopped during the sign-off of 1.2. Setup and hold of 1.3 close with less margin than in 1.2
+(+18.5 and +2.2 ps), and 13 of 26 SRAM clock leads at SS are below their aim. What stays open from
+revision 1.2: the SRAM figures rest on typical-only views, the GDS holds empty cells for the
 SRAMs, and only 24 engines are signed off. The open items of every release are listed in
 [doc/release.rst](doc/release.rst).
 
