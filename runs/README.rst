@@ -138,3 +138,6 @@ Records
   routed database, its sign-off with ``--record`` (SIGNOFF PASS, 112.4 mW) and the own checks; the
   routed picture with the spare groups marked (``wsq_spare_routed.png``, ``make
   spare-routed-picture``).
+- ``signoff_07.rst``: a release run of revision 1.3 from a clean clone of 5337a49, stopped during
+  the sign-off of wsq_lp: all four DEFs rebuilt as released and as in spare_01, wsq and wsq_eco
+  SIGNOFF PASS with the release bars; not a release run of 1.3.
