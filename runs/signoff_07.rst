@@ -4,8 +4,9 @@ signoff_07: release run of revision 1.3, stopped
 ``make release SIGNOFF_JOBS=6 NUM_THREADS=8`` was run from a clean clone of commit 5337a49, with
 the locked limits in ``../shared/lock`` beside the clone and ``build/`` linked to an empty folder. It
 started at 17:41. A CI run of the same commit ran beside it for its first 15 minutes. The run was
-stopped during the sign-off of wsq_lp, when the session it ran in ended; the sign-off of wsq_lp and
-wsq_spare, their own checks and the final comparisons were not reached. It is therefore no release run of 1.3, which needs all four configurations signed off in
+stopped at 20:53, 3 hours and 12 minutes in, during the sign-off of wsq_lp, to free the machine
+for the CI run of the final commit before the session ended. The end of the sign-off of wsq_lp, the
+sign-off of wsq_spare, their own checks and the final comparisons were not reached. It is therefore no release run of 1.3, which needs all four configurations signed off in
 one run.
 
 Rebuilt databases
@@ -48,9 +49,14 @@ netlists and the scan shift of all twelve chains with the cut-hop case failing a
 and 1.1 in turn, the OpenROAD command check, the floorplan check of 1.1 (21 of 21) and the routed
 checks and proofs of 1.1 (all EQUIVALENT).
 
+When the run was stopped, the sign-off of wsq_lp had passed lock, size, structure, placement,
+design, frozen, crossings, grid, lvs, parasitics, electrical, slack (45 of 45), corners, bench,
+power, constrained, clocks, exceptions, sdc, routing, coverage, ir, macros, equiv, rtl and gatesim,
+and had failed none. drc, mutants, goals and record were still running.
+
 Not reached
 -----------
 
-The sign-off of wsq_lp and wsq_spare with the release bars, the own checks of 1.2 and 1.3,
+The verdict of wsq_lp, the sign-off of wsq_spare with the release bars, the own checks of 1.2 and 1.3,
 ``make check-released-defs`` and ``make check-released-sources``. The whole release run is still to
 be made.
