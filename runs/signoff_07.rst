@@ -6,8 +6,8 @@ the locked limits in ``../shared/lock`` beside the clone and ``build/`` linked t
 started at 17:41. A CI run of the same commit ran beside it for its first 15 minutes. The run was
 stopped at 20:53, 3 hours and 12 minutes in, during the sign-off of wsq_lp, to free the machine
 for the CI run of the final commit before the session ended. The end of the sign-off of wsq_lp, the
-sign-off of wsq_spare, their own checks and the final comparisons were not reached. It is therefore no release run of 1.3, which needs all four configurations signed off in
-one run.
+sign-off of wsq_spare, their own checks and the final comparisons were not reached. It is therefore
+no release run of 1.3, which needs all four configurations signed off in one run.
 
 Rebuilt databases
 -----------------
