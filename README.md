@@ -85,7 +85,7 @@ run, `make release` on a clean clone of that commit with the lock beside it, has
 one run rebuilt all four revisions from an empty build folder, with the final DEFs of 1.0.1, 1.1
 and 1.2 byte for byte as released and that of 1.3 as in spare_01 (MD5 ab950861…, read in the run's
 build folder), and signed off 1.0.1 and 1.1 with the release bars (SIGNOFF PASS for both) before it
-was stopped during the sign-off of 1.2. Setup and hold of 1.3 close with less margin than in 1.2
+was stopped during the sign-off of 1.2 (run record signoff_07). Setup and hold of 1.3 close with less margin than in 1.2
 (+18.5 and +2.2 ps), and 13 of 26 SRAM clock leads at SS are below their aim. What stays open from
 revision 1.2: the SRAM figures rest on typical-only views, the GDS holds empty cells for the
 SRAMs, and only 24 engines are signed off. The open items of every release are listed in
