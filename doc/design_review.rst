@@ -462,7 +462,7 @@ weight and two minor. The plan was fixed for each.
        from its pair.
      - make spare-check-netlist on the synthesized netlist
      - passes: 112 groups of 15 cells and 16 tie-pair cells, each revision bit read from its pair
-       (spare_01)
+       (spare_01, and the release run signoff_07)
    * - S2
      - The placement stage's tie repair (``repair_tie_fanout -separation 1``) and the scan stitch's
        removal of unloaded ties can rewire or delete spare and identifier ties. The scan swap
@@ -476,15 +476,17 @@ weight and two minor. The plan was fixed for each.
      - make spare-check-stages, comparing the DEF of every stage, and make spare-check-layout on the
        routed layout
      - passes: 1,696 spare and tie-pair cells as placed after the scan swap in all ten stage
-       databases, every spare input on its group's tie (spare_01)
+       databases, every spare input on its group's tie (spare_01, and the release run signoff_07)
    * - S3
      - Spare cells serve no present function, so they add cells, area and clock load that no target
        of the design asks for.
      - low
      - None to the design. Their purpose, count and cost are stated in the specification, and the
        size figures against the planned size leave them out.
-     - Specification, Spare cells (revision 1.3)
-     - stated
+     - Specification, Spare cells (revision 1.3); make spare-check-hold-buffers and make
+       spare-check-vt, which report each share without and with the spare cells
+     - stated; hold buffers 4.07% without and 3.99% with them, SLVT 1.44% and 1.40% (release run
+       signoff_07, SIGNOFF PASS)
    * - S4
      - The testbench and the four-state reset check have no models of nine kit cells that the
        revision instantiates: NAND2xp5, NOR2xp33, AOI22xp5, OAI22xp5, XOR2xp5, INVx2, BUFx4,
@@ -493,4 +495,5 @@ weight and two minor. The plan was fixed for each.
      - Models of the nine cells beside the testbench's other cell models.
      - the testbench and the four-state reset check on the RTL of 1.3
      - passes: all twelve runs at 24 engines (make spare-bench), the reset check on the RTL and both
-       netlists (spare_01)
+       netlists (spare_01); the sign-off bench and the reset check again in the release run
+       signoff_07

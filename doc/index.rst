@@ -14,5 +14,5 @@ passes, with a 1.11 GHz core clock.
 * The `verification plan <verification.rst>`_ lists the reference model, testbench runs, models and
   checks.
 * The `design review <design_review.rst>`_ lists the findings on the plan, their fixes and coverage.
-* The `release notes <release.rst>`_ give releases 1.0, 1.0.1, 1.1 and 1.2, their commits, their contents and
-  what stays open.
+* The `release notes <release.rst>`_ give releases 1.0, 1.0.1, 1.1, 1.2 and 1.3, their commits, their contents
+  and what stays open.

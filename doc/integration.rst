@@ -682,6 +682,9 @@ the same instantiation, firmware and constraints.
    * - timing and power
      - those of the new layout and its sign-off, against the targets of 1.2
 
+Revision 1.3 is release 1.3 (commit 8c8b6be). Its timing, clock, chain and power figures are those
+of its release run (signoff_07) and of run record spare_01, which judged the same layout.
+
 ``make views`` builds the views of revision 1.3 in ``build/spare/views``, with the same file names
 as those of `Views`_ and the same read-back check.
 

@@ -1,4 +1,205 @@
 ===========
+Release 1.3
+===========
+
+Release 1.3 of wsq is commit 8c8b6be. It is revision 1.3 of the block: revision 1.2 with 112
+groups of spare cells over the logic strip, for later changes in the via and metal layers only, and
+with the revision byte of the identifier driven by eight tie pairs (Specification, Spare cells). It
+keeps the function, register map, identifier (0x5753_0101), ports, pins, pin order, outline,
+constraints and testbench of revision 1.2, so the chip takes it in place of 1.2 (Integration notes,
+Revision 1.3). It is laid out afresh from its RTL. Releases 1.0.1, 1.1 and 1.2 stay buildable and
+unchanged.
+
+A clean clone of 8c8b6be, with the locked limits beside it, was given to ``make release``. In one run
+of 272 minutes (run record signoff_07) it:
+
+* emptied the build folder and rebuilt releases 1.0.1, 1.1 and 1.2, whose final DEFs are the
+  released files byte for byte (MD5 9d3ff937b6c55b9e5cedbc98a103ad6c,
+  f3b6c26ddb3f50ae15b47ab2972bbd29 and 645e6adbe1ae05aefa003d57f78e7c5f), as ``make
+  check-released-defs`` confirmed at the end of the run;
+* built revision 1.3 from its RTL to the GDS, and the views of all four with their read-back checks;
+* signed off each configuration with the release bars, SIGNOFF PASS for wsq, wsq_eco, wsq_lp and
+  wsq_spare, and ran every own check of each on its layout, the spare checks of 1.3 among them;
+* compared every file and make setting that builds the three earlier releases with their content at
+  8590041 (``make check-released-sources``).
+
+Run record spare_01 signed off the same layout with ``--record`` at commit 5337a49. The commits from
+5337a49 to 8c8b6be add run records, documents and a hold-buffer check that also counts the four hold
+cells of the routed repair; they change no file that a layout or a sign-off reads, and the final DEF
+of 1.3 is the file of spare_01 byte for byte (MD5 ab950861e10a4c588c47acf4520e37ea). Commits after
+8c8b6be add the records of the release run and documents only.
+
+.. figure:: ../runs/wsq_spare_routed.png
+   :alt: routed layout of release 1.3
+
+   Routed layout of release 1.3 on M3 to M5, the 112 spare groups in red.
+
+What revision 1.3 changes
+=========================
+
+* ``spare/rtl``: ``wsq_spare_group`` holds 13 spare cells (NAND2xp5 and NOR2xp33 x2, AOI22xp5,
+  OAI22xp5, XOR2xp5, INVx2 x2, BUFx4, DFFHQNx1 x2, ICGx1) and the two tie cells that hold their
+  inputs, each instance dont_touch. The top holds 112 groups, their flops on the core root clock.
+  ``wsq_rev_ties`` drives the revision byte of ID from one TIEHIx1 and one TIELOx1 a bit, and
+  ``wsq_reg_if`` reads the byte from it.
+* ``tb/cells`` gains models of the nine new kit cells, beside the testbench's other models.
+* ``spare/flow``: the floorplan marks every spare and tie-pair cell dont_touch; the scan stage
+  places the groups fixed on a 28 x 4 grid after the swap; the stitch and the clock-tree stage lift
+  the mark on the spare flops only for their own edits; a repair of the routed database puts one
+  hold cell ahead of each reset synchroniser whose removal is below 20 ps; the final stage reads the
+  repaired database.
+* ``scripts/check_spares.py`` checks the spare cells on the synthesized netlist, on the routed
+  layout (with the reach of 26.4 um) and across the databases of every stage.
+* ``signoff/wsq_spare.toml`` holds ports, pins, pin order and outline to the final database of 1.2.
+* CI no longer lays out 1.0.1, 1.1 and 1.2, and fails instead when a file or make setting that
+  builds them differs from 8590041 (``make check-released-sources``).
+
+Figures of release 1.3
+======================
+
+Every figure comes from the release run (signoff_07), configuration wsq_spare, or from the project's
+own checks on the layout of 1.3 in the same ``make release``, unless the source names another run.
+Run record spare_01 has the same layout file. The column for release 1.2 gives its figure from the
+same run (configuration wsq_lp), equal to that of signoff_06. Figures on SRAM paths, SRAM power and
+IR drop rest on the typical-only SRAM views and are estimates. The wait bounds and the throughput
+targets apply with every HOLD bit clear. Shares marked "without spares" leave the 1,696 spare and
+tie-pair cells out of the cells, as the specification asks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 25 20 20
+
+   * - Target
+     - Limit
+     - Release 1.3
+     - Release 1.2
+     - Source
+   * - Power at the workload
+     - at most 130 mW
+     - 112.4 mW at TT, estimate
+     - 111.6 mW
+     - signoff_07 power and goals
+   * - Core clock
+     - 1.11 GHz (0.9009 ns)
+     - met at SS with 5% OCV, setup WNS +18.5 ps
+     - +27.5 ps
+     - signoff_07 slack
+   * - Setup, SS 0.63 V 100 C, both modes
+     - no negative slack
+     - none in func or shift
+     - none
+     - signoff_07 slack (45 items)
+   * - Hold, SS, TT and FF, both modes
+     - no negative slack
+     - worst +2.2 ps (FF), removal +9.0 ps (shift, FF)
+     - +3.8 ps
+     - signoff_07 slack
+   * - Hold buffers
+     - at most 5% of standard-cell area
+     - 4.07% without spares (5,783 cells, 446.6 um2), 3.99% with them
+     - 3.99%
+     - ``make spare-check-hold-buffers``, signoff_07
+   * - Skew per functional domain, SRAM pins and spare flops included
+     - at most 60 ps
+     - core_clk 52.7 / 40.0 / 37.1 ps at SS / TT / FF, others at most 15.1 ps
+     - 50.0 / 35.6 / 31.6 ps
+     - ``make spare-check-clocks``, signoff_07
+   * - Insertion delay per functional domain
+     - at most 380 ps
+     - core_clk 367.6 / 279.8 / 234.7 ps, others at most 345.5 ps
+     - 357.6 / 273.7 / 227.8 ps
+     - ``make spare-check-clocks``, signoff_07
+   * - SRAM clock gates
+     - one strong gate per SRAM (design review G1)
+     - 21 ICGx8DC and 5 ICGx6p67DC; leads 0.9 to 37.8 ps at SS, 13 of 26 below the 20 to 40 ps aim
+     - 16 and 10; 2 of 26 outside
+     - spare_01
+   * - SLVT share
+     - at most 35% of cells
+     - 1.44% without spares, 1.40% with them
+     - 0.59%
+     - ``make spare-check-vt``, signoff_07
+   * - Static IR drop per rail
+     - at most 3%
+     - VDD 1.44% (10.0 mV), VSS 1.37% (9.6 mV), estimate
+     - VDD 2.34%, VSS 1.52%
+     - signoff_07 ir
+   * - Scan chains
+     - 12, lengths within 5%
+     - 12 chains of 1,329 to 1,334 flops (0.38%) with the 224 spare flops, 3 lockup latches, every
+       chain shifts
+     - 1,312 to 1,313
+     - ``make spare-check-chains``, ``make spare-scan-sim``, signoff_07
+   * - Four-state reset
+     - no control output unknown; every SRAM clock low
+     - passes on RTL, synthesized and final netlists, 26 SRAM clock pins watched
+     - passes
+     - ``make spare-check-reset-xsim``, signoff_07
+   * - Spare cells
+     - 112 groups, every input on its group's tie, reach 26.4 um
+     - 1,680 group cells and 16 tie-pair cells kept from synthesis to the final views, 24.3 um at
+       most from any site of the strip
+     - none
+     - ``make spare-check-netlist spare-check-layout spare-check-stages``, signoff_07
+   * - Grant to channel FIFO
+     - at most 7 core cycles
+     - 6 cycles, on the units of 1.1, which 1.2 and 1.3 keep
+     - 6 cycles
+     - tests/unit/tb_reload_latency.sv (``make eco-unit-control``)
+   * - Reload throughput, peak-rate fills
+     - one word per 3 core cycles
+     - 2.775 core cycles per word
+     - 2.775
+     - bench run workload, signoff_07 goals
+   * - Reload throughput, fills one every four fab cycles
+     - one word per 3 core cycles
+     - 2.81 core cycles per word
+     - 2.81
+     - bench run workload, signoff_07 goals
+   * - Die area
+     - at most 148,400 um2
+     - 148,331 um2, outline, ports, pins and pin order frozen to 1.2
+     - same
+     - signoff_07 goals, frozen, ``make spare-check-floorplan``
+   * - Routing
+     - M1 to M7 signals, M8/M9 power
+     - no open, short or router violation, no global-route overflow
+     - same
+     - signoff_07 routing, spare_01
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - DRC PASS, LVS PASS
+     - same
+     - signoff_07
+   * - Equivalence
+     - final netlist equal to the RTL
+     - proved against the RTL of 1.3
+     - proved against the RTL of 1.2
+     - signoff_07 equiv and rtl, ``make spare-equiv spare-equiv-final``, CI
+   * - Mutants and coverage
+     - bars of the sign-off command
+     - 26 of 30, 19 of 20; 98.3% lines, 97.7% branches
+     - same
+     - signoff_07
+
+Open items of release 1.3
+=========================
+
+``signoff/pending`` is empty. These points hold no check back:
+
+* Setup closes by +18.5 ps and hold by +2.2 ps, against +27.5 and +3.8 ps in 1.2, both on SRAM
+  paths of the typical-only views.
+* 13 of 26 SRAM clock leads at SS are below the 20 to 40 ps aim (2 of 26 in 1.2), 0.9 ps at the
+  least (bank 2, lane 5). The aim is no limit, and the clock and slack checks pass (spare_01, signoff_07).
+* The plan of the change gave 14 cells a group while its own table lists 15 (13 spare cells and two
+  ties, 1.837 um2); the group is built to the table.
+* The flow reads the removal of the reset synchronisers about 10 ps better than sign-off, so the
+  routed repair keeps 20 ps; the placement estimate read 25 ps better still, so no earlier stage
+  could pad it.
+* The bench of 1.3 at 12 and 23 engines is outside CI and was run once (spare_01).
+* The open items of 1.2, 1.1 and 1.0.1 remain as listed below.
+
+===========
 Release 1.2
 ===========
 

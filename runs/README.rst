@@ -53,6 +53,10 @@ signoff_06  ECO (sign-off)         +30.2 ps      0           +3.4 ps     7 (ECO)
 signoff_06  1.2 routed (sign-off)  +27.5 ps      0           +3.8 ps     0         0        10,956.6 um2     not read
 spare_01    routed (extracted)     +32.5 ps      0           +8.1 ps     0         0        11,187.7 um2     not read
 spare_01    routed (sign-off)      +18.5 ps      0           +2.2 ps     0         0        11,187.7 um2     not read
+signoff_07  routed (sign-off)      +50.7 ps      0           +3.2 ps     0         0        10,916.7 um2     not read
+signoff_07  ECO (sign-off)         +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
+signoff_07  1.2 routed (sign-off)  +27.5 ps      0           +3.8 ps     0         0        10,956.6 um2     not read
+signoff_07  1.3 routed (sign-off)  +18.5 ps      0           +2.2 ps     0         0        11,187.7 um2     not read
 ==========  =====================  ============  ==========  ==========  ========  =======  ===============  ===========
 
 The other clocks meet setup by over 450 ps. route_01 is the first routed layout, read by sign-off.
@@ -71,7 +75,10 @@ violations, and sign-off's DRC passed. The repair stage of the ECO also warned t
 routes it held in memory overflowed their gcell edges by 43 tracks; its repair rounds were all
 undone, so it left the routing as the layout stage made it. The lp rows are revision 1.2, laid out
 afresh with its SRAM clock gates, read by the flow's extraction and by the sign-off command.
-signoff_06 is the release run of release 1.2, whose three rows are its three configurations.
+signoff_06 is the release run of release 1.2, whose three rows are its three configurations. The
+spare rows are revision 1.3, laid out afresh with its spare cells, read by the flow's extraction
+and by the sign-off command. signoff_07 is the release run of release 1.3, whose four rows are its
+four configurations.
 
 Synthesis
 ---------
@@ -138,6 +145,8 @@ Records
   routed database, its sign-off with ``--record`` (SIGNOFF PASS, 112.4 mW) and the own checks; the
   routed picture with the spare groups marked (``wsq_spare_routed.png``, ``make
   spare-routed-picture``).
-- ``signoff_07.rst``: a release run of revision 1.3 from a clean clone of 5337a49, stopped during
-  the sign-off of wsq_lp: all four DEFs rebuilt as released and as in spare_01, wsq and wsq_eco
-  SIGNOFF PASS with the release bars; not a release run of 1.3.
+- ``signoff_07.rst``: the release run of release 1.3 from a clean clone of 8c8b6be: releases
+  1.0.1, 1.1 and 1.2 rebuilt byte for byte and signed off again, revision 1.3 built from its RTL
+  and signed off, all four SIGNOFF PASS with the release bars, with the own checks of each and the
+  comparison of the released sources; and a first attempt on 5337a49 that was stopped during the
+  sign-off of wsq_lp.

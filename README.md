@@ -8,25 +8,24 @@ middle, fine) until the die reports the fine pass done. It is one flat block in 
 The core clock runs at 1.11 GHz, the fill port at 555 MHz, the channel port at 400 MHz and the
 register port at 100 MHz. Scan shifts at 100 MHz.
 
-Revision 1.3 is the release candidate, and release 1.2 ships until the release run of 1.3 has
-passed. Revision 1.3 is revision 1.2 (a clock gate at every SRAM) with 112 groups
-of spare cells over the logic strip for later via-and-metal-only changes, and with the revision byte
+The shipping release is 1.3. It is release 1.2 (a clock gate at every SRAM) with 112 groups of
+spare cells over the logic strip for later via-and-metal-only changes, and with the revision byte
 of the identifier driven by tie cells. Ports, pins, outline, registers and ID (0x5753_0101) are
-those of 1.2.
+those of 1.2, so the chip takes it in place of 1.2.
 
-<img src="runs/wsq_spare_routed.png" width="540" alt="routed layout of revision 1.3">
+<img src="runs/wsq_spare_routed.png" width="540" alt="routed layout of release 1.3">
 
-*Routed layout of revision 1.3, spare groups in red.*
+*Routed layout of release 1.3, spare groups in red.*
 
 ## Targets
 
-The limits are those of the specification and hold for both releases. The figures of 1.3 come from
-its sign-off and own checks in spare_01, those of 1.2 from its release run (signoff_06), with their
-sources in the release notes. SRAM paths, SRAM power and
+The limits are those of the specification and hold for both releases. The figures of both come
+from the release run of 1.3 (signoff_07, configurations wsq_spare and wsq_lp) and its own checks,
+with their sources in the release notes. SRAM paths, SRAM power and
 IR drop rest on typical-only SRAM views and are estimates. Throughput applies with every HOLD bit
 clear.
 
-| Target | Limit | Revision 1.3 | Release 1.2 |
+| Target | Limit | Release 1.3 | Release 1.2 |
 |---|---|---|---|
 | Power at the workload, TT | at most 130 mW | 112.4 mW | 111.6 mW |
 | Setup, SS, both modes, 5% OCV | no negative slack at 1.11 GHz | WNS +18.5 ps | WNS +27.5 ps |
@@ -81,15 +80,14 @@ and python-sat. The mutant proofs also need Yosys and SymbiYosys.
 
 ## Status
 
-Revision 1.3 is commit 5337a49, signed off with `--record` in spare_01 (SIGNOFF PASS). Its release
-run, `make release` on a clean clone of that commit with the lock beside it, has not been completed:
-one run rebuilt all four revisions from an empty build folder, with the final DEFs of 1.0.1, 1.1
-and 1.2 byte for byte as released and that of 1.3 as in spare_01 (MD5 ab950861…, read in the run's
-build folder), and signed off 1.0.1 and 1.1 with the release bars (SIGNOFF PASS for both) before it
-was stopped during the sign-off of 1.2 (run record signoff_07). Setup and hold of 1.3 close with less margin than in 1.2
+Release 1.3 is commit 8c8b6be. Its release run, `make release` on a clean clone of that commit with
+the lock beside it (run record signoff_07, 272 minutes), rebuilt all four revisions from an empty
+build folder, with the final DEFs of 1.0.1, 1.1 and 1.2 byte for byte as released and that of 1.3
+as in spare_01, and gave SIGNOFF PASS with the release bars for wsq, wsq_eco, wsq_lp and wsq_spare,
+with every own check of each passing. Setup and hold of 1.3 close with less margin than in 1.2
 (+18.5 and +2.2 ps), and 13 of 26 SRAM clock leads at SS are below their aim. What stays open from
-revision 1.2: the SRAM figures rest on typical-only views, the GDS holds empty cells for the
-SRAMs, and only 24 engines are signed off. The open items of every release are listed in
+revision 1.2: the SRAM figures rest on typical-only views, the GDS holds empty cells for the SRAMs,
+and only 24 engines are signed off. The open items of every release are listed in
 [doc/release.rst](doc/release.rst).
 
 The specification, interface and integration notes are in [doc/](doc/index.rst), and the run
