@@ -58,8 +58,8 @@ the release (`make check-released-sources`). It runs the lock, design and bench 
 configuration, the tests of the scripts, the OpenROAD command check and the self-tests of the
 project's own checks. For 1.3 it also runs, in its own build folder and threads, coverage and
 mutants, the layout through detailed routing with the routed checks and the spare checks, the early
-sign-off on the placed layout and the proof of its final netlist. On a clean clone of 54aa1f8 with an
-empty HOME, CI passed in 869 s.
+sign-off on the placed layout and the proof of its final netlist. On a clean clone of 35a2c83 with an
+empty HOME, CI passed in 947 s.
 
 The project needs the installed `signoff` command (sign-off is its verdict alone), the synthesis
 tool, the router, the simulator and the equivalence checker named with their versions in
