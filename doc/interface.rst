@@ -266,8 +266,8 @@ The module parameter is N_ENGINES, the number of die engines, from 12 to 24 with
 
 The resets are asynchronous and are bounded only by a maximum delay to their synchronizers. In the
 func mode scan_mode_i and scan_en_i are held at 0, so scan_in_i reaches no register. scan_out_o is
-sampled by nothing in func, and the func constraints exclude only the paths to its twelve bits with a
-false path for that reason.
+sampled by nothing in func. The func constraints set no exception on it, because scan_mode_i = 0 holds
+the AND gates that drive it low.
 
 
 Pin order
@@ -539,6 +539,9 @@ and the counters live in the core clock domain and are reset only by rst_core_n.
      - 1 to 2047
      - 64
 
+Bits outside these fields, and bits [31:5] of WINDOW, are ignored on a write. They neither make the
+write illegal nor are stored, and they read as 0.
+
 A write to GEOMETRY is checked together with the current WINDOW, and a write to WINDOW with the current
 GEOMETRY. The write is legal when all of these hold, with R = (S + 1) x B x P:
 
@@ -548,6 +551,10 @@ GEOMETRY. The write is legal when all of these hold, with R = (S + 1) x B x P:
 * no die holds a slot.
 
 An illegal or refused write changes nothing and sets STATUS[0]. The reset values are legal.
+
+A GEOMETRY write that is taken finds every die at a block boundary, because no die holds a slot. Each
+die goes on from its next block, which starts at its current group sequence number, under the new B,
+P, S and L.
 
 .. list-table:: STATUS, write 1 to clear
    :header-rows: 1
@@ -594,7 +601,8 @@ Error injection
 
 While armed, the next beat written to a bank has the enabled bits inverted in its encoded word, and
 bit 20 then clears. A beat that is dropped is not written and takes no flip. Encoded bit 39m + k is bit
-k of lane m, a data bit for k below 32 and a check bit otherwise.
+k of lane m, a data bit for k below 32 and a check bit otherwise. If bit A equals bit B and both flips
+are enabled, that bit is inverted twice, so the beat is written unchanged and bit 20 still clears.
 
 One flipped bit in a lane is corrected on every read of the word, and the word counts in CORRECTED. Two
 flipped bits in one lane make the lane uncorrectable. The word is still sent with bit 15 of its channel
@@ -703,7 +711,10 @@ resets may be released in any order.
    * - rst_fab_n
      - The fill pipeline on the fab side is cleared and fill_ready_o is low. The core side abandons the
        page in progress, frees its slot, adds one to LOST_PAGES and sets STATUS[1]. Resident pages are
-       kept. After the release, beats are accepted and dropped until a beat with fill_first_i.
+       kept. A page of die 24 to 31 holds no slot, and a reset in its middle neither counts it in
+       LOST_PAGES nor sets STATUS[1]. A first beat that waits in the skid buffer for admission holds
+       no slot either. The reset drops it with any beat behind it, without a count. After the
+       release, beats are accepted and dropped until a beat with fill_first_i.
    * - rst_core_n
      - All core state is cleared, the configuration and CHAN_HOLD included, and every slot is freed,
        so resident pages are lost. Both sides of every channel and status FIFO are cleared, and the
@@ -711,7 +722,10 @@ resets may be released in any order.
        and drops beats until a beat with fill_first_i. Status words for passes issued before the
        reset are dropped and counted while they match no pass in flight.
    * - rst_chan_n
-     - Both sides of every channel and status FIFO are cleared. In the core, the credits of every
+     - Both sides of every channel and status FIFO are cleared. A status word that the status port
+       takes within six core cycles before rst_chan_n falls, or that still waits behind other status
+       words, may be acted on, lost with the FIFO, or dropped and counted in UNMATCHED_STATUS with
+       STATUS[4]. In the last two cases its pass is issued again. In the core, the credits of every
        channel go to 0, reload drops the words in flight for the channels, and the outstanding pass of
        every die, whether being sent or awaiting its status, is issued again from its first word with
        the delivery number toggled. A pass of which no word has been granted yet keeps its delivery
@@ -801,6 +815,6 @@ The testbench must not judge these outcomes:
 * a write to ERR_INJECT in the same cycle as an armed injection is applied,
 * a register request that is pending when rst_reg_n or rst_core_n is asserted,
 * reg_addr_i with bits [1:0] not zero, and the value read from DIE_CMD or from bits outside the listed
-  fields,
+  fields of registers other than GEOMETRY and WINDOW,
 * DIE_CMD command values 0 and 3, and the failed pass and group in DIE_STATE after a resume or flush,
 * which two dies of a channel share an engine when N_ENGINES is below 24.

@@ -285,6 +285,13 @@ After a channel reset, reload drops every word of that channel from the start of
 channel's credits are reloaded. No word is granted in that time, and the words already in reload reach
 the FIFO while it is still cleared, because a reset lasts at least 40 ns.
 
+A status word that finds ``wsq_release`` free is checked less than six core cycles after the status
+port takes it. That is less than one cycle to the next core edge, up to two more in the synchronizer
+of the write pointer, and one cycle each to read the FIFO, fetch the die's pass and check the match.
+A channel reset clears the core side of the status FIFOs and restarts the outstanding passes at the
+first core edge that sees it, and a match checked in the cycle before that edge is still taken. The
+outcomes for a status word near a channel reset are given in the interface document.
+
 
 Channel hold
 ------------
@@ -1557,8 +1564,10 @@ Limits of the 48-slot buffer
 At most min(8, 48 / R) dies hold slots, rounded down, and four channels can be busy only if four dies
 on four channels are admitted. The throughput target can therefore hold only where 4R is at most 48,
 that is (S + 1) x B x P at most 12. That admits TLC on one plane with up to three strings, QLC on one
-plane with up to two strings, and TLC on two planes with one string. Other legal geometries run
-correctly at a lower rate.
+plane with up to two strings, and TLC on two planes with one string. Of these, only R = 6 meets the
+target, both with the bridge at full rate and with evenly spaced fills. The rows with R = 12 come
+within it only with a perfect bridge, as derived below the table. Other legal geometries run correctly
+at a lower rate.
 
 .. list-table::
    :header-rows: 1
@@ -1584,21 +1593,21 @@ correctly at a lower rate.
      - 12
      - 4
      - 4
-     - 2.78
+     - 2.94
    * - 4
      - 1
      - 2
      - 12
      - 4
      - 4
-     - 2.78
+     - 2.94
    * - 3
      - 2
      - 1
      - 12
      - 4
      - 4
-     - 2.78
+     - 2.94
    * - 3
      - 1
      - 4
@@ -1612,7 +1621,7 @@ correctly at a lower rate.
      - 16
      - 3
      - 3
-     - 3.70
+     - 3.92
    * - 3
      - 2
      - 2
@@ -1626,10 +1635,23 @@ correctly at a lower rate.
      - 48
      - 1
      - 1
-     - 11.1
+     - 11.77
 
-The best rate assumes that the admitted dies are spread over the channels and that every busy channel
-always has a pass ready.
+The best rate assumes a perfect bridge, which starts the pages of a die as soon as the die is
+admitted and sends them at one beat per fab cycle. It also assumes that the admitted dies are spread
+over the channels and that each pass follows the status of the previous one at once.
+
+A die that can hold no more than R slots frees a group only with a fine status, and its next coarse
+pass then waits until the bridge has filled its next group, ppg x 128 beats in ppg x 256 core cycles.
+This wait comes once in every three passes, which take 3 x ppg x 128 x 11.1 core cycles on the die's
+channel, and it raises the core cycles per word by the factor 1 + 2 / 33.3 = 1.06, from 2.775 to 2.94
+with four busy channels. At R = 6 two dies share each channel, and the pass of one covers the wait of
+the other. At R = 16 and R = 48 no slot is left unreserved, and these rows take the same factor (3.70
+to 3.92 and 11.1 to 11.77). At R = 15 and R = 18 the unreserved slots hold one and two spare groups,
+in which a die fills its next group ahead if W is at least S + 2. At R = 18 each die keeps one spare
+group. At R = 15 the three dies take the spare group in turn, because its fill takes 768 of the
+12,787 core cycles between two fine statuses of a die. With W = S + 1 these two rows take the factor
+as well (3.92 and 5.88).
 
 Static IR drop
 --------------
