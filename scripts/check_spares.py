@@ -31,7 +31,6 @@ GROUP_CELLS = {
 TIE_OUTPUT = {"lo": ("u_tie_lo", "L"), "hi": ("u_tie_hi", "H")}
 KINDS = list(dict.fromkeys(kind for _, kind, _ in GROUP_CELLS.values()))
 PAIR_BITS = 8
-REVISION = 0x01
 TRACE_LEVELS = 12
 HALO_UM = 1.08
 SITE_HEIGHT_UM = 0.27
@@ -408,9 +407,9 @@ def describe(pins):
     return text + (f" and {len(pins) - 3} more" if len(pins) > 3 else "")
 
 
-def check_revision(design, pairs, failures):
+def check_revision(design, pairs, revision, failures):
     for bit in range(PAIR_BITS):
-        value_side = "hi" if REVISION >> bit & 1 else "lo"
+        value_side = "hi" if revision >> bit & 1 else "lo"
         other_side = "lo" if value_side == "hi" else "hi"
         value = pairs.get((bit, value_side))
         other = pairs.get((bit, other_side))
@@ -441,7 +440,7 @@ def check_revision(design, pairs, failures):
                          f"within {TRACE_LEVELS} cells (readers {describe(readers)})")
             continue
         first, flop = path[0], path[-1]
-        print(f"PASS spares: revision bit {bit} = {REVISION >> bit & 1} from {value}, first reader {first[0]} "
+        print(f"PASS spares: revision bit {bit} = {revision >> bit & 1} from {value}, first reader {first[0]} "
               f"{first[1]} ({design.masters.get(first[0])}), {flop[0]} D after {len(path) - 1} cells")
 
 
@@ -675,6 +674,8 @@ def main():
     parser.add_argument("--stages", nargs="+")
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--groups", type=int, default=112)
+    parser.add_argument("--revision", type=lambda text: int(text, 0), default=0x01,
+                        help="value of the revision byte that the tie pairs give")
     parser.add_argument("--bound", type=float, help="largest distance from a strip site to a spare cell, um")
     args = parser.parse_args()
 
@@ -693,7 +694,7 @@ def main():
             found, pairs = find_cells(design, args.groups, failures)
             check_masters(design, found, pairs, args.groups, False, failures)
             check_ties(design, found, args.groups, failures)
-            check_revision(design, pairs, failures)
+            check_revision(design, pairs, args.revision, failures)
         elif args.def_file:
             if lef is None or args.bound is None:
                 failures.add("--def needs --lef and --bound")
@@ -707,7 +708,7 @@ def main():
             found, pairs = find_cells(design, args.groups, failures)
             check_masters(design, found, pairs, args.groups, True, failures)
             check_ties(design, found, args.groups, failures)
-            check_revision(design, pairs, failures)
+            check_revision(design, pairs, args.revision, failures)
             check_layout(design, found, pairs, args.groups, args.bound, failures)
         else:
             reference = None
