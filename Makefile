@@ -70,7 +70,7 @@ FINAL_SCRIPT ?= flow/final.tcl
 ROUTE_ECO_SCRIPT ?= route-eco-script-not-set
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(ROUTER_PROCS)
 
-.PHONY: route-eco ci-spare check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff release equiv model clean versions FORCE
+.PHONY: route-eco ci-fix check-chains scan-sim all synth floorplan pdn scan global-place stitch place cts hold global-route route final gds gate views stage-reports report picture routed-picture congestion check-floorplan test-scripts test ci signoff release equiv model clean versions FORCE
 all: place
 
 # synthesis
@@ -182,6 +182,7 @@ include lp/lp.mk
 include scripts/released.mk
 include spare/spare.mk
 include spare/checks.mk
+include fix/fix.mk
 
 # stage reports: slack per clock, mode and corner, clock trees per corner
 REPORT_STAGES := 4_1_cts:placement 4_2_hold:placement 5_1_grt:global_routing 5_2_route:extracted
@@ -235,35 +236,37 @@ scan-sim: $(BUILD)/final/$(DESIGN_NAME).v
 OWN_CHECKS += check-chains scan-sim
 
 test: ci
-# Releases 1.0.1, 1.1 and 1.2 are laid out only by make release, which rebuilds their DEFs byte for
-# byte. CI fails if a file or setting that builds them differs from the release, and runs their lock,
-# design and bench checks. Revision 1.3 runs beside them, in its own build folder and with its own
-# threads. Every step runs even after one has failed.
-CI_SPARE_THREADS ?= 6
+# Releases 1.0.1, 1.1, 1.2 and 1.3 are laid out only by make signoff and make release, which rebuild
+# their DEFs byte for byte. CI fails if a file or setting that builds 1.0.1, 1.1 or 1.2 differs from
+# the release, and runs the lock, design and bench checks of every released revision. Revision 1.4
+# runs beside them, in its own build folder and with its own threads. Every step runs even after one
+# has failed.
+CI_FIX_THREADS ?= 6
 ci:
 	@status=0; \
-	$(MAKE) --no-print-directory eco-sources lp-sources spare-sources || status=1; \
-	$(MAKE) --no-print-directory ci-spare NUM_THREADS=$(CI_SPARE_THREADS) > $(SPARE_ROOT)/ci.log 2>&1 & spare_job=$$!; \
+	$(MAKE) --no-print-directory eco-sources lp-sources spare-sources fix-sources || status=1; \
+	$(MAKE) --no-print-directory ci-fix NUM_THREADS=$(CI_FIX_THREADS) > $(FIX_ROOT)/ci.log 2>&1 & fix_job=$$!; \
 	$(MAKE) --no-print-directory check-released-sources || status=1; \
 	signoff run signoff/wsq.toml -j $(NUM_THREADS) --only lock,design,bench || status=1; \
 	signoff run signoff/wsq_eco.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/eco_ci || status=1; \
 	signoff run signoff/wsq_lp.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/lp_ci || status=1; \
+	signoff run signoff/wsq_spare.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/spare_ci || status=1; \
 	$(MAKE) test-scripts check-openroad-commands || status=1; \
 	$(MAKE) --no-print-directory own-checks-selftest || status=1; \
-	wait $$spare_job || status=1; \
-	echo "revision 1.3:"; cat $(SPARE_ROOT)/ci.log; \
+	wait $$fix_job || status=1; \
+	echo "revision 1.4:"; cat $(FIX_ROOT)/ci.log; \
 	exit $$status
 
-# revision 1.3 in CI: its bench checks with coverage and mutants, the layout through detailed routing
+# revision 1.4 in CI: its bench checks with coverage and mutants, the layout through detailed routing
 # with the routed checks and the spare checks, the early sign-off on its placed layout and the proof
 # of its final netlist
-ci-spare:
+ci-fix:
 	@status=0; \
-	signoff run signoff/wsq_spare.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/spare_ci || status=1; \
-	$(MAKE) spare-place || status=1; \
-	signoff run signoff/wsq_spare.toml -j $(NUM_THREADS) --early $(SPARE_FLOW)/3_place.def --out build/signoff/spare_early || status=1; \
-	$(MAKE) spare-final spare-gate spare-equiv-final || status=1; \
-	$(MAKE) spare-check-netlist spare-check-layout spare-check-stages spare-check-chains spare-scan-sim || status=1; \
+	signoff run signoff/wsq_fix.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/fix_ci || status=1; \
+	$(MAKE) fix-place || status=1; \
+	signoff run signoff/wsq_fix.toml -j $(NUM_THREADS) --early $(FIX_FLOW)/3_place.def --out build/signoff/fix_early || status=1; \
+	$(MAKE) fix-final fix-gate fix-equiv-final || status=1; \
+	$(MAKE) fix-spare-check-netlist fix-spare-check-layout fix-spare-check-stages fix-check-chains fix-scan-sim || status=1; \
 	exit $$status
 
 # Sign-off rebuilds the layout from an empty build folder, then runs the whole sign-off and the
@@ -276,9 +279,9 @@ SIGNOFF_MODE ?= --record
 # Revision 1.1 is rebuilt after the release's layout, as an ECO on its routed database, and signed
 # off with its own configuration and the same own checks on its layout. Revisions 1.2 and 1.3 are
 # laid out afresh from their RTL and signed off in that order, because each configuration holds its
-# pins to the final database of the revision before it.
+# pins to the final database of the revision before it, and so is revision 1.4.
 signoff:
-	rm -rf $(BUILD) $(ECO_ROOT) $(LP_ROOT) $(SPARE_ROOT)
+	rm -rf $(BUILD) $(ECO_ROOT) $(LP_ROOT) $(SPARE_ROOT) $(FIX_ROOT)
 	@status=0; \
 	$(MAKE) gds views || status=1; \
 	signoff run signoff/wsq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) || status=1; \
@@ -292,16 +295,20 @@ signoff:
 	$(MAKE) spare-gds spare-gate spare-equiv spare-equiv-final || status=1; \
 	signoff run signoff/wsq_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/wsq_spare || status=1; \
 	for check in $(SPARE_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) fix-gds fix-gate fix-equiv fix-equiv-final || status=1; \
+	signoff run signoff/wsq_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/wsq_fix || status=1; \
+	for check in $(FIX_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-released-defs check-released-sources || status=1; \
 	exit $$status
 
 release:
 	$(MAKE) signoff SIGNOFF_MODE=--release
 
-# releases 1.0.1, 1.1 and 1.2 rebuilt byte for byte
+# releases 1.0.1, 1.1, 1.2 and 1.3 rebuilt byte for byte
 RELEASED_DEFS ?= $(FINAL)/$(DESIGN_NAME).def=9d3ff937b6c55b9e5cedbc98a103ad6c \
 	$(ECO_FINAL)/$(DESIGN_NAME).def=f3b6c26ddb3f50ae15b47ab2972bbd29 \
-	$(LP_FINAL_DEF)=645e6adbe1ae05aefa003d57f78e7c5f
+	$(LP_FINAL_DEF)=645e6adbe1ae05aefa003d57f78e7c5f \
+	$(SPARE_FINAL_DEF)=ab950861e10a4c588c47acf4520e37ea
 .PHONY: check-released-defs selftest-released-defs
 check-released-defs:
 	@status=0; \

@@ -237,7 +237,7 @@ def related_clocks(path):
     return related
 
 
-def check_port_clocks(result, path, ports):
+def check_port_clocks(result, path, ports, extra_groups):
     failures = len(result.failures)
     try:
         related = related_clocks(path)
@@ -245,6 +245,7 @@ def check_port_clocks(result, path, ports):
         result.fail(f"lib {os.path.basename(path)}: {error}")
         return
     groups = {"fill_": "fab_clk", "chan_": "chan_clk", "stat_": "chan_clk"}
+    groups.update(extra_groups)
     bases = {re.sub(r"\[\d+\]$", "", port) for port in ports} - set(CLOCK_PORTS)
     for port in sorted(bases):
         if any(port.startswith(prefix) for prefix in groups) and port not in related:
@@ -259,8 +260,8 @@ def check_port_clocks(result, path, ports):
     if counted == 0:
         result.fail(f"lib {os.path.basename(path)}: no fill, channel or status port has an arc")
     elif len(result.failures) == failures:
-        print(f"PASS lib {os.path.basename(path)}: {counted} fill, channel and status ports, fill on fab_clk and "
-              f"channel and status on chan_clk")
+        print(f"PASS lib {os.path.basename(path)}: {counted} ports timed on their own clocks, "
+              + ", ".join(f"{prefix}* on {clock}" for prefix, clock in groups.items()))
 
 
 def wrapper(pins, design):
@@ -408,7 +409,17 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--port-clock", action="append", default=[], metavar="PREFIX=CLOCK",
+                        help="ports whose names start with PREFIX must be timed on CLOCK alone, besides the fill, "
+                             "channel and status ports")
     args = parser.parse_args()
+    groups = {}
+    for entry in args.port_clock:
+        prefix, _, clock = entry.partition("=")
+        if not prefix or clock not in CLOCK_PORTS:
+            parser.error(f"--port-clock {entry}: expected PREFIX=CLOCK with one of {', '.join(CLOCK_PORTS)}")
+        groups[prefix] = clock
+    args.port_clock = groups
     os.makedirs(args.out, exist_ok=True)
     result = Result()
 
@@ -429,7 +440,7 @@ def main():
     for corner in args.corners:
         path = os.path.join(args.views, f"{args.design}_{corner}.lib")
         if os.path.isfile(path):
-            check_port_clocks(result, path, ports)
+            check_port_clocks(result, path, ports, args.port_clock)
     for mode in args.modes:
         path = os.path.join(args.views, f"{args.design}_{mode}.sdc")
         if os.path.isfile(path):

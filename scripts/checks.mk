@@ -20,7 +20,7 @@ SELFTESTS := selftest-hold-buffers selftest-clocks selftest-vt selftest-reset-xs
 # the installed OpenROAD at each run; the procedures in ROUTER_PROCS stand in for the rest, and those
 # of the sign-off command's SDC helper are what the constraints source.
 OPENROAD_COMMANDS := $(CHECKS_BUILD)/openroad_commands.txt
-LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl scripts/*.tcl eco/*.tcl lp/flow/*.tcl spare/flow/*.tcl constraints/*.sdc))
+LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl scripts/*.tcl eco/*.tcl lp/flow/*.tcl spare/flow/*.tcl constraints/*.sdc fix/flow/*.tcl fix/constraints/*.sdc))
 SDC_HELPER := /opt/signoff/sdc.tcl
 CASES := tests/cases/checks
 
