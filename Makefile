@@ -183,6 +183,7 @@ include scripts/released.mk
 include spare/spare.mk
 include spare/checks.mk
 include fix/fix.mk
+include tests/unit/latency.mk
 
 # stage reports: slack per clock, mode and corner, clock trees per corner
 REPORT_STAGES := 4_1_cts:placement 4_2_hold:placement 5_1_grt:global_routing 5_2_route:extracted
@@ -253,6 +254,7 @@ ci:
 	signoff run signoff/wsq_spare.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/spare_ci || status=1; \
 	$(MAKE) test-scripts check-openroad-commands || status=1; \
 	$(MAKE) --no-print-directory own-checks-selftest || status=1; \
+	$(MAKE) --no-print-directory check-latency || status=1; \
 	wait $$fix_job || status=1; \
 	echo "revision 1.4:"; cat $(FIX_ROOT)/ci.log; \
 	exit $$status
@@ -297,7 +299,7 @@ signoff:
 	for check in $(SPARE_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) fix-gds fix-gate fix-equiv fix-equiv-final || status=1; \
 	signoff run signoff/wsq_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/wsq_fix || status=1; \
-	for check in $(FIX_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	for check in $(FIX_OWN_CHECKS) check-latency; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-released-defs check-released-sources || status=1; \
 	exit $$status
 

@@ -753,8 +753,11 @@ Unit tests
        model
      - in the repository
    * - reload latency
-     - grant to FIFO write for an uncontended grant, failing above seven core cycles
-     - in the repository
+     - grant to FIFO write for an uncontended grant, failing above seven core cycles. ``make
+       check-latency`` builds it on the RTL list of the delivered revision's design description and
+       runs it in CI and in ``make signoff``. ``make selftest-latency`` judges the same run against five
+       cycles and a copy of the RTL in which no word reaches the FIFO, and both must fail
+     - 6 core cycles on revision 1.4 (check-latency)
 
 
 Protocol models
