@@ -165,11 +165,12 @@ exceeds the input paths. The fab tree is the latest of the port trees, so the se
 fill_valid_i is negative at every corner. The models describe the functional mode only. The scan
 ports have no arcs in them, because scan_mode_i and scan_en_i are held at 0.
 
-The register port inputs and the resets are bounded inside the block by a maximum delay of 900.9 ps,
-not by a clock, because the register handshake and the reset synchronizers make them asynchronous.
-The models show these bounds as setup checks against core_clk (and, for the resets, against the clock
-of each domain that they reach). The chip must time these inputs as asynchronous, with the same
-bound.
+The resets are bounded inside the block by a maximum delay of 900.9 ps, not by a clock, because each
+of them passes a reset synchronizer in every domain that it reaches. The models show this bound as a
+setup check against the clock of each such domain, and the chip must time the resets as asynchronous
+with the same bound. Up to revision 1.3 the register port inputs are bounded the same way, against
+core_clk, because no reg_clk register takes them. Revision 1.4 takes them into reg_clk registers and
+times them against reg_clk with the budget of `Port budgets`_, like the other ports.
 
 
 Clocks
@@ -290,7 +291,11 @@ against the budgets below, which the delivered SDC carries as port delays and pa
      - reg_clk
      -
      - 5000 ps, 0
-   * - reg_req_i, reg_write_i, reg_addr_i, reg_wdata_i
+   * - reg_req_i, reg_write_i, reg_addr_i, reg_wdata_i (1.4)
+     - reg_clk
+     - 5000 ps, 0
+     -
+   * - reg_req_i, reg_write_i, reg_addr_i, reg_wdata_i (1.3 and earlier)
      - none
      - at most 900.9 ps to the registers that take them, no hold check
      -
@@ -698,3 +703,39 @@ No cell is moved, added or removed. The ports, the outline and the power grid st
 such a change comes with new hand-off views, because the netlist, the timing models, the parasitics
 and the GDS change with it. A spare flop taken into use stays in its chain, so the chain lengths
 stay as well.
+
+
+Revision 1.4
+============
+
+Revision 1.4 is revision 1.3 with the admission bit of the fill port, the fill reset and the register
+inputs repaired, as the specification lists under Port repairs. It is laid out afresh from its RTL on
+the frame of revision 1.3, with the spare cells of 1.3 in the same grid. Ports, pins and outline are
+those of 1.3, but the chip must take the changes below into its constraints, its bridge and its
+firmware.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Revision 1.4 against revision 1.3
+   * - ports, pin order, pin shapes, layers and positions, outline
+     - unchanged, and held to the final database of 1.3 by the sign-off command's frozen check
+   * - register port inputs
+     - timed against reg_clk with 5000 ps and 0 (see `Port budgets`_), in place of the bound of
+       900.9 ps to the core registers
+   * - fill port
+     - fill_admit_o never shows a die admissible for slots that the rule does not grant, and a first
+       beat taken while its bit is high goes on; after rst_fab_n every page of which the port took all
+       128 beats is kept, and the bridge presents again only the pages it had not finished
+   * - register map and ID
+     - unchanged map, ID 0x5753_0102
+   * - scan
+     - twelve chains, stitched afresh with the spare flops among their members
+   * - timing and power
+     - those of the new layout and its sign-off, against the targets of 1.3
+
+Firmware tells revision 1.4 from 1.3 by ID. ``make views`` builds the views of revision 1.4 in
+``build/fix/views``, with the same file names as those of `Views`_ and the same read-back check. Their
+Liberty models carry the register port inputs with setup and hold arcs against reg_clk.

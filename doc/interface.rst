@@ -303,8 +303,9 @@ The tag is valid with every beat and constant within a page.
 
 The bridge must present the pages of one die in program order, by ascending group sequence number and
 ascending page within a group. The group sequence number of a die starts at 0 after rst_core_n and after
-a flush of that die, and counts up by one per group. A page that a fill or core reset abandoned is
-presented again from its first beat.
+a flush of that die, and counts up by one per group. After rst_fab_n the bridge presents again, from its
+first beat and under the same tag, every page of which the port had not taken all 128 beats. A page of
+which the port took every beat is kept (see `Resets`_).
 
 The block keeps its own expected group and page for each die and files every page under that
 position. A page whose tag differs in group or page is still accepted and filed, and is counted in
@@ -312,9 +313,21 @@ TAG_ERRORS and sets STATUS[2]. A page whose die field is 24 to 31 is accepted an
 counted the same way.
 
 fill_admit_o[d] is high when a page of die d presented now will be accepted whole, under the admission
-rule of the specification. The bridge presents a page only for a die whose bit is high. If a first beat
-arrives for a die whose bit is low, it waits in the skid buffer with fill_ready_o low until the bit
-rises. Nothing is lost. Once its first beat is taken, a page is accepted whole.
+rule of the specification. The bridge presents a page only for a die whose bit is high. A first beat
+taken while its die's bit is high goes on, whatever the bit does afterwards. If a first beat arrives for
+a die whose bit is low, it waits in the skid buffer with fill_ready_o low until the bit rises. Nothing
+is lost. Once its first beat is taken, a page is accepted whole.
+
+While a page of die d is on the port, no other page of d can be presented, and fill_admit_o[d] is free.
+From the first fab edge after the page's last beat, the bit counts that page among the slots that d
+holds.
+
+A change that the bridge does not cause reaches fill_admit_o within nine core cycles. Such changes are a
+release, a halt, a resume, a flush and a HOLD write. Until then the bit may be low while the rule admits
+the die, but it is never high while the rule refuses the die for lack of slots. After a halt or a HOLD
+write the bit can stay high for up to six core cycles, and a page presented then is accepted whole. The
+first slot of a page of another die reaches the bits of the other dies within the same nine core
+cycles, long before that page's last beat, so no page is presented on a bit that the slot made stale.
 
 
 Channel ports
@@ -413,9 +426,10 @@ Register port
 
 The register port uses a four-phase handshake:
 
-1. The host drives reg_write_i, reg_addr_i and reg_wdata_i and raises reg_req_i. It holds them stable
-   until reg_ack_o is high.
-2. The block performs the access in the core clock domain and raises reg_ack_o. After a read,
+1. The host drives reg_write_i, reg_addr_i and reg_wdata_i and raises reg_req_i, all four within their
+   budget of the same reg_clk edge. It holds them stable until reg_ack_o is high.
+2. The block takes reg_write_i, reg_addr_i and reg_wdata_i at the first rising edge of reg_clk at which
+   reg_req_i is high, performs the access in the core clock domain and raises reg_ack_o. After a read,
    reg_rdata_o is valid while reg_ack_o is high.
 3. The host drops reg_req_i.
 4. The block drops reg_ack_o.
@@ -435,7 +449,7 @@ addresses read as 0 and ignore writes.
    * - 0x0000
      - ID
      - RO
-     - 0x5753_0100 (1.0.1), 0x5753_0101 (1.1)
+     - 0x5753_0100 (1.0.1), 0x5753_0101 (1.1 to 1.3), 0x5753_0102 (1.4)
      - block identifier and revision
    * - 0x0004
      - GEOMETRY
@@ -709,12 +723,14 @@ resets may be released in any order.
    * - Reset alone
      - Outcome
    * - rst_fab_n
-     - The fill pipeline on the fab side is cleared and fill_ready_o is low. The core side abandons the
-       page in progress, frees its slot, adds one to LOST_PAGES and sets STATUS[1]. Resident pages are
-       kept. A page of die 24 to 31 holds no slot, and a reset in its middle neither counts it in
-       LOST_PAGES nor sets STATUS[1]. A first beat that waits in the skid buffer for admission holds
-       no slot either. The reset drops it with any beat behind it, without a count. After the
-       release, beats are accepted and dropped until a beat with fill_first_i.
+     - fill_ready_o is low, and every beat that the port has taken still reaches the core side. At the
+       end of the reset the core side abandons the page in progress if its last beat has not arrived,
+       frees its slot, adds one to LOST_PAGES and sets STATUS[1]. A page of which the port took all 128
+       beats is therefore kept and filed, and only a page that the bridge had not finished is lost.
+       Resident pages are kept. A page of die 24 to 31 holds no slot, and a reset in its middle neither
+       counts it in LOST_PAGES nor sets STATUS[1]. A first beat that waits in the skid buffer for
+       admission holds no slot either. The reset drops it with any beat behind it, without a count.
+       After the release, beats are accepted and dropped until a beat with fill_first_i.
    * - rst_core_n
      - All core state is cleared, the configuration and CHAN_HOLD included, and every slot is freed,
        so resident pages are lost. Both sides of every channel and status FIFO are cleared, and the
@@ -804,8 +820,6 @@ Outcomes not specified
 
 The testbench must not judge these outcomes:
 
-* the expected group and page of a die after a page of that die was abandoned by a reset, and so
-  whether the bridge must present that page again under the same tag,
 * a page whose fill_first_i or fill_last_i is out of place, so that it is shorter or longer than 128
   beats,
 * whether a page with a tag error is counted once or once per beat in TAG_ERRORS,

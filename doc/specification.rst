@@ -121,9 +121,15 @@ either of these holds:
 * d holds no slot, fewer than eight dies hold slots, and the unreserved free slots number at least R.
   In revision 1.1 the channel of d must also not be held.
 
-``wsq_slot_alloc`` computes this for every die in the core domain, and the result is registered at the
-fill port as fill_admit_o. Admission is decided at the first beat of a page. A page is 128 beats long,
-so by then the registered bit has caught up with the previous page.
+A die's held count counts a page from its first beat, and its pages fill whole groups in order, so
+its complete groups and its open group stay within W groups with a new page when it holds fewer than
+W x ppg slots. ``wsq_slot_alloc`` computes the rule for every die in the core domain. The free count,
+the reservations and the count of dies that hold slots are all taken from the slot table and held
+counts of one cycle, in three pipeline stages, so the result can lag a change but never shows a die
+admissible for slots that the rule does not grant. The result is registered at the fill port as
+fill_admit_o. Admission is decided at the first beat of a page by the bit that the bridge saw there. A
+page is 128 beats long, so by the next first beat the registered bit has caught up with the previous
+page.
 
 At the first beat of a page a slot is taken in a bank that no engine is reading at the time, if one has
 a free slot, or else in any bank. Within the chosen bank the free slot with the lowest index is taken.
@@ -834,7 +840,7 @@ scan_en_i, as every other clock gate has.
 Identifier tie pairs
 --------------------
 
-The revision byte of ID (bits 7 to 0, 0x01) comes from ``u_reg_if.u_rev_ties``, which holds one
+The revision byte of ID (bits 7 to 0, 0x01, and 0x02 in revision 1.4) comes from ``u_reg_if.u_rev_ties``, which holds one
 TIEHIx1 and one TIELOx1 for each bit. Each bit's net is on the cell of its value, and the other cell
 of the pair has no load. The upper three bytes of ID stay constants in the read logic. The placer
 puts the 16 cells beside the register read path in ``wsq_reg_if``, and they are not fixed.
@@ -914,6 +920,39 @@ A spare flop has no reset and may be unknown until its first clock edge, after w
 drives nothing that the reset check watches.
 
 
+Port repairs (revision 1.4)
+===========================
+
+Revision 1.4 is revision 1.3 with the admission bit, the fill reset and the register inputs repaired.
+Its ports, pin order, outline, register map and spare cells are those of revision 1.3, and ID reads
+0x5753_0102. It is laid out afresh from its RTL on the frame of revision 1.3. This document and the
+interface document describe revision 1.4 where the two differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Revision 1.4
+     - Revision 1.3 and earlier
+   * - window term of admission (``wsq_slot_alloc``)
+     - held count below W x ppg, which counts a page from its first beat
+     - complete groups, which count a group at the last beat of its last page
+   * - unreserved slots and dies holding slots (``wsq_slot_alloc``)
+     - free count, reservations and holder count of one cycle, in three aligned stages
+     - free count one stage, reservations two stages and holder count one stage after the slot table
+   * - first beat of a page (``wsq_fill_if``)
+     - goes on when the bit that the bridge saw at it was high
+     - waits for the admission vector one fab cycle after the port bit
+   * - rst_fab_n alone (``wsq_fill_if``, ``wsq_fill_xfer``, ``wsq_slot_alloc``)
+     - the beats taken reach the core, and the page in progress is abandoned at the end of the reset
+       only if its last beat has not arrived
+     - the fab pipeline is cleared, and the page in progress is abandoned as the reset begins
+   * - register inputs (``wsq_reg_if``)
+     - taken into reg_clk registers at the request's first edge, timed against reg_clk with 5.0 ns
+     - taken by core registers while the request is synchronized, bounded by 900.9 ps with no clock
+
+
 Units and pipeline
 ==================
 
@@ -964,8 +1003,8 @@ Units and pipeline
      - status decode and matching, pass done, failure handling, slot release by link walk
    * - ``wsq_reg_if``
      - reg_clk, core_clk
-     - four-phase request crossing, configuration, status and counter registers, and in revision
-       1.1 CHAN_HOLD
+     - request registers on reg_clk, four-phase request crossing, configuration, status and counter
+       registers, and in revision 1.1 CHAN_HOLD
 
 SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers ``wsq_sram_2048x39``,
 ``wsq_sram_64x28``, ``wsq_clk_gate``, ``wsq_clk_mux``, ``wsq_rst_sync`` and ``wsq_sync_bit``. All
@@ -1078,7 +1117,8 @@ Crossings
    * - chan_clk to core_clk
      - four status FIFOs with Gray pointers
    * - reg_clk and core_clk, both ways
-     - request and acknowledge synchronizers, address and data held stable by the handshake
+     - request and acknowledge synchronizers, with direction, address and data taken into reg_clk
+       registers at the request's first edge and held there until the next request
    * - reset ports to every domain
      - reset synchronizers
 
