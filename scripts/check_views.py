@@ -253,7 +253,7 @@ def check_port_clocks(result, path, ports, extra_groups):
     counted = 0
     for port, clocks in sorted(related.items()):
         for prefix, clock in groups.items():
-            if port.startswith(prefix) and port != "chan_clk":
+            if port.startswith(prefix) and port not in CLOCK_PORTS:
                 counted += 1
                 if clocks != {clock}:
                     result.fail(f"lib {os.path.basename(path)}: {port} is timed on {', '.join(sorted(clocks))}, not {clock}")

@@ -5,7 +5,7 @@ FINAL_DEF ?= $(BUILD)/final/$(DESIGN_NAME).def
 
 # The tree is measured on the routed layout once it exists, else on the latest clock-tree stage.
 CLOCK_DB ?= $(firstword $(wildcard $(FINAL_DEF)) $(lastword $(sort $(wildcard $(BUILD)/4_*.odb))))
-CLOCK_MODES := func=constraints/wsq_func.sdc shift=constraints/wsq_shift.sdc
+CLOCK_MODES = func=$(SDC_FILE_FUNC) shift=$(SDC_FILE_SHIFT)
 
 # the synthesized and final netlists follow the RTL in the reset simulation
 RESET_NETLISTS ?= synth=$(NETLIST) final=$(basename $(FINAL_DEF)).v
