@@ -71,9 +71,14 @@ fix-own-checks:
 
 # hand-off views of the revision, beside those of the releases
 .PHONY: fix-views fix-routed-picture
-# The register port is timed on reg_clk in this revision, so its models must say so.
+# The register port is timed on reg_clk in this revision, so its models are checked once more with
+# the register ports required on reg_clk.
+.PHONY: view-port-clocks
 fix-views: fix-sources
-	$(FIX_MAKE) views VIEWS=$(FIX_ROOT)/views VIEW_PORT_CLOCKS=reg_=reg_clk
+	$(FIX_MAKE) views view-port-clocks VIEWS=$(FIX_ROOT)/views
+
+view-port-clocks:
+	$(VIEW_CHECK) --views $(VIEWS) --out $(BUILD)/view_check_ports --port-clock reg_=reg_clk
 ifeq ($(SPARE_INNER)$(FIX_INNER),)
 views: fix-views
 endif

@@ -7,8 +7,7 @@ VIEW_FILES := $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NA
 	$(foreach mode,$(VIEW_MODES),$(DESIGN_NAME)_$(mode).sdc)
 VIEW_CHECK = python3 scripts/check_views.py --tool "$(LAYOUT_CMD)" --tech-lef $(TECH_LEF) --libs $(LIB_FILES_SS) \
 	--def $(FINAL)/$(DESIGN_NAME).def --pins flow/pin_order.txt --settings flow/settings.tcl \
-	--corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --design $(DESIGN_NAME) $(addprefix --expect ,$(VIEW_FILES)) \
-	$(addprefix --port-clock ,$(VIEW_PORT_CLOCKS))
+	--corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --design $(DESIGN_NAME) $(addprefix --expect ,$(VIEW_FILES))
 
 .PHONY: views-selftest
 
