@@ -183,6 +183,7 @@ include scripts/released.mk
 include spare/spare.mk
 include spare/checks.mk
 include fix/fix.mk
+include fix/bench_selftest.mk
 include tests/unit/latency.mk
 
 # stage reports: slack per clock, mode and corner, clock trees per corner
@@ -254,7 +255,7 @@ ci:
 	signoff run signoff/wsq_spare.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/spare_ci || status=1; \
 	$(MAKE) test-scripts check-openroad-commands || status=1; \
 	$(MAKE) --no-print-directory own-checks-selftest || status=1; \
-	$(MAKE) --no-print-directory check-latency || status=1; \
+	$(MAKE) --no-print-directory check-latency fix-bench-selftest || status=1; \
 	wait $$fix_job || status=1; \
 	echo "revision 1.4:"; cat $(FIX_ROOT)/ci.log; \
 	exit $$status

@@ -1135,3 +1135,50 @@ outcomes as listed there. No mutant of the draw falls inside ``wsq_spare_group``
 ``wsq_rev_ties``. A change of a spare input's tie would show in no output, because no spare output
 is read, and ``make spare-check-layout`` catches it on the layout instead. A wrong tie of a revision
 bit is caught by the testbench's read of ID.
+
+
+Revision 1.4
+============
+
+Revision 1.4 repairs the admission bit, the fill reset and the register inputs. ``make fix-sources``
+assembles its RTL under ``build/fix/src``: the sources of 1.3 with ``wsq``, ``wsq_fill_if``,
+``wsq_fill_xfer``, ``wsq_slot_alloc``, ``wsq_release``, ``wsq_reg_if`` and ``wsq_rev_ties`` from
+``fix/rtl``. Its testbench is that of 1.3 with the files of ``fix/tb``, which add one case for each
+repair, judge ID 0x5753_0102, and follow the fill reset of the interface document: after rst_fab_n
+the bridge model presents again only the pages of which the port had not taken every beat, and the
+run reset_fill checks that no page is moved past its place. The runs are listed in
+``fix/bench_runs.txt``, still twelve, with each new case added to a run of related cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Case (run)
+     - What it checks
+     - On the RTL of 1.3
+   * - admit_window (strings4)
+     - one die fills its window of W groups at three geometries with no status answered. At the
+       first fab edge after the last beat of the page that fills it, fill_admit_o of the die must be
+       0, and DIE_STATE never shows more than W x ppg slots
+     - fails: the bit is still high
+   * - admit_release (halts)
+     - a monitor at every fab edge that fill_admit_o never admits a die that the admission rule
+       refuses for slots, while a die falls below its reservation by a release among holders whose
+       statuses are held, at TLC on two strings and at QLC on two planes. The bridge presents on
+       every high bit, and the released die must fill its next group
+     - fails: a holder shows admissible
+   * - reset_fill_tail (reset_fill)
+     - rst_fab_n asserted from 7 core cycles before to 10 core cycles after the edge that takes the
+       last beat of a page, with the next page presented back to back, on eight dies; no TAG_ERRORS,
+       every page delivered in its place with its data, and LOST_PAGES and STATUS[1] counting only
+       the pages that the bridge model had not finished
+     - fails with TAG_ERRORS
+   * - reg_late (registers)
+     - a WINDOW write after a GEOMETRY read, with reg_req_i at the reg_clk edge and one of
+       reg_write_i, reg_addr_i or reg_wdata_i 2.8 to 5.0 ns later; WINDOW must read 4 and STATUS[0]
+       stay clear
+     - fails: WINDOW reads 2
+
+``make fix-bench-selftest`` builds the testbench of 1.4 on the RTL of 1.3 and runs each new case
+alone. It passes only if each case fails there with the message of its fault. CI runs it, and the
+sign-off configuration wsq_fix runs the whole testbench of 1.4 with coverage and mutants.
