@@ -497,3 +497,55 @@ weight and two minor. The plan was fixed for each.
      - passes: all twelve runs at 24 engines (make spare-bench), the reset check on the RTL and both
        netlists (spare_01); the sign-off bench and the reset check again in the release run
        signoff_07
+
+
+Faults of release 1.3 at the ports
+==================================
+
+Four faults at the fill and register ports were shown on the RTL of release 1.3, each with a failing
+case at 24, 12 and 23 engines within the interface's rules. Revision 1.4 repairs all four
+(specification, Port repairs). No independent review of the repair plan was held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 24 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - One die at W = 2, R = 6 fills its window; fill_admit_o stays high after the sixth page, and a
+       seventh page is taken, three groups against W = 2.
+     - high
+     - The window term is the held count below W x ppg, which counts a page from its first beat.
+     - case admit_window of the testbench, which fails on 1.3 (make fix-bench-selftest)
+     - passes on 1.4 (fix_01)
+   * - P2
+     - After a release fill_admit_o shows holders admissible for one to seven fab cycles. A page
+       presented then takes two beats and blocks the port, and the released die cannot fill its next
+       group.
+     - high
+     - Free count, reservations and holder count from one cycle of the slot table in aligned
+       stages; a first beat taken on a high bit goes on.
+     - case admit_release, which fails on 1.3
+     - passes on 1.4 (fix_01)
+   * - P3
+     - rst_fab_n a few cycles after a page's last beat loses that page although the port took all
+       its beats, and every later page of the die is filed one place off.
+     - high
+     - Only rst_core_n clears the fill pipeline; under rst_fab_n the taken beats drain, and the page
+       in progress is abandoned at the end of the reset only without its last beat. The interface
+       states which pages the bridge presents again.
+     - case reset_fill_tail, which fails on 1.3, and the run reset_fill
+     - passes on 1.4 (fix_01)
+   * - P4
+     - A register write whose address, data or direction arrives 2.8 to 5.0 ns after the reg_clk
+       edge, within its budget, writes the wrong register or value.
+     - high
+     - The inputs are taken into reg_clk registers at the request's first edge and timed against
+       reg_clk with 5.0 ns.
+     - case reg_late, which fails on 1.3; the sign-off crossing and slack checks of wsq_fix
+     - passes on 1.4 (fix_01)

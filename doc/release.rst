@@ -1,3 +1,75 @@
+============
+Revision 1.4
+============
+
+Revision 1.4 is release 1.3 with three repairs at the ports (Specification, Port repairs): the
+admission bit of the fill port, the fill reset, and the register inputs, which are now taken on
+reg_clk and timed against it with their 5.0 ns budget. It reads ID 0x5753_0102 and keeps the ports,
+pins, pin order, outline, register map and spare cells of 1.3. It is laid out afresh from its RTL
+with the flow of 1.3 and a route ECO that buffers data ports left bare by a timing repair. The chip
+takes over the changes listed in the integration notes under Revision 1.4.
+
+Revision 1.4 is signed off but not released. Its sign-off run on the build of commit cd80e69 (run
+record fix_01) gave SIGNOFF PASS wsq_fix with the locked limits of wsq_spare, and every own check
+passed on the same layout. No release run has built it beside the four releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Revision 1.4
+     - Release 1.3
+     - Source of 1.4
+   * - setup, SS
+     - +57.9 ps
+     - +18.5 ps
+     - fix_01, slack
+   * - hold
+     - +2.1 ps (shift, FF)
+     - +2.2 ps
+     - fix_01, slack
+   * - power at the workload, TT
+     - 110.9 mW
+     - 112.4 mW
+     - fix_01, power (estimate)
+   * - static IR drop, VDD / VSS
+     - 1.41% / 2.02%
+     - 1.44% / 1.37%
+     - fix_01, ir (estimate)
+   * - hold buffers without spare cells
+     - 3.61%
+     - 4.07%
+     - fix_01, own check
+   * - SLVT without spare cells
+     - 0.87%
+     - 1.44%
+     - fix_01, own check
+   * - core_clk skew / insertion at SS
+     - 53.9 / 356.3 ps
+     - 52.7 / 367.6 ps
+     - fix_01, clock check
+   * - grant to channel FIFO
+     - 6 core cycles
+     - 6 core cycles
+     - check-latency, fix_01
+   * - reload, peak / spaced fills
+     - 2.775 / 2.819 cycles
+     - 2.775 / 2.81 cycles
+     - fix_01, goals
+   * - coverage, lines / branches
+     - 98.4% / 97.8%
+     - 98.3% / 97.7%
+     - fix_01, coverage
+   * - mutants, general / control
+     - 26 of 30 / 19 of 20
+     - 26 of 30 / 19 of 20
+     - fix_01, mutants
+
+Open for revision 1.4: no release run; hold closes by 2.1 ps; at TT and FF most SRAM clock leads are
+below their aim; the bench at 12 and 23 engines ran outside CI; and the open items of 1.3 below.
+
+
 ===========
 Release 1.3
 ===========

@@ -57,6 +57,8 @@ signoff_07  routed (sign-off)      +50.7 ps      0           +3.2 ps     0      
 signoff_07  ECO (sign-off)         +30.2 ps      0           +3.4 ps     7 (ECO)   0        10,974.8 um2     not read
 signoff_07  1.2 routed (sign-off)  +27.5 ps      0           +3.8 ps     0         0        10,956.6 um2     not read
 signoff_07  1.3 routed (sign-off)  +18.5 ps      0           +2.2 ps     0         0        11,187.7 um2     not read
+fix_01      routed (extracted)     +52.0 ps      0           +8.0 ps     0         0        not read         not read
+fix_01      routed (sign-off)      +57.9 ps      0           +2.1 ps     0         0        10,944 um2       not read
 ==========  =====================  ============  ==========  ==========  ========  =======  ===============  ===========
 
 The other clocks meet setup by over 450 ps. route_01 is the first routed layout, read by sign-off.
@@ -78,7 +80,9 @@ afresh with its SRAM clock gates, read by the flow's extraction and by the sign-
 signoff_06 is the release run of release 1.2, whose three rows are its three configurations. The
 spare rows are revision 1.3, laid out afresh with its spare cells, read by the flow's extraction
 and by the sign-off command. signoff_07 is the release run of release 1.3, whose four rows are its
-four configurations.
+four configurations. The fix rows are revision 1.4, laid out afresh with its repaired ports, read by
+the flow's extraction after its route ECO and by the sign-off command, whose cell area figure counts
+every standard cell.
 
 Synthesis
 ---------
@@ -150,3 +154,7 @@ Records
   and signed off, all four SIGNOFF PASS with the release bars, with the own checks of each and the
   comparison of the released sources; and a first attempt on 5337a49 that was stopped during the
   sign-off of wsq_lp.
+- ``fix_01.rst``: revision 1.4, the admission bit, the fill reset and the register inputs repaired:
+  the four faults and the cases that fail on 1.3, the port buffers that the route ECO restores, its
+  sign-off (SIGNOFF PASS wsq_fix) and own checks, and the figures against 1.3; the routed picture of
+  revision 1.4 (``wsq_fix_routed.png``, ``make fix-routed-picture``).

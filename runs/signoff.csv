@@ -47,6 +47,34 @@ wsq_eco,setup_slack_ns,0.030154
 wsq_eco,synth_cells,52038
 wsq_eco,timed_endpoints,35340
 wsq_eco,wire_length_um,957355
+wsq_fix,bench_hold_admit_other_cycles_per_word,11.1
+wsq_fix,bench_hold_beats_after_ack,2
+wsq_fix,bench_hold_drained_cycles,310.8
+wsq_fix,bench_hold_edges_holds,29
+wsq_fix,bench_hold_ready_low_last_beat_drained_cycles,188.7
+wsq_fix,bench_hold_ready_low_words,4
+wsq_fix,bench_hold_reset_reissue_cycles,35.5
+wsq_fix,bench_hold_words_after_ack,0
+wsq_fix,bench_longest_wait_cycles,21309.7
+wsq_fix,bench_reload_cycles_per_word,2.775
+wsq_fix,bench_reload_cycles_per_word_spaced,2.819
+wsq_fix,bench_status_to_next_pass_cycles,22.2
+wsq_fix,bench_strings4_cycles_per_word,3.84
+wsq_fix,bench_workload_window_end_ns,33242.8
+wsq_fix,bench_workload_window_start_ns,13421.1
+wsq_fix,cell_area_um2,10943.9
+wsq_fix,core_area_um2,48866.9
+wsq_fix,die_area_um2,148331
+wsq_fix,excepted_endpoints,974
+wsq_fix,exceptions,22
+wsq_fix,hold_slack_ns,0.002061
+wsq_fix,max_delays_ns,0.9009
+wsq_fix,period_ns,0.9009
+wsq_fix,power_mw,110.88
+wsq_fix,setup_slack_ns,0.057904
+wsq_fix,synth_cells,53462
+wsq_fix,timed_endpoints,35540
+wsq_fix,wire_length_um,936494
 wsq_lp,bench_hold_admit_other_cycles_per_word,11.1
 wsq_lp,bench_hold_beats_after_ack,8
 wsq_lp,bench_hold_drained_cycles,255.3
