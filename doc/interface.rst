@@ -326,8 +326,9 @@ A change that the bridge does not cause reaches fill_admit_o within nine core cy
 release, a halt, a resume, a flush and a HOLD write. Until then the bit may be low while the rule admits
 the die, but it is never high while the rule refuses the die for lack of slots. After a halt or a HOLD
 write the bit can stay high for up to six core cycles, and a page presented then is accepted whole. The
-first slot of a page of another die reaches the bits of the other dies within the same nine core
-cycles, long before that page's last beat, so no page is presented on a bit that the slot made stale.
+first slot of a page of another die reaches the bits of the other dies within 16 core cycles of the
+fab edge that takes its first beat, long before that page's last beat, so no page is presented on a
+bit that the slot made stale.
 
 
 Channel ports
